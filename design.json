@@ -1,0 +1,50 @@
+{
+  "top": "romblon",
+  "files": [
+    "rtl/romblon_pkg.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sram_256x34.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_64x28.sv",
+    "rtl/curve_decode.sv",
+    "rtl/luma_sum.sv",
+    "rtl/ootf_gain.sv",
+    "rtl/rgb_delay.sv",
+    "rtl/gain_apply.sv",
+    "rtl/curve_encode.sv",
+    "rtl/pixel_lane.sv",
+    "rtl/ring_node.sv",
+    "rtl/param_bank.sv",
+    "rtl/stream_in.sv",
+    "rtl/stream_out.sv",
+    "rtl/pipeline_control.sv",
+    "rtl/table_loader.sv",
+    "rtl/mbist_controller.sv",
+    "rtl/romblon.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "romblon_tb",
+    "files": ["tb/romblon_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/romblon_model.py",
+  "macros": ["fakeram7_256x34", "fakeram7_256x32", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/romblon_func.sdc"]},
+  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
