@@ -1,0 +1,165 @@
+Romblon-HTC design plan
+=======================
+
+Romblon-HTC converts a stream of HLG or PQ pixels to HLG or PQ, applying the HLG system-gamma OOTF or its inverse on the way. It takes two pixels per beat and returns two pixels per beat, one pixel per lane per core cycle, with a fixed latency. The block is one flat ASAP7 macro of about 48,000 cells and 16 SRAM macros, closed at 1.0 GHz at the SS corner (0.63 V, 100 C). Four instances sit on a UHD format converter, one per channel, and share a register ring.
+
+This plan is the specification. The ports, registers and ring protocol are in the interface note, and the number formats, table entries and the lane's stage-by-stage arithmetic in the chapter on arithmetic and tables.
+
+Function
+--------
+
+Each lane converts one pixel of three 12-bit nonlinear codes (R, G, B):
+
+#. Decode. Three segmented-linear evaluators invert the input transfer function (the PQ EOTF or the HLG inverse OETF, both from Recommendation ITU-R BT.2100) into linear light. Each evaluator reads its own 256-entry table of segment bases and slopes, addressed by the top 8 bits of the code and interpolated with the low 4 bits. The result is an internal float with a 6-bit biased exponent and an M-bit mantissa (M = ``MANTISSA_WIDTH``).
+#. Luminance. Y = 0.2627 R + 0.6780 G + 0.0593 B, the BT.2020 weights.
+#. Gain. log2(Y) from a 64-entry table, times the frame exponent, exp2 from a 64-entry table, times the peak-rescale factor. The gain is therefore rescale x Y^exponent.
+#. Apply. The delayed R, G and B are multiplied by the gain.
+#. Encode. Three segmented evaluators re-encode to 12-bit codes (the PQ inverse EOTF or the HLG OETF), each reading its own 256-entry table, rounded and clamped to 0 to 4095 (or to 256 to 3760 with narrow-range output).
+
+The two conversions differ only in their tables and frame parameters:
+
+* HLG to PQ at a nominal peak Lw: the gain applies the HLG OOTF, Lw x Y^(gamma - 1), scaled by 1/10000 for the PQ signal, with system gamma = 1.2 + 0.42 log10(Lw / 1000) (Recommendation ITU-R BT.2100, HLG OOTF). So exponent = gamma - 1 and rescale = Lw / 10000.
+* PQ to HLG at Lw: the display light normalized to Lw passes the inverse OOTF (Report ITU-R BT.2390, conversion between PQ and HLG). Its gain is (10000 / Lw)^(1/gamma) x Y^(1/gamma - 1), where Y is the PQ-decoded luminance. So exponent = 1/gamma - 1 and rescale = (10000 / Lw)^(1/gamma). Light above Lw saturates in the encoder.
+
+A luminance of zero gives a gain of zero, so black stays black for either exponent sign. The OOTF-off option sets the gain to the rescale factor alone.
+
+Sizing
+------
+
+The sizing parameter is ``MANTISSA_WIDTH``, planned 16 and accepted from 14 to 18. It sets the width of the arithmetic after each table read and of the RGB delay line. It does not change the tables, which fill their macro widths exactly, nor the throughput or the latency. We set it at the first synthesis to come nearest 48,000 cells (the run records give the counts at each width that was synthesized).
+
+Each lane has 8 macros: three ``fakeram7_256x34`` (decode), one ``fakeram7_64x28`` each for log2 and exp2, and three ``fakeram7_256x32`` (encode). The block has 16, with 4,708 um2 of macro area (6 x 375.1, 6 x 351.1 and 4 x 87.8 um2).
+
+Pipeline
+--------
+
+A beat takes 28 core cycles from port to port, against the 34 allowed. The input port register is rank 0 of the pipeline, the lane has ranks 1 to 26, and the output port register is the last stage.
+
+=========================  ======  ==============================================================
+Unit                       Stages  Work
+=========================  ======  ==============================================================
+Input buffer               1       Port register and skid entries
+Decode (x3)                4       Address from code[11:4], table read, read register, slope x code[3:0], add base, convert to float
+Luminance                  4       Three constant products, align, add, normalize
+Gain, log2                 4       Index from the top 6 mantissa bits, table read, read register, interpolate, add the exponent
+Gain, exponent             2       log2(Y) x frame exponent
+Gain, exp2                 3       Split integer and fraction, table read, read register, interpolate
+Gain, rescale              2       x peak-rescale factor, saturate
+Apply (x3)                 3       R, G and B x gain
+Encode (x3)                4       Segment from exponent and top mantissa bits, table read, read register, interpolate, round, clamp
+Output buffer              1       Port register and skid entries
+Total                      28
+=========================  ======  ==============================================================
+
+Every macro's read data is registered in its own stage, after the scan bypass mux, before any arithmetic uses it. The macro's clock-to-output is 240 ps in its typical-only view with the 10% derate, which leaves too little of the cycle for a multiply. The RGB delay line holds R, G and B from the decode output to the apply input, 15 stages of 3 x (M + 6) bits. The exact rank of each operation is given in the chapter on arithmetic and tables.
+
+Multiplies of 16 by 16 bits take two stages at SS, and each stage holds either a partial-product tree or a wide adder, never both. The gain path (log2, exponent, exp2, rescale, apply) is the known risk, so it was written and placed first.
+
+Flow control
+------------
+
+The pipeline never holds data with enables. It moves on one registered signal, ``advance``, which drives one clock gate per unit and lane (five per lane: decode, luminance, gain, apply with the delay line, encode) through its own copy of the ``advance`` register. The gated branches include the SRAM clocks, so a frozen pipeline also holds every macro's read data. Each gate's enable is its ``advance`` copy ORed with the core reset and with BIST active.
+
+``advance`` is computed at the east edge from the registered ``pix_out_ready`` and the output buffer's occupancy. It stays high while the output buffer has room for every beat that can still arrive, so an empty or draining pipeline always advances. ``pix_out_ready`` itself drives the output register's load and the output buffer's read pointer in the same cycle, so a beat is never offered twice or lost.
+
+* Output buffer. A stall reaches the pipeline through the ready register and the ``advance`` register, so up to 3 beats can still arrive after ``pix_out_ready`` falls. The buffer has 3 entries behind the port register.
+* Input buffer. ``pix_in_ready`` is a register, so up to 2 beats can arrive after the block decides to stop taking them. The input buffer has 2 skid entries behind the port register.
+
+With ``pix_out_ready`` high no bubble is inserted, so the latency is the same for every beat and the block sustains two pixels per cycle.
+
+Frame parameters
+----------------
+
+The shadow registers (exponent, rescale, options) are written in the ring domain and take effect by a commit, a four-phase request and acknowledge between the domains. The core copies the shadow into its pending bank, acknowledges and arms the bank. The next SOF beat that leaves the input buffer while the bank is armed is tagged, and every unit that uses a parameter loads it from the pending bank only when the tagged beat reaches it. Every pixel of a frame therefore uses one set.
+
+* The core does not copy while a tagged beat is still between the input and the last unit that loads a parameter. The acknowledge then waits, so the pending bank never changes under a tagged beat.
+* A second commit before any SOF has been tagged replaces the pending bank, which also serves bring-up with the stream stopped.
+* The armed flag resets to 1, and the pending bank has no reset. The first SOF after a core reset is therefore tagged and reloads every unit from the pending bank. Without this, a reset that caught a tagged beat between the exponent unit and the encoder would leave later frames with the new exponent and the old rescale factor.
+
+Tables
+------
+
+Table words cross from the ring by a four-phase handshake, one held word at a time. Burst words sit in 8-byte slots, so a word arrives every 8 ring cycles (40 ns), longer than the handshake's round trip of about 6 ring cycles. The core copies each word into a queue of 4 entries and acknowledges at once. The loader turns each queued word into a token that replaces one beat at the input. A token is let in only at a cycle in which no beat is waiting, so a table write never changes the latency of a beat. When the token reaches the read stage of its table, every copy of that curve is written in the same cycle, and the queue entry is freed.
+
+A queue of 4 words drains one word per free input slot. It fills only if no slot is free for 4 slots of 40 ns, that is during a stall of more than about 150 core cycles in mid-burst, or during gapless video. A word that finds the queue full is dropped and reported.
+
+A full load of the four curves is 640 words in 8-byte slots plus the frame overheads, about 5,200 ring cycles or 26 us.
+
+Clocks, modes and resets
+------------------------
+
+============  =========  =====================================  ===========================================================
+Clock         Period     Uncertainty (setup, hold)              Contents
+============  =========  =====================================  ===========================================================
+core_clk      1.000 ns   30 ps, 10 ps                           Pixel pipeline, stream buffers, core side of the crossings, table loader, MBIST
+ring_clk      5.000 ns   150 ps, 10 ps                          Ring node, shadow registers, table staging, status copies
+============  =========  =====================================  ===========================================================
+
+The clocks are asynchronous. Only the synchronized request and acknowledge levels, and held data qualified by them, cross between the domains.
+
+===========  ===================================================================================================
+Mode         Setting
+===========  ===================================================================================================
+``func``     Both clocks at speed, ``test_mode`` and ``scan_en`` 0, the BIST select register 0 by case analysis
+``mbist``    As ``func`` with the BIST select register 1, so the BIST paths through the wrapper muxes are timed
+``shift``    ``test_mode`` 1; ``scan_en`` free, so shift and capture are both timed; core_clk at 10 ns; the ring-domain registers take core_clk through the clock mux, so there is one clock and no crossing
+===========  ===================================================================================================
+
+Each reset port passes a two-stage reset synchronizer of its own clock and then acts as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. Only control state is reset (valid bits, the SOF and EOL flags that travel with them, the tag and tokens, state machines, counters, handshake levels). Datapath registers and every register that the other domain samples as held data have no reset, so a reset of one domain never changes data while the other copies it.
+
+During core reset every clock-gate enable is forced on, so the synchronous reset reaches the gated registers, and every SRAM chip enable and write is blocked.
+
+The minimum reset lengths cover the synchronizer and the clearing:
+
+* ``core_rst_n``: 2 cycles of synchronizer, 1 cycle to clear every gated register with the gates forced on, and enough length for the ring domain's two-stage synchronizer to see the core's reset level, which needs at least one whole ring cycle. We specify 16 core cycles, which is 3.2 ring cycles.
+* ``ring_rst_n``: 2 ring cycles of synchronizer and 1 to clear, rounded up to 4 ring cycles (20 core cycles). The core sees the request levels fall within 3 core cycles.
+
+What each reset does at the ports and in the registers is in the interface note.
+
+Crossings
+---------
+
+==========  ===========  ===================================================  ===========================================
+From        To           Signals                                              Scheme
+==========  ===========  ===================================================  ===========================================
+ring        core         commit, table write, BIST start                      Four-phase request, two-stage synchronizer
+ring        core         RUN                                                  Level, two-stage synchronizer
+ring        core         shadow parameters, table word                        Held data, qualified by the request
+core        ring         acknowledges, BIST busy and done, core reset level   Two-stage synchronizer
+core        ring         table result, BIST refusal, BIST fail flags          Held data, qualified by ack or done
+ports       each domain  ``core_rst_n``, ``ring_rst_n``                       Reset synchronizer
+==========  ===========  ===================================================  ===========================================
+
+Held data gets a ``set_max_delay -ignore_clock_latency`` of one core period with ``set_false_path -hold``. There are no clock groups and no blanket false paths.
+
+MBIST
+-----
+
+The controller runs March C- (10 operations a word: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) with solid backgrounds on all 16 macros at once. One address sequencer serves the 256-word macros and one the 64-word macros. The test takes 2,560 cycles of operations, plus the start synchronization (about 3 cycles), the compare pipeline (3 cycles) and the done flag, well inside the 4,000 core cycles allowed. It is started from a ring register only while the stream is stopped, and it reports done and one fail flag per macro. While it runs, every clock gate on a macro branch is enabled, so a low ``pix_out_ready`` cannot stop it.
+
+Scan
+----
+
+Every register is a scan flop (SDFH, which has only QN, so chains invert), stitched by location into 8 chains whose lengths differ by at most 5%. In ``test_mode`` the clock gates are transparent, the reset synchronizers are bypassed, the macro outputs are bypassed by the wrapper muxes, and the macro inputs are captured by observe flops. No chain ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The die is a rectangle twice as wide as it is tall, sized for 54% utilization of cells and macros over the core. The planning estimate of about 6,000 um2 of cells and 4,708 um2 of macros gives a core of 10,708 / 0.54 = 19,830 um2, that is 199 um by 100 um. The trial synthesis recomputes it, and the outline is fixed at RTL freeze.
+
+Data flows west to east along the long side.
+
+* Lane 0 takes the north half and lane 1 the south half. Pixel 0 pins are in the north part of the west and east edges, pixel 1 pins in the south part, and the flags and handshakes between them.
+* The input registers sit on the west edge, and the decode macros stand just east of them, so the 650 ps input budget is spent on wire and not logic. The encode macros stand near the east edge and the output registers on it.
+* The 42 um tall macros sit flush with the north edge for lane 0 and the south edge for lane 1, never rotated by 90 degrees, because their pins are on M4 on one side. Pins face the logic that drives them, with channels wide enough for the hold buffers that the pins need (about five buffers an input pin).
+* The log2 and exp2 macros sit in the middle of each lane beside the gain logic. The ring node sits at the north edge centre, and the MBIST controller and pipeline control in the middle band between the lanes.
+
+Power and layers
+----------------
+
+Signals route on M2 to M7. Cells are LVT and RVT, with SLVT for at most 25% of cells. The grid has rails on M1 and M2 and straps on M8 and M9, with the block's supply pins on M9, and only the intermediate straps that the drop needs, so signal tracks are kept. Each macro gets a macro grid reaching its M4 supply pins. Static drop stays within 2% per rail, counting 1.5 mW for each 256-word macro and 0.6 mW for each 64-word macro on top of the cells' power (macros alone: 12 x 1.5 + 4 x 0.6 = 20.4 mW).
+
+Verification
+------------
+
+The bit-exact Python model writes the table images and the test vectors. The self-checking SystemVerilog testbench is written from this plan and the interface note, independently of the RTL, and compares every output beat with the model's vectors. Its runs are short, and one is the sustained workload that prints the throughput and latency figures and gives the activity for power. Sign-off is ``signoff run signoff/romblon.toml`` in all three modes at SS and FF. Our own scripts measure what that command does not: utilization, SLVT share, scan chain lengths and flush, MBIST cycles, latency, and the four-state reset check.
