@@ -67,7 +67,7 @@ Payloads:
 
 * Register write (LEN = 5): register address, then four data bytes, least significant first.
 * Register read (LEN = 5): register address, then four bytes that the master sends as 0x00. The addressed node replaces them with the register's value, least significant byte first.
-* Table burst (LEN = 2 + 8N, N from 1 to 256): the curve (0 decode, 1 log2, 2 exp2, 3 encode), the first table entry, then N slots of 8 bytes. Bytes 0 to 4 of a slot hold the table word, least significant byte first, and bytes 5 to 7 are padding. Bits above the table's width are ignored. The entry address increments after each slot and wraps at the table's size (256 or 64).
+* Table burst (LEN = 2 + 8N, N from 1 to 256): the curve (0 decode, 1 log2, 2 exp2, 3 encode), the first table entry, then N slots of 8 bytes. Bytes 0 to 4 of a slot hold the table word, least significant byte first, and bytes 5 to 7 are padding. Bits above the table's width are ignored. The entry address increments after each slot and wraps at the table's size (256 or 64). For a 64-entry table only bits 5 to 0 of the first entry are used. Each word is sent to the core as soon as its five bytes have arrived.
 
 The closing status byte of the addressed node:
 
@@ -76,28 +76,28 @@ Bit    Name               Set when
 =====  =================  ===========================================================================
 0      ACK                The frame addressed this node, and its command and length were valid
 1      REFUSED            A register write was refused (see the register table)
-2      OVERRUN            A word of this burst was dropped, or its crossing had not finished when the status byte passed
+2      OVERRUN            A word of this burst was dropped, or its answer had not come back from the core when the status byte passed
 3      LOST               The sticky ``LOST`` flag is set
 4      TABLE_REFUSED      Words of this burst were refused because the memory test owns the macros
-5      ERROR              Unknown command or register address, or a length that does not fit the command
+5      ERROR              Unknown command, register address or curve, or a length that does not fit the command
 6      LENGTH             The frame is longer than its header says (set by any node that cuts it)
 7      reserved           Always 0
 =====  =================  ===========================================================================
 
-A node that is not addressed forwards the status byte unchanged, except for bit 6.
+A node that is not addressed forwards the status byte unchanged, except for bit 6. Every node takes the frame length from LEN, whatever the command. The addressed node keeps bit 6 as received, and executes no register write when it is set.
 
 Malformed and cut frames
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A frame that ends before its status byte is too short. It is forwarded as far as it goes, and it changes no register. Table words whose slot had arrived whole before the end are kept.
+* A frame that ends before its status byte is too short. It is forwarded as far as it goes, and it changes no register. Table words whose five word bytes arrived before the end are kept.
 * A frame whose strobe is still high after its status byte is too long. Every node forwards its first LEN + 5 bytes, with bit 6 set in the status byte, and then forwards nothing until ``ring_in_frame`` has been low for a cycle. The addressed node executes no register write of such a frame.
-* After its reset ends, a node forwards and decodes nothing until it has seen ``ring_in_frame`` low. A frame cut by a reset therefore never leaves ``ring_out`` in part, and its tail is not taken for a new frame.
+* After its reset ends, a node forwards and decodes nothing until it has seen ``ring_in_frame`` low. A node forwards no byte of a frame after its own reset takes effect, nor any part of a frame that began before its reset ended, so later nodes see at most a too-short frame, and a tail is never taken for a new frame. A frame may start in the cycle in which ``ring_rst_n`` is first sampled high.
 * A register write takes effect only at the end of a whole frame of the right length. A frame that a reset cuts short writes nothing.
 
 Registers
 ---------
 
-Registers are 32 bits wide and live in the ring domain. Unused bits read as 0 and are ignored on write. A read of a write-only register returns 0. An unknown address sets ERROR and has no effect.
+Registers are 32 bits wide and live in the ring domain. Unused bits read as 0 and are ignored on write. A read of a write-only register returns 0, and a write to a read-only register is ignored without an error. An unknown register address or curve sets ERROR together with ACK, and nothing is written.
 
 =======  ============  ======  ==================================================================================
 Address  Name          Access  Contents
@@ -118,7 +118,7 @@ The formats of EXPONENT, RESCALE and OPTIONS are in the chapter on arithmetic an
 
 * ``COMMIT_PENDING`` is 1 from a write to COMMIT until the core's acknowledge has been seen to fall. A write to EXPONENT, RESCALE, OPTIONS or COMMIT while it is 1 is refused: the register keeps its value and the status byte has REFUSED set.
 * ``OVERRUN`` is set when a burst word is dropped. ``LOST`` is set while the core is in reset and by a ring reset, because table words in the core may have been discarded. ``TABLE_REFUSED`` is set when a burst word is refused during a memory test. ``BIST_REFUSED`` is set when a start request is refused. These four flags stay set until cleared through CLEAR.
-* ``BIST_PENDING`` is 1 from a write to BIST with START set until the core has answered.
+* ``BIST_PENDING`` is 1 from a write to BIST with START set until the core's acknowledge has been seen to fall. A start written while it is 1 is refused (REFUSED) and makes no second request. BIST_DONE and BIST_FAIL read 0 while it is 1.
 
 Frame parameters and commits
 ----------------------------
@@ -146,7 +146,7 @@ The memory test overwrites every table, so the tables must be loaded again after
 Memory test over the ring
 -------------------------
 
-The memory test runs March C- on all 16 macros at once. It is started by a write of 1 to ``BIST.START`` and is accepted only when ``RUN`` is 0 (as the core sees it), the pipeline is empty and the table queue is empty. A start at any other time is refused: ``BIST_REFUSED`` is set and nothing else changes. An accepted start clears ``BIST_DONE`` and the fail flags, sets ``BIST_BUSY``, and runs whatever the state of ``pix_out_ready``.
+The memory test runs March C- on all 16 macros at once. It is started by a write of 1 to ``BIST.START`` and is accepted only when no test is running, ``RUN`` is 0 (as the core sees it), and the input buffer, the lane and the table queue are empty. Beats waiting in the output buffer do not block a start, and they leave after the test. A start at any other time is refused: ``BIST_REFUSED`` is set and nothing else changes. A table word that reaches the core at the edge at which a test starts is refused. An accepted start clears ``BIST_DONE`` and the fail flags, sets ``BIST_BUSY``, and runs whatever the state of ``pix_out_ready``.
 
 While the test runs, the core treats ``RUN`` as 0 and refuses table writes. At its end ``BIST_BUSY`` falls, ``BIST_DONE`` rises and ``BIST_FAIL`` holds one flag per macro. The test takes under 4,000 core cycles from the start request reaching the core.
 
@@ -176,6 +176,8 @@ Reset            Minimum length              What it does
 ``core_rst_n``   16 core cycles (3.2 ring)   Discards every beat in flight and in the stream buffers, the table queue and tokens, and a running memory test. ``pix_in_ready`` and ``pix_out_valid`` are low. Every clock gate is enabled and every macro's chip enable and write is blocked. The pending bank is kept and armed. The ring sees the reset and sets ``LOST``.
 ``ring_rst_n``   4 ring cycles (20 core)     Resets the node's frame state, CONTROL (so ``RUN`` falls and the input stops), the request levels and the sticky flags, and sets ``LOST``. ``ring_out_frame`` is low. Frames are dropped until the reset has ended and ``ring_in_frame`` has been low.
 ===============  ==========================  ===============================================================================
+
+The internal reset rises at the second ``core_clk`` edge that samples ``core_rst_n`` low, so ``pix_in_ready`` and ``pix_out_valid`` fall at the third edge and may still be high in the first cycle of the internal reset. After release, ``pix_in_ready`` rises at the third edge at the earliest. ``ring_out_frame`` is low from the second ring cycle after ``ring_rst_n`` is sampled low, and ``ring_out_data`` has no meaning while ``ring_out_frame`` is low.
 
 A reset of one domain leaves the other domain running. A handshake that a reset interrupts recovers by itself: the core repeats a copy that it had made and not yet seen completed, and the ring side drops its request when it is reset. The first transfer after a reset ends may be made in the first cycle in which ``pix_in_ready`` is high, or in the first cycle of a ring frame.
 

@@ -33,25 +33,25 @@ Each lane has 8 macros: three ``fakeram7_256x34`` (decode), one ``fakeram7_64x28
 Pipeline
 --------
 
-A beat takes 28 core cycles from port to port, against the 34 allowed. The input port register is rank 0 of the pipeline, the lane has ranks 1 to 26, and the output port register is the last stage.
+A beat takes 28 core cycles from port to port, against the 34 allowed. The input port register is rank 0 of the pipeline, the lane has ranks 1 to 26, and the output port register is the last stage. Against the first budget, exp2 took one more stage and apply one less, so that every stage holds either a partial-product tree or a carry-propagate adder.
 
-=========================  ======  ==============================================================
-Unit                       Stages  Work
-=========================  ======  ==============================================================
-Input buffer               1       Port register and skid entries
-Decode (x3)                4       Address from code[11:4], table read, read register, slope x code[3:0], add base, convert to float
-Luminance                  4       Three constant products, align, add, normalize
-Gain, log2                 4       Index from the top 6 mantissa bits, table read, read register, interpolate, add the exponent
-Gain, exponent             2       log2(Y) x frame exponent
-Gain, exp2                 3       Split integer and fraction, table read, read register, interpolate
-Gain, rescale              2       x peak-rescale factor, saturate
-Apply (x3)                 3       R, G and B x gain
-Encode (x3)                4       Segment from exponent and top mantissa bits, table read, read register, interpolate, round, clamp
-Output buffer              1       Port register and skid entries
+=========================  ======  =====  ==============================================================
+Unit                       Stages  Ranks  Work
+=========================  ======  =====  ==============================================================
+Input buffer               1       0      Port register and skid entries; decode table address from code[11:4]
+Decode (x3)                4       1-4    Table read, read register, base + slope x code[3:0], normalize to float
+Luminance                  4       5-8    Weight products, product adders, align and add, normalize
+Gain, log2                 4       9-12   Table read, read register, interpolation tree, adder with the exponent
+Gain, exponent             2       13-14  log2(Y) x frame exponent: tree, adder
+Gain, exp2                 4       15-18  Table read, read register, interpolation tree, adder and limit
+Gain, rescale              2       19-20  x peak-rescale factor: tree, adder, normalize, saturate
+Apply (x3)                 2       21-22  R, G and B x gain: tree, adder, normalize, saturate
+Encode (x3)                4       23-26  Table read, read register, interpolation tree with rounding, adder, clamp
+Output buffer              1              Port register and skid entries
 Total                      28
-=========================  ======  ==============================================================
+=========================  ======  =====  ==============================================================
 
-Every macro's read data is registered in its own stage, after the scan bypass mux, before any arithmetic uses it. The macro's clock-to-output is 240 ps in its typical-only view with the 10% derate, which leaves too little of the cycle for a multiply. The RGB delay line holds R, G and B from the decode output to the apply input, 15 stages of 3 x (M + 6) bits. The exact rank of each operation is given in the chapter on arithmetic and tables.
+Every macro's read data is registered in its own stage, after the scan bypass mux, before any arithmetic uses it. The macro's clock-to-output is 240 ps in its typical-only view with the 10% derate, which leaves too little of the cycle for a multiply. The RGB delay line holds R, G and B from the decode output (rank 4) to the apply input (rank 20), 16 stages of 3 x (M + 6) bits. The exact rank of each operation is given in the chapter on arithmetic and tables.
 
 Multiplies of 16 by 16 bits take two stages at SS, and each stage holds either a partial-product tree or a wide adder, never both. The gain path (log2, exponent, exp2, rescale, apply) is the known risk, so it was written and placed first.
 
@@ -60,10 +60,10 @@ Flow control
 
 The pipeline never holds data with enables. It moves on one registered signal, ``advance``, which drives one clock gate per unit and lane (five per lane: decode, luminance, gain, apply with the delay line, encode) through its own copy of the ``advance`` register. The gated branches include the SRAM clocks, so a frozen pipeline also holds every macro's read data. Each gate's enable is its ``advance`` copy ORed with the core reset and with BIST active.
 
-``advance`` is computed at the east edge from the registered ``pix_out_ready`` and the output buffer's occupancy. It stays high while the output buffer has room for every beat that can still arrive, so an empty or draining pipeline always advances. ``pix_out_ready`` itself drives the output register's load and the output buffer's read pointer in the same cycle, so a beat is never offered twice or lost.
+``advance`` is computed at the east edge from registers only. It counts the beats held at the output (the port register and the buffer) and adds the beats that can still arrive from the last two lane ranks, because a stall seen at one edge takes effect at the next. It stays high while they all fit into the port register and the 3 buffer entries, so an empty or draining pipeline always advances. ``pix_out_ready`` drives the output register's load and the output buffer's read pointer in the same cycle, so a beat is never offered twice or lost, and it reaches ``advance`` only through those registers.
 
-* Output buffer. A stall reaches the pipeline through the ready register and the ``advance`` register, so up to 3 beats can still arrive after ``pix_out_ready`` falls. The buffer has 3 entries behind the port register.
-* Input buffer. ``pix_in_ready`` is a register, so up to 2 beats can arrive after the block decides to stop taking them. The input buffer has 2 skid entries behind the port register.
+* Output buffer. Up to two beats can arrive after the output stops taking them (one at the edge at which the stall is seen and one at the next), and the port register holds one more. The buffer has 3 entries behind the port register.
+* Input buffer. ``pix_in_ready`` is a register, so a beat can arrive after the block decides to stop taking them. The input buffer has 2 skid entries behind the port register, which loads from the pins with no logic in front.
 
 With ``pix_out_ready`` high no bubble is inserted, so the latency is the same for every beat and the block sustains two pixels per cycle.
 
