@@ -9,6 +9,7 @@
     "rtl/sram_256x34.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_64x28.sv",
+    "rtl/float_multiply_tree.sv",
     "rtl/curve_decode.sv",
     "rtl/luma_sum.sv",
     "rtl/ootf_gain.sv",
