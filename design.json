@@ -6,6 +6,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/sram_access.sv",
     "rtl/sram_256x34.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_64x28.sv",
@@ -28,24 +29,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "romblon_tb",
-    "files": ["tb/romblon_tb.sv"],
+    "files": [
+      "tb/romblon_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=commits",
+      "+test=tables",
+      "+test=resets +seed=1",
+      "+test=handshakes +seed=3",
+      "+test=mbist",
+      "+test=mbist +stuck_macro=u_lane1.u_encode_b +stuck_bit=5",
+      "+test=extremes"
+    ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/romblon_model.py",
-  "macros": ["fakeram7_256x34", "fakeram7_256x32", "fakeram7_64x28"],
+  "model": "model/lane.py",
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram7_256x32",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/romblon_func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/romblon_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -133,7 +133,7 @@ def write(path, lines):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the table images and vectors of every case.")
-    parser.add_argument("--mantissa-width", type=int, default=16)
+    parser.add_argument("--mantissa-width", type=int, default=14)
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
     arguments = parser.parse_args()
 

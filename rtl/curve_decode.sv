@@ -1,6 +1,6 @@
 // Decode of one 12-bit code to a linear float through a segmented table.
 module curve_decode #(
-  parameter int MANTISSA_WIDTH = 16
+  parameter int MANTISSA_WIDTH = 14
 ) (
   input  logic                      clk,              // decode gated clock
   input  logic                      test_mode,

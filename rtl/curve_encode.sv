@@ -1,6 +1,6 @@
 // Encode of one linear float to a 12-bit code through a segmented table.
 module curve_encode #(
-  parameter int MANTISSA_WIDTH = 16
+  parameter int MANTISSA_WIDTH = 14
 ) (
   input  logic                      clk,              // encode gated clock
   input  logic                      test_mode,

@@ -1,6 +1,6 @@
 // Product of one linear channel and the pixel gain.
 module gain_apply #(
-  parameter int MANTISSA_WIDTH = 16
+  parameter int MANTISSA_WIDTH = 14
 ) (
   input  logic                      clk,              // apply gated clock
   input  logic [MANTISSA_WIDTH+5:0] channel,          // rank 20

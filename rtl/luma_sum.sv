@@ -1,6 +1,6 @@
 // BT.2020 luminance of the decoded R, G and B as a float.
 module luma_sum #(
-  parameter int MANTISSA_WIDTH = 16
+  parameter int MANTISSA_WIDTH = 14
 ) (
   input  logic                      clk,              // luma gated clock
   input  logic [MANTISSA_WIDTH+5:0] red,              // rank 4

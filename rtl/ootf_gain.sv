@@ -1,6 +1,6 @@
 // Pixel gain Y**EXPONENT * RESCALE through log2 and exp2 tables.
 module ootf_gain #(
-  parameter int MANTISSA_WIDTH = 16
+  parameter int MANTISSA_WIDTH = 14
 ) (
   input  logic                      clk,              // gain gated clock
   input  logic                      test_mode,

@@ -1,6 +1,6 @@
 // One pixel lane: decode, luminance, gain, apply and encode of R, G and B.
 module pixel_lane #(
-  parameter int MANTISSA_WIDTH = 16
+  parameter int MANTISSA_WIDTH = 14
 ) (
   input  logic        clk,
   input  logic        test_mode,

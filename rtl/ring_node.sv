@@ -1,6 +1,6 @@
 // Register ring node with the shadow registers and the ring side of every crossing to the core.
 module ring_node #(
-  parameter int MANTISSA_WIDTH = 16
+  parameter int MANTISSA_WIDTH = 14
 ) (
   input  logic        clk,
   input  logic        rst,

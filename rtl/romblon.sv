@@ -1,6 +1,6 @@
 // Two-pixel HLG and PQ transcoder with its register ring and memory test.
 module romblon #(
-  parameter int MANTISSA_WIDTH = 16
+  parameter int MANTISSA_WIDTH = 14
 ) (
   input  logic [71:0] pix_in_data,
   input  logic        pix_in_valid,

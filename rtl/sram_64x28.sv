@@ -17,22 +17,11 @@ module sram_64x28 (
   output logic        bist_fail
 );
 
-  localparam int OBSERVE_WIDTH = 8;
-
   logic [5:0]  macro_address;
   logic        macro_write;
   logic        macro_enable;
   logic [27:0] macro_data;
   logic [27:0] macro_read;
-  logic [27:0] bypass_data;
-
-  logic [OBSERVE_WIDTH-1:0] observe;
-
-  // BIST MUX
-  assign macro_address = bist_active ? bist_address : address;
-  assign macro_write   = enable & (bist_active ? bist_write : write);
-  assign macro_enable  = enable;
-  assign macro_data    = bist_active ? {28{bist_data}} : write_data;
 
   // MACRO
   fakeram7_64x28 u_macro (
@@ -44,32 +33,31 @@ module sram_64x28 (
     .rd_out  (macro_read)
   );
 
-  // SCAN OBSERVE
-  always_ff @(posedge clk) begin
-    observe <= {macro_enable, macro_write, macro_address};
-  end
-
-  // SCAN BYPASS
-  // The observe flops are folded into the bypassed write data, so that in
-  // test mode they reach the read register and are captured with it.
-  always_comb begin
-    for (int i = 0; i < 28; i++) begin
-      bypass_data[i] = macro_data[i] ^ observe[i % OBSERVE_WIDTH];
-    end
-  end
-
-  // READ REGISTER
-  always_ff @(posedge clk) begin
-    read_data <= test_mode ? bypass_data : macro_read;
-  end
-
-  // BIST COMPARE
-  always_ff @(posedge clk) begin
-    if (bist_clear) begin
-      bist_fail <= 1'b0;
-    end else if (bist_check && (read_data != {28{bist_expect}})) begin
-      bist_fail <= 1'b1;
-    end
-  end
+  // BIST, SCAN AND READ REGISTER
+  sram_access #(
+    .ADDRESS_WIDTH (6),
+    .DATA_WIDTH    (28)
+  ) u_access (
+    .clk           (clk),
+    .test_mode     (test_mode),
+    .enable        (enable),
+    .write         (write),
+    .address       (address),
+    .write_data    (write_data),
+    .read_data     (read_data),
+    .bist_active   (bist_active),
+    .bist_clear    (bist_clear),
+    .bist_write    (bist_write),
+    .bist_address  (bist_address),
+    .bist_data     (bist_data),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_fail     (bist_fail),
+    .macro_enable  (macro_enable),
+    .macro_write   (macro_write),
+    .macro_address (macro_address),
+    .macro_data    (macro_data),
+    .macro_read    (macro_read)
+  );
 
 endmodule

@@ -8,49 +8,16 @@ module fakeram7_256x32 (
   input  logic        ce_in
 );
 
-  logic [31:0] memory [256];
-  logic [31:0] stuck_mask;
-
-  function automatic bit contains(string text, string pattern);
-    for (int i = 0; i + pattern.len() <= text.len(); i++) begin
-      if (text.substr(i, i + pattern.len() - 1) == pattern) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  // STUCK BIT
-  initial begin
-    string pattern;
-    int    position;
-    stuck_mask = '0;
-    if ($value$plusargs("stuck_macro=%s", pattern) && $value$plusargs("stuck_bit=%d", position)) begin
-      if (contains($sformatf("%m"), pattern) && position >= 0 && position < 32) begin
-        stuck_mask[position] = 1'b1;
-      end
-    end
-  end
-
-  // ACCESS
-  // An unknown write enable, or a write to an unknown address, corrupts the
-  // whole array, because the macro gives no guarantee for either.
-  always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if ((we_in === 1'bx) || (we_in && (^addr_in === 1'bx))) begin
-        for (int i = 0; i < 256; i++) begin
-          memory[i] <= 'x;
-        end
-        rd_out <= 'x;
-      end else begin
-        if (we_in) begin
-          memory[addr_in] <= wd_in;
-        end
-        rd_out <= memory[addr_in] | stuck_mask;
-      end
-    end else begin
-      rd_out <= 'x;
-    end
-  end
+  sram_model #(
+    .ADDRESS_WIDTH (8),
+    .DATA_WIDTH    (32)
+  ) u_model (
+    .rd_out  (rd_out),
+    .addr_in (addr_in),
+    .we_in   (we_in),
+    .wd_in   (wd_in),
+    .clk     (clk),
+    .ce_in   (ce_in)
+  );
 
 endmodule
