@@ -66,10 +66,11 @@
       "+test=workload",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
-      "+test=commits",
-      "+test=tables",
-      "+test=resets +seed=1",
-      "+test=handshakes +seed=3",
+      "+test=commits +seed=3",
+      "+test=tables +seed=4",
+      "+test=resets +seed=5",
+      "+test=resets +seed=6",
+      "+test=handshakes +seed=7",
       "+test=mbist",
       "+test=mbist +stuck_macro=u_lane1.u_encode_b +stuck_bit=5",
       "+test=extremes"
