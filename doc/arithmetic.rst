@@ -382,7 +382,7 @@ The large errors come from the first three decode segments. Below code 48 a stra
 Test vectors
 ------------
 
-``model/generate.py`` writes the table images, the frame registers, the input beats and the expected output beats of every case into ``tests/cases/<case>/`` (two frames of 8 lines of 32 beats each). It takes about 15 s and uses a fixed seed, so its output is the same on every run. The expected outputs are for ``MANTISSA_WIDTH`` 16. Other widths change a few codes (``--mantissa-width`` writes them).
+``model/generate.py`` writes the table images, the frame registers, the input beats and the expected output beats of every case into ``tests/cases/<case>/`` (two frames of 8 lines of 32 beats each). It takes about 15 s and uses a fixed seed, so its output is the same on every run. The expected outputs are for ``MANTISSA_WIDTH`` 14, the width of the build. Other widths change a few codes (``--mantissa-width`` writes them).
 
 .. list-table::
    :header-rows: 1
@@ -418,12 +418,12 @@ Test vectors
      - 0xAC0000 (8.0)
      - 0
    * - ``extremes_pq_to_hlg``
-     - as ``pq_to_hlg``
+     - as ``pq_to_hlg``, top encode word raised
      - 0x8000 (-2)
      - 0x500000 (2^-20)
      - 0
 
-The pixels of ``hlg_to_pq`` and ``pq_to_hlg`` are picked so that they read every decode, log2 and exp2 entry and every encode entry that the conversion can reach. Some encode entries cannot be reached with the real frame registers, because HLG at 1000 cd/m2 never exceeds 0.1 of the PQ peak and because PQ to HLG raises every dark component. The extremes cases load the same images and read the rest, so every word of both image sets reaches an output in some case. The generator prints the count per table and exits with status 1 when an entry is left unread or when the extremes miss any of these conditions: codes 0 and 4095, one channel zero, zero luminance, gain saturation and both exponent signs.
+The pixels of ``hlg_to_pq`` and ``pq_to_hlg`` are picked so that they read every decode, log2 and exp2 entry and every encode entry that the conversion can reach. Some encode entries cannot be reached with the real frame registers, because HLG at 1000 cd/m2 never exceeds 0.1 of the PQ peak and because PQ to HLG raises every dark component. The extremes cases load the same images and read the rest, so every word of both image sets reaches an output in some case. The top encode word of ``extremes_pq_to_hlg`` is raised so that its segment ends at code 4097. Floats just under 1.0 then interpolate past 4095, which the fitted tables never do, so the limit shows in every channel. ``extremes_hlg_to_pq`` also holds pixels whose green weight product or exponent product lies just below a step of its kept bits, so that a wrong carry there changes an output code. The generator prints the count per table and exits with status 1 when an entry is left unread or when the extremes miss any of these conditions: codes 0 and 4095, one channel zero, zero luminance, gain saturation and both exponent signs.
 
 .. list-table::
    :header-rows: 1

@@ -28,8 +28,20 @@ CASES = {
                            "extremes_pq_to_hlg"),
 }
 
-# cases that must use every table entry, with the extremes case that loads the same images
+# cases that must use every table entry, with the extremes case that loads the same images (but see
+# RAISED_TOP_CASE)
 FULL_COVERAGE = {"hlg_to_pq": "extremes_hlg_to_pq", "pq_to_hlg": "extremes_pq_to_hlg"}
+
+# The top encode segment of this case ends at code 4097 (unit 1/128 code), so that floats just
+# under 1.0 interpolate past 4095 and reach the encoder's limit. The fitted tables never do.
+RAISED_TOP_CASE = "extremes_pq_to_hlg"
+RAISED_TOP_END = 4097 * 128
+
+# Found by search over random pixels. Adding 128 to the green weight product, or 2 to the
+# exponent product, carries out of the dropped bits and changes an output code.
+CARRY_CASE = "extremes_hlg_to_pq"
+GREEN_CARRY_PIXELS = [[1386, 3820, 1647], [2106, 3585, 3322]]
+EXPONENT_CARRY_PIXELS = [[4062, 3304, 2479], [2111, 1161, 2785]]
 
 
 def candidate_pool(random):
@@ -85,6 +97,56 @@ def cover(model, images, registers, pool, required):
 def reachable(model, images, registers, pool):
     used = usage_sets(model, images, registers, pool)
     return {name: np.unique(used[name][used[name] >= 0]) for name in TABLE_SIZES}
+
+
+def raised_top(table):
+    words = np.array(table, dtype=np.int64)
+    base = words[-1] >> lane.ENCODE_BASE_SHIFT
+    words[-1] = (base << lane.ENCODE_BASE_SHIFT) | (RAISED_TOP_END - 2 * base)
+    return words
+
+
+def unlimited_codes(model, table, applied):
+    """Encoded codes before the limit to 4095, 0 outside the table's octaves."""
+    words = np.asarray(table, dtype=np.int64)
+    codes = []
+    for exponent, fraction in applied:
+        address, position = model.encode_address(exponent, fraction)
+        base = words[address] >> lane.ENCODE_BASE_SHIFT
+        slope = words[address] & ((1 << lane.ENCODE_BASE_SHIFT) - 1)
+        code = (2 * base + ((slope * position) >> model.width) + 64) >> 7
+        inside = (exponent >= lane.ENCODE_LOW_EXPONENT) & (exponent < lane.EXPONENT_BIAS)
+        codes.append(np.where(inside, code, 0))
+    return np.stack(codes, axis=1)
+
+
+def past_full_scale(model, images, registers, pixels):
+    trace = {}
+    model.run(images, registers, pixels, trace)
+    return unlimited_codes(model, images["encode"], trace["applied"]) > lane.CODE_MAX
+
+
+def carry_edges(model, images, registers):
+    """Whether each carry pixel still lies just below a step of its product."""
+    trace = {}
+    model.run(images, registers, np.array(GREEN_CARRY_PIXELS), trace)
+    _, green_fraction = trace["channels"][1]
+    green = ((1 << model.width) + green_fraction) * lane.LUMA_CONSTANTS[1]
+    trace = {}
+    model.run(images, registers, np.array(EXPONENT_CARRY_PIXELS), trace)
+    power = trace["logarithm"] * lane.signed(registers[0], 16)
+    return np.concatenate([(green & 0xFFF) >= 0x1000 - 128, (power & 0x7FFF) >= 0x8000 - 2])
+
+
+def edge_pixels(model, case, images, registers, pool):
+    """The carry pixels of the case, then two pool pixels per channel that encode past 4095."""
+    rows = [np.zeros((0, 3), dtype=int)]
+    if case == CARRY_CASE:
+        rows.append(np.array(GREEN_CARRY_PIXELS + EXPONENT_CARRY_PIXELS))
+    past = past_full_scale(model, images, registers, pool)
+    for channel in range(3):
+        rows.append(pool[np.flatnonzero(past[:, channel])[:2]])
+    return np.concatenate(rows)
 
 
 def fill_pixels(random, count):
@@ -145,6 +207,7 @@ def main():
     for case, (conversion, peak, narrow, override, _) in CASES.items():
         images[case] = tables.conversion_tables(conversion, narrow)
         registers[case] = override if override else tables.frame_registers(conversion, peak, narrow=narrow)
+    images[RAISED_TOP_CASE]["encode"] = raised_top(images[RAISED_TOP_CASE]["encode"])
 
     # inputs: cover every reachable entry, then the extremes cover the rest of the same images
     inputs = {}
@@ -165,7 +228,9 @@ def main():
             failures.append(f"{partner}: {sum(len(m) for m in missing.values())} entries left unused by {case} "
                             "cannot be reached")
         selected = np.concatenate([extreme_pixels(), partner_pool[chosen]])
-        inputs[partner] = np.concatenate([selected, fill_pixels(random, PIXELS - len(selected))])
+        # the edge pixels take the place of the last fill pixels, so the fill draws stay as they were
+        edges = edge_pixels(model, partner, images[partner], registers[partner], partner_pool)
+        inputs[partner] = np.concatenate([selected, edges, fill_pixels(random, PIXELS - len(selected))])[:PIXELS]
 
     root = pathlib.Path(arguments.out)
     usage = {}
@@ -212,8 +277,12 @@ def main():
         features.setdefault("zero luminance", []).append(bool((trace["luminance"][0] == 0).any()))
         features.setdefault("gain saturation", []).append(
             bool(((gain_exponent == lane.EXPONENT_MAX) & (gain_fraction == model.mask)).any()))
+        past = past_full_scale(model, images[case], registers[case], pixels)
+        features.setdefault("encode past 4095 in every channel", []).append(bool(past.any(axis=0).all()))
         features.setdefault("negative exponent", []).append(registers[case][0] >= 0x8000)
         features.setdefault("positive exponent", []).append(0 < registers[case][0] < 0x8000)
+    at_steps = carry_edges(model, images[CARRY_CASE], registers[CARRY_CASE])
+    features["carry pixels at their steps"] = [bool(at_steps.all())]
     for feature, seen in features.items():
         print(f"extremes: {feature}: {'yes' if any(seen) else 'no'}")
         if not any(seen):
