@@ -1,0 +1,118 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+VARIANT ?= base
+FLOW_THREADS ?= 6
+SIGNOFF_THREADS ?= 6
+
+# ORFS runs synthesis and hosts our own stages, which then see the same
+# platform and library settings. The platform's list of cells not to use
+# can only be widened on make's command line. DFFHQx4 joins it because it
+# has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/build/flow \
+  FLOW_VARIANT=$(VARIANT) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+RESULTS = build/flow/results/asap7/romblon/$(VARIANT)
+REPORTS = build/flow/reports/asap7/romblon/$(VARIANT)
+
+# A stage is one of our scripts in flow/scripts, run by openroad in ORFS's
+# environment with its log under build/flow/logs.
+stage = $(ORFS) run RUN_SCRIPT=flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: all ci ci-flow synth floorplan global-place place reports check-floorplan check-placed early bench cases model-test clean-flow
+
+all: place reports
+
+# SYNTHESIS
+# ORFS does not see a change of its own configuration, so a stale
+# netlist is cleared first.
+$(RESULTS)/1_synth.odb: $(wildcard rtl/*.sv) flow/config.mk
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+$(REPORTS)/1_3_cell_count.txt: $(RESULTS)/1_synth.odb flow/scripts/cell_count.tcl
+	$(call stage,cell_count,1_3_cell_count)
+
+synth: $(REPORTS)/1_3_cell_count.txt
+
+# FLOORPLAN
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/load.tcl
+	$(call stage,floorplan,2_1_floorplan)
+
+$(RESULTS)/2_2_pins.odb: $(RESULTS)/2_1_floorplan.odb flow/scripts/pins.tcl
+	$(call stage,pins,2_2_pins)
+
+$(RESULTS)/2_3_macros.odb: $(RESULTS)/2_2_pins.odb flow/scripts/macros.tcl
+	$(call stage,macros,2_3_macros)
+
+$(RESULTS)/2_4_pdn.odb: $(RESULTS)/2_3_macros.odb flow/scripts/pdn.tcl
+	$(call stage,pdn,2_4_pdn)
+
+$(RESULTS)/2_5_taps.odb: $(RESULTS)/2_4_pdn.odb flow/scripts/taps.tcl
+	$(call stage,taps,2_5_taps)
+
+$(RESULTS)/2_6_scan.odb: $(RESULTS)/2_5_taps.odb flow/scripts/scan.tcl
+	$(call stage,scan,2_6_scan)
+
+floorplan: $(RESULTS)/2_6_scan.odb
+
+# PLACEMENT
+$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_6_scan.odb flow/scripts/global_place.tcl $(wildcard constraints/*.sdc)
+	$(call stage,global_place,3_1_global_place)
+
+$(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1_global_place.odb flow/scripts/detail_place.tcl
+	$(call stage,detail_place,3_2_detail_place)
+
+$(RESULTS)/3_3_repair_func.odb: $(RESULTS)/3_2_detail_place.odb flow/scripts/repair_timing.tcl
+	MODE=func INPUT=3_2_detail_place.odb OUTPUT=3_3_repair_func.odb $(call stage,repair_timing,3_3_repair_func)
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_repair_func.odb flow/scripts/repair_timing.tcl
+	MODE=func_mbist INPUT=3_3_repair_func.odb OUTPUT=3_place.odb $(call stage,repair_timing,3_4_repair_func_mbist)
+
+global-place: $(RESULTS)/3_1_global_place.odb
+
+place: $(RESULTS)/3_place.odb
+
+reports: $(REPORTS)/1_3_cell_count.txt $(RESULTS)/3_place.odb flow/scripts/report_timing.tcl flow/scripts/report_ir.tcl
+	MODE=func $(call stage,report_timing,3_5_report_func)
+	MODE=func_mbist $(call stage,report_timing,3_6_report_func_mbist)
+	$(call stage,report_ir,3_7_report_ir)
+
+# CHECKS
+check-floorplan: $(RESULTS)/3_1_global_place.odb
+	python3 scripts/check_floorplan.py $(RESULTS)
+
+check-placed: $(RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py $(RESULTS) --placed 3_place.odb --legalized
+
+early: $(RESULTS)/3_1_global_place.odb
+	signoff run signoff/romblon.toml -j $(SIGNOFF_THREADS) --early $(RESULTS)/3_1_global_place.odb --out build/signoff-early
+
+# The bench runs beside the flow, which needs most of the time. Both run
+# to their end, whichever fails.
+ci:
+	$(MAKE) -k -j 2 bench ci-flow
+
+ci-flow: global-place
+	$(MAKE) early check-floorplan
+
+# MODEL AND BENCH
+cases:
+	python3 model/generate.py
+
+model-test:
+	python3 model/test_accuracy.py
+
+bench:
+	signoff run signoff/romblon.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff-bench
+
+clean-flow:
+	rm -rf build/flow/*/asap7/romblon/$(VARIANT)
+
+include flow/backend.mk
+include flow/checks.mk

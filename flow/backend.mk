@@ -1,0 +1,56 @@
+.PHONY: stitch cts route final
+
+# SCAN STITCHING
+$(RESULTS)/4_1_stitch.odb: $(RESULTS)/3_place.odb flow/scripts/scan_stitch.tcl
+	$(call stage,scan_stitch,4_1_stitch)
+
+stitch: $(RESULTS)/4_1_stitch.odb
+
+# CLOCK TREE
+# The tree and the at-speed repair come first, then hold in shift.
+$(RESULTS)/4_2_tree.odb: $(RESULTS)/4_1_stitch.odb flow/scripts/cts.tcl
+	$(call stage,cts,4_2_tree)
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_2_tree.odb flow/scripts/shift_hold.tcl
+	$(call stage,shift_hold,4_3_shift_hold)
+
+cts: $(RESULTS)/4_cts.odb
+
+# ROUTING
+$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_cts.odb flow/scripts/global_route.tcl
+	$(call stage,global_route,5_1_global_route)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_global_route.odb flow/scripts/detail_route.tcl
+	$(call stage,detail_route,5_2_detail_route)
+
+route: $(RESULTS)/5_route.odb
+
+# FINAL
+# Fill, the final database, DEF and netlist, then the GDS streamed by
+# the flow's own KLayout script with the platform's layer map.
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/scripts/final.tcl
+	$(call stage,final,6_1_final)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+final: $(RESULTS)/6_final.gds
+
+# LAYOUT PICTURES
+# The placed block is drawn from its DEF with the LEFs, cells as outlines
+# and macros filled. The routed block is drawn from the GDS.
+PYTHON_EXE ?= python3
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+  asap7sc7p5t_28_SL_1x_220121a fakeram7_256x34 fakeram7_256x32 fakeram7_64x28,--lef $(PLATFORM_LEF)/$(lef).lef)
+PICTURE_HIDDEN = M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 PLACEMENT_BLK \
+  M1.PIN M1.LABEL M1.OBS M2.OBS M3.OBS M4.PIN M4.LABEL M5.PIN M5.LABEL M9.PIN M9.LABEL \
+  LVTN.OBS LVTP.OBS SLVTN.OBS SLVTP.OBS
+
+runs/placed.png: $(RESULTS)/3_place.odb flow/scripts/layout_image.py flow/scripts/write_def.tcl
+	INPUT=3_place $(call stage,write_def,3_8_write_def)
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(RESULTS)/3_place.def $@ $(PICTURE_LEFS) \
+	  $(addprefix --hide ,$(PICTURE_HIDDEN)) --frame CELLS=#5577aa --color M4.OBS=#c04040
+
+runs/routed.png: $(RESULTS)/6_final.gds flow/scripts/layout_image.py
+	$(PYTHON_EXE) flow/scripts/layout_image.py $< $@ --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp

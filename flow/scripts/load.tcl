@@ -1,0 +1,92 @@
+proc results_path {name} {
+  return $::env(RESULTS_DIR)/$name
+}
+
+proc report_path {name} {
+  file mkdir $::env(REPORTS_DIR)
+  return $::env(REPORTS_DIR)/$name
+}
+
+# Liberty at both corners, the database and the mode's constraints.
+# The SRAM views are typical only, so the same file serves both corners.
+#
+# OpenSTA stops the clock at an ICG whose enable is held at 1, and in mbist
+# the BIST select holds every gate enable at 1, which leaves the lanes
+# untimed. The flow therefore times mbist as func_mbist: the func
+# constraints with the BIST select left free, which holds every path of
+# both modes.
+proc load_stage {database {mode func}} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+  define_corners slow fast
+  foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+
+  read_db [results_path $database]
+  if {$mode eq "func_mbist"} {
+    read_constraints func
+    unset_case_analysis [bist_select]
+  } else {
+    read_constraints $mode
+  }
+
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # The platform's clock wire estimate is 51 ohm/um, M5 has 19.
+  set_wire_rc -clock -layer M5
+
+  # Scan flops stay usable for sizing once they are in the netlist.
+  set dont_use {}
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {$pattern ne "SDF*"} {
+      lappend dont_use $pattern
+    }
+  }
+  set_dont_use $dont_use
+}
+
+# Reads the mode's SDC and stops on any name in it that matches nothing.
+proc read_constraints {mode} {
+  set log [report_path sdc_$mode.log]
+  sta::redirect_file_begin $log
+  set failed [catch {read_sdc constraints/romblon_$mode.sdc} message]
+  sta::redirect_file_end
+  set text [read [set channel [open $log]]]
+  close $channel
+  puts -nonewline $text
+  if {$failed} {
+    error "constraints/romblon_$mode.sdc: $message"
+  }
+  set misses [regexp -all -line {^.*(not found|matches nothing|no such).*$} $text]
+  if {$misses} {
+    error "constraints/romblon_$mode.sdc: $misses names match nothing (see $log)"
+  }
+}
+
+# The BIST select register, as the at-speed constraints name it.
+proc bist_select {} {
+  return [get_pins u_mbist/bist_active*/QN]
+}
+
+# Electrical repair must see every net switch, the test inputs too.
+proc lift_case_analysis {} {
+  foreach pin [list [get_ports test_mode] [get_ports scan_en] [bist_select]] {
+    catch {unset_case_analysis $pin}
+  }
+}
+
+# SDFH is the scan twin of DFFHQN at every size and threshold voltage.
+proc scan_twin {master_name} {
+  if {[regsub {^DFFHQN(x[0-9])_} $master_name {SDFH\1_} twin]} {
+    return $twin
+  }
+  return ""
+}
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
