@@ -24,6 +24,24 @@ REPORTS = build/flow/reports/asap7/romblon/$(VARIANT)
 # environment with its log under build/flow/logs.
 stage = $(ORFS) run RUN_SCRIPT=flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
+# SOURCE STAMPS
+# A stage depends on the content of its sources, not on their dates, so a
+# new checkout over a kept build folder redoes only what changed. A stamp
+# file is rewritten only when the checksums of its sources change.
+STAMPS = build/stamps
+
+define stamp
+$(STAMPS)/$(1).sha: $(2)
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,rtl,$(wildcard rtl/*.sv) flow/config.mk))
+$(eval $(call stamp,constraints,$(wildcard constraints/*.sdc)))
+$(foreach script,$(basename $(notdir $(wildcard flow/scripts/*.tcl))),$(eval $(call stamp,$(script),flow/scripts/$(script).tcl)))
+script = $(STAMPS)/$(1).sha
+
 .PHONY: all ci ci-flow synth floorplan global-place place reports check-floorplan check-placed early bench cases model-test clean-flow
 
 all: place reports
@@ -31,54 +49,54 @@ all: place reports
 # SYNTHESIS
 # ORFS does not see a change of its own configuration, so a stale
 # netlist is cleared first.
-$(RESULTS)/1_synth.odb: $(wildcard rtl/*.sv) flow/config.mk
+$(RESULTS)/1_synth.odb: $(STAMPS)/rtl.sha
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(REPORTS)/1_3_cell_count.txt: $(RESULTS)/1_synth.odb flow/scripts/cell_count.tcl
+$(REPORTS)/1_3_cell_count.txt: $(RESULTS)/1_synth.odb $(call script,cell_count)
 	$(call stage,cell_count,1_3_cell_count)
 
 synth: $(REPORTS)/1_3_cell_count.txt
 
 # FLOORPLAN
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/load.tcl
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(call script,floorplan) $(call script,load) $(call script,checks)
 	$(call stage,floorplan,2_1_floorplan)
 
-$(RESULTS)/2_2_pins.odb: $(RESULTS)/2_1_floorplan.odb flow/scripts/pins.tcl
+$(RESULTS)/2_2_pins.odb: $(RESULTS)/2_1_floorplan.odb $(call script,pins)
 	$(call stage,pins,2_2_pins)
 
-$(RESULTS)/2_3_macros.odb: $(RESULTS)/2_2_pins.odb flow/scripts/macros.tcl
+$(RESULTS)/2_3_macros.odb: $(RESULTS)/2_2_pins.odb $(call script,macros)
 	$(call stage,macros,2_3_macros)
 
-$(RESULTS)/2_4_pdn.odb: $(RESULTS)/2_3_macros.odb flow/scripts/pdn.tcl
+$(RESULTS)/2_4_pdn.odb: $(RESULTS)/2_3_macros.odb $(call script,pdn)
 	$(call stage,pdn,2_4_pdn)
 
-$(RESULTS)/2_5_taps.odb: $(RESULTS)/2_4_pdn.odb flow/scripts/taps.tcl
+$(RESULTS)/2_5_taps.odb: $(RESULTS)/2_4_pdn.odb $(call script,taps)
 	$(call stage,taps,2_5_taps)
 
-$(RESULTS)/2_6_scan.odb: $(RESULTS)/2_5_taps.odb flow/scripts/scan.tcl
+$(RESULTS)/2_6_scan.odb: $(RESULTS)/2_5_taps.odb $(call script,scan)
 	$(call stage,scan,2_6_scan)
 
 floorplan: $(RESULTS)/2_6_scan.odb
 
 # PLACEMENT
-$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_6_scan.odb flow/scripts/global_place.tcl $(wildcard constraints/*.sdc)
+$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_6_scan.odb $(call script,global_place) $(STAMPS)/constraints.sha
 	$(call stage,global_place,3_1_global_place)
 
-$(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1_global_place.odb flow/scripts/detail_place.tcl
+$(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1_global_place.odb $(call script,detail_place)
 	$(call stage,detail_place,3_2_detail_place)
 
-$(RESULTS)/3_3_repair_func.odb: $(RESULTS)/3_2_detail_place.odb flow/scripts/repair_timing.tcl
+$(RESULTS)/3_3_repair_func.odb: $(RESULTS)/3_2_detail_place.odb $(call script,repair_timing)
 	MODE=func INPUT=3_2_detail_place.odb OUTPUT=3_3_repair_func.odb $(call stage,repair_timing,3_3_repair_func)
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_repair_func.odb flow/scripts/repair_timing.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_repair_func.odb $(call script,repair_timing)
 	MODE=func_mbist INPUT=3_3_repair_func.odb OUTPUT=3_place.odb $(call stage,repair_timing,3_4_repair_func_mbist)
 
 global-place: $(RESULTS)/3_1_global_place.odb
 
 place: $(RESULTS)/3_place.odb
 
-reports: $(REPORTS)/1_3_cell_count.txt $(RESULTS)/3_place.odb flow/scripts/report_timing.tcl flow/scripts/report_ir.tcl
+reports: $(REPORTS)/1_3_cell_count.txt $(RESULTS)/3_place.odb
 	MODE=func $(call stage,report_timing,3_5_report_func)
 	MODE=func_mbist $(call stage,report_timing,3_6_report_func_mbist)
 	$(call stage,report_ir,3_7_report_ir)
@@ -109,7 +127,7 @@ model-test:
 	python3 model/test_accuracy.py
 
 bench:
-	signoff run signoff/romblon.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/romblon.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff-bench
 
 clean-flow:
 	rm -rf build/flow/*/asap7/romblon/$(VARIANT)

@@ -1,0 +1,15 @@
+Runs
+====
+
+Every run of the flow on the full-size design, in order. Timing is at the SS corner in ``func`` unless noted, with 5% OCV, 10% on the SRAMs' typical-only view and the specification's uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
+
+===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
+Run          Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)     Overflow    DRC       Cells      Area (um2)  Note
+===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
+synth-01     synthesis, width 16               n/a        n/a       n/a           n/a         n/a       66,925     8,847       45% SLVT; record synth-01-width
+synth-02     synthesis, width 16, LVT RVT      n/a        n/a       n/a           n/a         n/a       66,942     8,859       SLVT out of the mapping
+synth-03     synthesis, width 14, LVT RVT      n/a        n/a       n/a           n/a         n/a       62,666     8,247       width set to 14
+place-01     placement and repair              +109.0     0         +16.8 / +0.4  n/a         n/a       62,682     8,248       hold at SS / FF, ideal clocks
+place-02     global placement                  n/a        n/a       n/a           n/a         n/a       n/a        n/a         GPL-0305: diverged with a region for the ring node; record place-02-region
+place-03     placement and repair              +51.7      0         +16.6 / +0.3  n/a         n/a       57,615     7,419       constants across module edges; record place-03-placed
+===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
