@@ -402,6 +402,11 @@ Test vectors
      - 0x14E4
      - 0x966666
      - 0
+   * - ``hlg_to_pq_ootf_off``
+     - as ``hlg_to_pq``
+     - 0x0CCD (not used)
+     - 0x926666
+     - 1
    * - ``pq_to_hlg``
      - PQ decode, HLG encode
      - 0xF555

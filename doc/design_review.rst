@@ -34,7 +34,7 @@ Plan review
      - A core reset during a stall reaches no gated register, so stale beats and a stale table token leave after the reset
      - Serious
      - Every gate enable forced on and every SRAM enable blocked during core reset; minimum reset length covers the clearing
-     - ``test=resets``: core reset in a stall with a full pipeline and a token inside
+     - ``test=resets``: core reset in a stall with a full pipeline and a token inside; no stale beat leaves, the table is unchanged, and the four-state check passes
    * - DR-5
      - MBIST macro clocks stop when ``pix_out_ready`` is held low, so the comparators report false fails
      - Serious
@@ -82,7 +82,7 @@ Second reading
      - A core reset while a tagged beat is between the exponent unit and the encoder leaves later frames with the new exponent and the old rescale factor
      - Serious
      - The armed flag resets to 1, so the first SOF after any core reset is tagged and reloads every unit from the pending bank
-     - ``test=resets``: core reset with a tagged beat in flight, the next frame matching one set
+     - ``test=resets``: core reset swept from 10 to 24 cycles after the tagged SOF entered, every later frame matching the new set alone
    * - R-2
      - A core reset discards acknowledged table words while the burst status reports success
      - Serious
@@ -96,8 +96,8 @@ Second reading
    * - R-4
      - Pixels or table writes that arrive during a memory test read March data or are lost with a clean status
      - Serious
-     - From an accepted start until the macros are released, RUN is taken   ` as 0 and table words are refused (TABLE_REFUSED); a start needs an empty table queue
-     - `test=mbist``: a burst and RUN during the test, TABLE_REFUSED reported, no beat accepted
+     - From an accepted start until the macros are released, RUN is taken as 0 and table words are refused (TABLE_REFUSED); a start needs an empty table queue
+     - ``test=mbist``: a burst and RUN during the test, TABLE_REFUSED reported, no beat accepted until the test ends; a start with beats held in the output buffer is accepted and they leave after it
    * - R-5
      - A token that takes the slot of a waiting beat delays that beat, so the latency is no longer fixed
      - Minor

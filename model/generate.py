@@ -21,6 +21,8 @@ SEED = 2100
 CASES = {
     "hlg_to_pq": ("hlg_to_pq", 1000, False, None, "hlg_to_pq"),
     "hlg_to_pq_2000": ("hlg_to_pq", 2000, False, None, "hlg_to_pq"),
+    "hlg_to_pq_ootf_off": ("hlg_to_pq", 1000, False, tables.frame_registers("hlg_to_pq", 1000, ootf_off=True),
+                           "hlg_to_pq"),
     "pq_to_hlg": ("pq_to_hlg", 1000, False, None, "pq_to_hlg"),
     "pq_to_hlg_narrow": ("pq_to_hlg", 1000, True, None, "pq_to_hlg"),
     "extremes_hlg_to_pq": ("hlg_to_pq", 1000, False, (0x7FFF, tables.float_register(8.0), 0), "extremes_hlg_to_pq"),

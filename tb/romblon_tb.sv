@@ -14,6 +14,7 @@ module romblon_tb;
   localparam int RING_LOG = 65536;
   localparam int RECORDS = 4096;
   localparam int MINI_FRAME = 32;
+  localparam int OUTPUT_BEATS = 4;                 // output port register and three buffer entries
   localparam longint COMMIT_SETTLE_PS = 100000;   // commit copy after its frame, tag wait included
 
   localparam logic [7:0] COMMAND_WRITE = 8'h01;
@@ -181,6 +182,7 @@ module romblon_tb;
   bit          latency_check = 0;
   int          next_frame = 0;
   longint      frame_sof_ps [RECORDS];
+  longint      frame_sof_edge [RECORDS];   // edge that transfers the SOF at the input
   bit          mismatch_seen [BEATS];
 
   // statistics
@@ -549,7 +551,10 @@ module romblon_tb;
       sent.edge_index = core_cycle + 1;
       sent.time_ps = now_ps() + longint'(core_period * 500.0);
       sent_queue.push_back(sent);
-      if (beat.sof) frame_sof_ps[beat.frame % RECORDS] = sent.time_ps;
+      if (beat.sof) begin
+        frame_sof_ps[beat.frame % RECORDS] = sent.time_ps;
+        frame_sof_edge[beat.frame % RECORDS] = sent.edge_index;
+      end
       if (stat_first_input_ps < 0) stat_first_input_ps = sent.time_ps;
       stat_inputs++;
       if (beat.sof && int'(beat.frame) == hold_on_frame) begin
@@ -1683,10 +1688,51 @@ module romblon_tb;
       wait_drained(4000, "stream after a core reset in a stall");
     endtask
 
+    // Core reset while the tagged SOF of a new set is deep in the lane. The offset counts edges from the one
+    // that takes the SOF in to the first that samples core_rst_n low. The internal reset rises with the SOF
+    // at rank offset + 1, so offsets 10 to 24 place it across the exponent, rescale and encode loads.
+    task automatic core_reset_with_tag(input int offset);
+      int set;
+      int frame;
+      int new_frame;
+      longint entered;
+      set = 1 - shadow_set;
+      wait_commit_idle();
+      write_parameters(set);
+
+      // commit during a frame of the old set, so the next SOF is tagged and follows it without a gap
+      @(posedge core_clk);
+      queue_frame(next_window(MINI_FRAME), 448, frame);
+      while (frame_sof_edge[frame % RECORDS] < 0) @(posedge core_clk);
+      commit_parameters();
+      wait_commit_idle($sformatf("commit before a core reset at tag offset %0d", offset));
+      if (drive_queue.size() == 0) fail($sformatf("tag offset %0d: the commit landed after the old frame", offset));
+      queue_frame(next_window(MINI_FRAME), MINI_FRAME, new_frame);
+      queue_frame(next_window(MINI_FRAME), MINI_FRAME, frame);
+      while (frame_sof_edge[new_frame % RECORDS] < 0) @(negedge core_clk);
+      entered = frame_sof_edge[new_frame % RECORDS];
+
+      // core_reset drives core_rst_n low at the next negedge
+      while (core_cycle < entered + offset - 2) @(negedge core_clk);
+      driver_paused = 1;
+      core_reset(CORE_RESET_CYCLES);
+      if (core_reset_assert + 1 != entered + offset)
+        fail($sformatf("tag offset %0d: core_rst_n first sampled low %0d edges after the tagged SOF", offset,
+                       core_reset_assert + 1 - entered));
+      drive_queue.delete();
+      driver_paused = 0;
+      core_reset_settle();
+
+      // the first SOF after the reset loads the whole new set
+      commit_floor = commit_set.size() - 1;
+      stream_frames(2, MINI_FRAME, $sformatf("frames after a core reset at tag offset %0d", offset));
+    endtask
+
     task automatic test_resets();
       int kind;
       int length;
       int id;
+      int checked;
       bring_up();
       read_case("hlg_to_pq");
       read_alternate("hlg_to_pq_2000");
@@ -1775,6 +1821,15 @@ module romblon_tb;
         wait_drained(8000, $sformatf("random reset %0d of kind %0d", round, kind));
         clear_flags(STATUS_LOST);
       end
+
+      // core reset with a tagged beat in flight
+      set_pattern(VALID_ALWAYS, 100, READY_HIGH, 100);
+      checked = frames_checked;
+      for (int offset = 10; offset <= 24; offset++) core_reset_with_tag(offset);
+      commit_floor = -1;
+      note($sformatf("core reset with a tagged SOF in flight at offsets 10 to 24: %0d frames after the resets checked",
+                     frames_checked - checked));
+      clear_flags(STATUS_LOST);
 
       core_reset_in_stall();
 
@@ -2068,6 +2123,28 @@ module romblon_tb;
       ready_mode = READY_RANDOM;
       set_run(1);
       wait_drained(6000, "stream after a refused start with RUN low");
+
+      // start with beats waiting in the output buffer
+      set_pattern(VALID_ALWAYS, 100, READY_LOW, 0);
+      @(posedge core_clk);
+      queue_frame(random_below(BEATS), OUTPUT_BEATS, id);
+      while (drive_queue.size() > 0) @(posedge core_clk);
+      core_wait(PORT_LATENCY + 8);
+      if (pix_out_valid !== 1'b1) fail("no beat waiting at the output before the memory test");
+      set_run(0);
+      register_write(REGISTER_BIST, 32'h1);
+      wait_status(STATUS_BIST_PENDING, 32'h0, 2000, "start with beats in the output buffer");
+      register_expect(REGISTER_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY | STATUS_BIST_REFUSED,
+                      "start with beats in the output buffer");
+      wait_status(STATUS_BIST_DONE, STATUS_BIST_DONE, 6000, "memory test with beats in the output buffer");
+      register_expect(REGISTER_BIST_FAIL, 32'h0, 32'hffff_ffff, "memory test with beats in the output buffer");
+      if (sent_queue.size() != OUTPUT_BEATS)
+        fail($sformatf("%0d of %0d held beats left during the memory test with pix_out_ready low",
+                       OUTPUT_BEATS - sent_queue.size(), OUTPUT_BEATS));
+      ready_mode = READY_HIGH;
+      wait_drained(200, "beats held in the output buffer across the memory test");
+      note($sformatf("memory test with %0d beats held at the output: accepted, beats left after it", OUTPUT_BEATS));
+      foreach (table_loaded_valid[i]) table_loaded_valid[i] = 0;
     endtask
 
     // EXTREMES
@@ -2077,6 +2154,7 @@ module romblon_tb;
         cases.push_back(case_override);
       end else begin
         cases.push_back("extremes_hlg_to_pq");
+        cases.push_back("hlg_to_pq_ootf_off");
         cases.push_back("extremes_pq_to_hlg");
         cases.push_back("pq_to_hlg_narrow");
       end
@@ -2220,6 +2298,7 @@ module romblon_tb;
     // ring edges never meet core edges: the fraction stays clear of 0 and 0.5 ns
     ring_phase = real'(seed % 5) + 0.11 + 0.07 * real'(seed % 5);
     foreach (frame_sof_ps[i]) frame_sof_ps[i] = -1;
+    foreach (frame_sof_edge[i]) frame_sof_edge[i] = -1;
     foreach (table_loaded_valid[i]) table_loaded_valid[i] = 0;
     bench.note($sformatf("test %s, seed %0d, core period %0.3f ns, ring period %0.3f ns, ring phase %0.3f ns",
                    test_name, seed, core_period, ring_period, ring_phase));
