@@ -52,5 +52,9 @@ runs/placed.png: $(RESULTS)/3_place.odb flow/scripts/layout_image.py flow/script
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(RESULTS)/3_place.def $@ $(PICTURE_LEFS) \
 	  $(addprefix --hide ,$(PICTURE_HIDDEN)) --frame CELLS=#5577aa --color M4.OBS=#c04040
 
+# Signal layers M2 to M7 by their GDS numbers.
+ROUTED_COLORS = 20/0=\#4a78c2 30/0=\#c84a4a 40/0=\#3f9f4f 50/0=\#e09a2a 60/0=\#8a55b5 70/0=\#2ab0b8
+
 runs/routed.png: $(RESULTS)/6_final.gds flow/scripts/layout_image.py
-	$(PYTHON_EXE) flow/scripts/layout_image.py $< $@ --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+	$(PYTHON_EXE) flow/scripts/layout_image.py $< $@ --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  $(foreach color,$(ROUTED_COLORS),--only $(firstword $(subst =, ,$(color))) --color $(color))

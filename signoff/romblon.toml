@@ -61,6 +61,18 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
+# Scan ports at speed: the chain ends reach flops in every mode, and half
+# a period each way keeps those paths timed
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.5]
+
 # MACROS
 
 [[macro]]

@@ -6,9 +6,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # MACRO CLOCK PINS
-# The tree builder puts macros on a tree of their own, which clocked them
-# well before the registers that they share a gated clock with. Their pins
-# leave the gated nets for the tree and join its leaves afterwards.
+# The tree builder would put the macros on a tree of their own, apart from
+# the registers that share their gated clock. Their pins leave the gated
+# nets for the tree and join its leaves afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -18,13 +18,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATES
+# The RTL instantiates ICGx1, which needed 17 um of wire to the root
+# buffer of its branch and gave 84 ps edges at SS. Each gate takes the x4
+# size of the same cell.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+  }
+}
+
 # CLOCK TREE
 # LVT buffers throughout, with the clock wires estimated on M5, where
-# global routing keeps them. Non-default rules are left off because
-# timing repair on such a tree stopped with ODB-0445 on this kit.
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# global routing keeps them. Non-default rules are left off, because
+# timing repair after a tree that has them can stop with ODB-0445.
 clock_tree_synthesis \
-  -buf_list $tree_buffers \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
@@ -88,7 +97,9 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-# Each macro joins the leaf whose buffer stands nearest its clock pin.
+# Each macro joins the leaf whose buffer stands nearest its clock pin. The
+# leaves are all chosen before any macro is connected.
+set chosen {}
 dict for {inst net} $macro_clocks {
   set box [[$inst findITerm clk] getBBox]
   set x [$box xMin]
@@ -109,9 +120,35 @@ dict for {inst net} $macro_clocks {
   if {$best eq ""} {
     fail "no leaf of [$net getName] for [$inst getName]"
   }
-  [$inst findITerm clk] connect $best
+  dict set chosen $inst [list $best $x $y]
   puts [format "%-40s on %-40s %.1f um from its buffer" [$inst getName] [$best getName] \
     [expr {double($nearest) / $dbu}]]
+}
+
+# A macro's clock pin and its wire slowed the leaf's edges to 130 ps at
+# SS, so each macro gets a buffer of its own beside the pin, outside the
+# keep-out.
+dict for {inst choice} $chosen {
+  lassign $choice leaf x y
+  [$inst findITerm clk] connect $leaf
+  set name [string map {/ _} [$inst getName]]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+    -location [list [expr {double($x) / $dbu - $::env(MACRO_ROWS_HALO_X) - 1.0}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+}
+
+# CLOCK PORTS
+# Each clock port reached its tree's root buffers over up to 78 um of wire
+# from the port's BUFx2 driver, which gave 148 ps edges at SS. A buffer
+# beside each pin takes that wire.
+foreach port {core_clk ring_clk} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set die [$block getDieArea]
+  set pin_y [expr {$pin_y < [$die dy] / 2.0 / $dbu ? $pin_y + 3.0 : $pin_y - 3.0}]
+  insert_buffer -net $port -buffer_cell BUFx12_ASAP7_75t_L -location [list $pin_x $pin_y] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
 # LEGALIZATION

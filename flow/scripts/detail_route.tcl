@@ -11,8 +11,6 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M5-M6
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc [report_path 5_2_route_drc.rpt] \
   -save_guide_updates \
   -verbose 1

@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--layers", help="KLayout layer properties (.lyp)")
     parser.add_argument("--width", type=int, default=1000, help="image width in pixels")
     parser.add_argument("--hide", action="append", default=[], help="layer to leave out, by name (M9)")
+    parser.add_argument("--only", action="append", default=[], help="layer to show, all others left out")
     parser.add_argument("--color", action="append", default=[], help="solid fill for a layer, as NAME=#rrggbb")
     parser.add_argument("--frame", action="append", default=[], help="outline only for a layer, as NAME=#rrggbb")
     arguments = parser.parse_args()
@@ -32,6 +33,7 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
+    view.set_config("ghost-cells-visible", "false")
     view.load_layout(arguments.layout, options, True)
     if arguments.layers:
         view.load_layer_props(arguments.layers)
@@ -43,7 +45,7 @@ def main():
     for layer in view.each_layer():
         source = layer.source.split("@")[0]
         names = {layer.name, source, source.split(" ")[0]}
-        if names & set(arguments.hide):
+        if names & set(arguments.hide) or (arguments.only and not names & set(arguments.only)):
             layer.visible = False
         for name in names & set(colors):
             color = int(colors[name].lstrip("#"), 16)
