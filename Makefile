@@ -127,7 +127,7 @@ model-test:
 	python3 model/test_accuracy.py
 
 bench:
-	signoff run signoff/romblon.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run signoff/romblon.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 clean-flow:
 	rm -rf build/flow/*/asap7/romblon/$(VARIANT)

@@ -145,7 +145,16 @@ Every register is a scan flop (SDFH, which has only QN, so chains invert), stitc
 Floorplan
 ---------
 
-The die is a rectangle twice as wide as it is tall, sized for 54% utilization of cells and macros over the core. The planning estimate of about 6,000 um2 of cells and 4,708 um2 of macros gives a core of 10,708 / 0.54 = 19,830 um2, that is 199 um by 100 um. The trial synthesis recomputes it, and the outline is fixed at RTL freeze.
+The die is a rectangle twice as wide as it is tall, sized for 54% utilization of cells and macros over the core. The planning estimate of about 6,000 um2 of cells and 4,708 um2 of macros gave a core of 10,708 / 0.54 = 19,830 um2, that is 199 um by 100 um. The trial synthesis at ``MANTISSA_WIDTH`` 14 recomputed it from 7,419 um2 of cells, counted with every flop at the area of its scan flop, which gives the outline below. It is fixed from the RTL freeze on.
+
+============  ======================  ======================
+Outline       Width x height (um)     Area (um2)
+============  ======================  ======================
+Die           222.48 x 111.24         24,749
+Core          218.16 x 106.92         23,325
+============  ======================  ======================
+
+The core keeps a margin of 2.16 um (eight rows) inside the die on each side. Cells and macros fill 54.13% of the core at the floorplan.
 
 Data flows west to east along the long side.
 
@@ -158,6 +167,11 @@ Power and layers
 ----------------
 
 Signals route on M2 to M7. Cells are LVT and RVT, with SLVT for at most 25% of cells. The grid has rails on M1 and M2 and straps on M8 and M9, with the block's supply pins on M9, and only the intermediate straps that the drop needs, so signal tracks are kept. Each macro gets a macro grid reaching its M4 supply pins. Static drop stays within 2% per rail, counting 1.5 mW for each 256-word macro and 0.6 mW for each 64-word macro on top of the cells' power (macros alone: 12 x 1.5 + 4 x 0.6 = 20.4 mW).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 245470a, whose ``rtl/`` has not changed since. The placed and routed runs after it met timing with no RTL change. A later RTL change needs a reason from a report, the review table or a failing test.
 
 Verification
 ------------

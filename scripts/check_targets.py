@@ -1,0 +1,204 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+try:
+    import odb
+except ImportError:
+    # odb lives inside openroad, which runs this script again under its
+    # own Python.
+    os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", "-threads", "1", *sys.argv])
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+RESULTS = os.path.join(ROOT, "build/flow/results/asap7/romblon/base")
+
+# TARGETS
+# The core was sized for 54% at the floorplan. The tree, hold buffers and
+# timing repair then add cells into the same core, so the routed figure
+# may rise by up to 6 points (about 17% more cell area) and never fall by
+# more than 1.
+UTILIZATION = 54.0
+UTILIZATION_BELOW = 1.0
+UTILIZATION_ABOVE = 6.0
+SLVT_SHARE = 25.0
+CHAINS = 8
+CHAIN_SPREAD = 5.0
+PHYSICAL = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
+
+results = []
+
+
+def check(name, passed, detail):
+    results.append(passed)
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+
+def finish():
+    failed = results.count(False)
+    print(f"{results.count(True)} passed, {failed} failed")
+    sys.exit(1 if failed or not results else 0)
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def is_physical(master):
+    return master.getType() in PHYSICAL or master.isFiller() or master.isEndCap()
+
+
+def is_register(master):
+    return not master.isBlock() and master.findMTerm("CLK") is not None and master.findMTerm("GCLK") is None
+
+
+def is_scan_flop(master):
+    return master.getName().startswith("SDFH") and master.findMTerm("SI") is not None
+
+
+def signal_pins(inst, direction):
+    return [iterm for iterm in inst.getITerms()
+            if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getIoType() == direction]
+
+
+# UTILIZATION AND THRESHOLD VOLTAGES
+def check_cells(block):
+    core = block.getCoreArea()
+    core_area = microns(block, core.dx()) * microns(block, core.dy())
+    used = 0.0
+    cells = 0
+    slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if is_physical(master):
+            continue
+        used += microns(block, master.getWidth()) * microns(block, master.getHeight())
+        if master.isBlock():
+            continue
+        cells += 1
+        if master.getName().endswith("_SL"):
+            slvt += 1
+    if core_area <= 0 or cells == 0:
+        check("utilization", False, "the database has no core or no cells")
+        return
+    utilization = 100.0 * used / core_area
+    low, high = UTILIZATION - UTILIZATION_BELOW, UTILIZATION + UTILIZATION_ABOVE
+    check("utilization", low <= utilization <= high,
+          f"{utilization:.2f}% of the {core_area:.0f} um2 core (cells and macros, no fill, taps or end caps); "
+          f"floorplan {UTILIZATION}%, allowed {low:.0f} to {high:.0f}%")
+    share = 100.0 * slvt / cells
+    check("slvt share", share <= SLVT_SHARE, f"{slvt} of {cells} cells, {share:.2f}%, at most {SLVT_SHARE:.0f}%")
+
+
+# SCAN CHAINS
+# From scan_in the chain is traced through buffers and inverters to the
+# next SI pin, then on from that flop's QN, until it reaches scan_out.
+def next_stage(net, scan_out):
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        if any(bterm.getName() == scan_out for bterm in net.getBTerms()):
+            found.append(scan_out)
+        for iterm in net.getITerms():
+            if iterm.getIoType() != "INPUT":
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if is_scan_flop(master):
+                if iterm.getMTerm().getName() == "SI":
+                    found.append(inst)
+                continue
+            inputs = signal_pins(inst, "INPUT")
+            outputs = signal_pins(inst, "OUTPUT")
+            if not master.isBlock() and len(inputs) == 1 and len(outputs) == 1:
+                pending.append(outputs[0].getNet())
+    return found
+
+
+def trace_chain(block, chain):
+    scan_in = block.findBTerm(f"scan_in[{chain}]")
+    scan_out = f"scan_out[{chain}]"
+    if scan_in is None or block.findBTerm(scan_out) is None:
+        return None, f"chain {chain} has no scan_in or scan_out port"
+    members = []
+    visited = set()
+    net = scan_in.getNet()
+    while True:
+        found = next_stage(net, scan_out)
+        if not found:
+            return members, f"chain {chain} ends after {len(members)} stages without reaching {scan_out}"
+        if len(found) > 1:
+            return members, f"chain {chain} branches after {len(members)} stages"
+        if found[0] == scan_out:
+            return members, None
+        inst = found[0]
+        if inst.getId() in visited:
+            return members, f"chain {chain} loops at {inst.getName()}"
+        visited.add(inst.getId())
+        members.append(inst)
+        net = inst.findITerm("QN").getNet()
+
+
+def check_scan(block):
+    registers = [inst for inst in block.getInsts() if is_register(inst.getMaster())]
+    plain = [f"{inst.getName()} ({inst.getMaster().getName()})" for inst in registers if not is_scan_flop(inst.getMaster())]
+
+    lengths = []
+    problems = []
+    chained = set()
+    for chain in range(CHAINS):
+        members, problem = trace_chain(block, chain)
+        if problem:
+            problems.append(problem)
+        if members is not None:
+            lengths.append(len(members))
+            chained.update(inst.getId() for inst in members)
+    extra = sorted(b.getName() for b in block.getBTerms() if b.getName().startswith("scan_in[")
+                   and int(b.getName()[8:-1]) >= CHAINS)
+    check("scan chains", not problems and not extra and len(lengths) == CHAINS,
+          f"{CHAINS} chains from scan_in to scan_out" if not problems and not extra
+          else "; ".join(problems + [f"unexpected port {name}" for name in extra]))
+
+    if lengths and min(lengths) > 0:
+        spread = 100.0 * (max(lengths) - min(lengths)) / min(lengths)
+        check("chain lengths", spread <= CHAIN_SPREAD and not problems,
+              f"{min(lengths)} to {max(lengths)} stages ({', '.join(map(str, lengths))}), "
+              f"spread {spread:.2f}%, at most {CHAIN_SPREAD:.0f}%")
+    else:
+        check("chain lengths", False, f"no complete chain to measure ({lengths})")
+
+    unchained = [inst.getName() for inst in registers if inst.getId() not in chained]
+    detail = f"{len(registers)} registers, all SDFH and on a chain"
+    if plain or unchained or not registers:
+        detail = (f"{len(registers)} registers; {len(plain)} not scan flops {plain[:3]}; "
+                  f"{len(unchained)} on no chain {unchained[:3]}")
+    check("scan flops", registers and not plain and not unchained, detail)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds the final database to the targets that sign-off does not judge.")
+    parser.add_argument("database", nargs="?", default=os.path.join(RESULTS, "6_final.odb"))
+    arguments = parser.parse_args(sys.argv[1:])
+
+    if not os.path.exists(arguments.database):
+        check("database", False, f"{arguments.database} is missing")
+        finish()
+    db = odb.dbDatabase.create()
+    try:
+        odb.read_db(db, arguments.database)
+        block = db.getChip().getBlock()
+    except Exception as error:
+        check("database", False, f"{arguments.database} could not be read: {error}")
+        finish()
+    print(f"database: {arguments.database}")
+    check_cells(block)
+    check_scan(block)
+    finish()
+
+
+main()
