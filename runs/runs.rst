@@ -12,4 +12,5 @@ synth-03     synthesis, width 14, LVT RVT      n/a        n/a       n/a         
 place-01     placement and repair              +109.0     0         +16.8 / +0.4  n/a         n/a       62,682     8,248       hold at SS / FF, ideal clocks
 place-02     global placement                  n/a        n/a       n/a           n/a         n/a       n/a        n/a         GPL-0305: diverged with a region for the ring node; record place-02-region
 place-03     placement and repair              +51.7      0         +16.6 / +0.3  n/a         n/a       57,615     7,419       constants across module edges; record place-03-placed
+route-01     routed, GDS, full sign-off        +34.5      0         +6.6 (FF)     0           294       62,773     8,346       SIGNOFF FAIL: drc, sdc, rtl, record; record route-01-signoff
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
