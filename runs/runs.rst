@@ -13,4 +13,6 @@ place-01     placement and repair              +109.0     0         +16.8 / +0.4
 place-02     global placement                  n/a        n/a       n/a           n/a         n/a       n/a        n/a         GPL-0305: diverged with a region for the ring node; record place-02-region
 place-03     placement and repair              +51.7      0         +16.6 / +0.3  n/a         n/a       57,615     7,419       constants across module edges; record place-03-placed
 route-01     routed, GDS, full sign-off        +34.5      0         +6.6 (FF)     0           294       62,773     8,346       SIGNOFF FAIL: drc, sdc, rtl, record; record route-01-signoff
+route-02     routed, GDS, full sign-off        +35.5      0         +7.1 (FF)     0           553       62,773     8,346       M8 straps 0.544 um; drc M7.W.3, rtl open; record route-02-grid
+keep         placement, rtl check only         n/a        n/a       n/a           0           n/a       62,698     n/a         without SYNTH_OPT_HIER; rtl still fails on register names
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
