@@ -1,26 +1,26 @@
 .PHONY: stitch cts route final
 
 # SCAN STITCHING
-$(RESULTS)/4_1_stitch.odb: $(RESULTS)/3_place.odb flow/scripts/scan_stitch.tcl
+$(RESULTS)/4_1_stitch.odb: $(RESULTS)/3_place.odb $(call script,scan_stitch)
 	$(call stage,scan_stitch,4_1_stitch)
 
 stitch: $(RESULTS)/4_1_stitch.odb
 
 # CLOCK TREE
 # The tree and the at-speed repair come first, then hold in shift.
-$(RESULTS)/4_2_tree.odb: $(RESULTS)/4_1_stitch.odb flow/scripts/cts.tcl
+$(RESULTS)/4_2_tree.odb: $(RESULTS)/4_1_stitch.odb $(call script,cts)
 	$(call stage,cts,4_2_tree)
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/4_2_tree.odb flow/scripts/shift_hold.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_2_tree.odb $(call script,shift_hold)
 	$(call stage,shift_hold,4_3_shift_hold)
 
 cts: $(RESULTS)/4_cts.odb
 
 # ROUTING
-$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_cts.odb flow/scripts/global_route.tcl
+$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_cts.odb $(call script,global_route)
 	$(call stage,global_route,5_1_global_route)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_global_route.odb flow/scripts/detail_route.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_global_route.odb $(call script,detail_route)
 	$(call stage,detail_route,5_2_detail_route)
 
 route: $(RESULTS)/5_route.odb
@@ -28,7 +28,7 @@ route: $(RESULTS)/5_route.odb
 # FINAL
 # Fill, the final database, DEF and netlist, then the GDS streamed by
 # the flow's own KLayout script with the platform's layer map.
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/scripts/final.tcl
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call script,final)
 	$(call stage,final,6_1_final)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
@@ -47,7 +47,7 @@ PICTURE_HIDDEN = M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 PLACEMENT_BL
   M1.PIN M1.LABEL M1.OBS M2.OBS M3.OBS M4.PIN M4.LABEL M5.PIN M5.LABEL M9.PIN M9.LABEL \
   LVTN.OBS LVTP.OBS SLVTN.OBS SLVTP.OBS
 
-runs/placed.png: $(RESULTS)/3_place.odb flow/scripts/layout_image.py flow/scripts/write_def.tcl
+runs/placed.png: $(RESULTS)/3_place.odb flow/scripts/layout_image.py $(call script,write_def)
 	INPUT=3_place $(call stage,write_def,3_8_write_def)
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(RESULTS)/3_place.def $@ $(PICTURE_LEFS) \
 	  $(addprefix --hide ,$(PICTURE_HIDDEN)) --frame CELLS=#5577aa --color M4.OBS=#c04040

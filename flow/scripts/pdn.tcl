@@ -18,14 +18,20 @@ define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 6.48 -offset 1.08
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.4 -pitch 5.4 -offset 2.16
+# The stacked vias from M5 to M8 leave an M6 pad as tall as the M8 strap
+# is wide, and M6 may be at most 0.64 um wide across its direction
+# (M6.W.2), so the M8 straps stay narrower than that.
+add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 0.4 -pitch 5.4 -offset 2.16
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.32
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stacked vias need wider cut pitches than pdngen's defaults to meet
-# the V6 and V8 spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
+# the V6 and V8 spacing rules. From M5 to M8 the 88 nm pitch across the
+# strap leaves two columns of cuts and M7 pads 120 nm wide. Three columns
+# at 80 nm gave pads 192 nm wide, an even multiple of the 32 nm minimum,
+# which M7.W.3 forbids on pads shorter than 641 nm.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.088 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
