@@ -15,4 +15,5 @@ place-03     placement and repair              +51.7      0         +16.6 / +0.3
 route-01     routed, GDS, full sign-off        +34.5      0         +6.6 (FF)     0           294       62,773     8,346       SIGNOFF FAIL: drc, sdc, rtl, record; record route-01-signoff
 route-02     routed, GDS, full sign-off        +35.5      0         +7.1 (FF)     0           553       62,773     8,346       M8 straps 0.544 um; drc M7.W.3, rtl open; record route-02-grid
 keep         placement, rtl check only         n/a        n/a       n/a           0           n/a       62,698     n/a         without SYNTH_OPT_HIER; rtl still fails on register names
+route-03     routed, GDS, full sign-off        +34.6      0         +6.2 (FF)     0           0         62,774     8,346       cut pitch 88 nm; open: rtl, record; record route-03-signoff
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

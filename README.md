@@ -6,23 +6,23 @@ Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its 
 
 ## Status
 
-The design is **not signed off**. It is routed to GDS. The last full sign-off run, route-02 in [runs/](runs/runs.rst), passed 26 checks and left three failed or open: `drc` (553 markers of one rule, M7.W.3, on the power grid's stacked vias), `rtl` (register names of unpacked arrays differ between the netlist and the RTL) and `record`. Their causes and the fixes in progress are in the run records, and each open item stands in [signoff/pending](signoff/pending). The figures below come from route-02, on the RTL of commit 245470a and the flow of commit 8aa6e8c with the grid change recorded in route-02.
+The design is **not signed off**. It is routed to GDS. The last full sign-off run, route-03 in [runs/](runs/runs.rst), passed 27 checks. Two stay open and stand in [signoff/pending](signoff/pending): `rtl`, because registers held in unpacked arrays carry other names in the netlist than in the RTL, so the comparison with the RTL cannot pair them (route-02), and `record`, whose file `runs/signoff.csv` is written by a run with `--record`. The figures below come from route-03, on the RTL of commit 245470a and the flow of commit c106bc2.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 2 pixels per cycle | 2,000 pixels per kcycle | route-02, bench `test=workload` |
-| Latency | at most 34 core cycles | 28 | route-02, bench `test=workload` |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +35.5 ps at SS, hold +7.1 ps at FF, all three modes | route-02 |
-| Cells | about 48,000 (ceiling 96,000) | 57,615 after synthesis at `MANTISSA_WIDTH` 14 | route-02 |
-| Outline | width twice the height, 54% | die 222.48 x 111.24 um, 54.1% at the floorplan, 56.7% routed | route-02 |
-| Static IR drop | within 2% per rail | 1.69% (estimate: the macros are abstracts with typical views) | route-02 |
-| SLVT share | at most 25% of cells | 0% | route-02 |
-| Routing | signals M2 to M7, supplies M8 and M9 | signals M2 to M7, no router violation | route-02 |
-| MBIST | March C- on 16 macros within 4,000 cycles | 2,620 cycles (upper bound seen over the ring) | route-02, bench `test=mbist` |
-| Scan | 8 chains within 5% | 8 chains of 830 and 831 flops; shift simulation passes | route-01 |
-| DRC, LVS | no error beyond a stock block's | DRC: 553 markers of M7.W.3; LVS passes | route-02 |
+| Throughput | 2 pixels per cycle | 2,000 pixels per kcycle | route-03, bench `test=workload` |
+| Latency | at most 34 core cycles | 28 | route-03, bench `test=workload` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +34.6 ps at SS, hold +6.2 ps at FF, all three modes | route-03 |
+| Cells | about 48,000 (ceiling 96,000) | 57,615 after synthesis at `MANTISSA_WIDTH` 14 | route-03 |
+| Outline | width twice the height, 54% | die 222.48 x 111.24 um, 54.1% at the floorplan, 56.7% routed | route-03 |
+| Static IR drop | within 2% per rail | 1.85% (estimate: the macros are abstracts with typical views) | route-03 |
+| SLVT share | at most 25% of cells | 0% | route-03 |
+| Routing | signals M2 to M7, supplies M8 and M9 | signals M2 to M7, no router violation | route-03 |
+| MBIST | March C- on 16 macros within 4,000 cycles | 2,620 cycles (upper bound seen over the ring) | route-03, bench `test=mbist` |
+| Scan | 8 chains within 5% | 8 chains of 830 and 831 flops; shift simulation passes | route-03 (`faults`), route-01 |
+| DRC, LVS | no error beyond a stock block's | DRC clean on the 56 windows checked; LVS passes | route-03 |
 
-Closed: the specification, the bit-exact model, the RTL (frozen at 245470a), the testbench (99.4% of lines and 98.5% of branches covered, 30 of 30 and 19 of 20 mutants caught), the constraints of the three modes, placement, scan, the clock tree, routing and GDS, and the project's own checks (four-state reset check, scan shift simulation, floorplan and target checks), each shown to fail on a planted fault. Open: the three checks above, the cell count over the plan, and the ring node's position, all in `signoff/pending`.
+Closed: the specification, the bit-exact model, the RTL (frozen at 245470a), the testbench (99.4% of lines and 98.5% of branches covered, 30 of 30 and 19 of 20 mutants caught), the constraints of the three modes, placement, scan, the clock tree, routing and GDS, and the project's own checks (four-state reset check, scan shift simulation, floorplan and target checks), each shown to fail on a planted fault. Open: `rtl` and `record`, the cell count over the plan, and the ring node's position, all in `signoff/pending`. `make signoff` has not yet been run from a clean checkout.
 
 ## Tools
 
