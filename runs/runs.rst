@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow on the full-size design, in order. Timing is at the SS corner in ``func`` unless noted, with 5% OCV, 10% on the SRAMs' typical-only view and the specification's uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
+Every run of the flow on the full-size design, in order. ``runs/signoff.csv`` holds the main figures of route-04 and is written by ``signoff run signoff/romblon.toml --record``. Timing is at the SS corner in ``func`` unless noted, with 5% OCV, 10% on the SRAMs' typical-only view and the specification's uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
 
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
 Run          Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)     Overflow    DRC       Cells      Area (um2)  Note
@@ -16,4 +16,5 @@ route-01     routed, GDS, full sign-off        +34.5      0         +6.6 (FF)   
 route-02     routed, GDS, full sign-off        +35.5      0         +7.1 (FF)     0           553       62,773     8,346       M8 straps 0.544 um; drc M7.W.3, rtl open; record route-02-grid
 keep         placement, rtl check only         n/a        n/a       n/a           0           n/a       62,698     n/a         without SYNTH_OPT_HIER; rtl still fails on register names
 route-03     routed, GDS, full sign-off        +34.6      0         +6.2 (FF)     0           0         62,774     8,346       cut pitch 88 nm; open: rtl, record; record route-03-signoff
+route-04     full sign-off with --record       +34.6      0         +6.2 (FF)     0           0         62,774     8,346       route-03's database; 28 pass, rtl open; writes runs/signoff.csv
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

@@ -6,7 +6,7 @@ Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its 
 
 ## Status
 
-The design is **not signed off**. It is routed to GDS. The last full sign-off run, route-03 in [runs/](runs/runs.rst), passed 27 checks. Two stay open and stand in [signoff/pending](signoff/pending): `rtl`, because registers held in unpacked arrays carry other names in the netlist than in the RTL, so the comparison with the RTL cannot pair them (route-02), and `record`, whose file `runs/signoff.csv` is written by a run with `--record`. The figures below come from route-03, on the RTL of commit 245470a and the flow of commit c106bc2.
+The design is **not signed off**. It is routed to GDS. The last full sign-off run, route-04 in [runs/](runs/runs.rst) on the database of route-03, passed 28 checks and recorded its figures in `runs/signoff.csv`. One check stays open and stands in [signoff/pending](signoff/pending): `rtl`, because registers held in unpacked arrays carry other names in the netlist than in the RTL, so the comparison with the RTL cannot pair them (route-02). That run also failed `record` on the pending row of the file it was writing, which is now removed. The figures below come from route-03, on the RTL of commit 245470a and the flow of commit c106bc2.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -22,7 +22,7 @@ The design is **not signed off**. It is routed to GDS. The last full sign-off ru
 | Scan | 8 chains within 5% | 8 chains of 830 and 831 flops; shift simulation passes | route-03 (`faults`), route-01 |
 | DRC, LVS | no error beyond a stock block's | DRC clean on the 56 windows checked; LVS passes | route-03 |
 
-Closed: the specification, the bit-exact model, the RTL (frozen at 245470a), the testbench (99.4% of lines and 98.5% of branches covered, 30 of 30 and 19 of 20 mutants caught), the constraints of the three modes, placement, scan, the clock tree, routing and GDS, and the project's own checks (four-state reset check, scan shift simulation, floorplan and target checks), each shown to fail on a planted fault. Open: `rtl` and `record`, the cell count over the plan, and the ring node's position, all in `signoff/pending`. `make signoff` has not yet been run from a clean checkout.
+Closed: the specification, the bit-exact model, the RTL (frozen at 245470a), the testbench (99.4% of lines and 98.5% of branches covered, 30 of 30 and 19 of 20 mutants caught), the constraints of the three modes, placement, scan, the clock tree, routing and GDS, and the project's own checks (four-state reset check, scan shift simulation, floorplan and target checks), each shown to fail on a planted fault. Open: `rtl`, the cell count over the plan, and the ring node's position, all in `signoff/pending`. `make signoff` has not yet been run from a clean checkout.
 
 ## Tools
 
