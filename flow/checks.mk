@@ -1,4 +1,4 @@
-.PHONY: signoff signoff-run xcheck scan-shift check-targets
+.PHONY: signoff signoff-run xcheck scan-shift check-targets clock-report
 
 # OWN CHECKS
 xcheck:
@@ -10,6 +10,11 @@ scan-shift: $(RESULTS)/6_final.odb
 check-targets: $(RESULTS)/6_final.odb
 	python3 scripts/check_targets.py $(RESULTS)/6_final.odb
 
+# Clock latency and skew per clock, corner and region of the final layout,
+# in the reports folder as 6_clock_latency.txt.
+clock-report: $(RESULTS)/6_final.odb
+	$(call stage,report_clock,6_3_report_clock)
+
 # SIGN-OFF
 # From a clean checkout to the GDS, then the sign-off command and our own
 # checks. Each check runs to its end whichever fails, and the target
@@ -18,4 +23,4 @@ signoff-run: final
 	signoff run signoff/romblon.toml -j 8 --out build/signoff
 
 signoff: final
-	$(MAKE) -k signoff-run xcheck scan-shift check-targets
+	$(MAKE) -k signoff-run xcheck scan-shift check-targets clock-report
