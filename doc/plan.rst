@@ -171,7 +171,14 @@ Signals route on M2 to M7. Cells are LVT and RVT, with SLVT for at most 25% of c
 RTL freeze
 ----------
 
-The RTL is frozen at commit 245470a, whose ``rtl/`` has not changed since. The placed and routed runs after it met timing with no RTL change. A later RTL change needs a reason from a report, the review table or a failing test.
+The RTL is frozen at commit 245470a. The placed and routed runs after it met timing with no RTL change. A later RTL change needs a reason from a report, the review table or a failing test.
+
+Changes after the freeze, each with its reason:
+
+- Registers held in unpacked arrays (the RGB delay line, the MBIST address and compare delays, the output buffer, the input skid buffer, the table slots and order queue, the token ranks) are packed arrays, so synthesis infers no memory. Reason: the sign-off comparison of the routed netlist with the RTL (``rtl``, runs route-01 to route-04) could not pair about 850 registers, whose names synthesis had changed through memory inference, widening and a copied read pointer. No function changes.
+- The ring node's burst curve is read from the register address byte, which is loaded in the same cycle from the same byte; the second register was a copy that synthesis merged. The top byte of the read value and the luminance products keep their flops (``keep``), because synthesis merged or removed flops with a constant or shared next state, which then started from another state than the RTL's. Same reason and runs.
+
+With these changes the comparison with the RTL proves all 6,504 registers and 85 outputs equal on the synthesized netlist (trial run fix-rtl in the run table).
 
 Verification
 ------------

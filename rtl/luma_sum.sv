@@ -57,6 +57,10 @@ module luma_sum #(
       .carry  (carry)
     );
 
+    // Some product bits are constant for a constant weight. keep holds
+    // their flops, so the netlist starts from the same state as the RTL
+    // rather than from a removed flop's constant.
+    (* keep *)
     always_ff @(posedge clk) begin
       product_sum_5[c]   <= sum;
       product_carry_5[c] <= carry;

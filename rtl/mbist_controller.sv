@@ -33,9 +33,11 @@ module mbist_controller (
   logic [1:0] read;
   logic [1:0] write;
   logic [1:0] data;
-  logic [7:0] address [2];
-  logic [1:0] read_delay [2];
-  logic [1:0] expect_delay [2];
+  // Packed arrays, so that no memory is inferred and every flop keeps its
+  // name through synthesis.
+  logic [1:0][7:0] address;
+  logic [1:0][1:0] read_delay;
+  logic [1:0][1:0] expect_delay;
   logic       drain;
 
   // HANDSHAKE

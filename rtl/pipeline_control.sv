@@ -56,8 +56,8 @@ module pipeline_control
   logic [LANE_DEPTH:1]  rank_eol;
   logic [TAG_DEPTH:1]   rank_tag;
   logic [TOKEN_DEPTH:1] rank_token;
-  logic [1:0]           rank_slot  [1:TOKEN_DEPTH];
-  logic [1:0]           rank_curve [1:TOKEN_DEPTH];
+  logic [TOKEN_DEPTH:1][1:0] rank_slot;    // packed: no memory is inferred
+  logic [TOKEN_DEPTH:1][1:0] rank_curve;
 
   logic       beat_enters;
   logic       token_enters;

@@ -8,7 +8,9 @@ module rgb_delay #(
   output logic [WIDTH-1:0] data_out
 );
 
-  logic [WIDTH-1:0] stage [DEPTH];
+  // A packed array, so that no memory is inferred and every flop keeps
+  // its name through synthesis.
+  logic [DEPTH-1:0][WIDTH-1:0] stage;
 
   always_ff @(posedge clk) begin
     stage[0] <= data_in;

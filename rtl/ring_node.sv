@@ -218,10 +218,11 @@ module ring_node #(
   logic        table_idle;
   logic        table_answer;
   logic        small_table;
-  logic [1:0]  burst_curve;
+  logic [1:0]  burst_curve;          // the burst's curve, from the address byte
   logic [7:0]  entry;
   logic [31:0] slot_bytes;
 
+  assign burst_curve = register_address[1:0];
   assign small_table = (burst_curve == 2'd1) | (burst_curve == 2'd2);
   assign slot_byte = slot_phase & frame_more & ~status_now;
   assign word_complete = slot_byte & (slot_position == 3'd4) & ~payload_error;
@@ -252,9 +253,6 @@ module ring_node #(
   end
 
   always_ff @(posedge clk) begin
-    if (frame_more & (byte_count == 17'd4)) begin
-      burst_curve <= in_data[1:0];
-    end
     if (slot_byte & ~slot_position[2]) begin
       slot_bytes <= {in_data, slot_bytes[31:8]};
     end
@@ -410,6 +408,9 @@ module ring_node #(
 
   assign read_byte = read_frame & data_byte;
 
+  // Bits of the top byte that only the constant ID sets have one next
+  // state; keep holds them apart, so every flop keeps its RTL name.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (read_frame & frame_more & (byte_count == 17'd4)) begin
       read_value <= register_value;

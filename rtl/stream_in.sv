@@ -21,7 +21,7 @@ module stream_in (
   logic        port_sof;
   logic        port_eol;
 
-  logic [71:0] skid_data [2];
+  logic [1:0][71:0] skid_data;   // packed: no memory is inferred
   logic [1:0]  skid_sof;
   logic [1:0]  skid_eol;
   logic [1:0]  skid_count;

@@ -17,9 +17,11 @@ module stream_out (
 
   localparam int ENTRIES = 3;
 
-  logic [71:0] buffer_data [ENTRIES];
-  logic        buffer_sof  [ENTRIES];
-  logic        buffer_eol  [ENTRIES];
+  // Packed arrays, so that no memory is inferred: a memory's read port
+  // would take in a copy of the read pointer that the RTL does not have.
+  logic [ENTRIES-1:0][71:0] buffer_data;
+  logic [ENTRIES-1:0]       buffer_sof;
+  logic [ENTRIES-1:0]       buffer_eol;
   logic [1:0]  read_pointer;
   logic [1:0]  write_pointer;
   logic [1:0]  count;

@@ -42,13 +42,15 @@ module table_loader (
   logic        store;
 
   logic [SLOTS-1:0] slot_busy;
-  logic [7:0]       slot_address [SLOTS];
-  logic [33:0]      slot_word    [SLOTS];
+  // Packed arrays, so that no memory is inferred and every flop keeps its
+  // name through synthesis.
+  logic [SLOTS-1:0][7:0]  slot_address;
+  logic [SLOTS-1:0][33:0] slot_word;
   logic [1:0]       free_slot;
   logic [SLOTS-1:0] released;
 
-  logic [1:0] order       [SLOTS];
-  logic [1:0] order_curve [SLOTS];
+  logic [SLOTS-1:0][1:0] order;
+  logic [SLOTS-1:0][1:0] order_curve;
 
   // HANDSHAKE
   // A word is acted on once, when the request is seen high with the

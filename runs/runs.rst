@@ -17,4 +17,5 @@ route-02     routed, GDS, full sign-off        +35.5      0         +7.1 (FF)   
 keep         placement, rtl check only         n/a        n/a       n/a           0           n/a       62,698     n/a         without SYNTH_OPT_HIER; rtl still fails on register names
 route-03     routed, GDS, full sign-off        +34.6      0         +6.2 (FF)     0           0         62,774     8,346       cut pitch 88 nm; open: rtl, record; record route-03-signoff
 route-04     full sign-off with --record       +34.6      0         +6.2 (FF)     0           0         62,774     8,346       route-03's database; 28 pass, rtl open; writes runs/signoff.csv
+fix-rtl      synthesis, rtl check only         n/a        n/a       n/a           n/a         n/a       57,210     7,417       packed arrays and keep; rtl passes: 6,504 registers proved
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
