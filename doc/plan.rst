@@ -178,7 +178,9 @@ Changes after the freeze, each with its reason:
 - Registers held in unpacked arrays (the RGB delay line, the MBIST address and compare delays, the output buffer, the input skid buffer, the table slots and order queue, the token ranks) are packed arrays, so synthesis infers no memory. Reason: the sign-off comparison of the routed netlist with the RTL (``rtl``, runs route-01 to route-04) could not pair about 850 registers, whose names synthesis had changed through memory inference, widening and a copied read pointer. No function changes.
 - The ring node's burst curve is read from the register address byte, which is loaded in the same cycle from the same byte; the second register was a copy that synthesis merged. The top byte of the read value and the luminance products keep their flops (``keep``), because synthesis merged or removed flops with a constant or shared next state, which then started from another state than the RTL's. Same reason and runs.
 
-With these changes the comparison with the RTL proves all 6,504 registers and 85 outputs equal on the synthesized netlist (trial run fix-rtl in the run table).
+- The table loader keeps each word's curve in its slot, taken on a store like the slot's address and word, and the order queue holds slot numbers only; the token's curve is read from its slot. The write buses read a slot into a named word before taking its low bits. Reasons: the sign-off crossing check of the first full run from a clean checkout (route-05) found the order queue taking the ring's held curve in ``mbist`` through a shift multiplexer whose enable does not follow from the request synchronizer, and the four-state reset check could not compile a part select of a packed array read at a variable index.
+
+With these changes the comparison with the RTL proves all registers and outputs equal, and the crossing check passes, on the synthesized netlist (trial runs fix-rtl and fix-rtl-2 in the run table).
 
 Verification
 ------------

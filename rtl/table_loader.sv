@@ -46,11 +46,11 @@ module table_loader (
   // name through synthesis.
   logic [SLOTS-1:0][7:0]  slot_address;
   logic [SLOTS-1:0][33:0] slot_word;
+  logic [SLOTS-1:0][1:0]  slot_curve;
   logic [1:0]       free_slot;
   logic [SLOTS-1:0] released;
 
   logic [SLOTS-1:0][1:0] order;
-  logic [SLOTS-1:0][1:0] order_curve;
 
   // HANDSHAKE
   // A word is acted on once, when the request is seen high with the
@@ -97,6 +97,7 @@ module table_loader (
     if (store) begin
       slot_address[free_slot] <= table_address;
       slot_word[free_slot]    <= table_word;
+      slot_curve[free_slot]   <= table_curve;
     end
   end
 
@@ -137,7 +138,9 @@ module table_loader (
   // Tokens leave in arrival order, so two words for one entry are written in
   // the order they came. Slots are released out of order, because each curve
   // writes at its own rank. The order queue shifts towards entry 0, so the
-  // token's slot and curve come straight from registers.
+  // token's slot comes straight from a register. The queue holds slot
+  // numbers only: every held value from the ring is taken into the slots
+  // on a store alone.
   logic [SLOTS-1:0] order_valid;
   logic [SLOTS-1:0] order_last;     // the youngest valid entry
   logic [SLOTS-1:0] order_next;     // the first empty entry
@@ -152,14 +155,11 @@ module table_loader (
   always_ff @(posedge clk) begin
     for (int position = 0; position < SLOTS; position++) begin
       if (token_taken && store && order_last[position]) begin
-        order[position]       <= free_slot;
-        order_curve[position] <= table_curve;
+        order[position] <= free_slot;
       end else if (token_taken && position < SLOTS - 1) begin
-        order[position]       <= order[(position + 1) % SLOTS];
-        order_curve[position] <= order_curve[(position + 1) % SLOTS];
+        order[position] <= order[(position + 1) % SLOTS];
       end else if (!token_taken && store && order_next[position]) begin
-        order[position]       <= free_slot;
-        order_curve[position] <= table_curve;
+        order[position] <= free_slot;
       end
     end
   end
@@ -176,16 +176,28 @@ module table_loader (
 
   assign token_request = order_valid[0];
   assign token_slot    = order[0];
-  assign token_curve   = order_curve[0];
+  assign token_curve   = slot_curve[token_slot];
 
   // WRITE BUSES
+  logic [7:0]  log2_address;
+  logic [33:0] log2_word;
+  logic [7:0]  exp2_address;
+  logic [33:0] exp2_word;
+  logic [33:0] encode_word;
+
+  assign log2_address = slot_address[log2_slot];
+  assign log2_word    = slot_word[log2_slot];
+  assign exp2_address = slot_address[exp2_slot];
+  assign exp2_word    = slot_word[exp2_slot];
+  assign encode_word  = slot_word[encode_slot];
+
   assign decode_write_address = slot_address[decode_slot];
   assign decode_write_data    = slot_word[decode_slot];
-  assign log2_write_address   = slot_address[log2_slot][5:0];
-  assign log2_write_data      = slot_word[log2_slot][27:0];
-  assign exp2_write_address   = slot_address[exp2_slot][5:0];
-  assign exp2_write_data      = slot_word[exp2_slot][27:0];
+  assign log2_write_address   = log2_address[5:0];
+  assign log2_write_data      = log2_word[27:0];
+  assign exp2_write_address   = exp2_address[5:0];
+  assign exp2_write_data      = exp2_word[27:0];
   assign encode_write_address = slot_address[encode_slot];
-  assign encode_write_data    = slot_word[encode_slot][31:0];
+  assign encode_write_data    = encode_word[31:0];
 
 endmodule
