@@ -19,7 +19,7 @@ route-03     routed, GDS, full sign-off        +34.6      0         +6.2 (FF)   
 route-04     full sign-off with --record       +34.6      0         +6.2 (FF)     0           0         62,774     8,346       route-03's database; 28 pass, rtl open; writes runs/signoff.csv
 fix-rtl      synthesis, rtl check only         n/a        n/a       n/a           n/a         n/a       57,210     7,417       packed arrays and keep; rtl passes: 6,504 registers proved
 ringtrial    placement, ring node fence        +51.7      0         +0.3 (FF)     n/a         n/a       n/a        n/a         flat global placement, ring moved into a north fence, legalized; check_floorplan passes
-route-05     make signoff, clean checkout      +27.6      0         +7.7 (FF)     0           0         62,398     8,345       commit 859c69b; SIGNOFF FAIL: crossings, faults, record; rtl passes; record route-05-clean
+route-05     make signoff, clean checkout      +27.6      0         +3.5 (FF)     0           0         62,398     8,345       commit 859c69b; SIGNOFF FAIL: crossings, faults, record; rtl passes; record route-05-clean
 route-06     make signoff, clean checkout      n/a        n/a       n/a           n/a         n/a       n/a        n/a         commit c01f521 with the ring fence; stopped in detailed routing for the table loader fix
 fix-rtl-2    synthesis, rtl and crossings      n/a        n/a       n/a           n/a         n/a       57,476     n/a         table loader keeps the curve per slot; rtl and crossings pass
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

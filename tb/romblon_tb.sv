@@ -630,6 +630,24 @@ module romblon_tb;
       end
     endtask
 
+    // Beats of input.hex, with their own flags, that read none of count decode entries from first on.
+    task automatic queue_beats_avoiding(input int first, input int count);
+      beat_t beat;
+      bit reads_entry;
+      for (int i = 0; i < BEATS; i++) begin
+        if (input_beats[i][73] || i == 0) next_frame++;
+        reads_entry = 0;
+        for (int k = 0; k < count; k++) reads_entry |= beat_uses_decode_entry(i, (first + k) % 256);
+        if (reads_entry) continue;
+        beat.frame = 16'(next_frame);
+        beat.index = 10'(i);
+        beat.swap = 0;
+        beat.sof = input_beats[i][73];
+        beat.eol = input_beats[i][72];
+        drive_queue.push_back(beat);
+      end
+    endtask
+
     task automatic wait_drained(input int limit, input string what);
       int waited;
       waited = 0;
@@ -1439,6 +1457,64 @@ module romblon_tb;
       queue_case_stream(1);
       wait_drained(4000, "stream after the tables were restored");
       latency_check = 0;
+
+      // Four words queued behind gapless video and written once it stops. The first placement is where the
+      // segment scale falls below 8, so the second word differs from the later ones in its scale field.
+      for (int round = 0; round < 2; round++) begin
+        first = -1;
+        if (round == 0) begin
+          for (int k = 0; k + 3 < 256 && first < 0; k++)
+            if (table_image[CURVE_DECODE][k + 1][33:29] >= 8 && table_image[CURVE_DECODE][k + 3][33:29] < 8) first = k;
+          if (first < 0) begin
+            fail("no decode segment scale falls below 8");
+            first = 0;
+          end
+        end else begin
+          first = 40 + random_below(180);
+        end
+        for (int k = 0; k < 4; k++) begin
+          used = 0;
+          for (int i = 0; i < BEATS; i++) used |= beat_uses_decode_entry(i, first + k);
+          if (!used) fail($sformatf("decode entry %0d is used by no beat of %s", first + k, primary_case));
+        end
+        prepare_words(CURVE_DECODE, first, 4, WORDS_CORRUPT);
+        burst(CURVE_DECODE, first, CLOSE_ACK, 8'h00);
+
+        // video that reads none of the four entries, with the image words queued behind it
+        check_mode = CHECK_PRIMARY;
+        latency_check = 1;
+        statistics_reset();
+        @(posedge core_clk);
+        queue_beats_avoiding(first, 4);
+        wait_inputs(1);
+        rewriting = 1;
+        fork
+          begin
+            prepare_words(CURVE_DECODE, first, 4, WORDS_IMAGE);
+            burst(CURVE_DECODE, first, CLOSE_ACK, 8'h00);
+            if (drive_queue.size() == 0) fail("the video ran dry before the queued burst had closed");
+            rewriting = 0;
+          end
+          while (rewriting) begin
+            if (drive_queue.size() < 64) queue_beats_avoiding(first, 4);
+            core_wait(50);
+          end
+        join
+        wait_drained(4000, "gapless video while four words were queued");
+        latency_check = 0;
+        if (stat_last_output_edge - stat_first_output_edge + 1 != stat_outputs)
+          fail("the video behind the queued burst had a gap, so the words may not have waited");
+        register_expect(REGISTER_STATUS, 32'h0, STATUS_OVERRUN, "OVERRUN after four queued words");
+        note($sformatf("decode words %0d to %0d queued behind %0d beats of gapless video", first, first + 3,
+                       stat_outputs));
+
+        // every beat, those that read the four entries included, against expected.hex
+        statistics_reset();
+        queue_case_stream();
+        wait_drained(4000, "stream after the queued words were written");
+        if (stat_outputs != BEATS)
+          fail($sformatf("stream after the queued words: %0d beats out of %0d", stat_outputs, BEATS));
+      end
     endtask
 
     // RESETS
