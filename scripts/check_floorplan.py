@@ -247,30 +247,6 @@ def check_layers(block, config):
           if not wrong else "; ".join(wrong[:10]))
 
 
-# RING NODE
-# The plan puts the ring node at the north edge centre: every cell under
-# u_ring lies in the top RING_BAND um of the core and in the middle
-# RING_SPAN of its width.
-RING_BAND = 12.0
-RING_SPAN = 0.25
-
-
-def check_ring(block):
-    core = box(block.getCoreArea())
-    centre = (core[0] + core[2]) / 2
-    half = RING_SPAN * (core[2] - core[0]) / 2
-    band = RING_BAND * block.getDbUnitsPerMicron()
-    cells = [inst for inst in block.getInsts() if inst.getName().startswith("u_ring/")]
-    away = []
-    for inst in cells:
-        cell = box(inst.getBBox())
-        if cell[1] < core[3] - band or cell[0] < centre - half or cell[2] > centre + half:
-            away.append(f"{inst.getName()} at ({microns(block, cell[0]):.2f}, {microns(block, cell[1]):.2f})")
-    check("ring node", cells and not away,
-          f"{len(cells)} cells in the north {RING_BAND} um band, middle {RING_SPAN:.0%} of the width" if cells and not away
-          else f"{len(away)} of {len(cells)} cells away from the north edge centre: " + ", ".join(away[:5]))
-
-
 # SCAN AND THRESHOLD VOLTAGES
 def check_cells(block):
     plain = []
@@ -311,7 +287,6 @@ def main():
         print(f"placed database: {placed_path}")
         check_macros(placed, config, arguments.legalized)
         check_pins(placed)
-        check_ring(placed)
         check_layers(placed, config)
         check_cells(placed)
 

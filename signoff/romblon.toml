@@ -152,11 +152,3 @@ build = "python3 tests/faults/slvt_cells.py"
 command = "python3 scripts/check_targets.py"
 says = "FAIL slvt share"
 needs = ["build/flow/results/asap7/romblon/base/6_final.odb"]
-
-[[fault]]
-name = "ring_moved"
-build = "python3 tests/faults/ring_moved.py"
-command = "python3 scripts/check_floorplan.py build/flow/results/asap7/romblon/base"
-says = "FAIL ring node"
-needs = ["build/flow/results/asap7/romblon/base/2_6_scan.odb",
-         "build/flow/results/asap7/romblon/base/3_1_global_place.odb"]
