@@ -154,71 +154,52 @@ foreach port {core_clk ring_clk} {
 # STRAY SINKS
 # Sink clustering can leave a register far from its leaf buffer. One 78 um
 # away in route-07 had a 67 ps clock edge at TT against the limit of 60 ps.
-# Registers over 40 um from their leaf buffer get a buffer of their own,
-# shared by those within 20 um of each other.
+# A register over 40 um from its leaf buffer moves to the nearest leaf of
+# the same tree (clknet_leaf_<n>_<tree>), so it keeps the depth of the
+# tree. An added buffer level made the register 59 ps late against the
+# other port registers. Clock gates keep their leaves.
 set stray_limit [expr {40 * $dbu}]
-set stray_group [expr {20 * $dbu}]
-set stray_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set stray_count 0
+set leaves {}
 foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set groups {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $stray_limit} {
-      continue
-    }
-    set placed 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index] group_x group_y members
-      if {abs($x - $group_x) + abs($y - $group_y) <= $stray_group} {
-        lset groups $index [list $group_x $group_y [concat $members [list $iterm]]]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} {
-      lappend groups [list $x $y [list $iterm]]
-    }
-  }
-  foreach group $groups {
-    lassign $group x y members
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $members {
-      lassign [[$iterm getInst] getLocation] member_x member_y
-      incr sum_x $member_x
-      incr sum_y $member_y
-    }
-    set name [$net getName]_stray_$stray_count
-    set buffer [odb::dbInst_create $block $stray_master $name]
-    set branch [odb::dbNet_create $block $name]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $branch
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    puts [format "stray sinks: %d of %s on a buffer at (%.1f, %.1f) um" [llength $members] [$net getName] \
-      [expr {double($sum_x) / [llength $members] / $dbu}] [expr {double($sum_y) / [llength $members] / $dbu}]]
-    incr stray_count
+  if {[regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> tree] && [$net getFirstOutput] ne "NULL"} {
+    dict lappend leaves $tree $net
   }
 }
-global_connect
+set stray_count 0
+dict for {tree nets} $leaves {
+  foreach net $nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match *DF* [[$inst getMaster] getName]]
+          || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $stray_limit} {
+        continue
+      }
+      set best $net
+      foreach other $nets {
+        lassign [[[$other getFirstOutput] getInst] getLocation] other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $distance} {
+          set best $other
+          set distance $other_distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr stray_count
+        puts [format "stray sink: %s from %s to %s, %.1f um from its buffer" [$inst getName] [$net getName] \
+          [$best getName] [expr {double($distance) / $dbu}]]
+      }
+    }
+  }
+}
+puts "stray sinks moved: $stray_count"
 
 # LEGALIZATION
 detailed_placement
