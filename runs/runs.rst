@@ -22,4 +22,5 @@ ringtrial    placement, ring node fence        +51.7      0         +0.3 (FF)   
 route-05     make signoff, clean checkout      +27.6      0         +3.5 (FF)     0           0         62,398     8,345       commit 859c69b; SIGNOFF FAIL: crossings, faults, record; rtl passes; record route-05-clean
 route-06     make signoff, clean checkout      n/a        n/a       n/a           n/a         n/a       n/a        n/a         commit c01f521 with the ring fence; stopped in detailed routing for the table loader fix
 fix-rtl-2    synthesis, rtl and crossings      n/a        n/a       n/a           n/a         n/a       57,476     n/a         table loader keeps the curve per slot; rtl and crossings pass
+route-07     make signoff, clean checkout      +30.1      0         +2.7 (FF)     0           0         61,868     8,291       commit 43f2eab, ring fence; SIGNOFF FAIL: clocks (1 pin slew), record; record route-07-ring
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
