@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow on the full-size design, in order. ``runs/signoff.csv`` holds the main figures of route-04 and is written by ``signoff run signoff/romblon.toml --record``. Timing is at the SS corner in ``func`` unless noted, with 5% OCV, 10% on the SRAMs' typical-only view and the specification's uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
+Every run of the flow on the full-size design, in order. ``runs/signoff.csv`` holds the main figures of route-11 and is written by ``signoff run signoff/romblon.toml --record``. Timing is at the SS corner in ``func`` unless noted, with 5% OCV, 10% on the SRAMs' typical-only view and the specification's uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
 
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
 Run          Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)     Overflow    DRC       Cells      Area (um2)  Note
@@ -23,4 +23,8 @@ route-05     make signoff, clean checkout      +27.6      0         +3.5 (FF)   
 route-06     make signoff, clean checkout      n/a        n/a       n/a           n/a         n/a       n/a        n/a         commit c01f521 with the ring fence; stopped in detailed routing for the table loader fix
 fix-rtl-2    synthesis, rtl and crossings      n/a        n/a       n/a           n/a         n/a       57,476     n/a         table loader keeps the curve per slot; rtl and crossings pass
 route-07     make signoff, clean checkout      +30.1      0         +2.7 (FF)     0           0         61,868     8,291       commit 43f2eab, ring fence; SIGNOFF FAIL: clocks (1 pin slew), record; record route-07-ring
+route-08     detailed route, from the tree       n/a        n/a       n/a           0           244       n/a        n/a         commit 7c8ec04, fence and stray buffers; stopped after 22 DRT iterations; record route-08-09-stray
+route-09     make signoff, fresh clone          +31.7      0         +0.9 (FF)     0           0         n/a        8,346         no fence, stray buffers; SIGNOFF FAIL: netlist readers refuse buffer and net of one name; record route-08-09-stray
+route-10     make signoff, from the tree        +34.5      0         +0.5 (FF)     0           0         n/a        8,349       local revert of the stray-sink stage; SIGNOFF FAIL: clocks (slew 65.9 ps, same register), record
+route-11     make signoff, from the tree        +32.6      0         +7.0 (FF)     0           0         62,660     8,349       commit 454b7aa; 29 pass, record open; then --record: SIGNOFF PASS; record route-10-11-final
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

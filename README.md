@@ -6,23 +6,26 @@ Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its 
 
 ## Status
 
-The design is **not signed off**. It is routed to GDS. The last full sign-off run, route-04 in [runs/](runs/runs.rst) on the database of route-03, passed 28 checks and recorded its figures in `runs/signoff.csv`. One check stays open and stands in [signoff/pending](signoff/pending): `rtl`, because registers held in unpacked arrays carry other names in the netlist than in the RTL, so the comparison with the RTL cannot pair them (route-02). That run also failed `record` on the pending row of the file it was writing, which is now removed. The figures below come from route-03, on the RTL of commit 245470a and the flow of commit c106bc2.
+The design is **signed off**: `signoff run signoff/romblon.toml --record` on the database of route-11 ended in SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and, in a recording run, record not applicable) and wrote `runs/signoff.csv`. route-11 in [runs/](runs/runs.rst) is `make signoff` at commit 454b7aa, whose own run of the command failed only `record`, against the figures of route-04. The figures below come from route-11. Two plan items stay open in [signoff/pending](signoff/pending): the cell count is over the plan, and the ring node sits in the middle band rather than at the north edge centre. `make signoff` has run from an empty build folder twice (route-05 and route-07, 62 and 78 minutes); route-11 reused the synthesis and floorplan of route-07, whose sources had not changed.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 2 pixels per cycle | 2,000 pixels per kcycle | route-03, bench `test=workload` |
-| Latency | at most 34 core cycles | 28 | route-03, bench `test=workload` |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +34.6 ps at SS, hold +6.2 ps at FF, all three modes | route-03 |
-| Cells | about 48,000 (ceiling 96,000) | 57,615 after synthesis at `MANTISSA_WIDTH` 14 | route-03 |
-| Outline | width twice the height, 54% | die 222.48 x 111.24 um, 54.1% at the floorplan, 56.7% routed | route-03 |
-| Static IR drop | within 2% per rail | 1.85% (estimate: the macros are abstracts with typical views) | route-03 |
-| SLVT share | at most 25% of cells | 0% | route-03 |
-| Routing | signals M2 to M7, supplies M8 and M9 | signals M2 to M7, no router violation | route-03 |
-| MBIST | March C- on 16 macros within 4,000 cycles | 2,620 cycles (upper bound seen over the ring) | route-03, bench `test=mbist` |
-| Scan | 8 chains within 5% | 8 chains of 830 and 831 flops; shift simulation passes | route-03 (`faults`), route-01 |
-| DRC, LVS | no error beyond a stock block's | DRC clean on the 56 windows checked; LVS passes | route-03 |
+| Throughput | 2 pixels per cycle | 2,000 pixels per kcycle | route-11, bench `test=workload` |
+| Latency | at most 34 core cycles | 28 | route-11, bench `test=workload` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +32.6 ps at SS, hold +7.0 ps at FF, all three modes | route-11 |
+| Cells | about 48,000 (ceiling 96,000) | 57,476 after synthesis at `MANTISSA_WIDTH` 14 | route-11 |
+| Outline | width twice the height, 54% | die 222.48 x 111.24 um, 54.1% at the floorplan, 56.0% routed | route-11 |
+| Static IR drop | within 2% per rail | 1.85% (estimate: the macros are abstracts with typical views) | route-11 |
+| SLVT share | at most 25% of cells | 0% | route-11 |
+| Routing | signals M2 to M7, supplies M8 and M9 | signals M2 to M7, no router violation | route-11 |
+| MBIST | March C- on 16 macros within 4,000 cycles | 2,620 cycles (upper bound seen over the ring) | route-11, bench `test=mbist` |
+| Scan | 8 chains within 5% | 8 chains of 830 and 831 flops; shift simulation passes | route-11 |
+| DRC, LVS | no error beyond a stock block's | DRC clean on the 56 windows checked; LVS passes | route-11 |
+| Floorplan | ring node at the north edge centre | in the middle band (open, `signoff/pending`) | route-11 |
 
-Closed: the specification, the bit-exact model, the RTL (frozen at 245470a), the testbench (99.4% of lines and 98.5% of branches covered, 30 of 30 and 19 of 20 mutants caught), the constraints of the three modes, placement, scan, the clock tree, routing and GDS, and the project's own checks (four-state reset check, scan shift simulation, floorplan and target checks), each shown to fail on a planted fault. Open: `rtl`, the cell count over the plan, and the ring node's position, all in `signoff/pending`. `make signoff` has not yet been run from a clean checkout.
+Closed: the specification, the bit-exact model, the RTL (frozen at 245470a, with the changes listed in the plan's RTL freeze section, each for a sign-off report), the testbench (99.4% of lines and 98.5% of branches covered, 30 of 30 and 19 of 20 mutants caught; the survivor, `u_mbist.drain` stuck at 1, only moves the end of the memory test by one cycle, which the specification does not fix), the constraints of the three modes, placement, scan, the clock tree, routing and GDS, the comparison of the routed netlist with the RTL, and the project's own checks (four-state reset check, scan shift simulation, floorplan and target checks), each shown to fail on a planted fault.
+
+Open: the cell count (57,476 against about 48,000) and the ring node's position, both in `signoff/pending`. A fence put the ring node at the north edge (route-07), but detailed routing around it did not converge in route-08, so it was taken out. The static IR drop leaves 0.15 points of the 2% limit, and the late tail of the clock tree in the lane regions has not been traced.
 
 ## Tools
 
