@@ -90,3 +90,16 @@ min = 2000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 34
+
+# Outline fixed at RTL freeze: 54% starting utilization of cells and
+# macros, width twice the height (222.48 x 111.24 um)
+[[goal]]
+figure = "die_area_um2"
+min = 24740
+max = 24760
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.995
+max = 2.005
