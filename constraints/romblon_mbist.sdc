@@ -1,6 +1,8 @@
 # BIST SELECT
-# The memory test owns the macros, so only the BIST side of each macro's
-# mux is timed. The register has only QN, the inverse of bist_active.
-set_case_analysis 0 [get_pins u_mbist/bist_active*/QN]
+# The select is left free. The controller issues its first write in the
+# cycle after bist_active rises, through the select of every macro's BIST
+# mux and the lane clock gate enables, so both sides of each mux and the
+# select's own transition are timed. The mode is the at-speed one with
+# the memory test running or starting.
 
 source constraints/romblon_at_speed.sdc

@@ -103,3 +103,43 @@ Second reading
      - Minor
      - A token enters only in a slot in which no beat is waiting; a burst during gapless video can overrun the queue and reports it
      - ``test=tables``: a burst during gapless video, latency checked on every beat
+
+Implementation review
+---------------------
+
+A reading of the route-11 records, the constraints and the flow scripts added the cases I-1 to I-5. Each was run or tested as the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - I-1
+     - OpenSTA stops the clock at a clock gate whose enable or test enable is held at 1. The ``mbist`` mode held every lane gate enable at 1 through the BIST select, and ``shift`` holds every test enable at 1 through ``test_mode``, so the lanes could be untimed in those modes at sign-off
+     - Serious
+     - None needed: the sign-off timer times the gated registers. Its own logs of route-11 count the same 6,646 clocked registers in every mode (6,338 on core_clk and 308 on ring_clk in ``func`` and ``mbist``, all 6,646 on core_clk in ``shift``) and 14,292, 14,104 and 20,697 timed setup endpoints in ``func``, ``mbist`` and ``shift``. The flow's own repair still frees the BIST select and ``test_mode``, since OpenSTA would leave the gated registers out of repair
+     - Sign-off timing logs of route-11: in ``mbist`` at SS, ``u_mbist/large_address[5]`` to ``u_lane1/u_encode_b/u_ram/u_macro/addr_in[5]`` with +359 ps; in ``shift`` at FF, hold of ``u_lane1/u_apply_b/sum_21[19]/SI`` from ``u_lane1/u_encode_r/position_23[4]`` with +9.6 ps
+   * - I-2
+     - The launch from the BIST select was timed in no mode: ``func`` held it at 0 and ``mbist`` at 1, yet the first write follows one cycle after the select rises, through every BIST mux and the lane gate enables
+     - Serious
+     - ``mbist`` leaves the select free, so both sides of each mux and the select's transition are timed, as the flow's repair already did. The BIST busy level, which the select drives, is listed as a synchronized crossing
+     - Sign-off timing of route-11's database with the new ``mbist`` constraints (run chk-r2): 14,294 setup endpoints, worst +32.6 ps; the select's own paths to the macros' write enables start at +430 ps at SS
+   * - I-3
+     - With the surviving mutant ``u_mbist.drain`` stuck at 1, ``bist_active`` may fall before the last compare, and with ``pix_out_ready`` low the lane gates close, so the last read of the final element may never be compared
+     - Serious
+     - RESULT_I3
+     - RUN_I3
+   * - I-4
+     - The floorplan check lost its planted fault when the ring node fence was taken out
+     - Minor
+     - The check now holds the placer's ring node in the middle band and each ring port's register within 60 um of its pin; the fault ``far_ring_register`` moves the register of ``ring_in_data[0]`` to the south edge
+     - ``scripts/check_floorplan.py`` on route-11's placement: register at most 42 um from its pin; with the fault, 215 um and ``FAIL ring ports``
+   * - I-5
+     - In shift all 16 macros stay enabled and clocked through the transparent gates, and shift power had not been estimated
+     - Minor
+     - Estimated: by one method for both modes on route-11's routed database at SS, shift takes 10.8 mW (every net toggling at half the 100 MHz rate, macros at a tenth of their read power) against 191 mW in ``func`` at the timer's default activity, and its static drop is 0.30% of VDD against 3.60%. Scaled to the sign-off figures of ``func`` (92.6 mW, 1.85%), shift stays under 0.2%
+     - ``flow/scripts/report_mode_power.tcl`` (``make mode-power``) on route-11 (``MODE=func`` and ``MODE=shift``)

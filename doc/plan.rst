@@ -26,9 +26,41 @@ A luminance of zero gives a gain of zero, so black stays black for either expone
 Sizing
 ------
 
-The sizing parameter is ``MANTISSA_WIDTH``, planned 16 and accepted from 14 to 18. It sets the width of the arithmetic after each table read and of the RGB delay line. It does not change the tables, which fill their macro widths exactly, nor the throughput or the latency. We set it at the first synthesis to come nearest 48,000 cells (the run records give the counts at each width that was synthesized).
+The sizing parameter is ``MANTISSA_WIDTH``, planned 16 and accepted from 14 to 18. It sets the width of the arithmetic after each table read and of the RGB delay line. It does not change the tables, which fill their macro widths exactly, nor the throughput or the latency. We set it at the first synthesis to come nearest 48,000 cells (the run records give the counts at each width that was synthesized), which gave 14, the smallest accepted width.
 
 Each lane has 8 macros: three ``fakeram7_256x34`` (decode), one ``fakeram7_64x28`` each for log2 and exp2, and three ``fakeram7_256x32`` (encode). The block has 16, with 4,708 um2 of macro area (6 x 375.1, 6 x 351.1 and 4 x 87.8 um2).
+
+The first estimate was about 48,000 cells, 20,000 a lane and 8,000 shared. The synthesized netlist at width 14 has 57,476 standard cells, about 25,200 a lane and 7,000 shared, and that count replaces the estimate. The table gives it by unit, as ``scripts/cell_units.py`` prints it from the synthesized hierarchy of run route-11 (commit 454b7aa; the RTL and synthesis settings are unchanged since). Flops are counted with the cells.
+
+=====================================  ======  ======  ======  ======  =====
+Unit                                   Lane 0  Lane 1  Shared  Total   Flops
+=====================================  ======  ======  ======  ======  =====
+Decode (x3)                            2,214   2,214           4,428   306
+Luminance                              3,452   3,472           6,924   526
+Gain (log2, exponent, exp2, rescale)   6,299   6,299           12,598  882
+Apply (x3)                             4,560   4,560           9,120   444
+Encode (x3)                            4,527   4,551           9,078   534
+RGB delay line                         1,980   1,980           3,960   1,920
+SRAM wrappers with BIST muxes (x8)     2,160   2,160           4,320   676
+Clock gates and lane glue              10      10              20      2
+Ring node                                              1,453   1,453   306
+Parameter banks                                        197     197     46
+Table loader                                           1,664   1,664   197
+Pipeline control                                       967     967     223
+Stream in and out                                      2,358   2,358   530
+MBIST controller                                       356     356     48
+Resets, clock mux, synchronizers, top                  33      33      6
+Total                                  25,202  25,246  7,028   57,476  6,646
+=====================================  ======  ======  ======  ======  =====
+
+The lanes carry the whole difference. The estimate gave only the lane and shared totals, so the units cannot be held against it one by one. What the netlist shows:
+
+- The hand pipeline. Every multiply is split into a partial-product stage and an adder stage, and the operands that a later stage needs travel with it, so the gain path alone holds 441 flops a lane and the arithmetic units 1,346 a lane.
+- Multiplier width. The gain path has four multiplies (log2 interpolation, exponent, exp2 interpolation, rescale) and apply three, each on (M + 1)-bit mantissas with full-width partial-product trees. At M = 14 they take 6,300 cells a lane in the gain and 4,560 in apply, 43% of each lane.
+- The RGB delay line holds 16 stages of 3 x (M + 6) bits, that is 960 flops a lane (1,980 cells).
+- The SRAM wrappers hold each macro's read register (the read data is registered after the bypass mux), the scan observe flops of the macro inputs and the BIST compare, 4,320 cells for the 16 macros.
+
+The shared units come in under their estimate. No function was changed and no cell added to reach a size.
 
 Pipeline
 --------
@@ -101,7 +133,7 @@ The clocks are asynchronous. Only the synchronized request and acknowledge level
 Mode         Setting
 ===========  ===================================================================================================
 ``func``     Both clocks at speed, ``test_mode`` and ``scan_en`` 0, the BIST select register 0 by case analysis
-``mbist``    As ``func`` with the BIST select register 1, so the BIST paths through the wrapper muxes are timed
+``mbist``    As ``func`` with the BIST select register free, so both sides of each wrapper mux and the select's own transition are timed
 ``shift``    ``test_mode`` 1; ``scan_en`` free, so shift and capture are both timed; core_clk at 10 ns; the ring-domain registers take core_clk through the clock mux, so there is one clock and no crossing
 ===========  ===================================================================================================
 
@@ -161,7 +193,16 @@ Data flows west to east along the long side.
 * Lane 0 takes the north half and lane 1 the south half. Pixel 0 pins are in the north part of the west and east edges, pixel 1 pins in the south part, and the flags and handshakes between them.
 * The input registers sit on the west edge, and the decode macros stand just east of them, so the 650 ps input budget is spent on wire and not logic. The encode macros stand near the east edge and the output registers on it.
 * The 42 um tall macros sit flush with the north edge for lane 0 and the south edge for lane 1, never rotated by 90 degrees, because their pins are on M4 on one side. Pins face the logic that drives them, with channels wide enough for the hold buffers that the pins need (about five buffers an input pin).
-* The log2 and exp2 macros sit in the middle of each lane beside the gain logic. The ring node sits at the north edge centre, and the MBIST controller and pipeline control in the middle band between the lanes.
+* The log2 and exp2 macros sit in the middle of each lane beside the gain logic. The MBIST controller, the pipeline control and the ring node are placed by the placer in the middle band between the lanes.
+
+The ring node serves both lanes and the shared control, so its place is left to the placer, which puts it in the middle band. A fence at the north edge centre cost 9% more wire and did not route (runs route-07 and route-08). Its ports stay on the north edge, and the floorplan check holds each ring port's register within 60 um of its pin and the node's centre within the middle half of the core height. The ring ports meet their 2.0 ns budgets with a wide margin in ``func`` and ``mbist`` (run route-11):
+
+==================  ===============  ===============
+Ring paths          Setup, SS        Hold, FF
+==================  ===============  ===============
+Input to register   +2.634 ns        +24 ps
+Register to output  +2.690 ns        +48 ps
+==================  ===============  ===============
 
 Power and layers
 ----------------

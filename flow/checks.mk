@@ -1,4 +1,4 @@
-.PHONY: signoff signoff-run xcheck scan-shift check-targets clock-report
+.PHONY: signoff signoff-run xcheck scan-shift check-targets clock-report mode-power
 
 # OWN CHECKS
 xcheck:
@@ -15,6 +15,12 @@ check-targets: $(RESULTS)/6_final.odb
 clock-report: $(RESULTS)/6_final.odb
 	$(call stage,report_clock,6_3_report_clock)
 
+# Power and static drop of func and shift by one method, in the reports
+# folder as 6_power_func.txt and 6_power_shift.txt.
+mode-power: $(RESULTS)/6_final.odb
+	MODE=func $(call stage,report_mode_power,6_4_power_func)
+	MODE=shift $(call stage,report_mode_power,6_5_power_shift)
+
 # SIGN-OFF
 # From a clean checkout to the GDS, then the sign-off command and our own
 # checks. Each check runs to its end whichever fails, and the target
@@ -23,4 +29,4 @@ signoff-run: final
 	signoff run signoff/romblon.toml -j 8 --out build/signoff
 
 signoff: final
-	$(MAKE) -k signoff-run xcheck scan-shift check-targets clock-report
+	$(MAKE) -k signoff-run xcheck scan-shift check-targets clock-report mode-power

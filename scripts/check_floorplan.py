@@ -27,6 +27,11 @@ SIDES = [
     ("south", ["core_clk", "core_rst_n", "test_mode", "scan_*"]),
 ]
 MACROS = {"fakeram7_256x34": 6, "fakeram7_256x32": 6, "fakeram7_64x28": 4}
+# The placer places the ring node. It must stay in the middle band, where
+# it serves both lanes and the shared control, and its port registers
+# within reach of the north edge.
+RING_BAND = (0.25, 0.75)     # of the core height, the ring node's centre
+RING_REACH = 60.0            # um, Manhattan, port pin to its register
 
 results = []
 
@@ -209,6 +214,68 @@ def check_pins(block):
     check("pin order", not order, "pixel 0 north, flags, pixel 1 south" if not order else "; ".join(order))
 
 
+# RING NODE
+# A port's register is found through buffers and inverters, from the pin's
+# net to a register's D (inputs) or from a register's output (outputs).
+def port_registers(bterm):
+    found = []
+    pending = [bterm.getNet()]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if is_register(master):
+                if iterm.getSigType() == "SIGNAL" and iterm.getMTerm().getName() not in ("CLK", "SE", "SI"):
+                    found.append(inst)
+                continue
+            pins = [other for other in inst.getITerms() if other.getSigType() == "SIGNAL"]
+            inputs = [other for other in pins if other.getIoType() == "INPUT"]
+            outputs = [other for other in pins if other.getIoType() == "OUTPUT"]
+            if master.isBlock() or len(inputs) != 1 or len(outputs) != 1:
+                continue
+            pending.append((outputs[0] if iterm.getIoType() == "INPUT" else inputs[0]).getNet())
+    return found
+
+
+def check_ring_node(block):
+    core = box(block.getCoreArea())
+    ring = [inst for inst in block.getInsts() if inst.getName().startswith("u_ring/") and inst.isPlaced()]
+    if not ring:
+        check("ring node", False, "no placed cell of u_ring")
+        return
+    centre_y = sum((box(inst.getBBox())[1] + box(inst.getBBox())[3]) / 2 for inst in ring) / len(ring)
+    height = (centre_y - core[1]) / (core[3] - core[1])
+    check("ring node", RING_BAND[0] <= height <= RING_BAND[1],
+          f"{len(ring)} cells, centre at {height:.2f} of the core height, band {RING_BAND[0]} to {RING_BAND[1]}")
+
+    far = []
+    worst = 0.0
+    ports = 0
+    for bterm in block.getBTerms():
+        if not fnmatch.fnmatchcase(bterm.getName(), "ring_*") or bterm.getName() in ("ring_clk", "ring_rst_n"):
+            continue
+        ports += 1
+        pin = box(bterm.getBPins()[0].getBBox())
+        registers = port_registers(bterm)
+        if not registers:
+            far.append(f"{bterm.getName()} reaches no register")
+            continue
+        for inst in registers:
+            cell = box(inst.getBBox())
+            distance = microns(block, abs(cell[0] + cell[2] - pin[0] - pin[2]) / 2 + abs(cell[1] + cell[3] - pin[1] - pin[3]) / 2)
+            worst = max(worst, distance)
+            if distance > RING_REACH:
+                far.append(f"{inst.getName()} {distance:.0f} um from {bterm.getName()}")
+    check("ring ports", ports > 0 and not far,
+          f"{ports} ports, registers at most {worst:.0f} um from their pins, reach {RING_REACH:.0f} um" if not far
+          else "; ".join(far[:10]))
+
+
 # LAYERS
 def check_layers(block, config):
     limits = config["limits"]["routing"]
@@ -287,6 +354,7 @@ def main():
         print(f"placed database: {placed_path}")
         check_macros(placed, config, arguments.legalized)
         check_pins(placed)
+        check_ring_node(placed)
         check_layers(placed, config)
         check_cells(placed)
 

@@ -93,8 +93,8 @@ model = ["tb/models/sram_model.sv", "tb/models/fakeram7_64x28.sv"]
 scheme = "synchroniser"
 from = ["u_ring.run", "u_ring.commit_request", "u_ring.table_request", "u_ring.bist_request",
         "u_params.commit_ack", "u_tables.table_ack", "u_mbist.bist_ack", "u_mbist.bist_done",
-        "u_core_reset.u_sync.q"]
-reason = "four-phase requests and acknowledges, the run level, BIST done and the core's reset level, each through a two-stage synchronizer in the receiving domain. BIST busy comes from the BIST select register, which case analysis holds in func and mbist"
+        "u_core_reset.u_sync.q", "u_mbist.bist_active"]
+reason = "four-phase requests and acknowledges, the run level, BIST busy (the BIST select register) and done and the core's reset level, each through a two-stage synchronizer in the receiving domain"
 
 [[crossing]]
 scheme = "reset"
@@ -152,3 +152,11 @@ build = "python3 tests/faults/slvt_cells.py"
 command = "python3 scripts/check_targets.py"
 says = "FAIL slvt share"
 needs = ["build/flow/results/asap7/romblon/base/6_final.odb"]
+
+[[fault]]
+name = "far_ring_register"
+build = "python3 tests/faults/far_ring_register.py"
+command = "python3 scripts/check_floorplan.py build/flow/results/asap7/romblon/base"
+says = "FAIL ring ports"
+needs = ["build/flow/results/asap7/romblon/base/2_6_scan.odb",
+         "build/flow/results/asap7/romblon/base/3_1_global_place.odb"]

@@ -10,11 +10,9 @@ proc report_path {name} {
 # Liberty at both corners, the database and the mode's constraints.
 # The SRAM views are typical only, so the same file serves both corners.
 #
-# OpenSTA stops the clock at an ICG whose enable is held at 1, and in mbist
-# the BIST select holds every gate enable at 1, which leaves the lanes
-# untimed. The flow therefore times mbist as func_mbist: the func
-# constraints with the BIST select left free, which holds every path of
-# both modes.
+# func_mbist is the func constraints with the BIST select freed, which
+# holds every path of func and of the mbist mode's constraints, and is
+# what the repair stages time.
 proc load_stage {database {mode func}} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 

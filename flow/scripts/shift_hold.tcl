@@ -4,8 +4,10 @@ source flow/scripts/checks.tcl
 # SHIFT CONSTRAINTS
 # In shift every register runs on core_clk, the ring registers through the
 # clock mux, so the chains and the capture paths between the domains have
-# hold checks. test_mode is freed from its case analysis, because the
-# timer stops the clock at a clock gate whose test enable is held at 1.
+# hold checks. test_mode is freed from its case analysis, because
+# OpenSTA stops the clock at a clock gate whose test enable is held at 1
+# and would leave the gated registers out of hold repair. The sign-off
+# timer times them with test_mode held.
 set ::clock_tree_built 1
 load_stage 4_2_tree.odb shift
 unset_case_analysis [get_ports test_mode]
