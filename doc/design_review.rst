@@ -127,7 +127,7 @@ A reading of the route-11 records, the constraints and the flow scripts added th
      - The launch from the BIST select was timed in no mode: ``func`` held it at 0 and ``mbist`` at 1, yet the first write follows one cycle after the select rises, through every BIST mux and the lane gate enables
      - Serious
      - ``mbist`` leaves the select free, so both sides of each mux and the select's transition are timed, as the flow's repair already did. The BIST busy level, which the select drives, is listed as a synchronized crossing
-     - Sign-off timing of route-11's database with the new ``mbist`` constraints (run chk-r2): 14,294 setup endpoints, worst +32.6 ps; the select's own paths to the macros' write enables start at +430 ps at SS
+     - Sign-off timing of route-11's database with the new ``mbist`` constraints (run sdc-01): 14,294 setup endpoints, worst +32.6 ps; the select's own paths to the macros' write enables start at +430 ps at SS
    * - I-3
      - With the surviving mutant ``u_mbist.drain`` stuck at 1, ``bist_active`` may fall before the last compare, and with ``pix_out_ready`` low the lane gates close, so the last read of the final element may never be compared
      - Serious
