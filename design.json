@@ -72,7 +72,8 @@
       "+test=resets +seed=6",
       "+test=handshakes +seed=7",
       "+test=mbist",
-      "+test=mbist +stuck_macro=u_lane1.u_encode_b +stuck_bit=5",
+      "+test=faults +no_rise=u_lane0.u_decode_g:17:30 +no_fall=u_lane1.u_gain.u_exp2_ram:40:3 +no_word=u_lane1.u_encode_r:100 +alias_word=u_lane0.u_gain.u_log2_ram:45:12 +invert_coupling=u_lane1.u_decode_r:63:64:17:rise,u_lane1.u_encode_g:201:200:0:fall +set_coupling=u_lane0.u_decode_r:11:10:0:fall:1,u_lane0.u_gain.u_exp2_ram:33:32:27:rise:0,u_lane0.u_encode_r:254:255:9:fall:1,u_lane1.u_decode_b:130:131:33:rise:0 +stuck_macro=u_lane1.u_encode_b +stuck_bit=5",
+      "+test=access +seed=8",
       "+test=extremes"
     ]
   },

@@ -52,6 +52,23 @@ module romblon_tb;
   localparam logic [31:0] STATUS_BIST_PENDING = 32'h80;
   localparam logic [31:0] STICKY_FLAGS = 32'h4e;
 
+  // BIST access frames, byte for byte as the table in the interface note
+  // (section Memory test over the ring) gives them, so a change goes into both.
+  localparam int ACCESS_RUN_OFF = 0;
+  localparam int ACCESS_START = 1;
+  localparam int ACCESS_POLL = 2;
+  localparam int ACCESS_RESULTS = 3;
+  localparam int ACCESS_CLEAR = 4;
+  localparam int ACCESS_RUN_ON = 5;
+  localparam logic [79:0] ACCESS_FRAMES [6] = '{
+    80'h00_01_05_00_01_00_00_00_00_00,
+    80'h00_01_05_00_08_01_00_00_00_00,
+    80'h00_02_05_00_06_00_00_00_00_00,
+    80'h00_02_05_00_09_00_00_00_00_00,
+    80'h00_01_05_00_07_4e_00_00_00_00,
+    80'h00_01_05_00_01_01_00_00_00_00
+  };
+
   localparam int CURVE_DECODE = 0;
   localparam int CURVE_LOG2 = 1;
   localparam int CURVE_EXP2 = 2;
@@ -243,6 +260,8 @@ module romblon_tb;
   bit         burst_padding_random = 0;
   bit         lost_expected = 1;
   bit         lost_known = 0;
+
+  longint     open_ps = -1;            // pix_in_ready seen to rise after a memory test
 
   // COMMITS
   int window_cursor = 0;
@@ -2068,7 +2087,7 @@ module romblon_tb;
     endtask
 
     // MBIST
-    function automatic logic [15:0] stuck_mask();
+    function automatic logic [15:0] macro_mask(input string pattern);
       string names[8];
       string path;
       logic [15:0] mask;
@@ -2081,16 +2100,144 @@ module romblon_tb;
       names[6] = "u_encode_g.u_ram.u_macro";
       names[7] = "u_encode_b.u_ram.u_macro";
       mask = '0;
-      if (stuck_macro == "" || stuck_bit < 0) return mask;
+      if (pattern == "") return mask;
       for (int lane = 0; lane < 2; lane++) begin
         for (int k = 0; k < 8; k++) begin
           path = $sformatf("romblon_tb.dut.u_lane%0d.%s", lane, names[k]);
-          for (int i = 0; i + stuck_macro.len() <= path.len(); i++)
-            if (path.substr(i, i + stuck_macro.len() - 1) == stuck_macro) mask[8 * lane + k] = 1;
+          for (int i = 0; i + pattern.len() <= path.len(); i++)
+            if (path.substr(i, i + pattern.len() - 1) == pattern) mask[8 * lane + k] = 1;
         end
       end
       return mask;
     endfunction
+
+    // Macros named by the fault plusargs of the macro model: entries separated
+    // by commas, each starting with the macro's name up to the first colon.
+    function automatic logic [15:0] fault_mask();
+      string kinds[6];
+      string list;
+      string name;
+      logic [15:0] mask;
+      logic [15:0] named;
+      int start;
+      kinds[0] = "no_rise";
+      kinds[1] = "no_fall";
+      kinds[2] = "no_word";
+      kinds[3] = "alias_word";
+      kinds[4] = "invert_coupling";
+      kinds[5] = "set_coupling";
+      mask = '0;
+      if (stuck_macro != "" && stuck_bit >= 0) begin
+        named = macro_mask(stuck_macro);
+        if (named == 0) fail($sformatf("+stuck_macro=%s names no macro", stuck_macro));
+        mask |= named;
+      end
+      foreach (kinds[k]) begin
+        if (!$value$plusargs({kinds[k], "=%s"}, list)) continue;
+        start = 0;
+        for (int i = 0; i <= list.len(); i++) begin
+          if (i < list.len() && list[i] != ",") continue;
+          name = "";
+          for (int j = start; j < i && list[j] != ":"; j++) name = {name, string'(list[j])};
+          named = macro_mask(name);
+          if (named == 0) fail($sformatf("+%s: '%s' names no macro", kinds[k], name));
+          mask |= named;
+          start = i + 1;
+        end
+      end
+      return mask;
+    endfunction
+
+    // One frame of the access table; returns the closing status and the read value.
+    task automatic access(input int frame, output logic [7:0] status, output logic [31:0] value);
+      int id;
+      bit read;
+      frame_bytes.delete();
+      for (int i = 0; i < 10; i++) frame_bytes.push_back(ACCESS_FRAMES[frame][79 - 8 * i -: 8]);
+      read = frame_bytes[1] == COMMAND_READ;
+      ring_send(id);
+      ring_reply(id, 10);
+      check_echo(id, 10, read ? 5 : 99, read ? 8 : 99);
+      status = reply_bytes[9];
+      value = {reply_bytes[8], reply_bytes[7], reply_bytes[6], reply_bytes[5]};
+    endtask
+
+    task automatic access_write(input int frame, input string what, input logic [7:0] expected = CLOSE_ACK);
+      logic [7:0] status;
+      logic [31:0] value;
+      if (frame == ACCESS_RUN_ON) input_closed = 0;
+      access(frame, status, value);
+      check_close(what, status, expected, 8'h00);
+      if (frame == ACCESS_RUN_OFF) begin
+        core_wait(10);
+        input_closed = 1;
+      end
+      if (frame == ACCESS_CLEAR) lost_expected = 0;
+    endtask
+
+    task automatic access_status(output logic [31:0] status);
+      logic [7:0] close;
+      access(ACCESS_POLL, close, status);
+      check_close("STATUS poll", close, CLOSE_ACK, 8'h00);
+    endtask
+
+    // Start, poll and results as the interface note gives them. The ring
+    // cycles run from the status byte of the start frame to the register
+    // address byte of the poll, at which the node samples STATUS.
+    task automatic documented_test(input logic [15:0] expected, input string what);
+      logic [7:0] close;
+      logic [31:0] status;
+      logic [31:0] fails;
+      longint start_index;
+      longint sample_index;
+      longint busy_index;
+      longint done_index;
+      longint before_index;
+      int polls;
+      access(ACCESS_START, close, fails);
+      check_close({what, ": start"}, close, CLOSE_ACK, 8'h00);
+      start_index = reply_start + 9;
+      busy_index = -1;
+      done_index = -1;
+      before_index = -1;
+      polls = 0;
+      while (done_index < 0) begin
+        access_status(status);
+        polls++;
+        sample_index = reply_start + 4;
+        if ((status & STATUS_BIST_BUSY) && busy_index < 0) busy_index = sample_index - start_index;
+        if (status & STATUS_BIST_DONE) begin
+          done_index = sample_index - start_index;
+          if (status & (STATUS_BIST_BUSY | STATUS_BIST_PENDING | STATUS_BIST_REFUSED))
+            fail($sformatf("%s: STATUS %h has BIST_DONE with BUSY, PENDING or REFUSED", what, status));
+        end else begin
+          before_index = sample_index - start_index;
+        end
+        if (status & STATUS_BIST_REFUSED) begin
+          fail($sformatf("%s: start refused, STATUS %h", what, status));
+          return;
+        end
+        if (sample_index - start_index > 2 * MBIST_LIMIT / 5) begin
+          fail($sformatf("%s: no BIST_DONE %0d ring cycles after the start, STATUS %h", what, 2 * MBIST_LIMIT / 5, status));
+          return;
+        end
+      end
+      if (busy_index < 0) fail($sformatf("%s: BIST_BUSY never seen", what));
+      note($sformatf("%s: BIST_BUSY first read %0d ring cycles after the start, BIST_DONE first read %0d (not yet at %0d), %0d polls",
+                     what, busy_index, done_index, before_index, polls));
+      if (5 * done_index > MBIST_LIMIT)
+        fail($sformatf("%s: BIST_DONE read %0d ring cycles (%0d core cycles) after the start, limit %0d core cycles",
+                       what, done_index, 5 * done_index, MBIST_LIMIT));
+      access(ACCESS_RESULTS, close, fails);
+      check_close({what, ": results"}, close, CLOSE_ACK, 8'h00);
+      for (int k = 0; k < 16; k++) begin
+        if (fails[k] !== expected[k])
+          fail($sformatf("%s: BIST_FAIL bit %0d (lane %0d macro %0d) reads %b, expected %b", what, k, k / 8, k % 8,
+                         fails[k], expected[k]));
+      end
+      if (fails[31:16] !== 16'h0) fail($sformatf("%s: BIST_FAIL reads %h, bits 31 to 16 must be 0", what, fails));
+      note($sformatf("%s: BIST_FAIL %h, expected %h", what, fails, expected));
+    endtask
 
     task automatic test_mbist();
       logic [31:0] status;
@@ -2102,8 +2249,7 @@ module romblon_tb;
       int id;
       bit busy_seen;
       logic open_at_start;
-      expected = stuck_mask();
-      if (stuck_macro != "" && expected == 0) fail($sformatf("+stuck_macro=%s names no macro", stuck_macro));
+      expected = fault_mask();
       bring_up();
 
       // memory test with pix_out_ready held low
@@ -2169,7 +2315,7 @@ module romblon_tb;
 
       clear_flags(STICKY_FLAGS);
       ready_mode = READY_HIGH;
-      if (stuck_macro != "") return;
+      if (expected != 0) return;
 
       // tables again, then a start during traffic is refused
       start_case("hlg_to_pq", 1);
@@ -2221,6 +2367,160 @@ module romblon_tb;
       wait_drained(200, "beats held in the output buffer across the memory test");
       note($sformatf("memory test with %0d beats held at the output: accepted, beats left after it", OUTPUT_BEATS));
       foreach (table_loaded_valid[i]) table_loaded_valid[i] = 0;
+    endtask
+
+    task automatic access_wait(input logic [31:0] mask, input logic [31:0] value, input string what,
+                               output logic [31:0] status);
+      longint deadline;
+      deadline = ring_cycle + 2 * MBIST_LIMIT / 5;
+      forever begin
+        access_status(status);
+        if ((status & mask) == value) break;
+        if (ring_cycle > deadline) begin
+          fail($sformatf("%s: STATUS %h, waiting for %h under mask %h", what, status, value, mask));
+          break;
+        end
+      end
+    endtask
+
+    // A start that the core refuses: BIST_REFUSED only, then cleared.
+    task automatic refused_start(input string what);
+      logic [31:0] status;
+      access_write(ACCESS_START, {what, ": start"});
+      access_wait(STATUS_BIST_PENDING, 32'h0, what, status);
+      if ((status & (STATUS_BIST_REFUSED | STATUS_BIST_BUSY | STATUS_BIST_DONE)) != STATUS_BIST_REFUSED)
+        fail($sformatf("%s: STATUS %h, expected BIST_REFUSED without BUSY or DONE", what, status));
+      else
+        note($sformatf("%s: refused, STATUS %h", what, status));
+      access_write(ACCESS_CLEAR, {what, ": clear"});
+    endtask
+
+    // Up to OUTPUT_BEATS beats waiting at the output, the lane empty, pix_out_ready low.
+    task automatic hold_output_beats();
+      int frame;
+      access_write(ACCESS_RUN_ON, "RUN on");
+      set_pattern(VALID_ALWAYS, 100, READY_LOW, 0);
+      @(posedge core_clk);
+      queue_frame(random_below(BEATS), OUTPUT_BEATS, frame);
+      while (drive_queue.size() > 0) @(posedge core_clk);
+      access_write(ACCESS_RUN_OFF, "RUN off");
+      core_wait(PORT_LATENCY + 8);
+      if (pix_out_valid !== 1'b1) fail("no beat waiting at the output before the memory test");
+    endtask
+
+    // FAULTS
+    // Table data is not loaded, so output beats are counted and not compared.
+    task automatic test_faults();
+      logic [15:0] expected;
+      expected = fault_mask();
+      if (expected == 0) fail("no fault plusarg names a macro");
+      bring_up();
+      read_case("hlg_to_pq");
+      check_mode = CHECK_RECORD;
+      hold_output_beats();
+      documented_test(expected, "planted faults, pix_out_ready low");
+      if (sent_queue.size() != OUTPUT_BEATS)
+        fail($sformatf("%0d of %0d held beats left during the memory test with pix_out_ready low",
+                       OUTPUT_BEATS - sent_queue.size(), OUTPUT_BEATS));
+      ready_mode = READY_HIGH;
+      wait_drained(200, "beats held at the output across the memory test");
+    endtask
+
+    // BIST ACCESS
+    task automatic test_access();
+      logic [31:0] status;
+      logic [7:0] close;
+      logic open;
+      int frame;
+      longint start_ps;
+      bring_up();
+      read_case("hlg_to_pq");
+      check_mode = CHECK_RECORD;
+
+      // refused during pixel traffic with RUN high
+      access_write(ACCESS_RUN_ON, "RUN on");
+      set_pattern(VALID_RANDOM, 80, READY_RANDOM, 60);
+      queue_frame(random_below(BEATS), 600, frame);
+      wait_inputs(100);
+      refused_start("start during traffic");
+
+      // refused with RUN low and beats held in the lane
+      ready_mode = READY_LOW;
+      access_write(ACCESS_RUN_OFF, "RUN off");
+      drive_queue.delete();
+      if (sent_queue.size() <= OUTPUT_BEATS)
+        fail($sformatf("only %0d beats in flight, so the lane may be empty", sent_queue.size()));
+      refused_start("start with beats in the lane");
+
+      // retry once the lane has drained; pix_out_ready low before and during the test
+      ready_mode = READY_RANDOM;
+      while (sent_queue.size() > OUTPUT_BEATS) @(posedge core_clk);
+      ready_mode = READY_LOW;
+      core_wait(PORT_LATENCY + 8);
+      note($sformatf("%0d beats held at the output", sent_queue.size()));
+      documented_test(16'h0, "after random traffic, pix_out_ready low");
+
+      // burst and RUN during a test: words refused, RUN taken after the test
+      access_write(ACCESS_START, "start with a burst and RUN during the test");
+      start_ps = ring_capture_ps(reply_start + 9);
+      open_ps = -1;
+      fork
+        begin
+          do @(negedge core_clk); while (pix_in_ready !== 1'b1);
+          open_ps = now_ps() - longint'(core_period * 500.0);
+        end
+      join_none
+      access_wait(STATUS_BIST_BUSY, STATUS_BIST_BUSY, "test with a burst and RUN", status);
+      prepare_words(CURVE_ENCODE, 0, 2, WORDS_IMAGE);
+      burst(CURVE_ENCODE, 0, CLOSE_ACK | CLOSE_TABLE_REFUSED, 8'h00);
+      note($sformatf("burst during the test: closing status %h", reply_bytes[frame_bytes.size() - 1]));
+      access_write(ACCESS_RUN_ON, "RUN on during the test");
+      forever begin
+        open = pix_in_ready;
+        access_status(status);
+        if ((status & STATUS_BIST_BUSY) && open === 1'b1) fail("pix_in_ready high during the test after RUN on");
+        if (status & STATUS_BIST_DONE) break;
+        if (!(status & STATUS_BIST_BUSY) || (status & STATUS_BIST_REFUSED)) begin
+          fail($sformatf("test with a burst and RUN: STATUS %h", status));
+          break;
+        end
+      end
+      if ((status & STICKY_FLAGS) != STATUS_TABLE_REFUSED)
+        fail($sformatf("test with a burst: STATUS %h, expected TABLE_REFUSED alone of the sticky flags", status));
+      access(ACCESS_RESULTS, close, status);
+      if (status !== 32'h0) fail($sformatf("test with a burst and RUN: BIST_FAIL reads %h", status));
+      core_wait(100);
+      if (pix_in_ready !== 1'b1 || open_ps < 0) fail("RUN written during the test did not open the input after it");
+      note($sformatf("RUN written during the test: pix_in_ready rises %0d core cycles after the start frame's status byte",
+                     (open_ps - start_ps + longint'(core_period * 1000.0) / 2) / longint'(core_period * 1000.0)));
+      access_write(ACCESS_RUN_OFF, "RUN off after the test");
+      access_write(ACCESS_CLEAR, "clear TABLE_REFUSED");
+
+      // a ring reset does not stop a running test
+      access_write(ACCESS_START, "start before a ring reset");
+      access_wait(STATUS_BIST_BUSY, STATUS_BIST_BUSY, "test before a ring reset", status);
+      ring_reset(RING_RESET_CYCLES);
+      ring_reset_recover("ring reset during the test");
+      access_wait(STATUS_BIST_DONE, STATUS_BIST_DONE, "test across a ring reset", status);
+      access(ACCESS_RESULTS, close, status);
+      if (status !== 32'h0) fail($sformatf("test across a ring reset: BIST_FAIL reads %h", status));
+      note($sformatf("ring reset during the test: the test ran on, BIST_FAIL %h", status));
+      access_write(ACCESS_CLEAR, "clear LOST after the ring reset");
+      if (sent_queue.size() == 0) fail("no beat left at the output for the end of the run");
+      ready_mode = READY_HIGH;
+      wait_drained(200, "beats held at the output across three tests");
+
+      // a core reset ends a running test; the start is made again
+      access_write(ACCESS_START, "start before a core reset");
+      access_wait(STATUS_BIST_BUSY, STATUS_BIST_BUSY, "test before a core reset", status);
+      core_reset(CORE_RESET_CYCLES);
+      core_reset_settle();
+      access_status(status);
+      if ((status & (STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_PENDING | STATUS_LOST)) != STATUS_LOST)
+        fail($sformatf("test cut by a core reset: STATUS %h, expected LOST without BUSY, DONE or PENDING", status));
+      note($sformatf("core reset during the test: STATUS %h", status));
+      access_write(ACCESS_CLEAR, "clear LOST after the core reset");
+      documented_test(16'h0, "retry after a core reset");
     endtask
 
     // EXTREMES
@@ -2394,6 +2694,8 @@ module romblon_tb;
       "resets": bench.test_resets();
       "handshakes": bench.test_handshakes();
       "mbist": bench.test_mbist();
+      "faults": bench.test_faults();
+      "access": bench.test_access();
       "extremes": bench.test_extremes();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
