@@ -146,24 +146,112 @@ The memory test overwrites every table, so the tables must be loaded again after
 Memory test over the ring
 -------------------------
 
-The memory test runs March C- on all 16 macros at once. It is started by a write of 1 to ``BIST.START`` and is accepted only when no test is running, ``RUN`` is 0 (as the core sees it), and the input buffer, the lane and the table queue are empty. Beats waiting in the output buffer do not block a start, and they leave after the test. A start at any other time is refused: ``BIST_REFUSED`` is set and nothing else changes. A table word that reaches the core at the edge at which a test starts is refused. An accepted start clears ``BIST_DONE`` and the fail flags, sets ``BIST_BUSY``, and runs whatever the state of ``pix_out_ready``.
+The memory test runs March C- on all 16 macros at once, one operation per core cycle. One address sequencer steps the 256-word macros and one the 64-word macros, and both start together. The elements are, in this order:
 
-While the test runs, the core treats ``RUN`` as 0 and refuses table writes. At its end ``BIST_BUSY`` falls, ``BIST_DONE`` rises and ``BIST_FAIL`` holds one flag per macro. The test takes under 4,000 core cycles from the start request reaching the core.
+#. up, w0
+#. up, r0 w1
+#. up, r1 w0
+#. down, r0 w1
+#. down, r1 w0
+#. up, r0
 
-=========  ================  =========  ================
-Fail bit   Macro             Fail bit   Macro
-=========  ================  =========  ================
-0          lane 0 decode R   8          lane 1 decode R
-1          lane 0 decode G   9          lane 1 decode G
-2          lane 0 decode B   10         lane 1 decode B
-3          lane 0 log2       11         lane 1 log2
-4          lane 0 exp2       12         lane 1 exp2
-5          lane 0 encode R   13         lane 1 encode R
-6          lane 0 encode G   14         lane 1 encode G
-7          lane 0 encode B   15         lane 1 encode B
-=========  ================  =========  ================
+Each element takes one or two operations a word, 10 in all, so the 256-word sequencer sets the length at 2,560 operations. The 64-word macros finish after 640. Each macro has its own comparator and fail flag, so a fault is reported on its own macro alone. The test leaves every table word at 0, and the tables must be loaded again after it.
 
-A typical test: write CONTROL with RUN 0, wait for the output to drain, write BIST with START 1, poll STATUS until BIST_DONE is 1, read BIST_FAIL, check BIST_REFUSED, and load the tables again.
+Starting conditions
+~~~~~~~~~~~~~~~~~~~
+
+A write of 1 to ``BIST.START`` requests a test. The core accepts it only when no test is running, ``RUN`` is 0 as the core sees it, and the input buffer, the lane and the table queue are empty. An accepted start clears ``BIST_DONE`` and the fail flags and sets ``BIST_BUSY``. While the test runs, the core treats ``RUN`` as 0 and refuses table words, and every macro clock runs whatever the state of ``pix_out_ready``.
+
+Beats waiting at the output do not block a start. They stay there during the test and leave after it. The output holds at most 4 beats (the port register and 3 buffer entries), so with ``pix_out_ready`` low a start is accepted only if at most 4 beats are in flight, that is taken at the input and not yet at the output. With more, the rest stay in the lane and the start is refused.
+
+Frames
+~~~~~~
+
+The frames below address the first node of the ring (HOP 0). For instance k of the chip, byte 0 is k, and the frame returns with byte 0 decremented once by every node that it passed. The master sends the closing status byte as 0x00. The addressed node returns 0x01 (ACK), with bit 3 (LOST) added while that sticky flag is set.
+
+====  ===========================  =============================  ==========================================================
+Step  Frame                        Bytes sent (hex)               Reply
+====  ===========================  =============================  ==========================================================
+1     Write CONTROL, RUN 0         00 01 05 00 01 00 00 00 00 00  Closing status 0x01
+2     Write CLEAR, sticky flags    00 01 05 00 07 4E 00 00 00 00  Closing status 0x01
+3     Write BIST, START 1          00 01 05 00 08 01 00 00 00 00  Closing status 0x01, or 0x03 while a start is still pending
+4     Read STATUS                  00 02 05 00 06 00 00 00 00 00  STATUS in bytes 5 to 8, least significant byte first
+5     Read BIST_FAIL               00 02 05 00 09 00 00 00 00 00  Fail flags 7 to 0 in byte 5 and 15 to 8 in byte 6
+6     Write CONTROL, RUN 1         00 01 05 00 01 01 00 00 00 00  Closing status 0x01
+====  ===========================  =============================  ==========================================================
+
+A test is run as follows:
+
+#. Send frame 1, stop the upstream, and let the downstream take all but at most 4 of the beats in flight.
+#. Send frame 2, so that a later ``BIST_REFUSED`` belongs to this start.
+#. Send frame 3.
+#. Send frame 4 until bits 7 to 4 of STATUS read 0010, that is ``BIST_DONE`` alone (the table below).
+#. Send frame 5. A 1 marks a macro that failed.
+#. Load the tables again, commit the frame parameters if they change, and send frame 6.
+
+=====================================  =================================================================================
+STATUS bits 7 to 4                     Meaning
+=====================================  =================================================================================
+1, any, 0, any                         The start is still crossing to the core. Poll again.
+0, 0, 0, 1                             The test is running. Poll again.
+0, 0, 1, 0                             The test has ended and ``BIST_FAIL`` holds its results.
+0, 1, any, any                         The start was refused. ``BIST_DONE`` and ``BIST_FAIL`` still belong to the last test that ran.
+0, 0, 0, 0                             No test has run, or a core reset ended it (``LOST`` is then set).
+=====================================  =================================================================================
+
+The bits are ``BIST_PENDING``, ``BIST_REFUSED``, ``BIST_DONE`` and ``BIST_BUSY``.
+
+==========  ====================  ===============  ==========  ====================  ===============
+Fail bit    Macro                 Size             Fail bit    Macro                 Size
+==========  ====================  ===============  ==========  ====================  ===============
+0           lane 0 decode R       256 x 34         8           lane 1 decode R       256 x 34
+1           lane 0 decode G       256 x 34         9           lane 1 decode G       256 x 34
+2           lane 0 decode B       256 x 34         10          lane 1 decode B       256 x 34
+3           lane 0 log2           64 x 28          11          lane 1 log2           64 x 28
+4           lane 0 exp2           64 x 28          12          lane 1 exp2           64 x 28
+5           lane 0 encode R       256 x 32         13          lane 1 encode R       256 x 32
+6           lane 0 encode G       256 x 32         14          lane 1 encode G       256 x 32
+7           lane 0 encode B       256 x 32         15          lane 1 encode B       256 x 32
+==========  ====================  ===============  ==========  ====================  ===============
+
+Lane 0 converts pixel 0 and lane 1 pixel 1 of each beat.
+
+Duration
+~~~~~~~~
+
+We measured the test in the bench run ``test=access,seed=8`` on the RTL. Ring cycles are counted from the ring edge that takes in the closing status byte of frame 3.
+
+* ``BIST_BUSY`` read 1 in the first poll, whose register address byte arrived 11 ring cycles after that edge.
+* With ``RUN`` written 1 during the test, ``pix_in_ready`` rose 2,576 core cycles (515.2 ring cycles) after that edge, as the test released the macros. 2,560 of these cycles are operations, and the other 16 cover the register write after its frame, the synchronizer of the request and the compare pipeline.
+* With a poll every 16 ring cycles, ``BIST_DONE`` was first read at 523 ring cycles, and the poll at 507 still read ``BIST_BUSY``.
+* From the first byte of frame 3 to the last byte of frame 5 coming back took 556 ring cycles (2,780 core cycles).
+
+The limit is 4,000 core cycles (800 ring cycles). The polls of the run ``test=faults`` gave the same figures.
+
+Refusals and retries
+~~~~~~~~~~~~~~~~~~~~
+
+======================================  ====================================================================================================  =====================================================
+Case                                    What the ring master sees                                                                             Retry
+======================================  ====================================================================================================  =====================================================
+Start during pixel traffic (``RUN`` 1)  Frame 3 closes with 0x01, then STATUS reads ``BIST_REFUSED`` alone                                    Frames 1 and 2, wait for the lane to drain, frame 3
+Start with more than 4 beats in flight  As above                                                                                              Let the downstream take beats, frame 2, frame 3
+Start while table words are queued      As above                                                                                              Frame 2, then frame 3 after the last burst has closed
+Second start while one is pending       Frame 3 closes with 0x03 and makes no second request                                                  Poll until ``BIST_PENDING`` is 0
+Table burst during the test             The burst closes with 0x11 (``TABLE_REFUSED``) and its words are dropped                              None, the tables are loaded after the test
+``RUN`` written 1 during the test       The write is taken, and the input opens when the test ends                                            None
+Core reset during the test              The test ends, and STATUS reads ``LOST`` with ``BIST_BUSY``, ``BIST_DONE`` and ``BIST_PENDING`` at 0  After the reset, frames 2 and 3
+Ring reset during the test              The test runs on, ``RUN`` is 0 and ``LOST`` is set, and the results are read as usual at the end      Frame 2
+======================================  ====================================================================================================  =====================================================
+
+A refused start changes nothing else. ``BIST_REFUSED`` stays set until frame 2 clears it, so it is cleared before every retry. The run ``test=access,seed=8`` goes through every case of this table except a start with table words queued and a second start while one is pending. These two follow from the register rules and were not run.
+
+Coverage
+~~~~~~~~
+
+The backgrounds are solid: each operation writes or expects the same value in every bit of a word. Faults between two bits of one word are therefore not excited. A second background (alternating bits, for example) would need its own pass of the six elements, another 10 operations a word, that is 10 x 256 = 2,560 core cycles on the 256-word macros. The test would then take 2 x 2,560 + 16 = 5,136 core cycles, over the 4,000 allowed. The budget leaves 4,000 - 2,576 = 1,424 cycles, enough for a second pass of at most 5 operations a word (1,280 cycles).
+
+The run ``test=faults`` plants one fault in each of 11 macros of the behavioural model and reads every flag: a bit stuck at 1, a bit that cannot rise, a bit that cannot fall, an address that reaches no word (it reads 0), two addresses on one word, and inversion and idempotent couplings between neighbouring words with the aggressor above and below the victim. Every faulted macro fails and the other 5 pass. One coupling is seen only by the last read of the final element.
 
 Resets
 ------

@@ -55,17 +55,17 @@ module romblon_tb;
   // BIST access frames, byte for byte as the table in the interface note
   // (section Memory test over the ring) gives them, so a change goes into both.
   localparam int ACCESS_RUN_OFF = 0;
-  localparam int ACCESS_START = 1;
-  localparam int ACCESS_POLL = 2;
-  localparam int ACCESS_RESULTS = 3;
-  localparam int ACCESS_CLEAR = 4;
+  localparam int ACCESS_CLEAR = 1;
+  localparam int ACCESS_START = 2;
+  localparam int ACCESS_POLL = 3;
+  localparam int ACCESS_RESULTS = 4;
   localparam int ACCESS_RUN_ON = 5;
   localparam logic [79:0] ACCESS_FRAMES [6] = '{
     80'h00_01_05_00_01_00_00_00_00_00,
+    80'h00_01_05_00_07_4e_00_00_00_00,
     80'h00_01_05_00_08_01_00_00_00_00,
     80'h00_02_05_00_06_00_00_00_00_00,
     80'h00_02_05_00_09_00_00_00_00_00,
-    80'h00_01_05_00_07_4e_00_00_00_00,
     80'h00_01_05_00_01_01_00_00_00_00
   };
 
@@ -2181,7 +2181,7 @@ module romblon_tb;
       check_close("STATUS poll", close, CLOSE_ACK, 8'h00);
     endtask
 
-    // Start, poll and results as the interface note gives them. The ring
+    // The sequence of the interface note, from RUN off to the results. The ring
     // cycles run from the status byte of the start frame to the register
     // address byte of the poll, at which the node samples STATUS.
     task automatic documented_test(input logic [15:0] expected, input string what);
@@ -2193,9 +2193,13 @@ module romblon_tb;
       longint busy_index;
       longint done_index;
       longint before_index;
+      longint first_index;
       int polls;
+      access_write(ACCESS_RUN_OFF, {what, ": RUN off"});
+      access_write(ACCESS_CLEAR, {what, ": clear"});
       access(ACCESS_START, close, fails);
       check_close({what, ": start"}, close, CLOSE_ACK, 8'h00);
+      first_index = reply_start;
       start_index = reply_start + 9;
       busy_index = -1;
       done_index = -1;
@@ -2230,6 +2234,8 @@ module romblon_tb;
                        what, done_index, 5 * done_index, MBIST_LIMIT));
       access(ACCESS_RESULTS, close, fails);
       check_close({what, ": results"}, close, CLOSE_ACK, 8'h00);
+      note($sformatf("%s: %0d ring cycles from the first byte of the start frame to the last byte of the results coming back",
+                     what, reply_start + FORWARD_DELAY + 9 - first_index));
       for (int k = 0; k < 16; k++) begin
         if (fails[k] !== expected[k])
           fail($sformatf("%s: BIST_FAIL bit %0d (lane %0d macro %0d) reads %b, expected %b", what, k, k / 8, k % 8,
