@@ -39,7 +39,7 @@ Plan review
      - MBIST macro clocks stop when ``pix_out_ready`` is held low, so the comparators report false fails
      - Serious
      - Gate enable is ``advance`` ORed with BIST active and the core reset
-     - ``test=mbist``: pass on all 16 macros within 4,000 cycles with pix_out_ready low
+     - ``test=mbist``: pass on all 16 macros within 4,000 cycles with pix_out_ready low. A probe of the RTL (I-3) showed that ``advance`` stays high through a test anyway, because a start needs an empty lane and at most 4 beats at the output, so this run does not exercise the BIST term of the enable
    * - DR-6
      - A node leaving ring reset in mid-frame forwards the tail, and the next node parses a payload byte as a header
      - Serious
@@ -131,8 +131,8 @@ A reading of the route-11 records, the constraints and the flow scripts added th
    * - I-3
      - With the surviving mutant ``u_mbist.drain`` stuck at 1, ``bist_active`` may fall before the last compare, and with ``pix_out_ready`` low the lane gates close, so the last read of the final element may never be compared
      - Serious
-     - RESULT_I3
-     - RUN_I3
+     - None needed. A probe of the RTL showed ``advance`` and all ten lane gate enables at 1 from the start to the end of the test with ``pix_out_ready`` low and 4 beats held: a start needs an empty lane, and no beat enters during the test, so the held beats and the arrivals never exceed the 4 places at the output. The mutant only brings the fall of ``bist_active``, ``BIST_DONE`` and the input's opening forward by one cycle, which the specification leaves free, and it stays a listed survivor
+     - ``test=faults``: a coupling fault in lane 0 encode R that only the last read of the final element sees (word 254 falling sets bit 9 of word 255), with ``pix_out_ready`` low and 4 beats held, reports exactly the 11 faulted macros. With the mutant applied by hand the run still passes, and the sign-off mutant check gives 19 of 20 with the same survivor
    * - I-4
      - The floorplan check lost its planted fault when the ring node fence was taken out
      - Minor
