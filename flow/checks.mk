@@ -1,4 +1,4 @@
-.PHONY: signoff signoff-run xcheck scan-shift check-targets clock-report
+.PHONY: signoff signoff-run xcheck scan-shift check-targets clock-report clock-report-cts
 
 # OWN CHECKS
 xcheck:
@@ -14,6 +14,11 @@ check-targets: $(RESULTS)/6_final.odb
 # in the reports folder as 6_clock_latency.txt.
 clock-report: $(RESULTS)/6_final.odb
 	$(call stage,report_clock,6_3_report_clock)
+
+# The same report on the tree stage's database, with wires estimated from
+# placement, as 4_clock_latency.txt.
+clock-report-cts: $(RESULTS)/4_cts.odb
+	INPUT=4_cts $(call stage,report_clock,4_4_report_clock)
 
 # SIGN-OFF
 # From a clean checkout to the GDS, then the sign-off command and our own

@@ -127,14 +127,19 @@ dict for {inst net} $macro_clocks {
 
 # A macro's clock pin and its wire slowed the leaf's edges to 130 ps at
 # SS, so each macro gets a buffer of its own beside the pin, outside the
-# keep-out.
+# keep-out. The buffer hangs on the net above the chosen leaf, level with
+# the leaf buffers. Hung on the leaf itself, it put each macro one level
+# below its registers, 30 to 60 ps late at SS in route-11. A BUFx12 drives
+# the far end of that net 5 ps sooner than a BUFx8.
 dict for {inst choice} $chosen {
   lassign $choice leaf x y
-  [$inst findITerm clk] connect $leaf
+  set branch [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  [$inst findITerm clk] connect $branch
   set name [string map {/ _} [$inst getName]]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
     -location [list [expr {double($x) / $dbu - $::env(MACRO_ROWS_HALO_X) - 1.0}] [expr {double($y) / $dbu}]] \
     -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+  puts [format "%-40s clock buffer on %s" [$inst getName] [$branch getName]]
 }
 
 # CLOCK PORTS

@@ -1,9 +1,18 @@
 source flow/scripts/load.tcl
-load_stage 6_final.odb func
+set stage [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "6_final"}]
+load_stage $stage.odb func
 
+# The routed layout has its SPEF. Before routing, the wires are estimated
+# from placement as in the flow's own timing.
 set ::clock_tree_built 1
 read_constraints func
-read_spef [results_path 6_final.spef]
+if {[file exists [results_path $stage.spef]]} {
+  read_spef [results_path $stage.spef]
+} elseif {$stage eq "6_final"} {
+  fail "no [results_path $stage.spef]"
+} else {
+  estimate_parasitics -placement
+}
 
 # REGIONS
 # A register belongs to its unit's band (lane 0, lane 1 or the shared
@@ -43,7 +52,8 @@ dict for {clock pins} [::clock_arrival::latencies] {
   }
 }
 
-set report [open [report_path 6_clock_latency.txt] w]
+set output [report_path [lindex [split $stage _] 0]_clock_latency.txt]
+set report [open $output w]
 puts $report [format "%-9s %-7s %-15s %7s %9s %9s %9s %9s" clock corner region sinks min_ps mean_ps max_ps skew_ps]
 foreach key [lsort [dict keys $table]] {
   lassign $key clock corner region
@@ -54,5 +64,5 @@ foreach key [lsort [dict keys $table]] {
   puts $report [format "%-9s %-7s %-15s %7d %9.1f %9.1f %9.1f %9.1f" $clock $corner $region [llength $values] $low $mean $high [expr {$high - $low}]]
 }
 close $report
-puts [read [set channel [open [report_path 6_clock_latency.txt]]]]
+puts [read [set channel [open $output]]]
 close $channel
