@@ -38,6 +38,7 @@ The project needs the tools of this machine: OpenROAD-flow-scripts with OpenROAD
 | `make ci` | The test command, run by `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make final` | Synthesis and every own stage to the routed database and the GDS |
 | `make signoff` | `make final`, then the whole `signoff run`, the four-state reset check, the scan shift simulation, the target check and the clock report by region |
+| `make clock-report-cts` | The clock report by region on the tree stage's database, with wires estimated from placement |
 | `make cases` | Writes the vectors into `tests/cases/` from the model |
 | `make model-test` | Holds the model to its accuracy figures |
 
