@@ -1,4 +1,4 @@
-.PHONY: signoff signoff-run xcheck scan-shift check-targets clock-report mode-power
+.PHONY: signoff signoff-run xcheck scan-shift check-targets clock-report clock-report-cts mode-power
 
 # OWN CHECKS
 xcheck:
@@ -20,6 +20,11 @@ clock-report: $(RESULTS)/6_final.odb
 mode-power: $(RESULTS)/6_final.odb
 	MODE=func $(call stage,report_mode_power,6_4_power_func)
 	MODE=shift $(call stage,report_mode_power,6_5_power_shift)
+
+# The same report on the tree stage's database, with wires estimated from
+# placement, as 4_clock_latency.txt.
+clock-report-cts: $(RESULTS)/4_cts.odb
+	INPUT=4_cts $(call stage,report_clock,4_4_report_clock)
 
 # SIGN-OFF
 # From a clean checkout to the GDS, then the sign-off command and our own
