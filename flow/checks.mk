@@ -1,4 +1,4 @@
-.PHONY: signoff signoff-run xcheck scan-shift check-targets clock-report
+.PHONY: signoff signoff-run xcheck scan-shift scan-capture check-targets clock-report
 
 # OWN CHECKS
 xcheck:
@@ -6,6 +6,9 @@ xcheck:
 
 scan-shift: $(RESULTS)/6_final.odb
 	python3 scripts/scan_shift.py
+
+scan-capture: $(RESULTS)/6_final.odb
+	python3 scripts/scan_capture.py
 
 check-targets: $(RESULTS)/6_final.odb
 	python3 scripts/check_targets.py $(RESULTS)/6_final.odb
@@ -23,4 +26,4 @@ signoff-run: final
 	signoff run signoff/romblon.toml -j 8 --out build/signoff
 
 signoff: final
-	$(MAKE) -k signoff-run xcheck scan-shift check-targets clock-report
+	$(MAKE) -k signoff-run xcheck scan-shift scan-capture check-targets clock-report
