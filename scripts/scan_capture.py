@@ -370,6 +370,9 @@ def main():
             print(f"SCAN CAPTURE {line}")
     for line in clock_errors:
         print(f"SCAN CAPTURE {line}")
+    unknown_flops = sorted(name for name, value in captured.items() if value is None)
+    for name in unknown_flops[:10]:
+        print(f"SCAN CAPTURE {name} captured an unknown bit")
 
     total = sum(count for _, count, _, _ in summary)
     print(f"SCAN CAPTURE build {built - started:.0f} s, simulation {simulated - built:.0f} s "
