@@ -147,6 +147,15 @@ needs = ["build/flow/results/asap7/romblon/base/6_final.v",
          "build/flow/results/asap7/romblon/base/scan_parity.txt"]
 
 [[fault]]
+name = "broken_scan_observe"
+build = "python3 tests/faults/break_scan_observe.py"
+command = "python3 scripts/scan_capture.py"
+says = "SCAN CAPTURE FAIL"
+needs = ["build/flow/results/asap7/romblon/base/6_final.v",
+         "build/flow/results/asap7/romblon/base/scan_chains.txt",
+         "build/flow/results/asap7/romblon/base/scan_parity.txt"]
+
+[[fault]]
 name = "slvt_cells"
 build = "python3 tests/faults/slvt_cells.py"
 command = "python3 scripts/check_targets.py"
