@@ -134,3 +134,4 @@ clean-flow:
 
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk
