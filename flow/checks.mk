@@ -1,4 +1,4 @@
-.PHONY: signoff signoff-run xcheck scan-shift check-targets clock-report
+.PHONY: signoff signoff-run xcheck scan-shift check-targets clock-report check-views
 
 # OWN CHECKS
 xcheck:
@@ -10,17 +10,24 @@ scan-shift: $(RESULTS)/6_final.odb
 check-targets: $(RESULTS)/6_final.odb
 	python3 scripts/check_targets.py $(RESULTS)/6_final.odb
 
+# The hand-off views read back as a top level reads them, against the
+# flat block and against the port slacks of the last sign-off run.
+SIGNOFF_RUN ?= build/signoff/romblon
+
+check-views: views
+	python3 scripts/check_views.py --signoff $(SIGNOFF_RUN)
+
 # Clock latency and skew per clock, corner and region of the final layout,
 # in the reports folder as 6_clock_latency.txt.
 clock-report: $(RESULTS)/6_final.odb
 	$(call stage,report_clock,6_3_report_clock)
 
 # SIGN-OFF
-# From a clean checkout to the GDS, then the sign-off command and our own
-# checks. Each check runs to its end whichever fails, and the target
-# fails if any of them did.
+# From a clean checkout to the GDS and the hand-off views, then the
+# sign-off command and our own checks. Each check runs to its end
+# whichever fails, and the target fails if any of them did.
 signoff-run: final
 	signoff run signoff/romblon.toml -j 8 --out build/signoff
 
 signoff: final
-	$(MAKE) -k signoff-run xcheck scan-shift check-targets clock-report
+	$(MAKE) -k views signoff-run check-views xcheck scan-shift check-targets clock-report

@@ -129,6 +129,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the registers after synthesis, and the chains are stitched after placement"
 
+# HAND-OFF VIEWS
+# The abstract and the timing models are committed, and must equal the
+# ones that make views builds from this layout.
+
+[[rebuilt]]
+committed = "views/romblon.lef"
+built = "build/views/romblon.lef"
+
+[[rebuilt]]
+committed = "views/romblon_func_SS.lib"
+built = "build/views/romblon_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/romblon_func_SS_early.lib"
+built = "build/views/romblon_func_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/romblon_func_TT.lib"
+built = "build/views/romblon_func_TT.lib"
+
+[[rebuilt]]
+committed = "views/romblon_func_TT_early.lib"
+built = "build/views/romblon_func_TT_early.lib"
+
+[[rebuilt]]
+committed = "views/romblon_func_FF.lib"
+built = "build/views/romblon_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/romblon_func_FF_early.lib"
+built = "build/views/romblon_func_FF_early.lib"
+
 # FAULTS
 # Each is caught by one of our own checks.
 
@@ -152,3 +184,11 @@ build = "python3 tests/faults/slvt_cells.py"
 command = "python3 scripts/check_targets.py"
 says = "FAIL slvt share"
 needs = ["build/flow/results/asap7/romblon/base/6_final.odb"]
+
+[[fault]]
+name = "shifted_liberty_arc"
+build = "python3 tests/faults/shifted_liberty_arc.py"
+command = "python3 scripts/check_views.py"
+says = "VIEWS FAIL"
+needs = ["build/views/romblon.gds", "build/views/romblon.v", "build/views/romblon_supply.v",
+         "build/views/romblon_SS.spef", "build/views/romblon_TT.spef", "build/views/romblon_FF.spef"]
