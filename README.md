@@ -37,7 +37,10 @@ The project needs the tools of this machine: OpenROAD-flow-scripts with OpenROAD
 | --- | --- |
 | `make ci` | The test command, run by `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make final` | Synthesis and every own stage to the routed database and the GDS |
-| `make signoff` | `make final`, then the whole `signoff run`, the four-state reset check, the scan shift simulation, the target check and the clock report by region |
+| `make signoff` | `make final` and `make views`, then the whole `signoff run`, the read-back of the views, the four-state reset check, the scan shift simulation, the target check and the clock report by region |
+| `make views` | The hand-off views in `build/views/`: GDS, netlists, SPEF, SDC by mode, the LEF abstract and the Liberty models |
+| `make check-views` | Reads the views back as a top level does and holds them to the flat block and the last sign-off run |
+| `make update-views` | Copies the built LEF and Liberty models into `views/` for a commit |
 | `make cases` | Writes the vectors into `tests/cases/` from the model |
 | `make model-test` | Holds the model to its accuracy figures |
 
@@ -47,13 +50,14 @@ The project needs the tools of this machine: OpenROAD-flow-scripts with OpenROAD
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | The plan (specification), the interface note, the arithmetic chapter, the review table |
+| `doc/` | The plan (specification), the interface note, the hand-off views note, the arithmetic chapter, the review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | The top-level testbench, the macro models, the four-state reset check, the scan shift bench |
 | `model/` | The bit-exact Python model, the vector generator, the accuracy test |
-| `tests/` | Vectors written by the model (`cases/`) and the faults planted to show that the own checks fail (`faults/`) |
+| `tests/` | Vectors written by the model (`cases/`), the faults planted to show that the own checks fail (`faults/`) and the top level of the views' read-back (`views/`) |
 | `constraints/` | SDC for the modes `func`, `mbist` and `shift` |
 | `flow/` | ORFS synthesis settings, the own Tcl stages and their make rules |
+| `views/` | The LEF abstract and the Liberty models of the block, as `make views` writes them |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, the locked limits, the open items |
 | `runs/` | The table of runs, the run records and the layout pictures |
