@@ -6,20 +6,20 @@ The block is handed to chip integration as a hard macro. ``make views`` builds i
 Views
 -----
 
-==================================  ==============================================================================  =============================================
-File                                Contents                                                                        Written by
-==================================  ==============================================================================  =============================================
-``romblon.gds``                     The flow's GDS, cells as instances, streamed with the platform's layer map     copied from ``6_final.gds``
-``romblon.v``                       Final netlist without fill, decap and tap cells                                 copied from ``6_final.v``
-``romblon_supply.v``                Final netlist with ``VDD`` and ``VSS`` on every cell, physical cells included  ``flow/scripts/views.tcl``
-``romblon_SS.spef`` (TT, FF)        Parasitics of the routed block                                                  copied from ``6_final.spef``
-``romblon_func.sdc`` (mbist, shift)  The mode's constraints as the timer holds them                                 ``flow/scripts/views_sdc.tcl``
-``romblon.lef``                     Abstract: size, pins, obstructions                                              ``flow/scripts/views.tcl``
-``romblon_func_SS.lib`` (TT, FF)    Timing model in ``func``, late arcs                                             ``views_liberty.tcl``, ``derate_model.py``
-``romblon_func_SS_early.lib``       Timing model in ``func``, early arcs                                            ``views_liberty.tcl``, ``derate_model.py``
-==================================  ==============================================================================  =============================================
+======================================  =============================================================================  ==========================================
+File                                    Contents                                                                       Written by
+======================================  =============================================================================  ==========================================
+``romblon.gds``                         The flow's GDS, cells as instances, streamed with the platform's layer map     copied from ``6_final.gds``
+``romblon.v``                           Final netlist without fill, decap and tap cells                                copied from ``6_final.v``
+``romblon_supply.v``                    Final netlist with ``VDD`` and ``VSS`` on every cell, physical cells included  ``flow/scripts/views.tcl``
+``romblon_SS.spef`` (TT, FF)            Parasitics of the routed block                                                 copied from ``6_final.spef``
+``romblon_func.sdc`` (mbist, shift)     The mode's constraints as the timer holds them                                 ``flow/scripts/views_sdc.tcl``
+``romblon.lef``                         Abstract: size, pins, obstructions                                             ``flow/scripts/views.tcl``
+``romblon_func_SS.lib`` (TT, FF)        Timing model in ``func``, late arcs                                            ``views_liberty.tcl``, ``derate_model.py``
+``romblon_func_SS_early.lib`` (TT, FF)  Timing model in ``func``, early arcs                                           ``views_liberty.tcl``, ``derate_model.py``
+======================================  =============================================================================  ==========================================
 
-The netlist with supplies keeps the fill, decap and tap cells, because a top-level LVS needs the decaps and the well taps. The SPEF comes from the flow's final extraction (``rcx_patterns.rules`` of the platform, with the technology LEF's via resistances). ASAP7 has one set of extraction rules, so the three corner files are the same extraction. Sign-off extracts afresh with its own via resistances, and its port slacks still equal ours within 0.01 ps (below).
+The netlist with supplies keeps the fill, decap and tap cells, because a top-level LVS needs the decaps and the well taps. The SPEF comes from the flow's final extraction (``rcx_patterns.rules`` of the platform, with the technology LEF's via resistances). ASAP7 has one set of extraction rules, so the three corner files are the same extraction. Sign-off extracts afresh with its own via resistances, and the port slacks of sign-off equalled those of the flat block on our SPEF within 0.01 ps (run views-01).
 
 Constraints
 -----------
@@ -28,14 +28,14 @@ Each mode's SDC is read at SS with the routed database and its SPEF, once the cl
 
 A port budget counts from the arrival of the clock at a reference register, the one that sign-off takes as nearest the mean arrival. ``write_sdc`` keeps it as ``-reference_pin``, so the file is complete for the block's own netlist. A top that sees the block only through its Liberty model adds that pin's arrival to each input budget and subtracts it from each output budget, the late arrival for setup and the early one for hold. At FF sign-off takes another register than the written SDC, since it chooses at each corner.
 
-=====  =========  ================================================  ==============================  =============================
-Corner Clock      Reference pin                                     Arrival with drivers (ps)       Arrival, ideal clock port (ps)
-=====  =========  ================================================  ==============================  =============================
-SS     core_clk   ``u_tables/slot_busy[2]$_SDFFE_PP0P_/CLK``        278.7 early, 320.0 late         270.9 early, 309.7 late
-SS     ring_clk   ``u_ring/write_data[20]$_DFFE_PP_/CLK``           154.8 early, 183.2 late         147.3 early, 173.2 late
-FF     core_clk   ``u_lane0/u_delay/stage[666]$_DFF_P_/CLK``        171.2 early, 197.6 late         167.6 early, 192.9 late
-FF     ring_clk   ``u_ring/shadow_rescale[6]$_DFFE_PP_/CLK``        91.2 early, 106.7 late          87.6 early, 102.1 late
-=====  =========  ================================================  ==============================  =============================
+======  ========  ==========================================  =========================  ==============================
+Corner  Clock     Reference pin                               Arrival with drivers (ps)  Arrival, ideal clock port (ps)
+======  ========  ==========================================  =========================  ==============================
+SS      core_clk  ``u_tables/slot_busy[2]$_SDFFE_PP0P_/CLK``  278.7 early, 320.0 late    270.9 early, 309.7 late
+SS      ring_clk  ``u_ring/write_data[20]$_DFFE_PP_/CLK``     154.8 early, 183.2 late    147.3 early, 173.2 late
+FF      core_clk  ``u_lane0/u_delay/stage[666]$_DFF_P_/CLK``  171.2 early, 197.6 late    167.6 early, 192.9 late
+FF      ring_clk  ``u_ring/shadow_rescale[6]$_DFFE_PP_/CLK``  91.2 early, 106.7 late     87.6 early, 102.1 late
+======  ========  ==========================================  =========================  ==============================
 
 The arrivals are those of run views-01.
 
@@ -44,14 +44,14 @@ Abstract
 
 ``write_abstract_lef -bloat_occupied_layers`` writes the block as a ``CLASS BLOCK`` macro of 222.48 x 111.24 um. The pins are placed as in the floorplan.
 
-=====  =====  =====  =======================================================================
-Edge   Layer  Pins   Ports
-=====  =====  =====  =======================================================================
-west   M4     76     ``pix_in_data``, ``pix_in_valid``, ``pix_in_sof``, ``pix_in_eol``, ``pix_in_ready``
-east   M4     76     ``pix_out_data``, ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``, ``pix_out_ready``
-north  M5     20     ``ring_in_data``, ``ring_in_frame``, ``ring_out_data``, ``ring_out_frame``, ``ring_clk``, ``ring_rst_n``
-south  M5     20     ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-=====  =====  =====  =======================================================================
+=====  =====  ====  ========================================================================================================
+Edge   Layer  Pins  Ports
+=====  =====  ====  ========================================================================================================
+west   M4     76    ``pix_in_data``, ``pix_in_valid``, ``pix_in_sof``, ``pix_in_eol``, ``pix_in_ready``
+east   M4     76    ``pix_out_data``, ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``, ``pix_out_ready``
+north  M5     20    ``ring_in_data``, ``ring_in_frame``, ``ring_out_data``, ``ring_out_frame``, ``ring_clk``, ``ring_rst_n``
+south  M5     20    ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+=====  =====  ====  ========================================================================================================
 
 ``VDD`` and ``VSS`` are the ten M9 straps of each rail, 1.6 um wide and running the height of the block. Every layer that holds a shape (M1 to M9 and the threshold-voltage implants) is obstructed over the whole block, so a top connects to the supplies only at the M9 pins and routes no signal across the block.
 

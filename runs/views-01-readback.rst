@@ -27,26 +27,26 @@ Read-back as sign-off times it
 
 With BUFx2 drivers on the data inputs and every budget moved by the arrival at sign-off's reference pin, the model's port slacks against the flat block are below. The flat block equalled the sign-off run within 0.01 ps on all 170 ports at both corners. Slack is the worst of both edges, in ps.
 
-=====================  =====  ===============  ===============  ===============  ===============
-Ports                  Corner Setup, sign-off  Setup, model     Hold, sign-off   Hold, model
-=====================  =====  ===============  ===============  ===============  ===============
-``pix_in_data``        SS     62.68            69.60            81.34            80.66
-``pix_in_valid/sof/eol`` SS   86.89            93.97            88.03            87.55
-``pix_in_ready``       SS     151.99           151.99           127.30           127.30
-``pix_out_data``       SS     301.60           301.60           103.27           103.26
-``pix_out_valid/sof/eol`` SS  305.38           305.38           113.75           113.75
-``pix_out_ready``      SS     64.25            72.15            79.22            77.20
-``ring_in_*``          SS     2633.73          2640.25          74.35            74.13
-``ring_out_*``         SS     2690.33          2690.33          105.79           105.79
-``pix_in_data``        FF     198.98           202.01           18.30            18.10
-``pix_in_valid/sof/eol`` FF   200.73           203.58           21.84            21.65
-``pix_in_ready``       FF     236.41           236.42           62.31            62.31
-``pix_out_data``       FF     414.03           414.03           51.55            51.55
-``pix_out_valid/sof/eol`` FF  410.51           410.51           53.92            53.92
-``pix_out_ready``      FF     267.65           271.10           19.98            19.31
-``ring_in_*``          FF     2747.32          2750.18          24.23            24.02
-``ring_out_*``         FF     2772.60          2772.60          48.32            48.32
-=====================  =====  ===============  ===============  ===============  ===============
+=====================================  ======  ===============  ============  ==============  ===========
+Ports                                  Corner  Setup, sign-off  Setup, model  Hold, sign-off  Hold, model
+=====================================  ======  ===============  ============  ==============  ===========
+``pix_in_data``                        SS      62.68            69.60         81.34           80.66
+``pix_in_valid``, ``sof``, ``eol``     SS      86.89            93.97         88.03           87.55
+``pix_in_ready``                       SS      151.99           151.99        127.30          127.30
+``pix_out_data``                       SS      301.60           301.60        103.27          103.26
+``pix_out_valid``, ``sof``, ``eol``    SS      305.38           305.38        113.75          113.75
+``pix_out_ready``                      SS      64.25            72.15         79.22           77.20
+``ring_in_data``, ``ring_in_frame``    SS      2633.73          2640.25       74.35           74.13
+``ring_out_data``, ``ring_out_frame``  SS      2690.33          2690.33       105.79          105.79
+``pix_in_data``                        FF      198.98           202.01        18.30           18.10
+``pix_in_valid``, ``sof``, ``eol``     FF      200.73           203.58        21.84           21.65
+``pix_in_ready``                       FF      236.41           236.42        62.31           62.31
+``pix_out_data``                       FF      414.03           414.03        51.55           51.55
+``pix_out_valid``, ``sof``, ``eol``    FF      410.51           410.51        53.92           53.92
+``pix_out_ready``                      FF      267.65           271.10        19.98           19.31
+``ring_in_data``, ``ring_in_frame``    FF      2747.32          2750.18       24.23           24.02
+``ring_out_data``, ``ring_out_frame``  FF      2772.60          2772.60       48.32           48.32
+=====================================  ======  ===============  ============  ==============  ===========
 
 Outputs agree within 0.01 ps. Inputs read up to 7.9 ps optimistic for setup at SS and 3.5 ps at FF, and within 2.1 ps for hold. Edge by edge, the largest difference is 9.09 ps (the rising setup of ``pix_out_ready`` at SS, 80.70 against 71.61 ps). The model has no slew at its pins. At ``pix_in_data[13]`` the flat block's first input buffer took 29.99 ps behind the driver and 25.86 ps with an ideal edge, and the top's driver itself came out 2.88 ps against 3.10 ps. The driver on ``core_clk`` adds 10.3 ps to the late arrival at the reference register and 7.8 ps to the early one, which the model, made with ideal clock ports, does not hold. ``check_views.py`` therefore allows 10 ps in this setting and 2 ps against the flat block in the model's own setting.
 
