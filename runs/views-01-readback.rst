@@ -1,7 +1,7 @@
 views-01: hand-off views and their read-back
 ============================================
 
-views-01 is ``make views`` and ``make check-views`` on the routed database of route-11, in a clone that kept that build. Its sign-off run (setup +32.6 ps, hold +7.0 ps at FF, as route-11) served as the reference, named to the check by ``--signoff``. OpenROAD and OpenSTA ran with 2 threads.
+views-01 is ``make views`` and ``make check-views`` on the routed database of route-11, in a clone that kept that build. Its sign-off run (setup +32.6 ps, hold +7.0 ps at FF, as route-11) served as the reference, named to the check by ``--signoff``. OpenROAD and OpenSTA ran with 2 threads. From an empty ``build/views``, ``make views`` took 9 min 39 s and the check 6 s. A second build gave the committed LEF and Liberty files byte for byte.
 
 The first read-back put the SS model up to 49 ps away from the flat block. Four habits of ``write_timing_model`` were behind it, each found by timing one port both ways:
 
@@ -58,9 +58,14 @@ The GDS read by KLayout has the one top cell ``romblon``, 222.480 x 111.240 um f
 Fault
 -----
 
-``tests/faults/shifted_liberty_arc.py`` moves the rising setup check of ``pix_in_data[13]`` in the SS model 20 ps earlier, and the check then fails with ``VIEWS FAIL``.
+``tests/faults/shifted_liberty_arc.py`` moves the rising setup check of ``pix_in_data[13]`` in the SS model 20 ps earlier. ``signoff run --only faults`` planted it in a copy, where the check had passed and then failed::
+
+   FAIL: SS: read-back against the flat block, budgets from the clock ports: 1 figures differ by more than 2.0 ps, the largest pix_in_data[13] setup rise 420.31 ps against 400.31 ps
+   pass shifted_liberty_arc: the command exited with 1 and printed 'VIEWS FAIL'
+
+The same run passed the three older faults, and ``signoff run --only rebuilt`` passed its 7 items.
 
 Not checked
 -----------
 
-The TT models are built and committed but not read back. The ``mbist`` and ``shift`` SDC files are checked for form only. No top-level LVS or DRC was run with the netlist with supplies or the abstract.
+The TT models are built and committed but not read back. The ``mbist`` and ``shift`` SDC files are checked for form only. No top-level LVS or DRC was run with the netlist with supplies or the abstract, and no top placed and routed against the abstract. A whole ``make signoff`` with the views was not run.
