@@ -12,7 +12,7 @@ check-targets: $(RESULTS)/6_final.odb
 
 # The hand-off views read back as a top level reads them, against the
 # flat block and against the port slacks of the last sign-off run.
-SIGNOFF_RUN ?= build/signoff/romblon
+SIGNOFF_RUN ?= build/signoff
 
 check-views: views
 	python3 scripts/check_views.py --signoff $(SIGNOFF_RUN)
