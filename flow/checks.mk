@@ -1,4 +1,4 @@
-.PHONY: signoff signoff-run xcheck scan-shift scan-capture check-targets clock-report clock-report-cts mode-power
+.PHONY: signoff signoff-run xcheck scan-shift scan-capture check-targets clock-report clock-report-cts mode-power check-views
 
 # OWN CHECKS
 xcheck:
@@ -12,6 +12,13 @@ scan-capture: $(RESULTS)/6_final.odb
 
 check-targets: $(RESULTS)/6_final.odb
 	python3 scripts/check_targets.py $(RESULTS)/6_final.odb
+
+# The hand-off views read back as a top level reads them, against the
+# flat block and against the port slacks of the last sign-off run.
+SIGNOFF_RUN ?= build/signoff
+
+check-views: views
+	python3 scripts/check_views.py --signoff $(SIGNOFF_RUN)
 
 # Clock latency and skew per clock, corner and region of the final layout,
 # in the reports folder as 6_clock_latency.txt.
@@ -30,11 +37,11 @@ clock-report-cts: $(RESULTS)/4_cts.odb
 	INPUT=4_cts $(call stage,report_clock,4_4_report_clock)
 
 # SIGN-OFF
-# From a clean checkout to the GDS, then the sign-off command and our own
-# checks. Each check runs to its end whichever fails, and the target
-# fails if any of them did.
+# From a clean checkout to the GDS and the hand-off views, then the
+# sign-off command and our own checks. Each check runs to its end
+# whichever fails, and the target fails if any of them did.
 signoff-run: final
 	signoff run signoff/romblon.toml -j 8 --out build/signoff
 
 signoff: final
-	$(MAKE) -k signoff-run xcheck scan-shift scan-capture check-targets clock-report mode-power
+	$(MAKE) -k views signoff-run check-views xcheck scan-shift scan-capture check-targets clock-report mode-power
