@@ -24,6 +24,39 @@ add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 6.48 -off
 add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 0.4 -pitch 5.4 -offset 2.16
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.32
 
+# EXTRA STRAPS OVER THE 64-WORD MACROS
+# A 64-word macro draws 3.4 mW through 8 supply pins a net (a 256-word one
+# 4.3 mW through 56), and route-11 had its worst drop there. One more M5
+# pair and one more M8 pair cross each of them halfway between the regular
+# straps, so that its pins reach two M8 straps of each net inside its
+# outline. They are regular straps with the regular vias, so no new via
+# shape is drawn. Their offsets are the regular ones plus half a pitch,
+# and 0.144 and 0.472 um lead from the first strap of a pair to its middle.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($micron)}]
+set core_y [expr {[[$block getCoreArea] yMin] / double($micron)}]
+set columns {}
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x28"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron - $core_x}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron - $core_y}]
+  lappend columns [expr {round(($centre_x - 4.32 - 0.144) / 6.48)}]
+  lappend rows [expr {round(($centre_y - 4.86 - 0.472) / 5.4)}]
+}
+foreach column [lsort -unique -integer $columns] {
+  add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 6.48 \
+    -offset [expr {4.32 + 6.48 * $column}] -number_of_straps 1
+}
+foreach row [lsort -unique -integer $rows] {
+  add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 0.4 -pitch 5.4 \
+    -offset [expr {4.86 + 5.4 * $row}] -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stacked vias need wider cut pitches than pdngen's defaults to meet
@@ -49,7 +82,6 @@ foreach net {VDD VSS} {
     fail "$net grid: $message"
   }
 }
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -58,6 +90,29 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm $net]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} {
       fail "macro [$inst getName] has no $net"
+    }
+  }
+}
+
+# Two M8 straps of each net across every 64-word macro
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x28"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    set straps 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M8"
+            && [$wire yMin] >= [$box yMin] && [$wire yMax] <= [$box yMax]
+            && [$wire xMin] <= [$box xMin] && [$wire xMax] >= [$box xMax]} {
+          incr straps
+        }
+      }
+    }
+    if {$straps < 2} {
+      fail "macro [$inst getName] is crossed by $straps M8 straps of $net, not 2"
     }
   }
 }
