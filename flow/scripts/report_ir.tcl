@@ -4,7 +4,9 @@ estimate_parasitics -placement
 
 # STATIC DROP ESTIMATE
 # Cell power from the timer's default activity at the slow corner, plus
-# each macro's power at full read rate. The grid is fed over its M9 pins.
+# each macro's power as sign-off's workload gave it on route-11: 4.3 mW
+# for 256 words and 3.4 mW for 64. At 1.5 and 0.6 mW the estimate missed
+# the hot spot over the 64-word macros. The grid is fed over its M9 pins.
 # The platform gives M8 and M9 no resistance, so they take the extraction
 # rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -12,8 +14,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 foreach inst [[ord::get_db_block] getInsts] {
   switch [[$inst getMaster] getName] {
     fakeram7_256x34 -
-    fakeram7_256x32 { set_pdnsim_inst_power -inst [$inst getName] -power 1.5e-3 -corner slow }
-    fakeram7_64x28 { set_pdnsim_inst_power -inst [$inst getName] -power 0.6e-3 -corner slow }
+    fakeram7_256x32 { set_pdnsim_inst_power -inst [$inst getName] -power 4.3e-3 -corner slow }
+    fakeram7_64x28 { set_pdnsim_inst_power -inst [$inst getName] -power 3.4e-3 -corner slow }
   }
 }
 report_power -scene slow > [report_path 3_place_power.txt]
