@@ -58,20 +58,33 @@ module sram_model #(
 
   // FAULT LISTS
   // A list holds entries separated by commas, each a macro name followed by
-  // its numbers and words, separated by colons.
-  typedef string fields_t[$];
+  // its numbers and words, separated by colons. Fields are taken out one at
+  // a time, because Icarus crashes on queues of strings.
+  function automatic int count_fields(string text, byte separator);
+    int count;
+    count = 1;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == separator) count++;
+    end
+    return count;
+  endfunction
 
-  function automatic fields_t split(string text, byte separator);
-    fields_t parts;
+  function automatic string field(string text, byte separator, int index);
     int start;
+    int current;
     start = 0;
+    current = 0;
     for (int i = 0; i <= text.len(); i++) begin
       if (i == text.len() || text[i] == separator) begin
-        parts.push_back((i > start) ? text.substr(start, i - 1) : "");
+        if (current == index) begin
+          if (i > start) return text.substr(start, i - 1);
+          return "";
+        end
+        current++;
         start = i + 1;
       end
     end
-    return parts;
+    return "";
   endfunction
 
   function automatic bit is_number(string text);
@@ -82,23 +95,22 @@ module sram_model #(
     return 1'b1;
   endfunction
 
-  // Fields of the entry of this kind that names this macro, or none.
-  function automatic fields_t entry_for(string kind, int count);
-    string   list;
-    fields_t entries;
-    fields_t fields;
-    fields_t found;
+  // The entry of this kind that names this macro, or an empty string.
+  function automatic string entry_for(string kind, int count);
+    string list;
+    string entry;
+    string found;
+    found = "";
     if (!$value$plusargs({kind, "=%s"}, list)) return found;
-    entries = split(list, ",");
-    foreach (entries[i]) begin
-      fields = split(entries[i], ":");
-      if (fields.size() != count + 1) begin
-        $error("+%s: entry '%s' needs a macro and %0d fields", kind, entries[i], count);
+    for (int i = 0; i < count_fields(list, ","); i++) begin
+      entry = field(list, ",", i);
+      if (count_fields(entry, ":") != count + 1) begin
+        $error("+%s: entry '%s' needs a macro and %0d fields", kind, entry, count);
         continue;
       end
-      if (fields[0] == "" || !contains(path, fields[0])) continue;
-      if (found.size() > 0) $error("+%s names macro %s twice", kind, path);
-      found = fields;
+      if (field(entry, ":", 0) == "" || !contains(path, field(entry, ":", 0))) continue;
+      if (found != "") $error("+%s names macro %s twice", kind, path);
+      found = entry;
     end
     return found;
   endfunction
@@ -124,7 +136,7 @@ module sram_model #(
   // FAULT SELECTION
   // The plusargs name the macro instance, so patterns are matched against
   // the path of the parent module and not against this model's own.
-  fields_t selected;
+  string selected;
 
   initial begin
     path = parent($sformatf("%m"));
@@ -136,47 +148,47 @@ module sram_model #(
     end
 
     selected = entry_for("no_rise", 2);
-    if (selected.size() > 0) begin
-      no_rise_word = number("no_rise", selected[1], WORDS);
-      no_rise_bit  = number("no_rise", selected[2], DATA_WIDTH);
+    if (selected != "") begin
+      no_rise_word = number("no_rise", field(selected, ":", 1), WORDS);
+      no_rise_bit  = number("no_rise", field(selected, ":", 2), DATA_WIDTH);
     end
 
     selected = entry_for("no_fall", 2);
-    if (selected.size() > 0) begin
-      no_fall_word = number("no_fall", selected[1], WORDS);
-      no_fall_bit  = number("no_fall", selected[2], DATA_WIDTH);
+    if (selected != "") begin
+      no_fall_word = number("no_fall", field(selected, ":", 1), WORDS);
+      no_fall_bit  = number("no_fall", field(selected, ":", 2), DATA_WIDTH);
     end
 
     selected = entry_for("no_word", 1);
-    if (selected.size() > 0) begin
-      no_word_address = number("no_word", selected[1], WORDS);
+    if (selected != "") begin
+      no_word_address = number("no_word", field(selected, ":", 1), WORDS);
     end
 
     selected = entry_for("alias_word", 2);
-    if (selected.size() > 0) begin
-      alias_address = number("alias_word", selected[1], WORDS);
-      alias_word    = number("alias_word", selected[2], WORDS);
+    if (selected != "") begin
+      alias_address = number("alias_word", field(selected, ":", 1), WORDS);
+      alias_word    = number("alias_word", field(selected, ":", 2), WORDS);
       if (alias_address == alias_word) $error("+alias_word: address %0d of %s reaches its own word", alias_address, path);
     end
 
     selected = entry_for("invert_coupling", 4);
-    if (selected.size() > 0) begin
-      aggressor       = number("invert_coupling", selected[1], WORDS);
-      victim          = number("invert_coupling", selected[2], WORDS);
-      coupling_bit    = number("invert_coupling", selected[3], DATA_WIDTH);
-      coupling_rise   = edge_word("invert_coupling", selected[4]);
+    if (selected != "") begin
+      aggressor       = number("invert_coupling", field(selected, ":", 1), WORDS);
+      victim          = number("invert_coupling", field(selected, ":", 2), WORDS);
+      coupling_bit    = number("invert_coupling", field(selected, ":", 3), DATA_WIDTH);
+      coupling_rise   = edge_word("invert_coupling", field(selected, ":", 4));
       coupling_invert = 1'b1;
       neighbours("invert_coupling");
     end
 
     selected = entry_for("set_coupling", 5);
-    if (selected.size() > 0) begin
+    if (selected != "") begin
       if (aggressor >= 0) $error("%s has two coupling faults", path);
-      aggressor       = number("set_coupling", selected[1], WORDS);
-      victim          = number("set_coupling", selected[2], WORDS);
-      coupling_bit    = number("set_coupling", selected[3], DATA_WIDTH);
-      coupling_rise   = edge_word("set_coupling", selected[4]);
-      coupling_value  = number("set_coupling", selected[5], 2) == 1;
+      aggressor       = number("set_coupling", field(selected, ":", 1), WORDS);
+      victim          = number("set_coupling", field(selected, ":", 2), WORDS);
+      coupling_bit    = number("set_coupling", field(selected, ":", 3), DATA_WIDTH);
+      coupling_rise   = edge_word("set_coupling", field(selected, ":", 4));
+      coupling_value  = number("set_coupling", field(selected, ":", 5), 2) == 1;
       coupling_invert = 1'b0;
       neighbours("set_coupling");
     end
