@@ -27,4 +27,5 @@ route-08     detailed route, from the tree       n/a        n/a       n/a       
 route-09     make signoff, fresh clone          +31.7      0         +0.9 (FF)     0           0         n/a        8,346         no fence, stray buffers; SIGNOFF FAIL: netlist readers refuse buffer and net of one name; record route-08-09-stray
 route-10     make signoff, from the tree        +34.5      0         +0.5 (FF)     0           0         n/a        8,349       local revert of the stray-sink stage; SIGNOFF FAIL: clocks (slew 65.9 ps, same register), record
 route-11     make signoff, from the tree        +32.6      0         +7.0 (FF)     0           0         62,660     8,349       commit 454b7aa; 29 pass, record open; then --record: SIGNOFF PASS; record route-10-11-final
+ir-hotspot   routed from the grid, GDS          +34.2      0         +4.9 (FF)     0           0         62,660     8,349       extra M5 and M8 pairs over the 64-word macros; IR 1.16% / 1.12%; 11 checks pass; record ir-hotspot
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
