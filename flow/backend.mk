@@ -58,3 +58,11 @@ ROUTED_COLORS = 20/0=\#4a78c2 30/0=\#c84a4a 40/0=\#3f9f4f 50/0=\#e09a2a 60/0=\#8
 runs/routed.png: $(RESULTS)/6_final.gds flow/scripts/layout_image.py
 	$(PYTHON_EXE) flow/scripts/layout_image.py $< $@ --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  $(foreach color,$(ROUTED_COLORS),--only $(firstword $(subst =, ,$(color))) --color $(color))
+
+# The static drop of both rails, from the voltage files of the last
+# sign-off run.
+runs/ir_map.png: build/signoff/ir/VDD.voltage.csv build/signoff/ir/VSS.voltage.csv scripts/ir_map.py
+	python3 scripts/ir_map.py build/signoff/ir $@
+
+.PHONY: pictures
+pictures: runs/placed.png runs/routed.png runs/ir_map.png
