@@ -31,4 +31,6 @@ sdc-01       timing and crossings, route-11     +32.6      0         +7.0 (FF)  
 cts-tail     routed, GDS, clocks and timing    +30.3      0         +7.0 (FF)     0           n/a       n/a        n/a         commit d1d053c from the tree; macro clock buffers level with the leaves; lane skew at SS from 58 to 74 ps down to 19 to 35 ps; record cts-tail
 views-01     hand-off views and read-back       n/a        n/a       n/a           n/a         n/a       n/a        n/a         route-11 database; model within 0.01 ps of the flat block; record views-01-readback
 ir-hotspot   routed from the grid, GDS          +34.2      0         +4.9 (FF)     0           0         62,660     8,349       extra M5 and M8 pairs over the 64-word macros; IR 1.16% / 1.12%; 11 checks pass; record ir-hotspot
+route-12     make signoff, clean checkout      +30.4      0         +6.8 (FF)     0           0         62,369     8,330       commit b3c5b7d, grid and tree fixes; FAIL faults, record, reset check (SRAM model under Icarus); record route-12-pilot
+route-12r    views and --record, route-12      +30.4      0         +6.8 (FF)     0           0         62,369     8,330       commit ce8b6ba; SIGNOFF PASS, 30 checks, writes runs/signoff.csv; record route-12-pilot
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
