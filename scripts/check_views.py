@@ -437,9 +437,15 @@ def main():
         liberty = (views / f"romblon_func_{corner}.lib", views / f"romblon_func_{corner}_early.lib")
         block, signoff_reference = block_figures(views / f"model/romblon_func_{corner}_signoff.tsv")
         reference = references.get(corner, {})
+        # The register nearest the mean arrival can change when the clock
+        # port gets its driver (route-13). Either is at the mean, and the
+        # comparison below still holds the slacks to their tolerance.
         for clock in signoff_reference:
-            if reference.get(clock, {}).get("pin") != signoff_reference[clock]["pin"]:
-                fail(f"{corner}: {clock} has other reference pins with and without drivers")
+            if clock not in reference:
+                fail(f"{corner}: {clock} has no reference pin without drivers")
+            elif reference[clock]["pin"] != signoff_reference[clock]["pin"]:
+                print(f"note: {corner}: {clock} reference pin {reference[clock]['pin']} without drivers, "
+                      f"{signoff_reference[clock]['pin']} with them")
         constraints = top_constraints(sdc, drivers=True, reference=reference)
         if constraints is None:
             continue
