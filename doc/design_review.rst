@@ -137,9 +137,9 @@ A reading of the route-11 records, the constraints and the flow scripts added th
      - The floorplan check lost its planted fault when the ring node fence was taken out
      - Minor
      - The check now holds the placer's ring node in the middle band and each ring port's register within 60 um of its pin; the fault ``far_ring_register`` moves the register of ``ring_in_data[0]`` to the south edge
-     - ``scripts/check_floorplan.py`` on route-11's placement: register at most 42 um from its pin; with the fault, 215 um and ``FAIL ring ports``
+     - ``scripts/check_floorplan.py`` on route-11's placement: register at most 42 um from its pin, and with the fault 215 um and ``FAIL ring ports``. The sign-off faults check of route-13 plants it too
    * - I-5
      - In shift all 16 macros stay enabled and clocked through the transparent gates, and shift power had not been estimated
      - Minor
-     - Estimated: by one method for both modes on route-11's routed database at SS, shift takes 10.8 mW (every net toggling at half the 100 MHz rate, macros at a tenth of their read power) against 191 mW in ``func`` at the timer's default activity, and its static drop is 0.30% of VDD against 3.60%. Scaled to the sign-off figures of ``func`` (92.6 mW, 1.85%), shift stays under 0.2%
-     - ``flow/scripts/report_mode_power.tcl`` (``make mode-power``) on route-11 (``MODE=func`` and ``MODE=shift``)
+     - Estimated: by one method for both modes on the routed database at SS, shift takes 10.8 mW (every net toggling at half the 100 MHz rate, macros at a tenth of their read power) against 191 mW in ``func`` at the timer's default activity, and its static drop on VDD is 0.18% against 3.63%. Scaled to the sign-off figures of ``func`` (92.6 mW, 1.16%), shift draws about 5 mW and drops under 0.1%, so it needs no limit of its own
+     - ``make mode-power`` (``flow/scripts/report_mode_power.tcl``) in run route-13, also in the integration notes. On route-11, before the grid change, it gave 10.8 mW and 0.30% against 3.60%

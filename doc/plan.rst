@@ -30,7 +30,7 @@ The sizing parameter is ``MANTISSA_WIDTH``, planned 16 and accepted from 14 to 1
 
 Each lane has 8 macros: three ``fakeram7_256x34`` (decode), one ``fakeram7_64x28`` each for log2 and exp2, and three ``fakeram7_256x32`` (encode). The block has 16, with 4,708 um2 of macro area (6 x 375.1, 6 x 351.1 and 4 x 87.8 um2).
 
-The first estimate was about 48,000 cells, 20,000 a lane and 8,000 shared. The synthesized netlist at width 14 has 57,476 standard cells, about 25,200 a lane and 7,000 shared, and that count replaces the estimate. The table gives it by unit, as ``scripts/cell_units.py`` prints it from the synthesized hierarchy of run route-11 (commit 454b7aa; the RTL and synthesis settings are unchanged since). Flops are counted with the cells.
+The first estimate was about 48,000 cells, 20,000 a lane and 8,000 shared. The synthesized netlist at width 14 has 57,476 standard cells, about 25,200 a lane and 7,000 shared, and that count replaces the estimate. The table gives it by unit, as ``scripts/cell_units.py`` prints it from the synthesized hierarchy of run route-13. Flops are counted with the cells.
 
 =====================================  ======  ======  ======  ======  =====
 Unit                                   Lane 0  Lane 1  Shared  Total   Flops
@@ -195,13 +195,13 @@ Data flows west to east along the long side.
 * The 42 um tall macros sit flush with the north edge for lane 0 and the south edge for lane 1, never rotated by 90 degrees, because their pins are on M4 on one side. Pins face the logic that drives them, with channels wide enough for the hold buffers that the pins need (about five buffers an input pin).
 * The log2 and exp2 macros sit in the middle of each lane beside the gain logic. The MBIST controller, the pipeline control and the ring node are placed by the placer in the middle band between the lanes.
 
-The ring node serves both lanes and the shared control, so its place is left to the placer, which puts it in the middle band. A fence at the north edge centre cost 9% more wire and did not route (runs route-07 and route-08). Its ports stay on the north edge, and the floorplan check holds each ring port's register within 60 um of its pin and the node's centre within the middle half of the core height. The ring ports meet their 2.0 ns budgets with a wide margin in ``func`` and ``mbist`` (run route-11):
+The ring node serves both lanes and the shared control, so its place is left to the placer, which puts it in the middle band. A fence at the north edge centre cost 9% more wire and did not route (runs route-07 and route-08). Its ports stay on the north edge, and the floorplan check holds each ring port's register within 60 um of its pin and the node's centre within the middle half of the core height. The ring ports meet their 2.0 ns budgets with a wide margin in ``func`` and ``mbist``, which give the same figures (run route-13):
 
 ==================  ===============  ===============
 Ring paths          Setup, SS        Hold, FF
 ==================  ===============  ===============
 Input to register   +2.634 ns        +24 ps
-Register to output  +2.690 ns        +48 ps
+Register to output  +2.690 ns        +49 ps
 ==================  ===============  ===============
 
 Power and layers

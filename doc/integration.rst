@@ -1,0 +1,124 @@
+Romblon-HTC integration notes
+=============================
+
+Romblon-HTC is delivered as one hardened ASAP7 block, 222.48 um wide and 111.24 um tall, with 16 SRAM macros inside. Four instances sit on the chip, one per channel, and share the register ring. These notes give what a chip integrator needs to place, connect, time and test the block. The port behaviour, the registers and the ring protocol are in the interface note. Every figure names the run that made it, and the runs are listed in ``runs/runs.rst``.
+
+Views
+-----
+
+``make views`` builds every view from the routed database into ``build/views/``, and ``make signoff`` builds them too. The GDS, the netlists, the SPEF files and the SDC of each mode are built only. The LEF abstract and the Liberty models of ``func`` at SS, TT and FF are also committed in ``views/``, and the sign-off run holds each committed file equal to the one just built. ``make check-views`` reads them back in a top level and holds the port timing to the flat block and to the last sign-off run. The note on the hand-off views gives each file, how it is written and how a top reads the Liberty pairs.
+
+Pins
+----
+
+Every signal pin is 24 nm wide on the die edge. Supply pins are the ten VDD and ten VSS straps on M9, 1.6 um wide, running the full core height.
+
+=====  =====  ==================================================================================
+Edge   Layer  Pins
+=====  =====  ==================================================================================
+West   M4     ``pix_in_data`` (pixel 0 in the north part, pixel 1 in the south part), ``pix_in_valid``, ``pix_in_sof``, ``pix_in_eol``, ``pix_in_ready`` between them
+East   M4     ``pix_out_data``, ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``, ``pix_out_ready``, in the same order
+North  M5     ``ring_clk``, ``ring_rst_n``, ``ring_in_frame``, ``ring_in_data``, ``ring_out_data``, ``ring_out_frame``, from x = 93 um to 129 um
+South  M5     ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, from x = 71 um to 151 um
+=====  =====  ==================================================================================
+
+Signals inside the block use M2 to M7, and M8 and M9 carry the grid. The abstract obstructs every layer over the whole block, so a top connects to the supplies at the M9 pins only and routes no signal across the block.
+
+Clocks
+------
+
+``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 200 MHz. They are asynchronous, and every crossing between them is synchronized inside the block. The insertion delay from each clock pin to the registers, for balancing at the top level, is given below from the clock report by region of run route-13 (``make clock-report``), over every register and macro clock pin. The report covers SS and FF. At TT, sign-off gives mean arrivals of 226 ps on ``core_clk`` and 124 ps on ``ring_clk``.
+
+==========  ======  ============  ============  ============
+Clock       Corner  Min (ps)      Mean (ps)     Max (ps)
+==========  ======  ============  ============  ============
+core_clk    SS      273.1         299.8         319.5
+core_clk    FF      160.4         178.9         194.5
+ring_clk    SS      166.8         168.7         173.2
+ring_clk    FF      94.2          95.4          98.5
+==========  ======  ============  ============  ============
+
+Port budgets
+------------
+
+The ports are timed against the mean clock arrival at the port registers. The budget is the part of the period that the block leaves to the outside, as the specification gives it, and the same in ``func`` and ``mbist``. The block's part is the rest of the period, and the slack is what is left of it at sign-off in run route-13, in ``func``. ``mbist`` gives the same figures.
+
+==========================================  ==========  ============  ==============  ============
+Ports                                       Direction   Budget (ps)   Setup slack     Hold slack
+                                                                      at SS (ps)      at FF (ps)
+==========================================  ==========  ============  ==============  ============
+``pix_in_data``                             in          650           +60.7           +19.4
+``pix_in_valid``, ``sof``, ``eol``          in          650           +85.1           +22.3
+``pix_in_ready``                            out         650           +152.0          +62.6
+``pix_out_data``                            out         450           +304.5          +51.1
+``pix_out_valid``, ``sof``, ``eol``         out         450           +307.7          +54.0
+``pix_out_ready``                           in          450           +65.1           +20.7
+``ring_in_data``, ``ring_in_frame``         in          2,000         +2,634.1        +23.9
+``ring_out_data``, ``ring_out_frame``       out         2,000         +2,689.8        +48.9
+``scan_in``                                 in          500           +234.6          +12.1
+``scan_out``                                out         500           +304.7          +35.2
+==========================================  ==========  ============  ==============  ============
+
+The pixel inputs use the most of their part: ``pix_in_data`` leaves 61 ps of its 350 ps. The ring ports, with 3 ns of the 5 ns ring period inside the block, leave over 2.6 ns. The scan ports are budgeted at half a period in the at-speed modes only so that the paths from and to the chain ends stay timed. In ``shift`` they have 2 ns each way at 100 MHz.
+
+Resets
+------
+
+Each reset port is asynchronous and active low, and passes a two-stage synchronizer of its own clock. ``core_rst_n`` must stay low for at least 16 core cycles and ``ring_rst_n`` for at least 4 ring cycles. Both clocks must run during reset. The two resets are independent and may be released in any order, and the interface note gives what each one does and how an interrupted handshake recovers. In test mode the synchronizers are bypassed and both reset ports act directly.
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V nominal (0.63 V at SS), on the M9 straps. The macro views are typical only, so every figure that includes the macros is an estimate.
+
+==============================================  ==========  ======================  ==============================
+Mode                                            Power (mW)  Static drop, VDD, VSS   Run
+==============================================  ==========  ======================  ==============================
+``func``, workload, TT                          92.6        1.16%, 1.12%            sign-off, route-13
+``func``, the timer's default activity, SS      191         3.63%, 3.89%            ``make mode-power``, route-13
+``shift``, every net at half the 100 MHz rate   10.8        0.18%, 0.18%            ``make mode-power``, route-13
+==============================================  ==========  ======================  ==============================
+
+Sign-off takes the macros' power from their Liberty views at the workload's activity: 65.6 of the 92.6 mW, about 4.3 mW for a 256-word macro and 3.4 mW for a 64-word one. That is well above the 1.5 and 0.6 mW that the plan assumed for the drop, so the sign-off drop is the pessimistic one. The two lower rows come from one estimate of the flow for both modes, fed from the straps rather than the M9 pins, with every macro at 1.5 or 0.6 mW in ``func`` and a tenth of that in ``shift``. During shift all 16 macros stay enabled and clocked, and by that estimate shift draws about a twentieth of the power of ``func`` and its drop is a twentieth too, so neither needs a limit of its own.
+
+Memory test and scan
+--------------------
+
+The memory test is started and read over the ring. The exact frames, the timing and the refusal cases are in the BIST access section of the interface note. The test takes 2,620 core cycles from the start request reaching the core (bench run ``test=mbist``), within the 4,000 allowed, and reports one fail flag per macro.
+
+Every register is on one of 8 scan chains of SDFH flops. SDFH has only QN, so every stage inverts, and a chain of odd length gives ``scan_out`` the inverse of what entered at ``scan_in``. The chains are stitched by location after placement, so their order follows the layout of each run. The table is that of run route-13, as ``scripts/scan_capture.py`` prints it into ``build/scan_capture/chains.txt``.
+
+=====  ===============  ================  ======  ================================================  ==============================================
+Chain  In               Out               Length  First flop                                        Last flop
+=====  ===============  ================  ======  ================================================  ==============================================
+0      ``scan_in[0]``   ``scan_out[0]``   831     ``u_stream_in/port_data[39]$_DFF_P_``             ``u_lane1/u_decode_g/linear[6]$_SDFF_PP0_``
+1      ``scan_in[1]``   ``scan_out[1]``   831     ``u_lane1/u_decode_g/linear[12]$_SDFF_PP0_``      ``u_lane1/u_delay/stage[326]$_DFF_P_``
+2      ``scan_in[2]``   ``scan_out[2]``   831     ``u_lane1/u_delay/stage[382]$_DFF_P_``            ``u_lane1/u_delay/stage[446]$_DFF_P_``
+3      ``scan_in[3]``   ``scan_out[3]``   831     ``u_lane1/u_delay/stage[442]$_DFF_P_``            ``u_lane1/u_delay/stage[626]$_DFF_P_``
+4      ``scan_in[4]``   ``scan_out[4]``   831     ``u_lane1/u_delay/stage[748]$_DFF_P_``            ``u_lane1/u_delay/stage[743]$_DFF_P_``
+5      ``scan_in[5]``   ``scan_out[5]``   831     ``u_lane1/u_apply_r/carry_21[7]$_DFF_P_``         ``u_lane1/u_delay/stage[812]$_DFF_P_``
+6      ``scan_in[6]``   ``scan_out[6]``   830     ``u_lane1/u_delay/stage[868]$_DFF_P_``            ``u_lane1/u_apply_g/carry_21[12]$_DFF_P_``
+7      ``scan_in[7]``   ``scan_out[7]``   830     ``u_lane1/u_encode_b/position_23[5]$_DFF_P_``     ``u_lane1/u_encode_b/sum_25[20]$_DFF_P_``
+=====  ===============  ================  ======  ================================================  ==============================================
+
+The test protocol:
+
+- ``test_mode`` is held at 1 for the whole test. The clock gates are then transparent, the reset synchronizers and the macro outputs are bypassed, and the ring-domain registers take ``core_clk`` through the clock mux, so ``core_clk`` is the only clock. ``ring_clk`` is held low.
+- Shift runs at 100 MHz. The tester drives ``scan_in``, ``scan_en``, ``core_rst_n``, ``ring_rst_n`` and ``ring_clk`` 2 ns after the rising edge of ``core_clk`` and strobes ``scan_out`` 2 ns before the next one. These are the budgets of the ``shift`` mode.
+- A pattern is 831 shift cycles with ``scan_en`` at 1, then one capture cycle with ``scan_en`` at 0, also at 100 MHz. The next load unloads the capture.
+- In test mode both reset ports act directly as synchronous resets at the capture edge. ``core_rst_n`` also drives the chip enable of every macro, so it must take both values over the patterns for the macro inputs to be observed.
+- At capture, each macro's inputs are observed by flops in its wrapper: the chip enable, write enable and address directly, and each data bit folded with a loaded observe flop into the read register. The macro outputs are bypassed, so an unknown macro output reaches no scan flop.
+
+The scan capture test (``make scan-capture``) checks the last two points on the final netlist, with every macro replaced by a model whose outputs are unknown. In run route-13 it loaded 16 random patterns, found no unknown bit among the 106,336 unloaded, and found every one of the 660 macro input pins observed: 44 of 44 on each 256x34 macro, 42 of 42 on each 256x32 macro and 36 of 36 on each 64x28 macro. The clock pins are not counted, and their edges were checked on their own.
+
+Known limitations
+-----------------
+
+- The SRAM macros have typical-only timing views. Their delays carry a 10% derate at every corner, and every figure that rests on them (macro paths, power, static drop) is an estimate.
+- The sign-off DRC deck runs on 56 of the die's 276 windows, which the sign-off command chooses, not on the whole die.
+- The backgrounds of the memory test are solid, so faults between bits of one word are not excited (see the interface note).
+- Capture runs at the 100 MHz shift rate, so scan does not test the block at speed.
+- The Liberty models have scalar input checks and clock arcs, so they do not follow the slew at a pin. With the specification's drivers, a top reads the input setup slack at SS up to 8 ps better than the flat block (note on the hand-off views).
+- The SPEF views come from the flow's own extraction, not from sign-off's, and the three corner files are the same extraction.
+- No top-level LVS, DRC or placement was run with these views, and the TT models were not read back.
+- The memory test reports a fail flag per macro, not the failing address or bit.
