@@ -115,7 +115,7 @@ Known limitations
 -----------------
 
 - The SRAM macros have typical-only timing views. Their delays carry a 10% derate at every corner, and every figure that rests on them (macro paths, power, static drop) is an estimate.
-- The sign-off DRC deck runs on 56 of the die's 276 windows, which the sign-off command chooses, not on the whole die.
+- The sign-off DRC deck runs on 56 of the die's 276 windows, which the sign-off command chooses, not on the whole die. The SRAM macros have no layout in the kit, so DRC and LVS take them as their LEF pins.
 - The backgrounds of the memory test are solid, so faults between bits of one word are not excited (see the interface note).
 - Capture runs at the 100 MHz shift rate, so scan does not test the block at speed.
 - The Liberty models have scalar input checks and clock arcs, so they do not follow the slew at a pin. With the specification's drivers, a top reads the input setup slack at SS up to 8 ps better than the flat block (note on the hand-off views).
