@@ -1,7 +1,7 @@
 Romblon-HTC release 1.0
 =======================
 
-Release 1.0 is the block as ``make signoff`` built it in run route-13 at commit 1cf3e8e, from a fresh clone with an empty build folder, with the views of that build, which commit 27dfcb4 took in. ``make signoff`` at 27dfcb4 on the same build (route-13b) ended in SIGNOFF PASS with every script of our own passing, and ``signoff run signoff/romblon.toml --release`` on that database ended in SIGNOFF PASS with nothing open. The figures below come from these runs unless another is named.
+Release 1.0 is the block as ``make signoff`` built it in run route-14 at commit ee61a7e, from a fresh clone with an empty build folder. Its sign-off run ended in SIGNOFF PASS with every script of our own passing, and ``signoff run signoff/romblon.toml --release`` on its database ended in SIGNOFF PASS with nothing open. route-14 ended with the same netlist and layout as route-13, the clean build before it, so the figures of either run hold for both. The figures below come from these runs unless another is named.
 
 Views
 -----

@@ -33,7 +33,10 @@ views-01     hand-off views and read-back       n/a        n/a       n/a        
 ir-hotspot   routed from the grid, GDS          +34.2      0         +4.9 (FF)     0           0         62,660     8,349       extra M5 and M8 pairs over the 64-word macros; IR 1.16% / 1.12%; 11 checks pass; record ir-hotspot
 route-12     make signoff, clean checkout      +30.4      0         +6.8 (FF)     0           0         62,369     8,330       commit b3c5b7d, grid and tree fixes; FAIL faults, record, reset check (SRAM model under Icarus); record route-12-pilot
 route-12r    views and --record, route-12      +30.4      0         +6.8 (FF)     0           0         62,369     8,330       commit ce8b6ba; SIGNOFF PASS, 30 checks, writes runs/signoff.csv; record route-12-pilot
-route-13     make signoff, clean checkout      +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit 1cf3e8e, 76 min; FAIL rebuilt (views of route-12 differ by 1.6 ps) and faults (view check); record route-13-closing
-route-13b    make signoff, route-13's build    +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit 27dfcb4, views of route-13; SIGNOFF PASS, 31 checks, own scripts pass; record route-13-closing
-route-13r    --release, route-13's database    +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit 27dfcb4; SIGNOFF PASS, 31 checks, nothing open; record route-13-closing
+route-13     make signoff, clean checkout      +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit 1cf3e8e, 76 min; FAIL rebuilt (views of route-12 differ by 1.6 ps) and faults (view check); record route-13-14
+route-13b    make signoff, route-13's build    +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit 27dfcb4, views of route-13; SIGNOFF PASS, 31 checks, own scripts pass; record route-13-14
+route-13r    --release, route-13's database    +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit 27dfcb4; SIGNOFF PASS, 31 checks, nothing open; record route-13-14
+tree-1t      tree stage twice, one thread      n/a        n/a       n/a           n/a         n/a       n/a        n/a         route-14's stitched database; the two databases are identical (17,632 mirrored); record route-13-14
+route-14     make signoff, clean checkout      +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit ee61a7e; SIGNOFF PASS, 31 checks, own scripts pass; same netlist and DEF as route-13; record route-13-14
+route-14r    --release, route-14's database    +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit ee61a7e; SIGNOFF PASS, 31 checks, nothing open; record route-13-14
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

@@ -6,23 +6,23 @@ Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its 
 
 ## Status
 
-Release 1.0 is **signed off** on the database of route-13. route-13 in [runs/](runs/runs.rst) is `make signoff` at commit 1cf3e8e from a fresh clone with an empty build folder (76 minutes). Its sign-off run failed two checks, both on the hand-off views: the Liberty models it built differed by up to 1.6 ps from the committed ones, which a pilot build had made, because the flow did not repeat the pilot exactly, and the view read-back stopped on a changed reference register. Commit 27dfcb4 took route-13's own views and mended the read-back. route-13b is `make signoff` at that commit in the same clone, where every flow stage and view was up to date: its sign-off run ended in SIGNOFF PASS with 31 checks passed (frozen, antenna and levels not applicable: nothing is frozen, the kit has no antenna rules and there is no hardened sub-block), and every script of our own passed. `signoff run signoff/romblon.toml --release` on the same database ended in SIGNOFF PASS, 31 checks passed, nothing open. `signoff/pending` is empty. The figures below come from route-13 and route-13b. Later commits hold documents, run records and pictures only.
+Release 1.0 is **signed off**. route-14 in [runs/](runs/runs.rst) is `make signoff` at commit ee61a7e from a fresh clone with an empty build folder (74 minutes). Its sign-off run ended in SIGNOFF PASS with 31 checks passed (frozen, antenna and levels not applicable: nothing is frozen, the kit has no antenna rules and there is no hardened sub-block), every script of our own passed, and `signoff run signoff/romblon.toml --release` on its database ended in SIGNOFF PASS with nothing open. `signoff/pending` is empty. route-14 ended with the same netlist and DEF as route-13, the clean build before it at commit 1cf3e8e, whose committed views had come from an earlier build and failed the rebuilt check (run record route-13-14-14). The figures below come from route-13 and route-14, which agree. Later commits hold documents and run records only.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 2 pixels per cycle | 2,000 pixels per kcycle | route-13, bench `test=workload` |
-| Latency | at most 34 core cycles | 28 | route-13, bench `test=workload` |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +30.5 ps at SS, hold +6.8 ps at FF, all three modes | route-13 |
-| Cells | 57,476 at `MANTISSA_WIDTH` 14, by unit in the plan (ceiling 96,000) | 57,476 after synthesis, 62,369 routed | route-13 |
-| Outline | 222.48 x 111.24 um, 54% | die 24,749 um2, width over height 2.00, 56.6% routed | route-13 |
-| Static IR drop | within 2% per rail | 1.16% on VDD, 1.12% on VSS (estimate: the macros have typical views only) | route-13 |
-| SLVT share | at most 25% of cells | 0% | route-13 |
-| Routing | signals M2 to M7, supplies M8 and M9 | signals M2 to M7, no router violation | route-13 |
-| MBIST | March C- on 16 macros within 4,000 cycles | 2,620 cycles; every fault class of the model caught on its macro alone | route-13, bench `test=mbist` and `test=faults` |
-| Scan | 8 chains within 5% | 8 chains of 830 and 831 flops; shift passes; 660 of 660 macro inputs observed, no unknown captured | route-13 |
-| Clock tree | clock-pin slew at most 60 ps at TT | 42.2 ps; lane skew at SS 21 to 36 ps | route-13 |
-| DRC, LVS | no error beyond a stock block's | DRC clean on the 56 windows checked; LVS passes | route-13 |
-| Floorplan | lanes north and south, pins by edge, ring node placed by the placer in the middle band | as planned; ring port registers within 42 um of their pins | route-13 |
+| Throughput | 2 pixels per cycle | 2,000 pixels per kcycle | route-14, bench `test=workload` |
+| Latency | at most 34 core cycles | 28 | route-14, bench `test=workload` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +30.5 ps at SS, hold +6.8 ps at FF, all three modes | route-13, route-14 |
+| Cells | 57,476 at `MANTISSA_WIDTH` 14, by unit in the plan (ceiling 96,000) | 57,476 after synthesis, 62,369 routed | route-13, route-14 |
+| Outline | 222.48 x 111.24 um, 54% | die 24,749 um2, width over height 2.00, 56.6% routed | route-13, route-14 |
+| Static IR drop | within 2% per rail | 1.16% on VDD, 1.12% on VSS (estimate: the macros have typical views only) | route-13, route-14 |
+| SLVT share | at most 25% of cells | 0% | route-13, route-14 |
+| Routing | signals M2 to M7, supplies M8 and M9 | signals M2 to M7, no router violation | route-13, route-14 |
+| MBIST | March C- on 16 macros within 4,000 cycles | 2,620 cycles; every fault class of the model caught on its macro alone | route-14, bench `test=mbist` and `test=faults` |
+| Scan | 8 chains within 5% | 8 chains of 830 and 831 flops; shift passes; 660 of 660 macro inputs observed, no unknown captured | route-13, route-14 |
+| Clock tree | clock-pin slew at most 60 ps at TT | 42.2 ps; lane skew at SS 21 to 36 ps | route-13, route-14 |
+| DRC, LVS | no error beyond a stock block's | DRC clean on the 56 windows checked; LVS passes | route-13, route-14 |
+| Floorplan | lanes north and south, pins by edge, ring node placed by the placer in the middle band | as planned; ring port registers within 42 um of their pins | route-13, route-14 |
 
 Closed: the specification with the cell count by unit, the bit-exact model, the RTL (frozen at 245470a, with the changes listed in the plan's RTL freeze section), the testbench (12 runs, 99.4% of lines and 98.5% of branches covered, 30 of 30 and 19 of 20 mutants caught), the constraints of the three modes, placement, scan, the clock tree, the grid, routing and GDS, the comparison of the routed netlist with the RTL, the hand-off views with their read-back, and our own checks (four-state reset check, scan shift and scan capture simulations, floorplan, target and view checks), each shown to fail on a planted fault. The review findings and their runs are in the design review.
 
@@ -33,7 +33,7 @@ Open, and known weaknesses:
 - Hold at FF keeps only 6.8 ps of margin.
 - The Liberty models read input setup at SS up to 8 ps better than the flat block, because their checks do not follow the slew at a pin (note on the hand-off views). The TT models were not read back, and no top-level LVS or placement was run with the views.
 - Scan capture runs at the shift rate only.
-- The flow does not repeat exactly between clean builds. Between route-12 and route-13, 7 cells had another orientation after the tree stage and the routing then differed slightly, so a clean build's Liberty models can differ from the committed ones by a picosecond or two and fail the rebuilt check. The cause was not found (run record route-13).
+- The flow does not always repeat exactly between clean builds. The mirroring step of the tree stage gave 7 or 8 cells another orientation in each of route-12, route-13 and route-14. route-13 and route-14 still ended with the same netlist and layout, but route-12 did not, and its Liberty models differed from route-13's by up to 1.6 ps, over the rebuilt check's tolerance. Run with one thread, the tree stage repeated exactly twice, which was not tried through a whole build (run record route-13-14-14).
 
 ## Hand-off
 
