@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow on the full-size design, in order. ``runs/signoff.csv`` holds the main figures of route-11 and is written by ``signoff run signoff/romblon.toml --record``. Timing is at the SS corner in ``func`` unless noted, with 5% OCV, 10% on the SRAMs' typical-only view and the specification's uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
+Every run of the flow on the full-size design, in order. ``runs/signoff.csv`` holds the main figures that ``signoff run signoff/romblon.toml --record`` wrote in run route-12r, on route-12's database. Timing is at the SS corner in ``func`` unless noted, with 5% OCV, 10% on the SRAMs' typical-only view and the specification's uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
 
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
 Run          Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)     Overflow    DRC       Cells      Area (um2)  Note
@@ -39,4 +39,5 @@ route-13r    --release, route-13's database    +30.5      0         +6.8 (FF)   
 tree-1t      tree stage twice, one thread      n/a        n/a       n/a           n/a         n/a       n/a        n/a         route-14's stitched database; the two databases are identical (17,632 mirrored); record route-13-14
 route-14     make signoff, clean checkout      +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit ee61a7e; SIGNOFF PASS, 31 checks, own scripts pass; same netlist and DEF as route-13; record route-13-14
 route-14r    --release, route-14's database    +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit ee61a7e; SIGNOFF PASS, 31 checks, nothing open; record route-13-14
+route-15     make signoff, fresh checkout      +31.4      0         +6.75 (FF)    n/a         n/a       n/a        n/a         commit 76f6265, 125 min; SIGNOFF FAIL: rebuilt (12 SS model entries off, up to 2.1 ps); 17,633 mirrored in the tree stage
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
