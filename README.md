@@ -8,7 +8,7 @@ Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its 
 
 Release 1.0 is **signed off**, but it does not rebuild exactly. route-15, `make signoff` at commit 76f6265 from a fresh checkout with an empty build folder (125 minutes), ended in `SIGNOFF FAIL romblon (not signed off): 30 passed; failed: rebuilt`, because twelve entries of the SS timing model differed from the committed ones by up to 2.1 ps (ten at TT and FF). Every other check and every script of our own passed there. The cause is the tree stage, whose mirroring step does not repeat between clean builds (below). Release 1.1 mends it.
 
-Release 1.0 was signed off as follows. route-14 in [runs/](runs/runs.rst) is `make signoff` at commit ee61a7e from a fresh clone with an empty build folder (74 minutes). Its sign-off run ended in SIGNOFF PASS with 31 checks passed (frozen, antenna and levels not applicable: nothing is frozen, the kit has no antenna rules and there is no hardened sub-block), every script of our own passed, and `signoff run signoff/romblon.toml --release` on its database ended in SIGNOFF PASS with nothing open. `signoff/pending` is empty. route-14 ended with the same netlist and DEF as route-13, the clean build before it at commit 1cf3e8e, whose committed views had come from an earlier build and failed the rebuilt check (run record route-13-14-14). The figures below come from route-13 and route-14, which agree. Later commits hold documents and run records only.
+Release 1.0 was signed off as follows. route-14 in [runs/](runs/runs.rst) is `make signoff` at commit ee61a7e from a fresh clone with an empty build folder (74 minutes). Its sign-off run ended in SIGNOFF PASS with 31 checks passed (frozen, antenna and levels not applicable: nothing is frozen, the kit has no antenna rules and there is no hardened sub-block), every script of our own passed, and `signoff run signoff/romblon.toml --release` on its database ended in SIGNOFF PASS with nothing open. `signoff/pending` is empty. route-14 ended with the same netlist and DEF as route-13, the clean build before it at commit 1cf3e8e, whose committed views had come from an earlier build and failed the rebuilt check (run record route-13-14). The figures below come from route-13 and route-14, which agree. Later commits hold documents and run records only.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -35,7 +35,7 @@ Open, and known weaknesses:
 - Hold at FF keeps only 6.8 ps of margin.
 - The Liberty models read input setup at SS up to 8 ps better than the flat block, because their checks do not follow the slew at a pin (note on the hand-off views). The TT models were not read back, and no top-level LVS or placement was run with the views.
 - Scan capture runs at the shift rate only.
-- The flow does not always repeat exactly between clean builds. The mirroring step of the tree stage gave 7 or 8 cells another orientation in each of route-12, route-13 and route-14. route-13 and route-14 still ended with the same netlist and layout, but route-12 did not, and its Liberty models differed from route-13's by up to 1.6 ps, over the rebuilt check's tolerance. Run with one thread, the tree stage repeated exactly twice, which was not tried through a whole build (run record route-13-14-14).
+- The flow does not always repeat exactly between clean builds. The mirroring step of the tree stage gave 7 or 8 cells another orientation in each of route-12, route-13 and route-14. route-13 and route-14 still ended with the same netlist and layout, but route-12 did not, and its Liberty models differed from route-13's by up to 1.6 ps, over the rebuilt check's tolerance. Run with one thread, the tree stage repeated exactly twice, which was not tried through a whole build (run record route-13-14).
 
 ## Hand-off
 
