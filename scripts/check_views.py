@@ -5,25 +5,34 @@ import os
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms/asap7"
 TECH_LEF = PLATFORM / "lef/asap7_tech_1x_201209.lef"
-DRIVER_LIBERTY = "lib/NLDM/asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz"
 PYTHON_EXE = os.environ.get("PYTHON_EXE", "python3")
 
 MODES = ("func", "mbist", "shift")
-LIBERTY_CORNERS = ("SS", "TT", "FF")
-TIMED_CORNERS = ("SS", "FF")
+CORNERS = ("SS", "TT", "FF")
+SIGNOFF_CORNERS = ("SS", "FF")
 TIME_LIMIT = 600
+WORKERS = 3
+DRIVER_LIBRARY = "INVBUF_RVT"
 
-# The model against the flat block under the constraints it was made from,
-# the model as sign-off times the block, and the flat block against the
-# sign-off run. The model sees no slew at its pins, which the drivers of
-# the sign-off setting give, and which moved input setup by up to 7.9 ps.
-MODEL_TOLERANCE_PS = 2.0
-SIGNOFF_TOLERANCE_PS = 10.0
+# Every input driven, the clocks too, and every output loaded: as the
+# specification gives it, a weaker driver with twice the load, and ideal
+# edges with no load.
+CASES = {
+    "spec": ("BUFx2_ASAP7_75t_R", 4.0),
+    "slow": ("HB1xp67_ASAP7_75t_R", 8.0),
+    "fast": (None, 0.0),
+}
+
+# A model may read at most this much better than the flat netlist, and
+# at most this much more than its ceiling worse. The flat netlist must
+# equal the sign-off run within the last figure.
+TOLERANCE_PS = 0.5
 SIGNOFF_MATCH_PS = 0.5
 
 EDGES = {
@@ -44,6 +53,8 @@ GROUPS = (
     ("pix_out_ready", r"pix_out_ready$"),
     ("ring_in_data/frame", r"ring_in_"),
     ("ring_out_data/frame", r"ring_out_"),
+    ("scan_in", r"scan_in\["),
+    ("scan_out", r"scan_out\["),
 )
 
 failures = []
@@ -104,10 +115,9 @@ def edge_of(port):
 
 # FILES
 def check_files(views):
-    for name in ["romblon.gds", "romblon.v", "romblon_supply.v", "romblon.lef",
-                 *[f"romblon_{corner}.spef" for corner in LIBERTY_CORNERS],
+    for name in ["romblon.gds", "romblon.v", "romblon_supply.v", "romblon.lef", "romblon.spef",
                  *[f"romblon_{mode}.sdc" for mode in MODES],
-                 *[f"romblon_func_{corner}{twin}.lib" for corner in LIBERTY_CORNERS for twin in ("", "_early")]]:
+                 *[f"romblon_func_{corner}{twin}.lib" for corner in CORNERS for twin in ("", "_early")]]:
         path = views / name
         if not path.is_file() or path.stat().st_size == 0:
             fail(f"{path} is missing or empty")
@@ -116,10 +126,9 @@ def check_files(views):
     if not re.search(r"\binout\s+VDD\s*;", supply) or not re.search(r"\binout\s+VSS\s*;", supply):
         fail("romblon_supply.v has no VDD and VSS ports")
 
-    for corner in LIBERTY_CORNERS:
-        path = views / f"romblon_{corner}.spef"
-        if path.is_file() and not path.read_bytes()[:64].startswith(b"*SPEF"):
-            fail(f"{path} is not SPEF")
+    path = views / "romblon.spef"
+    if path.is_file() and not path.read_bytes()[:64].startswith(b"*SPEF"):
+        fail(f"{path} is not SPEF")
 
     for mode in MODES:
         text = read(views / f"romblon_{mode}.sdc")
@@ -136,7 +145,7 @@ def check_files(views):
 
     for name, mark in [("romblon.lef", "# Written by flow/scripts/"),
                        *[(f"romblon_func_{corner}{twin}.lib", "/* Written by flow/scripts/")
-                         for corner in LIBERTY_CORNERS for twin in ("", "_early")]]:
+                         for corner in CORNERS for twin in ("", "_early")]]:
         text = read(views / name)
         if text is not None and not text.startswith(mark):
             fail(f"{name} does not say which script made it")
@@ -243,39 +252,42 @@ def check_abstract(path, ports):
 
 
 # TOP-LEVEL CONSTRAINTS
-DELAY = re.compile(r"^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\](.*)"
-                   r"\[get_ports \{([^}]+)\}\]\s*$")
-KEPT = re.compile(r"^(create_clock|set_clock_uncertainty|set_propagated_clock|set_load .*get_ports"
-                  r"|set_case_analysis .*get_ports)")
+# The block's own constraints with each budget moved by the arrival at
+# its reference pin, so that the same numbers serve the flat netlist and
+# the model. The model's top keeps only what names a port.
+DELAY = re.compile(r"^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\](.*?)"
+                   r"(?: -reference_pin \[get_pins \{[^}]*\}\])? (\[get_ports \{[^}]+\}\])\s*$")
+KEPT = re.compile(r"^(create_clock|set_clock_uncertainty|set_propagated_clock|set_case_analysis .*get_ports)")
+DROPPED = re.compile(r"^(current_design|set_driving_cell|set_load|set_input_transition)")
 
 
-def top_constraints(sdc_text, drivers, reference=None):
+def top_constraints(sdc_text, reference, case, flat):
+    driver, load = CASES[case]
     lines = []
     delays = 0
-    clocks = set(re.findall(r"^create_clock .*\[get_ports \{(\S+)\}\]", sdc_text, re.M))
     for line in sdc_text.replace("\\\n", " ").splitlines():
-        driven = re.search(r"\[get_ports \{(\S+)\}\]", line)
-        if KEPT.match(line) or (drivers and line.startswith("set_driving_cell") and driven.group(1) not in clocks):
-            lines.append(line)
-            continue
         match = DELAY.match(line)
-        if not match:
-            continue
-        command, value, clock, flags, port = match.groups()
-        sides = [side for side in ("min", "max") if f"-{side} " in flags + " "] or ["min", "max"]
-        for side in sides:
-            delay = float(value)
-            if reference is not None:
-                if clock not in reference:
-                    fail(f"sign-off run has no reference arrival of {clock}")
-                    return None
+        if match:
+            command, value, clock, flags, port = match.groups()
+            if clock not in reference:
+                fail(f"no reference arrival of {clock}")
+                return None
+            sides = [side for side in ("min", "max") if f"-{side} " in flags + " "] or ["min", "max"]
+            for side in sides:
                 arrival = reference[clock][side]
-                delay += arrival if command == "set_input_delay" else -arrival
-            lines.append(f"{command} {delay:.4f} -clock [get_clocks {{{clock}}}] -{side} -add_delay [get_ports {{{port}}}]")
-            delays += 1
+                delay = float(value) + (arrival if command == "set_input_delay" else -arrival)
+                lines.append(f"{command} {delay:.4f} -clock [get_clocks {{{clock}}}] -{side} -add_delay {port}")
+                delays += 1
+        elif KEPT.match(line) or (flat and line.strip() and not DROPPED.match(line)):
+            lines.append(line)
     if not delays:
         fail("the block's SDC gave no port delay for the top")
         return None
+    if driver:
+        lines.append(f"set_driving_cell -lib_cell {driver} -pin Y [all_inputs]")
+    else:
+        lines.append("set_input_transition 0 [all_inputs]")
+    lines.append(f"set_load -pin_load {load} [all_outputs]")
     return "\n".join(lines) + "\n"
 
 
@@ -300,7 +312,7 @@ def signoff_slacks(path):
         if role not in ("setup", "hold", "output setup", "output hold"):
             continue
         port = end if at_port == "1" else start
-        if not re.match(r"(pix_|ring_in_|ring_out_)", port):
+        if not re.match(r"(pix_|ring_in_|ring_out_|scan_in|scan_out)", port):
             continue
         index = 0 if side == "max" else 1
         figures = ports.setdefault(port, [None, None])
@@ -338,43 +350,105 @@ def worst_edges(ports):
     return worst
 
 
-def compare(title, left_name, left, right_name, right, tolerance):
-    names = FIGURES if len(next(iter(left.values()), ())) == len(FIGURES) else ("setup", "hold")
+def read_ceilings(path):
+    text = read(path)
+    ceilings = {}
+    for line in (text or "").splitlines()[1:]:
+        fields = line.split("\t")
+        if len(fields) != 4:
+            fail(f"{path}: unread line '{line}'")
+            continue
+        ceilings[(fields[0], fields[1], fields[2])] = float(fields[3])
+    if text is not None and not ceilings:
+        fail(f"{path} has no ceiling")
+    return ceilings
+
+
+# One-sided: the model may read no better than the flat netlist, beyond
+# the tolerance, and no worse than the ceiling of its entry.
+def compare_model(title, model, flat, ceilings):
     print(f"\n{title}")
-    print(f"{'ports':22} {'n':>3} | {left_name + ' setup':>14} {right_name + ' setup':>14} | "
-          f"{left_name + ' hold':>14} {right_name + ' hold':>14} | {'max diff':>8}")
-    worst = 0.0
+    print(f"{'ports':22} {'n':>3} | {'model setup':>11} {'flat setup':>11} | {'model hold':>11} {'flat hold':>11} | "
+          f"{'better':>7} {'worse':>7} {'ceiling':>7}")
     compared = 0
-    misses = []
+    optimistic = []
+    pessimistic = []
+    summary = {}
     for group, pattern in GROUPS:
-        ports = [port for port in left if re.match(pattern, port)]
+        ports = [port for port in flat if re.match(pattern, port)]
         if not ports:
             fail(f"{title}: no {group} port")
             continue
         low = {side: [None, None] for side in ("setup", "hold")}
-        difference = 0.0
+        better = worse = ceiling = 0.0
         count = 0
         for port in ports:
-            if port not in right:
+            if port not in model:
+                fail(f"{title}: {port} is missing from the model's read-back")
                 continue
             count += 1
-            for index, name in enumerate(names):
-                mine, theirs = left[port][index], right[port][index]
+            for index, name in enumerate(FIGURES):
+                mine, theirs = model[port][index], flat[port][index]
                 if (mine is None) != (theirs is None):
                     fail(f"{title}: {port} {name} is timed on one side only")
                     continue
                 if mine is None:
                     continue
-                side = name.split()[0]
-                low[side][0] = mine if low[side][0] is None else min(low[side][0], mine)
-                low[side][1] = theirs if low[side][1] is None else min(low[side][1], theirs)
-                difference = max(difference, abs(mine - theirs))
-                if abs(mine - theirs) > tolerance:
-                    misses.append((abs(mine - theirs), f"{port} {name} {mine:.2f} ps against {theirs:.2f} ps"))
+                check, edge = name.split()
+                low[check][0] = mine if low[check][0] is None else min(low[check][0], mine)
+                low[check][1] = theirs if low[check][1] is None else min(low[check][1], theirs)
+                bound = ceilings.get((port, edge, check))
+                if bound is None:
+                    fail(f"{title}: {port} {name} has no ceiling")
+                    continue
+                better = max(better, mine - theirs)
+                worse = max(worse, theirs - mine)
+                ceiling = max(ceiling, bound)
+                if mine - theirs > TOLERANCE_PS:
+                    optimistic.append((mine - theirs, f"{port} {name} {mine:.2f} ps against {theirs:.2f} ps"))
+                if theirs - mine > bound + TOLERANCE_PS:
+                    pessimistic.append((theirs - mine - bound, f"{port} {name} {mine:.2f} ps against {theirs:.2f} ps, "
+                                                               f"ceiling {bound:.2f} ps"))
         compared += count
-        worst = max(worst, difference)
-        shown = [f"{value:14.2f}" if value is not None else f"{'-':>14}" for side in ("setup", "hold") for value in low[side]]
-        print(f"{group:22} {count:3d} | {shown[0]} {shown[1]} | {shown[2]} {shown[3]} | {difference:8.2f}")
+        summary[group] = (worse, ceiling)
+        shown = [f"{value:11.2f}" if value is not None else f"{'-':>11}" for check in ("setup", "hold") for value in low[check]]
+        print(f"{group:22} {count:3d} | {shown[0]} {shown[1]} | {shown[2]} {shown[3]} | {better:7.2f} {worse:7.2f} {ceiling:7.2f}")
+    print(f"{compared} ports compared, better than flat by at most {TOLERANCE_PS} ps, worse by at most the ceiling "
+          f"and {TOLERANCE_PS} ps")
+    if not compared:
+        fail(f"{title}: nothing compared")
+    if optimistic:
+        optimistic.sort(reverse=True)
+        fail(f"{title}: {len(optimistic)} figures read better than flat by more than {TOLERANCE_PS} ps, "
+             f"the largest {optimistic[0][1]}")
+    if pessimistic:
+        pessimistic.sort(reverse=True)
+        fail(f"{title}: {len(pessimistic)} figures read worse than flat by more than their ceiling, "
+             f"the largest {pessimistic[0][1]}")
+    return summary
+
+
+# Two-sided, for the flat netlist against the block as sign-off times it.
+def compare(title, left_name, left, right_name, right, tolerance):
+    names = FIGURES if len(next(iter(left.values()), ())) == len(FIGURES) else ("setup", "hold")
+    print(f"\n{title}")
+    compared = 0
+    worst = 0.0
+    misses = []
+    for port in sorted(left):
+        if port not in right:
+            continue
+        compared += 1
+        for index, name in enumerate(names):
+            mine, theirs = left[port][index], right[port][index]
+            if (mine is None) != (theirs is None):
+                fail(f"{title}: {port} {name} is timed on one side only")
+                continue
+            if mine is None:
+                continue
+            worst = max(worst, abs(mine - theirs))
+            if abs(mine - theirs) > tolerance:
+                misses.append((abs(mine - theirs), f"{port} {name} {left_name} {mine:.2f} ps, {right_name} {theirs:.2f} ps"))
     print(f"{compared} ports compared, largest difference {worst:.2f} ps (tolerance {tolerance} ps)")
     if not compared:
         fail(f"{title}: nothing compared")
@@ -383,21 +457,12 @@ def compare(title, left_name, left, right_name, right, tolerance):
         fail(f"{title}: {len(misses)} figures differ by more than {tolerance} ps, the largest {misses[0][1]}")
 
 
-def read_back(work, name, corner, liberty, constraints, extra=""):
-    slacks = {}
-    for tool in ("openroad", "sta"):
-        path = work / f"{tool}_{name}_{corner}.tsv"
-        path.unlink(missing_ok=True)
-        environment = {"LIBERTY_MAX": str(liberty[0]), "LIBERTY_MIN": str(liberty[1]), "LIBERTY": extra,
-                       "TOP_SDC": str(constraints), "SLACK_OUT": str(path), "TECH_LEF": str(TECH_LEF),
-                       "BLOCK_LEF": str(liberty[0].parent / "romblon.lef"), "ABSTRACT_OUT": str(work / "abstract.tsv")}
-        script = f"tests/views/readback_{tool}.tcl"
-        run([tool, "-no_splash", "-no_init", "-threads", "1", "-exit", script], environment,
-            f"{'OpenROAD' if tool == 'openroad' else 'OpenSTA'} read-back at {corner}")
-        slacks[tool] = read_slacks(path)
-    if slacks["openroad"] != slacks["sta"]:
-        fail(f"OpenROAD and OpenSTA read different slacks at {corner}")
-    return slacks["sta"]
+# SESSIONS
+# Every session is one single-threaded tool run, a few at a time.
+def session(tool, script, environment, label, out):
+    Path(out).unlink(missing_ok=True)
+    run([tool, "-no_splash", "-no_init", "-threads", "1", "-exit", script], environment, label)
+    return read_slacks(out)
 
 
 def main():
@@ -406,6 +471,7 @@ def main():
     parser.add_argument("--signoff", help="a sign-off run's folder, whose port slacks the block's own must equal")
     arguments = parser.parse_args()
     views = Path(arguments.views)
+    model_dir = views / "model"
     work = views / "readback"
     work.mkdir(parents=True, exist_ok=True)
 
@@ -414,52 +480,80 @@ def main():
     print(f"netlist: {len(ports)} signal ports")
     sdc = read(views / "romblon_func.sdc") or ""
 
-    # BUDGETS FROM THE CLOCK PORTS
-    # The model against the flat block under the constraints it was made from.
-    model_sdc = work / "top_model.sdc"
-    model_sdc.write_text(top_constraints(sdc, drivers=False) or "")
-    size = None
-    references = {}
-    for corner in TIMED_CORNERS:
+    # TOP-LEVEL CONSTRAINTS BY CORNER AND CASE
+    # The reference arrivals are those of the block as sign-off times it.
+    blocks = {}
+    jobs = []
+    for corner in CORNERS:
+        block, reference = block_figures(model_dir / f"romblon_func_{corner}_signoff.tsv")
+        blocks[corner] = block
+        libraries = (read(model_dir / f"romblon_{corner}_libraries.txt") or "").split()
+        drivers = " ".join(path for path in libraries if DRIVER_LIBRARY in Path(path).name)
+        if not drivers:
+            fail(f"{corner}: no Liberty file of the drivers among the corner's libraries")
         liberty = (views / f"romblon_func_{corner}.lib", views / f"romblon_func_{corner}_early.lib")
-        model = read_back(work, "model", corner, liberty, model_sdc)
-        if corner == TIMED_CORNERS[0]:
-            size = check_abstract(work / "abstract.tsv", ports)
-        flat, references[corner] = block_figures(views / f"model/romblon_func_{corner}_ports.tsv")
-        compare(f"{corner}: read-back against the flat block, budgets from the clock ports",
-                "model", model, "flat", flat, MODEL_TOLERANCE_PS)
+        for case in CASES:
+            for flat in (True, False):
+                constraints = top_constraints(sdc, reference, case, flat)
+                if constraints is None:
+                    continue
+                name = f"{'flat' if flat else 'model'}_{corner}_{case}"
+                (work / f"{name}.sdc").write_text(constraints)
+                common = {"TOP_SDC": str(work / f"{name}.sdc")}
+                if flat:
+                    environment = {**common, "LIBERTY_LIST": str(model_dir / f"romblon_{corner}_libraries.txt"),
+                                   "BLOCK_NETLIST": str(views / "romblon.v"), "BLOCK_SPEF": str(views / "romblon.spef"),
+                                   "SLACK_OUT": str(work / f"{name}.tsv")}
+                    jobs.append((("flat", corner, case), "sta", "tests/views/readback_flat.tcl", environment,
+                                 f"flat netlist at {corner}, {case}", environment["SLACK_OUT"]))
+                    continue
+                for tool in ("openroad", "sta"):
+                    environment = {**common, "LIBERTY_MAX": str(liberty[0]), "LIBERTY_MIN": str(liberty[1]),
+                                   "LIBERTY": drivers,
+                                   "SLACK_OUT": str(work / f"{name}_{tool}.tsv"), "TECH_LEF": str(TECH_LEF),
+                                   "BLOCK_LEF": str(views / "romblon.lef"),
+                                   "ABSTRACT_OUT": str(work / f"abstract_{corner}_{case}.tsv")}
+                    jobs.append(((tool, corner, case), tool, f"tests/views/readback_{tool}.tcl", environment,
+                                 f"{'OpenROAD' if tool == 'openroad' else 'OpenSTA'} read-back at {corner}, {case}",
+                                 environment["SLACK_OUT"]))
 
-    # AS SIGN-OFF TIMES IT
-    # Drivers on the data inputs, and each budget moved by the arrival at
-    # its reference pin. The clocks stay ideal at the block's pins, as in
-    # the model, and so do the arrivals.
-    for corner in TIMED_CORNERS:
-        liberty = (views / f"romblon_func_{corner}.lib", views / f"romblon_func_{corner}_early.lib")
-        block, signoff_reference = block_figures(views / f"model/romblon_func_{corner}_signoff.tsv")
-        reference = references.get(corner, {})
-        # The register nearest the mean arrival can change when the clock
-        # port gets its driver (route-13). Either is at the mean, and the
-        # comparison below still holds the slacks to their tolerance.
-        for clock in signoff_reference:
-            if clock not in reference:
-                fail(f"{corner}: {clock} has no reference pin without drivers")
-            elif reference[clock]["pin"] != signoff_reference[clock]["pin"]:
-                print(f"note: {corner}: {clock} reference pin {reference[clock]['pin']} without drivers, "
-                      f"{signoff_reference[clock]['pin']} with them")
-        constraints = top_constraints(sdc, drivers=True, reference=reference)
-        if constraints is None:
-            continue
-        signoff_sdc = work / f"top_signoff_{corner}.sdc"
-        signoff_sdc.write_text(constraints)
-        model = read_back(work, "signoff", corner, liberty, signoff_sdc,
-                          str(PLATFORM / DRIVER_LIBERTY.format(corner=corner)))
-        arrivals = ", ".join(f"{clock} {times['min']:.1f}/{times['max']:.1f} ps" for clock, times in sorted(reference.items()))
-        compare(f"{corner}: read-back against the flat block as sign-off times it (reference arrivals {arrivals})",
-                "model", model, "block", block, SIGNOFF_TOLERANCE_PS)
-        if arguments.signoff:
+    with ThreadPoolExecutor(max_workers=WORKERS) as pool:
+        results = dict(zip([job[0] for job in jobs], pool.map(lambda job: session(*job[1:]), jobs)))
+
+    size = check_abstract(work / f"abstract_{CORNERS[0]}_spec.tsv", ports)
+
+    # MODEL AGAINST THE FLAT NETLIST
+    pessimism = {}
+    for corner in CORNERS:
+        ceilings = read_ceilings(model_dir / f"romblon_func_{corner}_ceilings.tsv")
+        for case in CASES:
+            model, flat = results.get(("sta", corner, case), {}), results.get(("flat", corner, case), {})
+            if results.get(("openroad", corner, case), {}) != model:
+                fail(f"OpenROAD and OpenSTA read different slacks at {corner}, {case}")
+            if not model or not flat:
+                fail(f"{corner}, {case}: a read-back gave no slack")
+                continue
+            driver, load = CASES[case]
+            pessimism[(corner, case)] = compare_model(
+                f"{corner}, {case} ({driver or 'ideal edges'}, {load:g} fF): model against the flat netlist, slack in ps",
+                model, flat, ceilings)
+        if ("flat", corner, "spec") in results:
+            compare(f"{corner}: the flat netlist in the specification's setting against the block as sign-off times it",
+                    "flat", results[("flat", corner, "spec")], "block", blocks[corner], SIGNOFF_MATCH_PS)
+
+    # PESSIMISM BY GROUP
+    print("\nLargest pessimism of the model by port group, corner and case, against its ceiling (ps)")
+    print(f"{'ports':22} | " + " | ".join(f"{corner} {case:4}" for corner in CORNERS for case in CASES))
+    for group, _ in GROUPS:
+        cells = [pessimism.get((corner, case), {}).get(group) for corner in CORNERS for case in CASES]
+        print(f"{group:22} | " + " | ".join(f"{cell[0]:4.1f}/{cell[1]:4.1f}" if cell else f"{'-':>9}" for cell in cells))
+
+    # BLOCK AGAINST THE SIGN-OFF RUN
+    if arguments.signoff:
+        for corner in SIGNOFF_CORNERS:
             signoff = signoff_slacks(Path(arguments.signoff) / "timing/func" / corner / "sta.tsv")
-            compare(f"{corner}: the flat block against the sign-off run", "block", worst_edges(block), "signoff", signoff,
-                    SIGNOFF_MATCH_PS)
+            compare(f"{corner}: the block against the sign-off run", "block", worst_edges(blocks[corner]), "signoff",
+                    signoff, SIGNOFF_MATCH_PS)
 
     check_gds(views, ports, size)
 

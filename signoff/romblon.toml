@@ -202,10 +202,20 @@ says = "FAIL ring ports"
 needs = ["build/flow/results/asap7/romblon/base/2_6_scan.odb",
          "build/flow/results/asap7/romblon/base/3_1_global_place.odb"]
 
+# The view check reads the models back against the flat netlist with its
+# SPEF, and a model that reads better than flat fails its sign check.
 [[fault]]
 name = "shifted_liberty_arc"
 build = "python3 tests/faults/shifted_liberty_arc.py"
 command = "python3 scripts/check_views.py"
-says = "VIEWS FAIL"
+says = "read better than flat"
 needs = ["build/views/romblon.gds", "build/views/romblon.v", "build/views/romblon_supply.v",
-         "build/views/romblon_SS.spef", "build/views/romblon_TT.spef", "build/views/romblon_FF.spef"]
+         "build/views/romblon.spef"]
+
+[[fault]]
+name = "early_clock_to_output"
+build = "python3 tests/faults/early_clock_to_output.py"
+command = "python3 scripts/check_views.py"
+says = "read better than flat"
+needs = ["build/views/romblon.gds", "build/views/romblon.v", "build/views/romblon_supply.v",
+         "build/views/romblon.spef"]

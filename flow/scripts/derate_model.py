@@ -4,11 +4,13 @@ import sys
 from pathlib import Path
 
 HEADER = ("/* Written by flow/scripts/views_liberty.tcl and flow/scripts/derate_model.py from the routed database."
-          " {arcs} clock to output, for read_liberty -{side}. */")
-CONSTRAINTS = {"setup_rising": "setup", "setup_falling": "setup", "hold_rising": "hold", "hold_falling": "hold"}
+          " {arcs} clock to output, for read_liberty -{side}. Setup checks of the early session, hold checks"
+          " of the late one. */")
+CHECKS = {"setup_rising": "setup", "setup_falling": "setup", "hold_rising": "hold", "hold_falling": "hold"}
 DELAYS = ("rising_edge", "falling_edge")
+TREE = {"max_clock_tree_path": "late", "min_clock_tree_path": "early"}
 EDGES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
-LEFT_ALONE = ("min_clock_tree_path", "max_clock_tree_path")
+NUMBER = r"-?\d+\.\d+(?:e-?\d+)?"
 
 
 def stop(message):
@@ -16,7 +18,7 @@ def stop(message):
 
 
 def numbers(line):
-    return [float(value) for value in re.findall(r"-?\d+\.\d+(?:e-?\d+)?", line)]
+    return [float(value) for value in re.findall(NUMBER, line)]
 
 
 # Linear in the load, and beyond the ends along the end segments, as the
@@ -29,61 +31,38 @@ def interpolate(loads, values, load):
     return values[at - 1] + (values[at] - values[at - 1]) * (load - low) / (high - low)
 
 
-# A check is moved by the figure of its port and edge. A delay table is
-# moved so that it gives the derated arrival at the port's own load.
-def shifted(lines, pin, arc, figures, loads):
-    result = []
-    table = None
-    index = None
-    for line in lines:
-        header = re.match(r"\s*(\w+)\(\w*\)\s*\{", line)
-        if header:
-            table = header.group(1)
-            index = None
-        if table in EDGES and "index_1(" in line:
-            index = numbers(line)
-        if table in EDGES and "values(" in line:
-            key = (pin, EDGES[table], arc)
-            if key not in figures:
-                stop(f"no derate figure for {pin} {EDGES[table]} {arc}")
-            offset = figures[key]
-            if arc in ("late", "early"):
-                if index is None or pin not in loads:
-                    stop(f"{pin} has no load or no table index")
-                offset -= interpolate(index, numbers(line), loads[pin])
-            line = re.sub(r"-?\d+\.\d+(?:e-?\d+)?", lambda number: f"{float(number.group(0)) + offset:.5f}", line)
-        result.append(line)
-    return result
+# SESSION FILES
+def read_figures(path):
+    checks = {}
+    arrivals = {}
+    for line in Path(path).read_text().splitlines()[1:]:
+        port, edge, arc, load, value = line.split("\t")
+        if arc in ("setup", "hold"):
+            checks[(port, edge, arc)] = float(value)
+        else:
+            arrivals.setdefault((port, edge, arc), {})[float(load)] = float(value)
+    if not checks or not arrivals:
+        stop(f"{path} lacks input checks or output arrivals")
+    return checks, arrivals
 
 
-def derated(lines, figures, loads, side):
-    result = [HEADER.format(arcs="Late" if side == "max" else "Early", side=side)]
+# The library as lines, with each timing group of a pin cut out and
+# keyed by pin, type and related pin.
+def read_model(path):
+    skeleton = []
+    groups = {}
+    lines = Path(path).read_text().splitlines()
     pin = None
-    outputs = False
     index = 0
-    moved = 0
     while index < len(lines):
         line = lines[index]
         opened = re.match(r'\s*pin\("([^"]+)"\)\s*\{', line)
         if opened:
             pin = opened.group(1)
-        if side == "min" and line.startswith("library ("):
-            line = line.replace(") {", "_early) {")
-        # The arrivals that the tables are fitted to hold the block's own
-        # net at an output, and the timer would add a pin's capacitance to
-        # its net again, so an output pin is given none.
-        if re.match(r"\s*direction\s*:\s*output;", line):
-            outputs = True
-        elif re.match(r"\s*direction\s*:", line):
-            outputs = False
-        if outputs and re.match(r"\s*capacitance\s*:", line):
-            line = re.sub(r":\s*[-\d.]+", ": 0.0000", line)
         if not re.match(r"\s*timing\(\)\s*\{", line):
-            result.append(line)
+            skeleton.append(line)
             index += 1
             continue
-
-        # One timing group, to its closing brace.
         depth = 0
         group = []
         while True:
@@ -92,37 +71,160 @@ def derated(lines, figures, loads, side):
             index += 1
             if depth == 0:
                 break
-        kind = re.search(r"timing_type\s*:\s*(\w+)", "\n".join(group))
-        kind = kind.group(1) if kind else "combinational"
-        if kind in CONSTRAINTS:
-            result += shifted(group, pin, CONSTRAINTS[kind], figures, loads)
-        elif kind in DELAYS:
-            result += shifted(group, pin, "late" if side == "max" else "early", figures, loads)
-        elif kind in LEFT_ALONE:
-            result += group
-            continue
-        else:
-            stop(f"{pin} has a {kind} arc, which has no derate figure")
-        moved += 1
-    if not moved:
-        stop("the model has no arc to move")
-    return result, moved
+        text = "\n".join(group)
+        kind = re.search(r"timing_type\s*:\s*(\w+)", text)
+        related = re.search(r'related_pin\s*:\s*"([^"]+)"', text)
+        key = (pin, kind.group(1) if kind else "combinational", related.group(1) if related else "")
+        if key in groups:
+            stop(f"{path} has two {key[1]} groups on {pin}")
+        groups[key] = group
+        skeleton.append(key)
+    return skeleton, groups
+
+
+# A check is moved by the derate figure of its port and edge. It must be
+# scalar, since write_timing_model takes one edge rate a port.
+def check_values(group, pin, arc, checks):
+    values = {}
+    table = None
+    for line in group:
+        header = re.match(r"\s*(\w+)\((\w*)\)\s*\{", line)
+        if header:
+            table = header.group(1)
+            if table in EDGES and header.group(2) != "scalar":
+                stop(f"{pin} has a {header.group(2)} {table}, where a scalar check was expected")
+        if table in EDGES and "values(" in line:
+            key = (pin, EDGES[table], arc)
+            if key not in checks:
+                stop(f"no derate figure for {pin} {EDGES[table]} {arc}")
+            values[EDGES[table]] = numbers(line)[0] + checks[key]
+    return values
+
+
+def moved_check(group, values):
+    result = []
+    table = None
+    for line in group:
+        header = re.match(r"\s*(\w+)\(\w*\)\s*\{", line)
+        if header:
+            table = header.group(1)
+        if table in EDGES and "values(" in line:
+            line = re.sub(NUMBER, f"{values[EDGES[table]]:.5f}", line, count=1)
+        result.append(line)
+    return result
+
+
+# Each clock to output table is mapped linearly onto itself so that it
+# gives the derated arrival at both ends of the allowed load.
+def fitted_delay(group, pin, arc, arrivals):
+    result = []
+    table = None
+    index = None
+    for line in group:
+        header = re.match(r"\s*(\w+)\(\w*\)\s*\{", line)
+        if header:
+            table = header.group(1)
+            index = None
+        if table in EDGES and "index_1(" in line:
+            index = numbers(line)
+        if table in EDGES and "values(" in line:
+            points = arrivals.get((pin, EDGES[table], arc))
+            if index is None or not points or len(points) < 2:
+                stop(f"{pin} {EDGES[table]} {arc} has no table index or too few arrivals")
+            low, high = min(points), max(points)
+            values = numbers(line)
+            start, end = interpolate(index, values, low), interpolate(index, values, high)
+            slope = (points[high] - points[low]) / (end - start)
+            if not 0.5 < slope < 2.0:
+                stop(f"{pin} {EDGES[table]} {arc}: the table's load slope is {slope:.3f} times the block's")
+            line = re.sub(NUMBER, lambda number: f"{points[low] + slope * (float(number.group(0)) - start):.5f}", line)
+        result.append(line)
+    return result
 
 
 def main():
-    nominal, table, constraints, late, early = sys.argv[1:6]
-    figures = {}
-    for line in Path(table).read_text().splitlines()[1:]:
-        port, edge, arc, value = line.split("\t")
-        figures[(port, edge, arc)] = float(value)
-    loads = {port: float(value) for value, port in
-             re.findall(r"^set_load -pin_load (\S+) \[get_ports \{([^}]+)\}\]", Path(constraints).read_text(), re.M)}
+    late_model, late_figures, early_model, early_figures, late_path, early_path, ceilings_path = sys.argv[1:8]
+    sessions = {"late": (read_model(late_model), read_figures(late_figures)),
+                "early": (read_model(early_model), read_figures(early_figures))}
+    skeleton, _ = sessions["late"][0]
 
-    lines = Path(nominal).read_text().splitlines()
-    for side, output in (("max", late), ("min", early)):
-        result, moved = derated(lines, figures, loads, side)
-        Path(output).write_text("\n".join(result) + "\n")
-        print(f"{output}: {moved} arcs moved by their derate figures")
+    # CHECKS AND THEIR CEILINGS
+    # Setup checks come from the early session and hold checks from the
+    # late one. The same check in the other session is where the allowed
+    # ranges ease it most, so the difference bounds the pessimism.
+    checks = {}
+    ceilings = []
+    for key in [key for key in skeleton if isinstance(key, tuple)]:
+        pin, kind, _ = key
+        if kind not in CHECKS:
+            continue
+        arc = CHECKS[kind]
+        own, other = ("early", "late") if arc == "setup" else ("late", "early")
+        values = {}
+        for session in (own, other):
+            (_, groups), (figures, _) = sessions[session]
+            if key not in groups:
+                stop(f"the {session} session has no {kind} check on {pin}")
+            values[session] = check_values(groups[key], pin, arc, figures)
+        checks[key] = moved_check(sessions[own][0][1][key], values[own])
+        for edge, value in values[own].items():
+            ceilings.append((pin, edge, arc, value - values[other][edge]))
+
+    # For an output, each arrival of the late session against the same
+    # arrival of the early one, at the same load.
+    late_arrivals = sessions["late"][1][1]
+    early_arrivals = sessions["early"][1][1]
+    for (port, edge, arc), points in sorted(late_arrivals.items()):
+        other = early_arrivals.get((port, edge, arc), {})
+        if set(other) != set(points):
+            stop(f"{port} {edge} {arc}: the sessions took the arrival at other loads")
+        spread = max(points[load] - other[load] for load in points)
+        ceilings.append((port, edge, "setup" if arc == "late" else "hold", spread))
+
+    with open(ceilings_path, "w") as channel:
+        channel.write("port\tedge\tcheck\tps\n")
+        for port, edge, arc, spread in ceilings:
+            channel.write(f"{port}\t{edge}\t{arc}\t{max(0.0, spread):.3f}\n")
+
+    # LATE AND EARLY MODELS
+    for side, arc, path in (("max", "late", late_path), ("min", "early", early_path)):
+        (_, groups), (_, arrivals) = sessions[arc]
+        result = [HEADER.format(arcs="Late" if side == "max" else "Early", side=side)]
+        outputs = False
+        delays = 0
+        for item in skeleton:
+            if isinstance(item, str):
+                line = item
+                if line.startswith("library ("):
+                    line = f"library ({Path(path).stem}) {{"
+                # The arrivals that the tables are fitted to hold the
+                # block's own net at an output, and the timer would add a
+                # pin's capacitance to its net again, so an output pin is
+                # given none.
+                if re.match(r"\s*direction\s*:\s*output;", line):
+                    outputs = True
+                elif re.match(r"\s*direction\s*:", line):
+                    outputs = False
+                if outputs and re.match(r"\s*capacitance\s*:", line):
+                    line = re.sub(r":\s*[-\d.]+", ": 0.0000", line)
+                result.append(line)
+                continue
+            pin, kind, _ = item
+            if kind in CHECKS:
+                result += checks[item]
+            elif kind in DELAYS:
+                if item not in groups:
+                    stop(f"the {arc} session has no {kind} arc on {pin}")
+                result += fitted_delay(groups[item], pin, arc, arrivals)
+                delays += 1
+            elif kind in TREE:
+                result += sessions[TREE[kind]][0][1][item]
+            else:
+                stop(f"{pin} has a {kind} arc, which has no derate figure")
+        if not checks or not delays:
+            stop("the model has no check or no clock to output arc")
+        Path(path).write_text("\n".join(result) + "\n")
+        print(f"{path}: {len(checks)} checks and {delays} clock to output arcs moved by their derate figures")
 
 
 if __name__ == "__main__":

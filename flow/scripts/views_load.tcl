@@ -3,13 +3,17 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 # One corner a session, with the extracted wires. With several corners
 # loaded, the fast model takes the slow corner's clock to output.
-proc load_corner {corner} {
+proc corner_libraries {corner} {
   set libraries [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
-  foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+  return [concat $::env($libraries) $::env(ADDITIONAL_LIBS)]
+}
+
+proc load_corner {corner} {
+  foreach lib [corner_libraries $corner] {
     read_liberty $lib
   }
   read_db [results_path 6_final.odb]
-  read_spef [file join $::env(VIEWS_DIR) romblon_$corner.spef]
+  read_spef [file join $::env(VIEWS_DIR) romblon.spef]
 }
 
 # Early and late arrival at the pin that sign-off takes as each clock's
@@ -31,10 +35,10 @@ proc write_reference_arrivals {channel} {
   }
 }
 
-# Worst setup and hold slack of each pixel and ring port, for a rising
-# and a falling edge at the port.
+# Worst setup and hold slack of each pixel, ring and scan port, for a
+# rising and a falling edge at the port.
 proc write_port_figures {channel} {
-  foreach port [lsort [lmap port [get_ports {pix_* ring_in_* ring_out_*}] {get_full_name $port}]] {
+  foreach port [lsort [lmap port [get_ports {pix_* ring_in_* ring_out_* scan_in* scan_out*}] {get_full_name $port}]] {
     set side [expr {[get_property [get_ports $port] direction] eq "input" ? "from" : "to"}]
     set row [list port $port]
     foreach delay {max min} {

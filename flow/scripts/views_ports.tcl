@@ -13,3 +13,9 @@ set channel [open [file join $::env(VIEWS_DIR) model romblon_func_${corner}_sign
 write_reference_arrivals $channel
 write_port_figures $channel
 close $channel
+
+# LIBERTY OF THE CORNER
+# The read-back times the flat netlist in OpenSTA with the same files.
+set channel [open [file join $::env(VIEWS_DIR) model romblon_${corner}_libraries.txt] w]
+puts $channel [join [corner_libraries $corner] \n]
+close $channel

@@ -15,12 +15,16 @@ text = Path(arguments.liberty).read_text()
 pin = re.search(r'pin\("' + re.escape(arguments.pin) + r'"\)\s*\{', text)
 if pin is None:
     sys.exit(f"{arguments.pin} is not in {arguments.liberty}")
-setup = re.compile(r'timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("(-?[\d.]+)"\)')
-match = setup.search(text, pin.end())
-if match is None:
-    sys.exit(f"{arguments.pin} has no rising setup check")
+end = text.find("\n    pin(", pin.end())
+body = text[pin.end():end if end > 0 else len(text)]
 
-value = float(match.group(1)) + arguments.shift
-text = text[:match.start(1)] + f"{value:.5f}" + text[match.end(1):]
+# The check may be a scalar or a table, so every entry of its values moves.
+setup = re.search(r"timing_type : setup_rising;.*?rise_constraint\(\w*\) \{.*?values\(([^)]*)\)", body, re.S)
+if setup is None:
+    sys.exit(f"{arguments.pin} has no rising setup check")
+old = setup.group(1)
+new = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) + arguments.shift:.5f}", old)
+start = pin.end() + setup.start(1)
+text = text[:start] + new + text[start + len(old):]
 Path(arguments.liberty).write_text(text)
-print(f"{arguments.pin}: rising setup check {match.group(1)} ps is now {value:.5f} ps")
+print(f"{arguments.pin}: rising setup check {old} ps is now {new} ps")

@@ -1,8 +1,6 @@
-read_sdc $::env(TOP_SDC)
-
 # WORST SLACK BY PORT AND EDGE
 set channel [open $::env(SLACK_OUT) w]
-foreach port [lsort [lmap port [get_ports {pix_* ring_in_* ring_out_*}] {get_full_name $port}]] {
+foreach port [lsort [lmap port [get_ports {pix_* ring_in_* ring_out_* scan_in* scan_out*}] {get_full_name $port}]] {
   set side [expr {[get_property [get_ports $port] direction] eq "input" ? "from" : "to"}]
   set row [list port $port]
   foreach delay {max min} {

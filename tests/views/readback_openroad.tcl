@@ -27,4 +27,5 @@ foreach box [$master getObstructions] {
 }
 close $channel
 
+read_sdc $::env(TOP_SDC)
 source tests/views/port_slack.tcl

@@ -5,4 +5,5 @@ foreach lib $::env(LIBERTY) {
 }
 read_verilog tests/views/top.v
 link_design romblon_top
+read_sdc $::env(TOP_SDC)
 source tests/views/port_slack.tcl
