@@ -213,8 +213,8 @@ needs = ["build/views/romblon.gds", "build/views/romblon.v", "build/views/romblo
          "build/views/romblon.spef"]
 
 [[fault]]
-name = "early_clock_to_output"
-build = "python3 tests/faults/early_clock_to_output.py"
+name = "raised_early_arc"
+build = "python3 tests/faults/raised_early_arc.py"
 command = "python3 scripts/check_views.py"
 says = "read better than flat"
 needs = ["build/views/romblon.gds", "build/views/romblon.v", "build/views/romblon_supply.v",

@@ -27,4 +27,4 @@ new = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) + arguments
 start = pin.end() + setup.start(1)
 text = text[:start] + new + text[start + len(old):]
 Path(arguments.liberty).write_text(text)
-print(f"{arguments.pin}: rising setup check {old} ps is now {new} ps")
+print(f"{arguments.pin}: rising setup check ({old.strip(chr(34))}) ps is now ({new.strip(chr(34))}) ps")

@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
-# deliberate test bug: the TT late model gives one pixel output its rising clock to output 3 ps early
+# deliberate test bug: the TT early model gives one pixel output its rising clock to output 2 ps late
 import argparse
 import re
 import sys
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--liberty", default="build/views/romblon_func_TT.lib")
+parser.add_argument("--liberty", default="build/views/romblon_func_TT_early.lib")
 parser.add_argument("--pin", default="pix_out_valid")
-parser.add_argument("--shift", type=float, default=-3.0, help="ps")
+parser.add_argument("--shift", type=float, default=2.0, help="ps")
 arguments = parser.parse_args()
 
 text = Path(arguments.liberty).read_text()
@@ -26,4 +26,4 @@ new = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) + arguments
 start = pin.end() + arc.start(1)
 text = text[:start] + new + text[start + len(old):]
 Path(arguments.liberty).write_text(text)
-print(f"{arguments.pin}: rising clock to output {old} ps is now {new} ps")
+print(f"{arguments.pin}: rising clock to output ({old.strip(chr(34))}) ps is now ({new.strip(chr(34))}) ps")
