@@ -6,7 +6,24 @@ Romblon-HTC is delivered as one hardened ASAP7 block, 222.48 um wide and 111.24 
 Views
 -----
 
-``make views`` builds every view from the routed database into ``build/views/``, and ``make signoff`` builds them too. The GDS, the netlists, the SPEF files and the SDC of each mode are built only. The LEF abstract and the Liberty models of ``func`` at SS, TT and FF are also committed in ``views/``, and the sign-off run holds each committed file equal to the one just built. ``make check-views`` reads them back in a top level and holds the port timing to the flat block and to the last sign-off run. The note on the hand-off views gives each file, how it is written and how a top reads the Liberty pairs.
+``make views`` builds every view from the routed database into ``build/views/``, and ``make signoff`` builds them too. The GDS, the netlists, the SPEF file and the SDC of each mode are built only. ASAP7 has one set of extraction rules, so one SPEF file (``romblon.spef``) serves SS, TT and FF. The LEF abstract and the Liberty models of ``func`` at SS, TT and FF are also committed in ``views/``, and the sign-off run holds each committed file equal to the one just built. ``make check-views`` reads them back in a top level and holds the port timing to the flat netlist and to the last sign-off run. The note on the hand-off views gives each file, how it is written and how a top reads the Liberty pairs.
+
+Timing models
+-------------
+
+The Liberty models hold for the edge rates at the block's pins and the loads at its outputs below. Inside these ranges a top that times the block by its models reads no port better than the flat netlist with its SPEF, by at most 0.5 ps, at SS, TT and FF. Outside them it may.
+
+======  ====================================  =====================================  ===================
+Corner  Edge at a data input, 10 to 90% (ps)  Edge at a clock input, 10 to 90% (ps)  Load at an output
+======  ====================================  =====================================  ===================
+SS      ideal to 40                           ideal to 40                            0 to 8 fF
+TT      ideal to 30                           ideal to 30                            0 to 8 fF
+FF      ideal to 20                           ideal to 20                            0 to 8 fF
+======  ====================================  =====================================  ===================
+
+Each entry of a model is taken where these ranges make it worst, so the models read pessimistic. With the specification's BUFx2 drivers and 4 fF loads, the largest pessimism by port group of run views-02 is below, as setup and hold in ps. The note on the hand-off views derives the ceiling of each entry and gives the slow and fast cases.
+
+
 
 Pins
 ----
@@ -118,7 +135,7 @@ Known limitations
 - The sign-off DRC deck runs on 56 of the die's 276 windows, which the sign-off command chooses, not on the whole die. The SRAM macros have no layout in the kit, so DRC and LVS take them as their LEF pins.
 - The backgrounds of the memory test are solid, so faults between bits of one word are not excited (see the interface note).
 - Capture runs at the 100 MHz shift rate, so scan does not test the block at speed.
-- The Liberty models have scalar input checks and clock arcs, so they do not follow the slew at a pin. With the specification's drivers, a top reads the input setup slack at SS up to 8 ps better than the flat block (note on the hand-off views).
-- The SPEF views come from the flow's own extraction, not from sign-off's, and the three corner files are the same extraction.
-- No top-level LVS, DRC or placement was run with these views, and the TT models were not read back.
+- The Liberty models have scalar input checks and clock arcs, taken where the allowed edge rates make each worst, so they do not follow the edge at a pin and read up to 15 ps pessimistic at SS (Timing models above).
+- The SPEF view comes from the flow's own extraction, not from sign-off's, and is one extraction for every corner.
+- No top-level LVS, DRC or placement was run with these views.
 - The memory test reports a fail flag per macro, not the failing address or bit.

@@ -12,32 +12,34 @@ File                                    Contents                                
 ``romblon.gds``                         The flow's GDS, cells as instances, streamed with the platform's layer map     copied from ``6_final.gds``
 ``romblon.v``                           Final netlist without fill, decap and tap cells                                copied from ``6_final.v``
 ``romblon_supply.v``                    Final netlist with ``VDD`` and ``VSS`` on every cell, physical cells included  ``flow/scripts/views.tcl``
-``romblon_SS.spef`` (TT, FF)            Parasitics of the routed block                                                 copied from ``6_final.spef``
+``romblon.spef``                        Parasitics of the routed block, for SS, TT and FF                              copied from ``6_final.spef``
 ``romblon_func.sdc`` (mbist, shift)     The mode's constraints as the timer holds them                                 ``flow/scripts/views_sdc.tcl``
 ``romblon.lef``                         Abstract: size, pins, obstructions                                             ``flow/scripts/views.tcl``
 ``romblon_func_SS.lib`` (TT, FF)        Timing model in ``func``, late arcs                                            ``views_liberty.tcl``, ``derate_model.py``
 ``romblon_func_SS_early.lib`` (TT, FF)  Timing model in ``func``, early arcs                                           ``views_liberty.tcl``, ``derate_model.py``
 ======================================  =============================================================================  ==========================================
 
-The netlist with supplies keeps the fill, decap and tap cells, because a top-level LVS needs the decaps and the well taps. The SPEF comes from the flow's final extraction (``rcx_patterns.rules`` of the platform, with the technology LEF's via resistances). ASAP7 has one set of extraction rules, so the three corner files are the same extraction. Sign-off extracts afresh with its own via resistances, and the port slacks of sign-off equalled those of the flat block on our SPEF within 0.01 ps (run views-01).
+The netlist with supplies keeps the fill, decap and tap cells, because a top-level LVS needs the decaps and the well taps. The SPEF comes from the flow's final extraction (``rcx_patterns.rules`` of the platform, with the technology LEF's via resistances). ASAP7 has one set of extraction rules, so one file serves every corner and a top reads it at SS, TT and FF alike. Sign-off extracts afresh with its own via resistances, and the port slacks of sign-off equalled those of the flat block on our SPEF within 0.01 ps at SS and FF (run views-02).
 
 Constraints
 -----------
 
 Each mode's SDC is read at SS with the routed database and its SPEF, once the clocks are propagated, and written back by ``write_sdc``. The files source nothing, name no path and hold every budget, derate and exception as a number. The clocks, budgets, drivers and loads are those of the specification.
 
-A port budget counts from the arrival of the clock at a reference register, the one that sign-off takes as nearest the mean arrival. ``write_sdc`` keeps it as ``-reference_pin``, so the file is complete for the block's own netlist. A top that sees the block only through its Liberty model adds that pin's arrival to each input budget and subtracts it from each output budget, the late arrival for setup and the early one for hold. At FF sign-off takes another register than the written SDC, since it chooses at each corner.
+A port budget counts from the arrival of the clock at a reference register, the one that sign-off takes as nearest the mean arrival. ``write_sdc`` keeps it as ``-reference_pin``, so the file is complete for the block's own netlist. A top that sees the block only through its Liberty model adds that pin's arrival to each input budget and subtracts it from each output budget, the late arrival for setup and the early one for hold. Sign-off chooses the register at each corner, so TT and FF take other registers than the written SDC.
 
-======  ========  ==========================================  =========================  ==============================
-Corner  Clock     Reference pin                               Arrival with drivers (ps)  Arrival, ideal clock port (ps)
-======  ========  ==========================================  =========================  ==============================
-SS      core_clk  ``u_tables/slot_busy[2]$_SDFFE_PP0P_/CLK``  278.7 early, 320.0 late    270.9 early, 309.7 late
-SS      ring_clk  ``u_ring/write_data[20]$_DFFE_PP_/CLK``     154.8 early, 183.2 late    147.3 early, 173.2 late
-FF      core_clk  ``u_lane0/u_delay/stage[666]$_DFF_P_/CLK``  171.2 early, 197.6 late    167.6 early, 192.9 late
-FF      ring_clk  ``u_ring/shadow_rescale[6]$_DFFE_PP_/CLK``  91.2 early, 106.7 late     87.6 early, 102.1 late
-======  ========  ==========================================  =========================  ==============================
+======  ========  ===============================================  =========================
+Corner  Clock     Reference pin                                    Arrival with drivers (ps)
+======  ========  ===============================================  =========================
+SS      core_clk  ``u_lane0/u_decode_g/step_2[2]$_DFF_P_/CLK``     277.7 early, 322.0 late
+SS      ring_clk  ``u_ring/table_word[3]$_DFFE_PP_/CLK``           154.5 early, 182.8 late
+TT      core_clk  ``u_lane0/u_delay/stage[86]$_DFF_P_/CLK``        209.8 early, 243.0 late
+TT      ring_clk  ``u_ring/last_index[14]$_DFFE_PP_/CLK``          114.1 early, 134.4 late
+FF      core_clk  ``u_lane0/u_delay/stage[244]$_DFF_P_/CLK``       171.7 early, 197.9 late
+FF      ring_clk  ``u_ring/table_word[24]$_DFFE_PP_/CLK``          91.3 early, 106.6 late
+======  ========  ===============================================  =========================
 
-The arrivals are those of run views-01.
+The arrivals are those of run views-02, on the database of route-14.
 
 Abstract
 --------
@@ -58,32 +60,90 @@ south  M5     20    ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``
 Timing models
 -------------
 
-The models cover ``func``, at SS, TT and FF. Each corner is written in an OpenROAD session of its own, because with several corners loaded the fast model takes the slow clock to output. ``write_timing_model`` reads the written ``func`` SDC without its driving cells and without the reference pins, so every arc counts from the block's clock pins, with ideal slew at the ports. Left in, the driving cell of a clock port would be counted into every arc.
+The models cover ``func`` at SS, TT and FF. Each holds for a range of edge rates at the block's pins and of loads at its outputs, which the integration notes give to the chip:
 
-The model is written first in its session, because written after other timing its clock to output came out 15 ps late at SS. ``flow/scripts/derate_model.py`` then corrects what ``write_timing_model`` leaves out, from figures of the flat block taken in the same session:
+======  ===================  ====================  ============
+Corner  Data input (ps)      Clock input (ps)      Output (fF)
+======  ===================  ====================  ============
+SS      ideal to 40          ideal to 40           0 to 8
+TT      ideal to 30          ideal to 30           0 to 8
+FF      ideal to 20          ideal to 20           0 to 8
+======  ===================  ====================  ============
 
-- The derates. Without them the input checks at SS came out 24 ps optimistic for setup and 22 ps for hold. Each check is moved by what the derates add to its port's slack, edge by edge.
+The edge rates are 10 to 90% at the pin. They cover the specification's BUFx2 (16.5 ps at ``core_clk`` at SS) and the slow case of the read-back, HB1xp67 with twice the load, whose slowest edges are below. Beyond a range the model may read better than the block.
+
+======  ==================  =================================
+Corner  ``core_clk`` (ps)   ``pix_out_ready``, slowest (ps)
+======  ==================  =================================
+SS      37.1                36.9
+TT      24.3                23.3
+FF      18.0                16.4
+======  ==================  =================================
+
+``write_timing_model`` writes every input check as a scalar, taken at the edge rate that the session sets at each port. A model therefore holds for a range only where each entry is taken where the range makes it worst:
+
+- An input setup check is worst with the slowest data edge, which slows the input buffers, and an ideal clock edge, which makes the capture inside the block earliest.
+- An input hold check is worst with an ideal data edge and the slowest clock edge.
+- A late clock to output arc is worst with the slowest clock edge, an early one with an ideal clock edge.
+
+Each corner is therefore written in two OpenROAD sessions of its own, one corner loaded in each, because with several corners loaded the fast model takes the slow clock to output. The late session has the slowest clock edge, ideal data edges and 8 fF, and gives the hold checks and the late arcs. The early session has an ideal clock edge, the slowest data edges and no load, and gives the setup checks and the early arcs. The edge rates are set by ``set_input_transition``, on the clocks too. A driving cell on a clock port would be counted into every arc, and the read-back would count it again. A slow clock edge paired with the setup checks, as in the late session, would leave them optimistic for a slow data edge with a sharp clock edge (run views-02).
+
+``write_timing_model`` reads the written ``func`` SDC without its driving cells and without the reference pins, so every arc counts from the block's clock pins. It is written first in its session, because written after other timing its clock to output came out 15 ps late at SS. ``flow/scripts/derate_model.py`` then merges the sessions and corrects what ``write_timing_model`` leaves out, from figures of the flat block taken in the same session:
+
+- The derates. Without them the input checks at SS came out 24 ps optimistic for setup and 22 ps for hold. Each check is moved by what the derates add to its port's slack in its own session, edge by edge.
 - A second table for clock to output. A Liberty arc holds one, and the timer does not take the earlier of two parallel arcs for hold. The late arcs go into ``romblon_func_SS.lib`` and the early ones into ``romblon_func_SS_early.lib``, which a top reads with ``-max`` and ``-min``. The checks are the same in both.
-- The wire at an output. The tables leave out the wire between the block's output buffer and its pin (13.7 ps at ``pix_out_data[36]`` at SS). Each table is moved so that it gives the flat block's late or early arrival under the specification's load of 4 fF, and the table's own slope takes over at other loads. The output pins lose the capacitance of the block's own net, which the arrivals already hold and which the timer would add again.
+- The wire at an output. The tables leave out the wire between the block's output buffer and its pin (13.7 ps at ``pix_out_data[36]`` at SS). Each table is mapped linearly onto itself so that it gives the flat block's derated arrival at 0 fF and at 8 fF, and the output pins lose the capacitance of the block's own net, which the arrivals already hold and which the timer would add again.
 
-A top reads a corner as follows. The model carries the block's own derates, so the top's derates must not apply to its instance::
+A top reads a corner as follows. The model carries the block's own derates, so the top's derates must not apply to its instance. The same SPEF serves the flat netlist at every corner::
 
    read_liberty -max views/romblon_func_SS.lib
    read_liberty -min views/romblon_func_SS_early.lib
 
-The checks at the inputs and the clock tree arcs are scalar, so the model does not follow the slew at a pin. With the specification's BUFx2 drivers, the input setup slack at SS reads up to 7.9 ps better at the top than on the flat block (run views-01).
+Pessimism
+---------
+
+A model read inside its ranges is never better than the flat netlist, and worse by at most a ceiling that follows from the ranges. A setup check reads worse than the flat netlist by the slowing of the data path between the actual data edge and the slowest, plus the slowing of the clock path between an ideal clock edge and the actual one. Both are largest with an ideal data edge and the slowest clock edge, where the late session took the same check. The ceiling of a setup check is therefore its value in the early session less its value in the late session. A hold check is the other way round, and a clock to output arc has as its ceiling the change of the arrival between the two sessions' clock edges. ``derate_model.py`` writes each ceiling beside the models (``model/romblon_func_SS_ceilings.tsv``).
+
+At SS the first input buffer slows by about 0.36 ps and the clock root buffer by about 0.30 ps per ps of edge rate, so 40 ps of each give about 26 ps for an input check and 12 ps for an output arc. The largest ceilings of run views-02, setup and hold:
+
+==============================================  ============  ============  ============
+Ports                                           SS (ps)       TT (ps)       FF (ps)
+==============================================  ============  ============  ============
+Pixel, ring and scan inputs                     26.5, 26.3    18.5, 18.2    11.4, 11.2
+Pixel, ring and scan outputs                    12.5, 12.5    8.3, 8.3      5.0, 5.0
+==============================================  ============  ============  ============
+
+The read-back holds every port to its own ceiling, with 0.5 ps more for the tolerance.
 
 Read-back
 ---------
 
-``scripts/check_views.py`` places the block in ``tests/views/top.v``, a top whose ports are wired straight through, and reads the LEF and the Liberty pair in OpenROAD and the Liberty pair in OpenSTA. It prints ``VIEWS FAIL`` and exits with 1 on any miss:
+``scripts/check_views.py`` reads the views back at SS, TT and FF, in three cases of drivers and loads. Every input is driven, ``core_clk`` and ``ring_clk`` too, and every output is loaded:
 
-- a missing or empty view, an SDC that sources a file, names a path or holds a variable, a LEF or Liberty file that does not say which script wrote it;
+========  ==============================  ===========
+Case      Driver at every input           Load (fF)
+========  ==============================  ===========
+spec      ``BUFx2_ASAP7_75t_R``           4
+slow      ``HB1xp67_ASAP7_75t_R``         8
+fast      none, ideal edges               0
+========  ==============================  ===========
+
+In each case the model is placed in ``tests/views/top.v``, a top whose ports are wired straight through, and read in OpenROAD with the LEF and in OpenSTA. The same top is timed flat in OpenSTA with the block's netlist and its SPEF. Because every port of the top is a port of the block, the flat top is the block's netlist linked as the top. Read under ``top.v`` with ``read_spef -path``, OpenSTA left the 192 port nets partly unannotated, and ``pix_out_data[5]`` came out 2.7 ps off the block as sign-off times it. Both tops take the block's ``func`` SDC with each budget moved by the arrival at sign-off's reference pin of the corner, so that both count from the same numbers. The flat top keeps the block's own exceptions, derates and case analysis, and the model's top only what names a port. The sessions run three at a time, each on one thread, and the whole check took 2 min 33 s.
+
+It prints ``VIEWS FAIL`` and exits with 1 on any miss:
+
+- a missing or empty view, a SPEF that does not start with ``*SPEF``, an SDC that sources a file, names a path or holds a variable, a LEF or Liberty file that does not say which script wrote it;
 - a LEF pin away from its edge or layer in the table above, supply pins on another layer than M9, a layer from M1 to M9 without an obstruction;
 - a GDS whose top cell is not ``romblon`` alone, whose size differs from the LEF, or that lacks a label for a port or a supply;
-- OpenROAD and OpenSTA slacks that differ;
-- the worst setup and hold slack of any pixel or ring port, for either edge at the port, more than 2 ps from the flat block's, with the budgets counted from the clock ports;
-- the same with drivers on the data inputs and the budgets moved by the reference arrivals, more than 10 ps from the flat block as sign-off times it;
-- the flat block's port slacks more than 0.5 ps from those of the sign-off run named by ``--signoff`` (``make check-views`` names the last one).
+- OpenROAD and OpenSTA slacks of the model that differ;
+- a setup or hold slack of any pixel, ring or scan port, for either edge at the port, that reads more than 0.5 ps better through the model than on the flat top (the sign check);
+- such a slack that reads worse through the model than on the flat top by more than its ceiling and 0.5 ps;
+- the flat top in the spec case more than 0.5 ps from the block as sign-off times it, and the block more than 0.5 ps from the sign-off run named by ``--signoff`` at SS and FF (``make check-views`` names the last one).
 
-The figures and their differences are in the record of run views-01.
+The resets are not compared. Their bound is a ``set_max_delay -ignore_clock_latency`` of the block's SDC, which a model does not carry.
+
+Accuracy
+--------
+
+The model read better than the flat top by at most 0.01 ps in every case, at every corner (run views-02). Its largest pessimism by port group, setup and hold, in ps:
+

@@ -369,7 +369,7 @@ def read_ceilings(path):
 def compare_model(title, model, flat, ceilings):
     print(f"\n{title}")
     print(f"{'ports':22} {'n':>3} | {'model setup':>11} {'flat setup':>11} | {'model hold':>11} {'flat hold':>11} | "
-          f"{'better':>7} {'worse':>7} {'ceiling':>7}")
+          f"{'better':>6} | {'worse':>11} | {'ceiling':>11}")
     compared = 0
     optimistic = []
     pessimistic = []
@@ -380,7 +380,9 @@ def compare_model(title, model, flat, ceilings):
             fail(f"{title}: no {group} port")
             continue
         low = {side: [None, None] for side in ("setup", "hold")}
-        better = worse = ceiling = 0.0
+        better = 0.0
+        worse = {"setup": 0.0, "hold": 0.0}
+        ceiling = {"setup": 0.0, "hold": 0.0}
         count = 0
         for port in ports:
             if port not in model:
@@ -402,8 +404,8 @@ def compare_model(title, model, flat, ceilings):
                     fail(f"{title}: {port} {name} has no ceiling")
                     continue
                 better = max(better, mine - theirs)
-                worse = max(worse, theirs - mine)
-                ceiling = max(ceiling, bound)
+                worse[check] = max(worse[check], theirs - mine)
+                ceiling[check] = max(ceiling[check], bound)
                 if mine - theirs > TOLERANCE_PS:
                     optimistic.append((mine - theirs, f"{port} {name} {mine:.2f} ps against {theirs:.2f} ps"))
                 if theirs - mine > bound + TOLERANCE_PS:
@@ -412,7 +414,8 @@ def compare_model(title, model, flat, ceilings):
         compared += count
         summary[group] = (worse, ceiling)
         shown = [f"{value:11.2f}" if value is not None else f"{'-':>11}" for check in ("setup", "hold") for value in low[check]]
-        print(f"{group:22} {count:3d} | {shown[0]} {shown[1]} | {shown[2]} {shown[3]} | {better:7.2f} {worse:7.2f} {ceiling:7.2f}")
+        print(f"{group:22} {count:3d} | {shown[0]} {shown[1]} | {shown[2]} {shown[3]} | {better:6.2f} | "
+              f"{worse['setup']:5.1f} {worse['hold']:5.1f} | {ceiling['setup']:5.1f} {ceiling['hold']:5.1f}")
     print(f"{compared} ports compared, better than flat by at most {TOLERANCE_PS} ps, worse by at most the ceiling "
           f"and {TOLERANCE_PS} ps")
     if not compared:
@@ -542,11 +545,17 @@ def main():
                     "flat", results[("flat", corner, "spec")], "block", blocks[corner], SIGNOFF_MATCH_PS)
 
     # PESSIMISM BY GROUP
-    print("\nLargest pessimism of the model by port group, corner and case, against its ceiling (ps)")
-    print(f"{'ports':22} | " + " | ".join(f"{corner} {case:4}" for corner in CORNERS for case in CASES))
+    # Setup and hold, each the largest of the group, and the ceilings.
+    print("\nLargest pessimism of the model, setup/hold, by port group, corner and case (ps)")
+    print(f"{'ports':22} | " + " | ".join(f"{corner} {case:6}" for corner in CORNERS for case in CASES)
+          + " | " + " | ".join(f"{corner} ceiling" for corner in CORNERS))
     for group, _ in GROUPS:
         cells = [pessimism.get((corner, case), {}).get(group) for corner in CORNERS for case in CASES]
-        print(f"{group:22} | " + " | ".join(f"{cell[0]:4.1f}/{cell[1]:4.1f}" if cell else f"{'-':>9}" for cell in cells))
+        ceilings = [next((pessimism[(corner, case)][group][1] for case in CASES
+                          if group in pessimism.get((corner, case), {})), None) for corner in CORNERS]
+        print(f"{group:22} | " + " | ".join(f"{cell[0]['setup']:4.1f}/{cell[0]['hold']:4.1f}" if cell else f"{'-':>9}"
+                                           for cell in cells)
+              + " | " + " | ".join(f"{cell['setup']:4.1f}/{cell['hold']:4.1f}" if cell else f"{'-':>10}" for cell in ceilings))
 
     # BLOCK AGAINST THE SIGN-OFF RUN
     if arguments.signoff:

@@ -31,13 +31,13 @@ Open, and known weaknesses:
 - The mutant `u_mbist.drain` stuck at 1 survives. It moves the end of the memory test by one cycle, which the specification leaves free, and a run with a fault that only the last read sees still reports it (design review, I-3).
 - Every figure that involves the SRAM macros rests on their typical-only views, and the DRC deck ran on 56 of the 276 windows, as the sign-off command chooses.
 - Hold at FF keeps only 6.8 ps of margin.
-- The Liberty models read input setup at SS up to 8 ps better than the flat block, because their checks do not follow the slew at a pin (note on the hand-off views). The TT models were not read back, and no top-level LVS or placement was run with the views.
+- The Liberty models of release 1.0 read input setup at SS up to 8 ps better than the flat block. Those built since run views-02 read no port better than the flat netlist at SS, TT and FF within the edge rates and loads that the integration notes allow, and up to 15 ps worse at SS (note on the hand-off views). No top-level LVS or placement was run with the views.
 - Scan capture runs at the shift rate only.
 - The flow does not always repeat exactly between clean builds. The mirroring step of the tree stage gave 7 or 8 cells another orientation in each of route-12, route-13 and route-14. route-13 and route-14 still ended with the same netlist and layout, but route-12 did not, and its Liberty models differed from route-13's by up to 1.6 ps, over the rebuilt check's tolerance. Run with one thread, the tree stage repeated exactly twice, which was not tried through a whole build (run record route-13-14-14).
 
 ## Hand-off
 
-`make views` builds the GDS, the netlists, SPEF, the SDC of each mode, the LEF abstract and the Liberty models of `func` at SS, TT and FF into `build/views/`, and the LEF and the Liberty models are also committed in `views/`. The integration notes give the pins, port budgets, clock insertion delays, resets, power and test access, the interface note the ports, registers, ring protocol and the BIST access frames, and the release note the measures of this release.
+`make views` builds the GDS, the netlists, one SPEF for every corner, the SDC of each mode, the LEF abstract and the Liberty models of `func` at SS, TT and FF into `build/views/`, and the LEF and the Liberty models are also committed in `views/`. The integration notes give the pins, port budgets, clock insertion delays, resets, power and test access, the interface note the ports, registers, ring protocol and the BIST access frames, and the release note the measures of this release.
 
 ## Tools
 
