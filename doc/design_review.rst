@@ -143,3 +143,33 @@ A reading of the route-11 records, the constraints and the flow scripts added th
      - Minor
      - Estimated: by one method for both modes on the routed database at SS, shift takes 10.8 mW (every net toggling at half the 100 MHz rate, macros at a tenth of their read power) against 191 mW in ``func`` at the timer's default activity, and its static drop on VDD is 0.18% against 3.63%. Scaled to the sign-off figures of ``func`` (92.6 mW, 1.16%), shift draws about 5 mW and drops under 0.1%, so it needs no limit of its own
      - ``make mode-power`` (``flow/scripts/report_mode_power.tcl``) in run route-13, also in the integration notes. On route-11, before the grid change, it gave 10.8 mW and 0.30% against 3.60%
+
+Release 1.1 plan review
+-----------------------
+
+A reading of the release 1.1 plan against the release 1.0 flow, checks and views gave the cases V-1 to V-5. The view findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-2
+     - The models were written with ideal clock ports and the read-back never drove the clocks, while BUFx2 on ``core_clk`` moves the reference register 10.3 ps late and 7.8 ps early at SS, so output setup and input hold could read better than flat
+     - Serious
+     - Late arcs at the slowest clock edge that the integration notes allow and early arcs at an ideal edge, by ``set_input_transition``, and every case of the read-back drives the clocks
+     - ``make check-views`` at SS, TT and FF with BUFx2, HB1xp67 and ideal edges, run views-02
+   * - V-3
+     - A scalar input check taken at the slowest edges raises the setup requirement but lowers the hold requirement, so hold reads better than flat with the specification's driver
+     - Serious
+     - Two sessions a corner. Setup checks with the slowest data edge and an ideal clock edge, hold checks with an ideal data edge and the slowest clock edge, which is where each is worst. The read-back has a fast case
+     - ``make check-views``, run views-02: no port better than flat by more than 0.01 ps
+   * - V-4
+     - The view check was two-sided (2 and 10 ps), so a pessimistic model failed it, the planted fault crashed on a table, and a SPEF note above the header fails the SPEF check
+     - Serious
+     - One-sided comparison with a ceiling for each entry, faults that move every entry of a scalar or a table, and one SPEF file without a note
+     - ``signoff run --only faults``: ``shifted_liberty_arc`` and ``raised_early_arc`` caught by the sign check, run views-02

@@ -11,7 +11,7 @@ Views
 Timing models
 -------------
 
-The Liberty models hold for the edge rates at the block's pins and the loads at its outputs below. Inside these ranges a top that times the block by its models reads no port better than the flat netlist with its SPEF, by at most 0.5 ps, at SS, TT and FF. Outside them it may.
+The Liberty models hold for the edge rates at the block's pins and the loads at its outputs below. Inside these ranges, a top that times the block by its models reads no port more than 0.5 ps better than the flat netlist with its SPEF, at SS, TT and FF. Outside them it may.
 
 ======  ====================================  =====================================  ===================
 Corner  Edge at a data input, 10 to 90% (ps)  Edge at a clock input, 10 to 90% (ps)  Load at an output
@@ -23,7 +23,20 @@ FF      ideal to 20                           ideal to 20                       
 
 Each entry of a model is taken where these ranges make it worst, so the models read pessimistic. With the specification's BUFx2 drivers and 4 fF loads, the largest pessimism by port group of run views-02 is below, as setup and hold in ps. The note on the hand-off views derives the ceiling of each entry and gives the slow and fast cases.
 
-
+=====================================  ===========  ==========  =========
+Ports                                  SS (ps)      TT (ps)     FF (ps)
+=====================================  ===========  ==========  =========
+``pix_in_data``                        13.5 / 11.3  10.0 / 7.6  6.0 / 4.4
+``pix_in_valid``, ``sof``, ``eol``     13.5 / 10.4  10.0 / 7.2  6.0 / 4.2
+``pix_in_ready``                       7.4 / 2.5    5.2 / 1.5   3.0 / 1.0
+``pix_out_data``                       8.0 / 2.6    5.7 / 1.6   3.5 / 1.1
+``pix_out_valid``, ``sof``, ``eol``    7.6 / 2.5    5.2 / 1.6   3.0 / 1.0
+``pix_out_ready``                      12.0 / 12.0  9.1 / 7.9   5.3 / 4.7
+``ring_in_data``, ``ring_in_frame``    13.4 / 10.6  9.9 / 7.2   6.0 / 4.2
+``ring_out_data``, ``ring_out_frame``  7.7 / 2.5    5.3 / 1.5   3.1 / 1.0
+``scan_in``                            13.5 / 10.7  10.0 / 7.2  6.0 / 4.2
+``scan_out``                           7.4 / 2.5    5.1 / 1.5   2.9 / 1.0
+=====================================  ===========  ==========  =========
 
 Pins
 ----

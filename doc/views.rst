@@ -60,15 +60,7 @@ south  M5     20    ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``
 Timing models
 -------------
 
-The models cover ``func`` at SS, TT and FF. Each holds for a range of edge rates at the block's pins and of loads at its outputs, which the integration notes give to the chip:
-
-======  ===================  ====================  ============
-Corner  Data input (ps)      Clock input (ps)      Output (fF)
-======  ===================  ====================  ============
-SS      ideal to 40          ideal to 40           0 to 8
-TT      ideal to 30          ideal to 30           0 to 8
-FF      ideal to 20          ideal to 20           0 to 8
-======  ===================  ====================  ============
+The models cover ``func`` at SS, TT and FF. Each holds for the edge rates at the block's pins and the loads at its outputs that the integration notes give to the chip: from an ideal edge to 40 ps at SS, 30 ps at TT and 20 ps at FF, at data and clock inputs alike, and from no load to 8 fF. The flow takes them from ``flow/views.mk``.
 
 The edge rates are 10 to 90% at the pin. They cover the specification's BUFx2 (16.5 ps at ``core_clk`` at SS) and the slow case of the read-back, HB1xp67 with twice the load, whose slowest edges are below. Beyond a range the model may read better than the block.
 
@@ -104,14 +96,7 @@ Pessimism
 
 A model read inside its ranges is never better than the flat netlist, and worse by at most a ceiling that follows from the ranges. A setup check reads worse than the flat netlist by the slowing of the data path between the actual data edge and the slowest, plus the slowing of the clock path between an ideal clock edge and the actual one. Both are largest with an ideal data edge and the slowest clock edge, where the late session took the same check. The ceiling of a setup check is therefore its value in the early session less its value in the late session. A hold check is the other way round, and a clock to output arc has as its ceiling the change of the arrival between the two sessions' clock edges. ``derate_model.py`` writes each ceiling beside the models (``model/romblon_func_SS_ceilings.tsv``).
 
-At SS the first input buffer slows by about 0.36 ps and the clock root buffer by about 0.30 ps per ps of edge rate, so 40 ps of each give about 26 ps for an input check and 12 ps for an output arc. The largest ceilings of run views-02, setup and hold:
-
-==============================================  ============  ============  ============
-Ports                                           SS (ps)       TT (ps)       FF (ps)
-==============================================  ============  ============  ============
-Pixel, ring and scan inputs                     26.5, 26.3    18.5, 18.2    11.4, 11.2
-Pixel, ring and scan outputs                    12.5, 12.5    8.3, 8.3      5.0, 5.0
-==============================================  ============  ============  ============
+At SS the first input buffer slowed by about 0.36 ps and the clock root buffer by about 0.30 ps per ps of edge rate (run views-02), so 40 ps of each give about 26 ps for an input check and 12 ps for an output arc. The ceilings of each port group are in the table under Accuracy below.
 
 The read-back holds every port to its own ceiling, with 0.5 ps more for the tolerance.
 
@@ -128,7 +113,7 @@ slow      ``HB1xp67_ASAP7_75t_R``         8
 fast      none, ideal edges               0
 ========  ==============================  ===========
 
-In each case the model is placed in ``tests/views/top.v``, a top whose ports are wired straight through, and read in OpenROAD with the LEF and in OpenSTA. The same top is timed flat in OpenSTA with the block's netlist and its SPEF. Because every port of the top is a port of the block, the flat top is the block's netlist linked as the top. Read under ``top.v`` with ``read_spef -path``, OpenSTA left the 192 port nets partly unannotated, and ``pix_out_data[5]`` came out 2.7 ps off the block as sign-off times it. Both tops take the block's ``func`` SDC with each budget moved by the arrival at sign-off's reference pin of the corner, so that both count from the same numbers. The flat top keeps the block's own exceptions, derates and case analysis, and the model's top only what names a port. The sessions run three at a time, each on one thread, and the whole check took 2 min 33 s.
+In each case the model is placed in ``tests/views/top.v``, a top whose ports are wired straight through, and read in OpenROAD with the LEF and in OpenSTA. The same top is timed flat in OpenSTA with the block's netlist and its SPEF. Because every port of the top is a port of the block, the flat top is the block's netlist linked as the top. Read under ``top.v`` with ``read_spef -path``, OpenSTA left the 192 port nets partly unannotated, and ``pix_out_data[5]`` came out 2.7 ps off the block as sign-off times it. Both tops take the block's ``func`` SDC with each budget moved by the arrival at sign-off's reference pin of the corner, so that both count from the same numbers. The flat top keeps the block's own exceptions, derates and case analysis, and the model's top only what names a port. The sessions run three at a time, each on one thread. The whole check took 2 min 36 s in run views-02, and 2 min 45 s inside sign-off's fault check.
 
 It prints ``VIEWS FAIL`` and exits with 1 on any miss:
 
@@ -147,3 +132,39 @@ Accuracy
 
 The model read better than the flat top by at most 0.01 ps in every case, at every corner (run views-02). Its largest pessimism by port group, setup and hold, in ps:
 
+======  =====================================  ===========  ==========  ===========  ===========
+Corner  Ports                                  spec         slow        fast         Ceiling
+======  =====================================  ===========  ==========  ===========  ===========
+SS      ``pix_in_data``                        13.5 / 11.3  13.4 / 8.0  15.2 / 12.5  26.5 / 26.3
+SS      ``pix_in_valid``, ``sof``, ``eol``     13.5 / 10.4  13.4 / 4.8  15.2 / 12.5  26.5 / 26.3
+SS      ``pix_in_ready``                       7.4 / 2.5    0.3 / 5.0   12.5 / 0.0   12.5 / 11.3
+SS      ``pix_out_data``                       8.0 / 2.6    0.3 / 5.0   12.5 / 0.0   12.5 / 11.3
+SS      ``pix_out_valid``, ``sof``, ``eol``    7.6 / 2.5    0.3 / 5.0   12.5 / 0.0   12.5 / 11.3
+SS      ``pix_out_ready``                      12.0 / 12.0  8.9 / 9.7   15.0 / 12.5  26.3 / 26.1
+SS      ``ring_in_data``, ``ring_in_frame``    13.4 / 10.6  13.1 / 5.5  15.2 / 12.5  26.5 / 26.2
+SS      ``ring_out_data``, ``ring_out_frame``  7.7 / 2.5    0.6 / 4.7   12.5 / 0.0   12.5 / 11.3
+SS      ``scan_in``                            13.5 / 10.7  13.3 / 5.6  15.2 / 12.5  26.5 / 26.3
+SS      ``scan_out``                           7.4 / 2.5    0.3 / 5.0   12.5 / 0.0   12.5 / 11.3
+TT      ``pix_in_data``                        10.0 / 7.6   9.8 / 5.6   11.0 / 8.3   18.5 / 18.2
+TT      ``pix_in_valid``, ``sof``, ``eol``     10.0 / 7.2   9.7 / 3.9   11.0 / 8.3   18.5 / 18.2
+TT      ``pix_in_ready``                       5.2 / 1.5    1.1 / 3.0   8.3 / 0.0    8.3 / 7.5
+TT      ``pix_out_data``                       5.7 / 1.6    1.1 / 3.0   8.3 / 0.0    8.3 / 7.5
+TT      ``pix_out_valid``, ``sof``, ``eol``    5.2 / 1.6    1.1 / 3.0   8.3 / 0.0    8.3 / 7.5
+TT      ``pix_out_ready``                      9.1 / 7.9    6.7 / 6.6   11.0 / 8.3   18.5 / 18.2
+TT      ``ring_in_data``, ``ring_in_frame``    9.9 / 7.2    9.6 / 4.2   11.0 / 8.2   18.4 / 18.2
+TT      ``ring_out_data``, ``ring_out_frame``  5.3 / 1.5    1.2 / 2.9   8.2 / 0.0    8.2 / 7.5
+TT      ``scan_in``                            10.0 / 7.2   9.7 / 4.4   11.0 / 8.3   18.5 / 18.2
+TT      ``scan_out``                           5.1 / 1.5    1.0 / 3.0   8.2 / 0.0    8.2 / 7.4
+FF      ``pix_in_data``                        6.0 / 4.4    5.6 / 3.0   6.9 / 5.0    11.4 / 11.2
+FF      ``pix_in_valid``, ``sof``, ``eol``     6.0 / 4.2    5.6 / 2.0   6.8 / 5.0    11.4 / 11.2
+FF      ``pix_in_ready``                       3.0 / 1.0    0.3 / 1.9   5.0 / 0.0    5.0 / 4.5
+FF      ``pix_out_data``                       3.5 / 1.1    0.3 / 1.9   5.0 / 0.0    5.0 / 4.5
+FF      ``pix_out_valid``, ``sof``, ``eol``    3.0 / 1.0    0.3 / 1.9   5.0 / 0.0    5.0 / 4.5
+FF      ``pix_out_ready``                      5.3 / 4.7    3.6 / 3.6   6.8 / 5.0    11.3 / 11.1
+FF      ``ring_in_data``, ``ring_in_frame``    6.0 / 4.2    5.5 / 2.2   6.8 / 5.0    11.4 / 11.2
+FF      ``ring_out_data``, ``ring_out_frame``  3.1 / 1.0    0.4 / 1.8   5.0 / 0.0    5.0 / 4.5
+FF      ``scan_in``                            6.0 / 4.2    5.6 / 2.3   6.9 / 5.0    11.4 / 11.2
+FF      ``scan_out``                           2.9 / 1.0    0.2 / 1.8   4.9 / 0.0    4.9 / 4.5
+======  =====================================  ===========  ==========  ===========  ===========
+
+In the fast case the clock to output arcs reach their ceilings, because the late arcs were taken at the slowest clock edge and the clock edge is ideal. Their early arcs are exact there, which is where the fault ``raised_early_arc`` shows. The figures of each case are in the record of run views-02.

@@ -39,4 +39,5 @@ route-13r    --release, route-13's database    +30.5      0         +6.8 (FF)   
 tree-1t      tree stage twice, one thread      n/a        n/a       n/a           n/a         n/a       n/a        n/a         route-14's stitched database; the two databases are identical (17,632 mirrored); record route-13-14
 route-14     make signoff, clean checkout      +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit ee61a7e; SIGNOFF PASS, 31 checks, own scripts pass; same netlist and DEF as route-13; record route-13-14
 route-14r    --release, route-14's database    +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit ee61a7e; SIGNOFF PASS, 31 checks, nothing open; record route-13-14
+views-02     hand-off views and read-back       n/a        n/a       n/a           n/a         n/a       n/a        n/a         route-14 database; models from two sessions a corner, at SS, TT and FF never better than flat by over 0.01 ps; record views-02-models
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

@@ -1,7 +1,7 @@
 views-02: timing models that never read better than the layout
 ================================================================
 
-views-02 is ``make views`` and ``make check-views`` on the routed database of route-14, in a clone that kept that build, with one thread a stage and three stages at a time. Only the view stages ran. ``make views`` took 7 min 21 s for the six model sessions, the three sign-off settings and the merges, and the read-back took 2 min 33 s.
+views-02 is ``make views`` and ``make check-views`` on the routed database of route-14, in a clone that kept that build, with one thread a stage and three stages at a time (``make -j 3 views FLOW_THREADS=1``). Only the view stages ran. ``make views`` took 7 min 21 s for the six model sessions, the three sign-off settings and the merges, and ``make check-views`` took 2 min 36 s. Then ``signoff run signoff/romblon.toml -j 3 --only rebuilt,faults`` passed the 7 committed views and the 7 faults, in 8 min 44 s.
 
 Cause
 -----
@@ -34,21 +34,22 @@ Under ``top.v`` with ``read_spef -path u_block``, OpenSTA reported ``Found 192 p
 Results
 -------
 
-======================================  =====================  =====================
-Model against flat, largest (ps)        views-01               views-02
-======================================  =====================  =====================
-Better, SS, BUFx2 on data inputs        7.9 (setup)            0.00
-Better, TT                              not read back          0.01
-Better, any corner and case             9.09 (one edge)        0.01
-Worse, SS, spec case                    2.1                    13.5 setup, 10.7 hold
-Worse, SS, fast case                    0.01                   15.2 setup, 12.5 hold
-======================================  =====================  =====================
+======================================  =========================  =====================
+Model against flat, largest (ps)        views-01                   views-02
+======================================  =========================  =====================
+Better, SS, BUFx2 drivers               7.9 setup, 9.09 one edge   0.00
+Better, TT, fast case                    not read back              0.01
+Better, any corner and case             9.09                       0.01
+Worse, SS, spec case                    2.0 hold                   13.5 setup, 11.3 hold
+Worse, SS, fast case                    not run                    15.2 setup, 12.5 hold
+======================================  =========================  =====================
 
-The flat top equalled the block as sign-off times it within 0.01 ps at SS, TT and FF, and the block equalled the sign-off run of route-14 within 0.01 ps on 186 ports at SS and FF. A few lines of the check::
+In views-01 the clocks stayed ideal in every case, and in views-02 every input is driven. The flat top equalled the block as sign-off times it within 0.01 ps at SS, TT and FF, and the block equalled the sign-off run of route-14 within 0.01 ps on 186 ports at SS and FF. A few lines of the check::
 
    SS, spec (BUFx2_ASAP7_75t_R, 4 fF): model against the flat netlist, slack in ps
-   pix_in_data             72 |       47.66       60.69 |       70.00       80.65 |    0.00   13.48   26.48
-   pix_out_data            72 |      297.15      304.55 |      101.41      103.95 |    0.00    8.00   12.51
+   ports                    n | model setup  flat setup |  model hold   flat hold | better |       worse |     ceiling
+   pix_in_data             72 |       47.66       60.69 |       70.00       80.65 |   0.00 |  13.5  11.3 |  26.5  26.3
+   pix_out_data            72 |      297.15      304.55 |      101.41      103.95 |   0.00 |   8.0   2.6 |  12.5  11.3
    186 ports compared, better than flat by at most 0.5 ps, worse by at most the ceiling and 0.5 ps
    VIEWS PASS
 
