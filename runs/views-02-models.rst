@@ -1,7 +1,7 @@
 views-02: timing models that never read better than the layout
 ================================================================
 
-views-02 is ``make views`` and ``make check-views`` on the routed database of route-14, in a clone that kept that build, with one thread a stage and three stages at a time (``make -j 3 views FLOW_THREADS=1``). Only the view stages ran. ``make views`` took 7 min 21 s for the six model sessions, the three sign-off settings and the merges, and ``make check-views`` took 2 min 36 s. Then ``signoff run signoff/romblon.toml -j 3 --only rebuilt,faults`` passed the 7 committed views and the 7 faults, in 8 min 44 s.
+views-02 is ``make views`` and ``make check-views`` on the routed database of route-14, in a working copy that kept that build, with one thread a stage and three stages at a time (``make -j 3 views FLOW_THREADS=1``). Only the view stages ran. ``make views`` took 7 min 21 s for the six model sessions, the three sign-off settings and the merges, and ``make check-views`` took 2 min 36 s. Then ``signoff run signoff/romblon.toml -j 3 --only rebuilt,faults --out build/signoff-views`` passed the 7 committed views and the 7 faults, in 8 min 59 s (537 s for the faults).
 
 Cause
 -----
@@ -25,7 +25,7 @@ A slow data edge raises the check by 0.36 ps per ps and a slow clock edge lowers
 Fix
 ---
 
-Each corner is now written in two sessions of its own, with ``set_input_transition`` on every input, the clocks included. The late session has the slowest clock edge, ideal data edges and 8 fF, and gives the hold checks and the late arcs. The early session has an ideal clock edge, the slowest data edges and no load, and gives the setup checks and the early arcs. ``derate_model.py`` merges the two, moves each check by what the derates add to its slack in its own session, and maps each clock to output table onto the flat block's derated arrival at 0 and 8 fF. The ranges are 40 ps at SS, 30 ps at TT and 20 ps at FF, for data and clocks, and 0 to 8 fF. The same check in the other session is its ceiling: 26.5 ps for an input at SS, 12.5 ps for an output.
+Each corner is now written in two sessions of its own, with ``set_input_transition`` on every input, the clocks included. The late session has the slowest clock edge, ideal data edges and 8 fF, and gives the hold checks and the late arcs. The early session has an ideal clock edge, the slowest data edges and no load, and gives the setup checks and the early arcs. ``derate_model.py`` merges the two, moves each check by what the derates add to its slack in its own session, and maps each clock to output table onto the flat block's derated arrival at 0 and 8 fF. The ranges are 40 ps at SS, 30 ps at TT and 20 ps at FF, for data and clocks, and 0 to 8 fF. Its difference to the same entry of the other session is its ceiling, at most 26.5 ps for an input and 12.5 ps for an output at SS.
 
 ``check_views.py`` now times three cases at SS, TT and FF: BUFx2 with 4 fF, HB1xp67 with 8 fF, and ideal edges with no load, every input driven. It compares the model in ``tests/views/top.v`` with the flat netlist and its SPEF under the same constraints, one-sided. The three SPEF files of one extraction became one, ``romblon.spef``.
 
