@@ -113,7 +113,7 @@ slow      ``HB1xp67_ASAP7_75t_R``         8
 fast      none, ideal edges               0
 ========  ==============================  ===========
 
-In each case the model is placed in ``tests/views/top.v``, a top whose ports are wired straight through, and read in OpenROAD with the LEF and in OpenSTA. The same top is timed flat in OpenSTA with the block's netlist and its SPEF. Because every port of the top is a port of the block, the flat top is the block's netlist linked as the top. Read under ``top.v`` with ``read_spef -path``, OpenSTA left the 192 port nets partly unannotated, and ``pix_out_data[5]`` came out 2.7 ps off the block as sign-off times it. Both tops take the block's ``func`` SDC with each budget moved by the arrival at sign-off's reference pin of the corner, so that both count from the same numbers. The flat top keeps the block's own exceptions, derates and case analysis, and the model's top only what names a port. The sessions run three at a time, each on one thread. The whole check took 2 min 36 s in run views-02, and 2 min 45 s inside sign-off's fault check.
+In each case the model is placed in ``tests/views/top.v``, a top whose ports are wired straight through, and read in OpenROAD with the LEF and in OpenSTA. The same top is timed flat in OpenSTA with the block's netlist and its SPEF. Because every port of the top is a port of the block, the flat top is the block's netlist linked as the top. Read under ``top.v`` with ``read_spef -path``, OpenSTA left the 192 port nets partly unannotated, and ``pix_out_data[5]`` came out 2.7 ps off the block as sign-off times it. Both tops take the block's ``func`` SDC with each budget moved by the arrival at sign-off's reference pin of the corner, so that both count from the same numbers. The flat top keeps the block's own exceptions, derates and case analysis, and the model's top only what names a port. The sessions run three at a time, each on one thread. The whole check took 2 min 36 s in run views-02, and 2 min 45 s and 3 min 3 s in the clean copies of sign-off's two fault checks.
 
 It prints ``VIEWS FAIL`` and exits with 1 on any miss:
 
