@@ -40,4 +40,5 @@ tree-1t      tree stage twice, one thread      n/a        n/a       n/a         
 route-14     make signoff, clean checkout      +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit ee61a7e; SIGNOFF PASS, 31 checks, own scripts pass; same netlist and DEF as route-13; record route-13-14
 route-14r    --release, route-14's database    +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit ee61a7e; SIGNOFF PASS, 31 checks, nothing open; record route-13-14
 route-15     make signoff, fresh checkout      +31.4      0         +6.75 (FF)    n/a         n/a       n/a        n/a         commit 76f6265, 125 min; SIGNOFF FAIL: rebuilt (12 SS model entries off, up to 2.1 ps); 17,633 mirrored in the tree stage
+views-02     hand-off views and read-back       n/a        n/a       n/a           n/a         n/a       n/a        n/a         route-14 database; models from two sessions a corner, at SS, TT and FF never better than flat by over 0.01 ps; record views-02-models
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
