@@ -8,10 +8,10 @@ stitch: $(RESULTS)/4_1_stitch.odb
 
 # CLOCK TREE
 # The tree and the at-speed repair come first, then hold in shift.
-$(RESULTS)/4_2_tree.odb: $(RESULTS)/4_1_stitch.odb $(call script,cts)
+$(RESULTS)/4_2_tree.odb: $(RESULTS)/4_1_stitch.odb $(call script,cts) $(call script,mirror)
 	$(call stage,cts,4_2_tree)
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/4_2_tree.odb $(call script,shift_hold)
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_2_tree.odb $(call script,shift_hold) $(call script,mirror)
 	$(call stage,shift_hold,4_3_shift_hold)
 
 cts: $(RESULTS)/4_cts.odb

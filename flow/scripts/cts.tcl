@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/mirror.tcl
 load_stage 4_1_stitch.odb
 
 set block [ord::get_db_block]
@@ -234,7 +235,7 @@ repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 if {[catch {check_placement -verbose} message]} {
   fail "placement is not legal: $message"
 }

@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/mirror.tcl
 
 # SHIFT CONSTRAINTS
 # In shift every register runs on core_clk, the ring registers through the
@@ -18,7 +19,7 @@ report_worst_slack -min
 repair_timing -hold -hold_margin 15 -verbose
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 if {[catch {check_placement -verbose} message]} {
   fail "placement is not legal: $message"
 }
