@@ -1,10 +1,9 @@
-# Flips placed cells about their vertical axis where that shortens the wire
-# of their nets, in order of instance name, in two passes. A flip that
-# leaves the wire length as it is, is not made. optimize_mirroring is not
-# used, because it settles ties in an order that changed from run to run
-# of the same stage on the same database. Only x changes, so each net is
-# kept as its sorted pin x positions, doubled to stay in integers, with
-# pins at their average shape centre as the placer counts them.
+# Flips placed cells about their vertical axis where that shortens their
+# nets, in order of instance name and in two passes, and leaves ties
+# unflipped. It stands in for optimize_mirroring, whose result changed from
+# run to run of the same stage on the same database. Pins count at the
+# average centre of their shapes, as the placer counts them, and x is
+# doubled to stay in integers.
 proc mirror_cells {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -85,7 +84,7 @@ proc mirror_cells {} {
         continue
       }
 
-      # setOrient keeps the origin, not the cell's box.
+      # setOrient moves the cell's box, so its corner is put back.
       lassign [$inst getLocation] x y
       $inst setOrient [dict get $flipped_orient [$inst getOrient]]
       $inst setLocation $x $y
