@@ -39,4 +39,6 @@ route-13r    --release, route-13's database    +30.5      0         +6.8 (FF)   
 tree-1t      tree stage twice, one thread      n/a        n/a       n/a           n/a         n/a       n/a        n/a         route-14's stitched database; the two databases are identical (17,632 mirrored); record route-13-14
 route-14     make signoff, clean checkout      +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit ee61a7e; SIGNOFF PASS, 31 checks, own scripts pass; same netlist and DEF as route-13; record route-13-14
 route-14r    --release, route-14's database    +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit ee61a7e; SIGNOFF PASS, 31 checks, nothing open; record route-13-14
+tree-rep-0   tree stage ten times, 6 threads   +15.6      0         +11.3         n/a         n/a       62,056     n/a         route-14's stitched database; ten different databases, up to 12 cells in another orientation; record tree-repeat
+tree-rep-1   tree stage ten times, 6 threads   +15.6      0         +11.5         n/a         n/a       62,056     n/a         mirroring by instance name; ten identical databases, shift hold (3) and global route (2) repeat too; record tree-repeat
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
