@@ -59,7 +59,6 @@ Gain of the step        -3,772 to -3,774 um    -3,835 um (-1.89%)
 Setup slack (func)      +15.55 ps              +15.55 ps
 Hold slack (func)       +11.28 ps              +11.47 ps
 TNS                     0                      0
-Stage run time          197 to 222 s           206 to 227 s
 ======================  =====================  =====================
 
 The wire lengths before the fix are the placer's figures, after it the stage's own, which start from the same 202,749.2 um. On a trial with one pass only, the placer measured the result at 199,024.9 um and ``mirror_cells`` at 199,026.2 um, so the two measures agree within 1.3 um.
