@@ -41,4 +41,6 @@ route-14     make signoff, clean checkout      +30.5      0         +6.8 (FF)   
 route-14r    --release, route-14's database    +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit ee61a7e; SIGNOFF PASS, 31 checks, nothing open; record route-13-14
 route-15     make signoff, fresh checkout      +31.4      0         +6.75 (FF)    n/a         n/a       n/a        n/a         commit 76f6265, 125 min; SIGNOFF FAIL: rebuilt (12 SS model entries off, up to 2.1 ps); 17,633 mirrored in the tree stage
 views-02     hand-off views and read-back       n/a        n/a       n/a           n/a         n/a       n/a        n/a         route-14 database; models from two sessions a corner, at SS, TT and FF never better than flat by over 0.01 ps; record views-02-models
+tree-rep-0   tree stage ten times, 6 threads   +15.6      0         +11.3         n/a         n/a       62,056     n/a         route-14's stitched database; ten different databases, up to 12 cells in another orientation; record tree-repeat
+tree-rep-1   tree stage ten times, 6 threads   +15.6      0         +11.5         n/a         n/a       62,056     n/a         mirroring by instance name; ten identical databases, shift hold (3) and global route (2) repeat too; record tree-repeat
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
