@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/mirror.tcl
 load_stage 3_1_global_place.odb
 
 # DESIGN RULES
@@ -13,7 +14,7 @@ read_constraints func
 
 # LEGALIZATION
 detailed_placement
-optimize_mirroring
+mirror_cells
 if {[catch {check_placement -verbose} message]} {
   fail "placement is not legal: $message"
 }

@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/mirror.tcl
 set mode $::env(MODE)
 load_stage $::env(INPUT) $mode
 
@@ -11,7 +12,7 @@ repair_timing -setup -repair_tns 100 -verbose
 
 # LEGALIZATION
 detailed_placement
-optimize_mirroring
+mirror_cells
 if {[catch {check_placement -verbose} message]} {
   fail "placement is not legal: $message"
 }
