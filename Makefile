@@ -42,7 +42,7 @@ $(eval $(call stamp,constraints,$(wildcard constraints/*.sdc)))
 $(foreach script,$(basename $(notdir $(wildcard flow/scripts/*.tcl))),$(eval $(call stamp,$(script),flow/scripts/$(script).tcl)))
 script = $(STAMPS)/$(1).sha
 
-.PHONY: all ci ci-flow synth floorplan global-place place reports check-floorplan check-placed early bench cases model-test clean-flow
+.PHONY: all ci ci-flow synth floorplan global-place spares place reports check-floorplan check-placed early bench cases model-test clean-flow
 
 all: place reports
 
@@ -83,7 +83,11 @@ floorplan: $(RESULTS)/2_6_scan.odb
 $(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_6_scan.odb $(call script,global_place) $(STAMPS)/constraints.sha
 	$(call stage,global_place,3_1_global_place)
 
-$(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1_global_place.odb $(call script,detail_place)
+# Spare cells join the placed netlist ahead of legalization.
+$(RESULTS)/3_1b_spares.odb: $(RESULTS)/3_1_global_place.odb $(call script,spares) $(call script,checks)
+	$(call stage,spares,3_1b_spares)
+
+$(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1b_spares.odb $(call script,detail_place)
 	$(call stage,detail_place,3_2_detail_place)
 
 $(RESULTS)/3_3_repair_func.odb: $(RESULTS)/3_2_detail_place.odb $(call script,repair_timing)
@@ -93,6 +97,8 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_repair_func.odb $(call script,repair_timi
 	MODE=func_mbist INPUT=3_3_repair_func.odb OUTPUT=3_place.odb $(call stage,repair_timing,3_4_repair_func_mbist)
 
 global-place: $(RESULTS)/3_1_global_place.odb
+
+spares: $(RESULTS)/3_1b_spares.odb
 
 place: $(RESULTS)/3_place.odb
 

@@ -88,10 +88,35 @@ proc check_constraints {mode} {
   set log [report_path check_setup_$mode.txt]
   check_setup -verbose > $log
   set channel [open $log]
-  set text [string trim [read $channel]]
+  set text [spare_items_removed [string trim [read $channel]]]
   close $channel
   if {$text ne ""} {
     puts $text
     fail "constraints for $mode leave paths unchecked (see $log)"
   }
+}
+
+# A spare flop has its clock pin tied until a change uses it, so
+# check_setup lists it as unclocked. Pins of spare_ instances are taken
+# out of each warning, and a warning that lists nothing else goes too.
+proc spare_items_removed {text} {
+  set kept {}
+  set header ""
+  set items {}
+  foreach line [concat [split $text \n] [list ""]] {
+    if {[string match {[ \t]*} $line]} {
+      if {![string match spare_* [string trim $line]]} {
+        lappend items $line
+      }
+      incr listed
+      continue
+    }
+    if {$header ne "" && ($items ne "" || $listed == 0)} {
+      lappend kept $header {*}$items
+    }
+    set header $line
+    set items {}
+    set listed 0
+  }
+  return [string trim [join $kept \n]]
 }

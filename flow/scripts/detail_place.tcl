@@ -1,6 +1,6 @@
 source flow/scripts/load.tcl
 source flow/scripts/checks.tcl
-load_stage 3_1_global_place.odb
+load_stage 3_1b_spares.odb
 
 # DESIGN RULES
 # Slew, capacitance and fanout first, then timing on legal places. The

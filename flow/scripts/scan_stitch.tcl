@@ -7,10 +7,11 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 
 # SCAN FLOPS
-# Each flop is kept with the centre of its cell in um.
+# Each flop is kept with the centre of its cell in um. Spare flops stay
+# off the chains, with their pins tied, until a change uses them.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
