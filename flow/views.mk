@@ -1,8 +1,9 @@
 .PHONY: views update-views
 
 # HAND-OFF VIEWS
-# Netlists, GDS and SPEF are built only. The LEF and the Liberty models
-# are committed under views/ and held to the build by sign-off.
+# Netlists, GDS and SPEF are built only. The LEF, the Liberty models and
+# the spare list are committed under views/ and held to the build by
+# sign-off.
 VIEWS = build/views
 MODEL = $(VIEWS)/model
 VIEW_CORNERS = SS TT FF
@@ -56,13 +57,19 @@ $(MODEL)/romblon_func_%_signoff.tsv: $(RESULTS)/6_final.odb $(VIEWS)/romblon_%.s
 	@mkdir -p $(MODEL)
 	VIEW_CORNER=$* $(view) $(call stage,views_ports,7_4_views_ports_$*)
 
+# The spare cells by name, master, place and region, for the metal-only
+# changes of later releases.
+$(VIEWS)/romblon_spares.csv: $(RESULTS)/6_final.odb $(call script,spare_list)
+	@mkdir -p $(VIEWS)
+	$(view) $(call stage,spare_list,7_5_spare_list)
+
 .PRECIOUS: $(MODEL)/romblon_func_%_nominal.lib $(MODEL)/romblon_func_%_ports.tsv $(MODEL)/romblon_func_%_derates.tsv
 
-views: $(VIEWS)/romblon.gds $(VIEWS)/romblon.v $(VIEWS)/romblon.lef $(VIEWS)/romblon_supply.v \
+views: $(VIEWS)/romblon.gds $(VIEWS)/romblon.v $(VIEWS)/romblon.lef $(VIEWS)/romblon_supply.v $(VIEWS)/romblon_spares.csv \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/romblon_$(corner).spef $(VIEWS)/romblon_func_$(corner).lib $(VIEWS)/romblon_func_$(corner)_early.lib) \
   $(MODEL)/romblon_func_SS_ports.tsv $(MODEL)/romblon_func_FF_ports.tsv \
   $(MODEL)/romblon_func_SS_signoff.tsv $(MODEL)/romblon_func_FF_signoff.tsv \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/romblon_$(mode).sdc)
 
 update-views: views
-	cp $(VIEWS)/romblon.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/romblon_func_$(corner).lib $(VIEWS)/romblon_func_$(corner)_early.lib) views/
+	cp $(VIEWS)/romblon.lef $(VIEWS)/romblon_spares.csv $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/romblon_func_$(corner).lib $(VIEWS)/romblon_func_$(corner)_early.lib) views/

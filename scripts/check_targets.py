@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
+import re
 import sys
 
 try:
@@ -25,6 +27,17 @@ SLVT_SHARE = 25.0
 CHAINS = 8
 CHAIN_SPREAD = 5.0
 PHYSICAL = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
+
+# SPARES
+# Every instance named spare_ must be in the committed list, of a spare
+# master, LVT or RVT, with each input on a tie net and no output in use.
+# The stitcher and the scan tests leave exactly these out, so a real
+# register under that name would go untested.
+SPARE_PREFIX = "spare_"
+SPARE_LIST = os.path.join(ROOT, "views/romblon_spares.csv")
+SPARE_MASTERS = re.compile(r"^(INVx2|BUFx2|BUFx4|NAND2x1|NOR2x1|AOI21x1|OAI21x1|AOI22x1|OAI22x1|XOR2x1|AO22x1"
+                           r"|SDFHx1|TIELOx1|TIEHIx1)_ASAP7_75t_[LR]$")
+TIE_MASTERS = re.compile(r"^TIE(LO|HI)x1_ASAP7_75t_[LR]$")
 
 results = []
 
@@ -144,8 +157,12 @@ def trace_chain(block, chain):
         net = inst.findITerm("QN").getNet()
 
 
+def is_spare(inst):
+    return inst.getName().startswith(SPARE_PREFIX)
+
+
 def check_scan(block):
-    registers = [inst for inst in block.getInsts() if is_register(inst.getMaster())]
+    registers = [inst for inst in block.getInsts() if is_register(inst.getMaster()) and not is_spare(inst)]
     plain = [f"{inst.getName()} ({inst.getMaster().getName()})" for inst in registers if not is_scan_flop(inst.getMaster())]
 
     lengths = []
@@ -180,9 +197,67 @@ def check_scan(block):
     check("scan flops", registers and not plain and not unchained, detail)
 
 
+def read_spare_list(path):
+    spares = {}
+    with open(path, newline="") as listing:
+        rows = csv.reader(line for line in listing if not line.startswith("#"))
+        header = next(rows, None)
+        if header is None or header[:2] != ["instance", "master"]:
+            raise ValueError(f"{path} has no 'instance,master' header")
+        for row in rows:
+            if len(row) < 2 or row[0] in spares:
+                raise ValueError(f"{path}: bad or repeated row {row}")
+            spares[row[0]] = row[1]
+    return spares
+
+
+def tie_driven(net):
+    if net is None:
+        return False
+    drivers = [iterm for iterm in net.getITerms() if iterm.getIoType() == "OUTPUT"]
+    return (len(drivers) == 1 and not net.getBTerms()
+            and TIE_MASTERS.match(drivers[0].getInst().getMaster().getName()) is not None)
+
+
+def check_spares(block, path):
+    built = {inst.getName(): inst for inst in block.getInsts() if is_spare(inst)}
+    try:
+        listed = read_spare_list(path)
+    except (OSError, ValueError) as error:
+        check("spares", False, f"the spare list cannot be read: {error}")
+        return
+    problems = []
+    for name in sorted(set(listed) - set(built)):
+        problems.append(f"{name} is listed but not in the database")
+    for name, inst in sorted(built.items()):
+        master = inst.getMaster().getName()
+        if name not in listed:
+            problems.append(f"{name} ({master}) is not in the list")
+        elif listed[name] != master:
+            problems.append(f"{name} is a {master}, listed as {listed[name]}")
+        if not SPARE_MASTERS.match(master):
+            problems.append(f"{name} is a {master}, which is no spare master")
+        loose = [iterm.getMTerm().getName() for iterm in signal_pins(inst, "INPUT") if not tie_driven(iterm.getNet())]
+        if loose:
+            problems.append(f"{name} has inputs {', '.join(loose)} off a tie net")
+        used = [iterm.getMTerm().getName() for iterm in signal_pins(inst, "OUTPUT")
+                if not TIE_MASTERS.match(master) and iterm.getNet() is not None]
+        if used:
+            problems.append(f"{name} drives a net from {', '.join(used)}")
+        if inst.isDoNotTouch() == is_register(inst.getMaster()):
+            problems.append(f"{name} is {'' if inst.isDoNotTouch() else 'not '}dont_touch")
+    flops = sum(1 for inst in built.values() if is_register(inst.getMaster()))
+    detail = (f"{len(built)} spare_ instances ({flops} flops) equal the {len(listed)} of {os.path.relpath(path, ROOT)}, "
+              f"inputs tied, outputs open, gates dont_touch")
+    if problems:
+        detail = f"{len(problems)} problems: " + "; ".join(problems[:5])
+    check("spares", not problems and bool(built), detail)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the final database to the targets that sign-off does not judge.")
     parser.add_argument("database", nargs="?", default=os.path.join(RESULTS, "6_final.odb"))
+    parser.add_argument("--spares", default=SPARE_LIST, help="committed spare list")
     arguments = parser.parse_args(sys.argv[1:])
 
     if not os.path.exists(arguments.database):
@@ -198,6 +273,7 @@ def main():
     print(f"database: {arguments.database}")
     check_cells(block)
     check_scan(block)
+    check_spares(block, arguments.spares)
     finish()
 
 

@@ -9,7 +9,8 @@ import time
 from pathlib import Path
 
 import scan_shift
-from scan_shift import CHAINS, RESULTS, ROOT, cell_models, final_netlist, instances, read_chains, read_parity, run, shift_period
+from scan_shift import (CHAINS, RESULTS, ROOT, cell_models, final_netlist, instances, read_chains, read_parity, run,
+                        scan_flops, shift_period)
 
 BENCH = ROOT / "tb/scan_capture_tb.sv"
 RAMS = ROOT / "tb/scan_capture_rams.sv"
@@ -238,7 +239,7 @@ def main():
     if not netlist.exists():
         fail(f"{netlist} is missing")
     masters = instances(netlist.read_text())
-    flops = {name for master, entry in masters.items() if master.startswith("SDFH") for name in entry["names"]}
+    flops, spares = scan_flops(masters)
     macros = sorted(name for master, entry in masters.items() if master.startswith("fakeram7_") for name in entry["names"])
     if len(macros) != MACROS:
         fail(f"{netlist} holds {len(macros)} SRAM macros, not {MACROS}")
@@ -381,7 +382,7 @@ def main():
         fail(f"{unknown} unknown bits in {unloaded} unloaded, {missing} of {total} macro input pins not observed, "
              f"{unknown_pins} pins unknown, {misloaded} chain loads wrong, {len(clock_errors)} macro clocks short")
     print(f"SCAN CAPTURE PASS {arguments.patterns} patterns, {total} of {total} input pins observed on {len(macros)} macros, "
-          f"0 unknown bits in {unloaded} unloaded, {len(flops)} scan flops on {CHAINS} chains")
+          f"0 unknown bits in {unloaded} unloaded, {len(flops)} scan flops on {CHAINS} chains, {len(spares)} spare flops left out")
 
 
 if __name__ == "__main__":

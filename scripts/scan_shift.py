@@ -72,6 +72,14 @@ def final_netlist(arguments, out):
     return netlist
 
 
+# Spare flops have their pins tied and stay off the chains until a change
+# uses them. The target check holds them to the committed spare list.
+def scan_flops(masters):
+    flops = {name for master, entry in masters.items() if master.startswith("SDFH") for name in entry["names"]}
+    spares = {name for name in flops if name.startswith("spare_")}
+    return flops - spares, spares
+
+
 def instances(text):
     masters = {}
     for match in INSTANCE.finditer(text):
@@ -214,14 +222,15 @@ def main():
         fail(f"{netlist} is missing")
     text = netlist.read_text()
     masters = instances(text)
-    flops = {name for master, entry in masters.items() if master.startswith("SDFH") for name in entry["names"]}
+    flops, spares = scan_flops(masters)
     if not flops:
         fail(f"{netlist} holds no scan flop")
 
     chains = read_chains(Path(arguments.chains))
     parity = read_parity(Path(arguments.parity or Path(arguments.chains).with_name("scan_parity.txt")), chains)
     described = sum(len(chain) for chain in chains)
-    print(f"SCAN netlist {netlist}, {len(flops)} scan flops; {arguments.chains}: {CHAINS} chains, {described} stages")
+    print(f"SCAN netlist {netlist}, {len(flops)} scan flops and {len(spares)} spare flops; "
+          f"{arguments.chains}: {CHAINS} chains, {described} stages")
     (out / "scan_chains.svh").write_text(chain_header(chains, parity, flops, arguments.chains, netlist))
     cells = cell_models(masters, out)
 

@@ -161,6 +161,11 @@ built = "build/views/romblon_func_FF.lib"
 committed = "views/romblon_func_FF_early.lib"
 built = "build/views/romblon_func_FF_early.lib"
 
+# The spare cells, which later metal-only changes take from this list
+[[rebuilt]]
+committed = "views/romblon_spares.csv"
+built = "build/views/romblon_spares.csv"
+
 # FAULTS
 # Each is caught by one of our own checks.
 
@@ -192,6 +197,13 @@ name = "slvt_cells"
 build = "python3 tests/faults/slvt_cells.py"
 command = "python3 scripts/check_targets.py"
 says = "FAIL slvt share"
+needs = ["build/flow/results/asap7/romblon/base/6_final.odb"]
+
+[[fault]]
+name = "spare_register"
+build = "python3 tests/faults/spare_register.py"
+command = "python3 scripts/check_targets.py"
+says = "FAIL spares"
 needs = ["build/flow/results/asap7/romblon/base/6_final.odb"]
 
 [[fault]]
