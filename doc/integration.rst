@@ -111,6 +111,15 @@ The test protocol:
 
 The scan capture test (``make scan-capture``) checks the last two points on the final netlist, with every macro replaced by a model whose outputs are unknown. In run route-13 it loaded 16 random patterns, found no unknown bit among the 106,336 unloaded, and found every one of the 660 macro input pins observed: 44 of 44 on each 256x34 macro, 42 of 42 on each 256x32 macro and 36 of 36 on each 64x28 macro. The clock pins are not counted, and their edges were checked on their own.
 
+Spare cells
+-----------
+
+The block carries 944 spare cells in 32 clusters spread over the lane bands and the middle band, so that every row of the standard-cell area lies within 22.4 um of a cluster centre (run spares-01). The plan gives their kinds and areas. ``views/romblon_spares.csv`` lists each one with its master, its lower left corner in um, its orientation and its band (``lane0``, ``middle`` or ``lane1``). ``make views`` writes the list from the final database, and sign-off holds the committed list equal to the built one.
+
+A spare's name starts with ``spare_``. Its inputs are tied low by a TIELO of its cluster and its outputs are open. The gates and tie cells are dont_touch, and the flops are not, so that the tree builder can take one over. A spare flop is on no scan chain, and its clock, data, scan input and scan enable pins are tied. It is not in the chain table above and adds nothing to the shift length.
+
+The stitcher, the scan shift and capture tests and the flow's constraint check leave out exactly the ``spare_`` instances. To keep a real register from hiding among them, the target check (``make check-targets``) fails unless the ``spare_`` instances of the final database equal the committed list by name and master, each is of a spare master, every input is on a tie net, every output is open and every gate is dont_touch. A metal-only change that uses a spare must therefore rename it, and a flop that it uses must also join a chain, because the target check holds every other register to one.
+
 Known limitations
 -----------------
 

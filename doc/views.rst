@@ -1,7 +1,7 @@
 Romblon-HTC hand-off views
 ==========================
 
-The block is handed to chip integration as a hard macro. ``make views`` builds its views from the routed database into ``build/views/``, and ``make check-views`` reads them back as a top level would. The LEF abstract and the Liberty models are also committed under ``views/``, and sign-off holds each committed file equal to the one just built. Netlists, GDS and SPEF are large and follow every layout, so they are built and never committed.
+The block is handed to chip integration as a hard macro. ``make views`` builds its views from the routed database into ``build/views/``, and ``make check-views`` reads them back as a top level would. The LEF abstract, the Liberty models and the spare list are also committed under ``views/``, and sign-off holds each committed file equal to the one just built. Netlists, GDS and SPEF are large and follow every layout, so they are built and never committed.
 
 Views
 -----
@@ -17,6 +17,7 @@ File                                    Contents                                
 ``romblon.lef``                         Abstract: size, pins, obstructions                                             ``flow/scripts/views.tcl``
 ``romblon_func_SS.lib`` (TT, FF)        Timing model in ``func``, late arcs                                            ``views_liberty.tcl``, ``derate_model.py``
 ``romblon_func_SS_early.lib`` (TT, FF)  Timing model in ``func``, early arcs                                           ``views_liberty.tcl``, ``derate_model.py``
+``romblon_spares.csv``                  Spare cells: name, master, place, orientation, band                            ``flow/scripts/spare_list.tcl``
 ======================================  =============================================================================  ==========================================
 
 The netlist with supplies keeps the fill, decap and tap cells, because a top-level LVS needs the decaps and the well taps. The SPEF comes from the flow's final extraction (``rcx_patterns.rules`` of the platform, with the technology LEF's via resistances). ASAP7 has one set of extraction rules, so the three corner files are the same extraction. Sign-off extracts afresh with its own via resistances, and the port slacks of sign-off equalled those of the flat block on our SPEF within 0.01 ps (run views-01).

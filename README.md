@@ -56,7 +56,7 @@ The project needs the tools of this machine: OpenROAD-flow-scripts with OpenROAD
 | `make clock-report-cts` | The clock report by region on the tree stage's database, with wires estimated from placement |
 | `make views` | The hand-off views in `build/views/`: GDS, netlists, SPEF, SDC by mode, the LEF abstract and the Liberty models |
 | `make check-views` | Reads the views back as a top level does and holds them to the flat block and the last sign-off run |
-| `make update-views` | Copies the built LEF and Liberty models into `views/` for a commit |
+| `make update-views` | Copies the built LEF, Liberty models and spare list into `views/` for a commit |
 | `make cases` | Writes the vectors into `tests/cases/` from the model |
 | `make model-test` | Holds the model to its accuracy figures |
 
@@ -73,7 +73,7 @@ The project needs the tools of this machine: OpenROAD-flow-scripts with OpenROAD
 | `tests/` | Vectors written by the model (`cases/`), the faults planted to show that the own checks fail (`faults/`) and the top level of the views' read-back (`views/`) |
 | `constraints/` | SDC for the modes `func`, `mbist` and `shift` |
 | `flow/` | ORFS synthesis settings, the own Tcl stages and their make rules |
-| `views/` | The LEF abstract and the Liberty models of the block, as `make views` writes them |
+| `views/` | The LEF abstract, the Liberty models and the spare cell list of the block, as `make views` writes them |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, the locked limits, the open items |
 | `runs/` | The table of runs, the run records, the recorded sign-off figures and the pictures (layout and drop map) |
