@@ -13,7 +13,7 @@ set spares {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     set box [$inst getBBox]
-    set band [expr {min(2, max(0, int((($box yMin] + [$box yMax]) / 2.0 - [$core yMin]) / $band_height)))}]
+    set band [expr {min(2, max(0, int((([$box yMin] + [$box yMax]) / 2.0 - [$core yMin]) / $band_height)))}]
     lappend spares [list [$inst getName] [[$inst getMaster] getName] \
       [format %.3f [expr {double([$box xMin]) / $dbu}]] [format %.3f [expr {double([$box yMin]) / $dbu}]] \
       [$inst getOrient] [lindex {lane1 middle lane0} $band]]
