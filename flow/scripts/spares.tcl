@@ -208,7 +208,8 @@ foreach band $bands {
         incr index
         incr tie_count
         lappend held $tie
-        set tie_net [odb::dbNet_create $block ${prefix}_tie_[expr {$group / $tie_group}]]
+        # A net must not share its tie cell's name, which Yosys refuses.
+        set tie_net [odb::dbNet_create $block ${prefix}_low_[expr {$group / $tie_group}]]
         [$tie findITerm L] connect $tie_net
         lappend held $tie_net
         set area [expr {$area + [[$tie getMaster] getWidth] * [[$tie getMaster] getHeight] / double($dbu) / $dbu}]
