@@ -23,9 +23,10 @@ platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 if db.findMaster("INVx1_ASAP7_75t_SL") is None:
     odb.read_lef(db, os.path.join(platform, "asap7sc7p5t_28_SL_1x_220121a.lef"))
 
+# The spare gates are dont_touch, which refuses a new master (ODB-0368).
 swapped = 0
 cells = [inst for inst in block.getInsts()
-         if not inst.getMaster().isBlock() and inst.getMaster().getType() == "CORE"]
+         if not inst.getMaster().isBlock() and inst.getMaster().getType() == "CORE" and not inst.isDoNotTouch()]
 for index, inst in enumerate(cells):
     name = inst.getMaster().getName()
     if index % 3 or name.endswith("_SL"):
