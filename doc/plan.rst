@@ -207,9 +207,9 @@ Register to output  +2.690 ns        +49 ps
 Spare cells
 ~~~~~~~~~~~
 
-The base layers carry spare gates, so that a late logic fix costs metal masks and not a new floorplan. A stage of its own (``3_1b_spares.odb``) inserts them after global placement, and detailed placement legalizes them with the rest. Clusters lie on three lines, one along the middle of each third of the core height: the lane 1 band, the middle band and the lane 0 band. Each line has 8 columns, so that a point halfway between two lines and two columns is 23 um from a centre, 2 um under the 25 um target to leave room for the cluster's own spread. A site that falls on a macro moves to the nearest row, and wherever a row is still farther than 23 um from every centre, the stage adds a cluster there. The rows, macros and core are found by query. In run spares-01 this gave 24 clusters on the grid and 8 more in the channels between the tall macros, and every row was then within 22.4 um of a cluster centre.
+The base layers carry spare gates, so that a late logic fix costs metal masks and not a new floorplan. A stage of its own (``3_1b_spares.odb``) inserts them after global placement, and detailed placement legalizes them with the rest. Clusters lie on three lines, one along the middle of each third of the core height: the lane 1 band, the middle band and the lane 0 band. Each line has 8 columns, the fewest that keep a point halfway between two lines and two columns within 23 um of a centre. That radius is 2 um under the 25 um target, which leaves room for the cluster's own spread. A site that falls on a macro moves to the nearest row, and wherever a row is still farther than 23 um from every centre, the stage adds a cluster there. The rows, macros and core are found by query. In run spares-01 this gave 24 clusters on the grid and 8 more in the channels between the tall macros, and every row was then within 22.4 um of a cluster centre.
 
-Each cluster holds the gates below, and every other cluster two scan flops. The kit has no two-input multiplexer, so an AO22 with one of the cluster's inverters on its select serves as one. Every spare is LVT, as most of the design is, so that a fix on a critical path keeps its speed.
+Each cluster holds the gates below, and every other cluster two scan flops. The kit has no two-input multiplexer, so an AO22 with one of the cluster's inverters on its select serves as one. Every spare is LVT, like the flops and the clock buffers, so that a fix on a critical path keeps its speed.
 
 ===========  =======================  ================  =====  ==========
 Kind         Master                   Per cluster       Total  Area (um2)
@@ -230,7 +230,7 @@ Tie          ``TIELOx1_ASAP7_75t_L``  4 or 5            144    6.3
 Total                                                   944    96.3
 ===========  =======================  ================  =====  ==========
 
-The 944 spares are 1.5% of the routed cells and 1.2% of the standard-cell area. Every spare's name starts with ``spare_``, followed by its band, its cluster's number from west to east and its kind (``spare_lane0_3_nand2_1``). Every input is tied low by a TIELO of the cluster, one to every six cells, and every output is open. The gates and the tie cells and nets are dont_touch, so repair never sizes, buffers or removes them. The flops are not, because a dont_touch register stops the tree builder (ODB-0370). Their clock, data, scan input and scan enable pins are tied, so the tree builder never reaches them, and the scan stitcher leaves them off the chains.
+In run spares-02 the 944 spares were 1.5% of the 63,310 routed cells and 1.1% of the standard-cell area. Every spare's name starts with ``spare_``, followed by its band, its cluster's number from west to east and its kind (``spare_lane0_3_nand2_1``). Every input is tied low by a TIELO of the cluster, one to every six cells, and every output is open. The gates and the tie cells and nets are dont_touch, so repair never sizes, buffers or removes them. The flops are not, because a dont_touch register stops the tree builder (ODB-0370). Their clock, data, scan input and scan enable pins are tied, so the tree builder never reaches them, and the scan stitcher leaves them off the chains.
 
 Power and layers
 ----------------

@@ -39,4 +39,6 @@ route-13r    --release, route-13's database    +30.5      0         +6.8 (FF)   
 tree-1t      tree stage twice, one thread      n/a        n/a       n/a           n/a         n/a       n/a        n/a         route-14's stitched database; the two databases are identical (17,632 mirrored); record route-13-14
 route-14     make signoff, clean checkout      +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit ee61a7e; SIGNOFF PASS, 31 checks, own scripts pass; same netlist and DEF as route-13; record route-13-14
 route-14r    --release, route-14's database    +30.5      0         +6.8 (FF)     0           0         62,369     8,330       commit ee61a7e; SIGNOFF PASS, 31 checks, nothing open; record route-13-14
+spares-01    routed, GDS, views, spares in     +31.8      0         +7.3 (FF)     0           0         63,310     n/a         commit 9aa3f20; flow's own final timing; sign-off stopped: Yosys refuses a tie cell and net of one name; record spares-01
+spares-02    make final from the spare stage   +28.7      0         +7.5 (FF)     0           0         63,310     8,426       commit b66f159; SIGNOFF FAIL: rebuilt (Liberty views of route-14), faults (SLVT fault on dont_touch spares); record spares-01
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

@@ -115,8 +115,8 @@ puts [format "spare clusters: %d, %d columns, every row within %.1f um of a clus
 # CLUSTER CONTENTS
 # Enough for a small logic fix. The kit has no two-input multiplexer, so
 # an AO22 with one of the inverters on its select serves as one. Every
-# gate is LVT, as most of the design is, so a fix on a critical path
-# keeps its speed.
+# spare is LVT, like the flops and the clock buffers, so that a fix on a
+# critical path keeps its speed.
 set gates {
   inverter INVx2_ASAP7_75t_L 4
   buffer BUFx2_ASAP7_75t_L 3
