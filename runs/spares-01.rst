@@ -18,7 +18,7 @@ Placement and global route against route-14
 
 Detailed placement legalized the clusters with the rest. Its design repair resized and buffered exactly what it did in route-14 (3 cells resized, 135 buffers on 4 nets), so no tie net was buffered. Legalized wire length rose by 0.45%, from 183,290 um to 184,114 um. The tree builder found the same 13 clock nets with the same sink counts as in route-14, so no spare flop joined a tree, and the stray-sink step moved 10 registers in both runs. The scan stitcher built the same 8 chains of 830 and 831 flops.
 
-Slack is at SS for setup and at the worse corner for hold, as each stage's log gives it, on estimated wires with the clocks ideal before the tree.
+Slack is the worst over both corners, as each stage's log gives it, on estimated wires, with the clocks ideal before the tree.
 
 =========================================  ==================  ==================
 Figure                                     route-14            spares-02
@@ -110,3 +110,4 @@ Not run
 * The Liberty models and the recorded figures were not renewed. The models differ from the build, and the record check passed.
 * ``make check-views``, ``make clock-report`` and ``make mode-power`` were not run, and the pictures were not redrawn.
 * No spare was connected in a trial metal-only change.
+* Commit e0b7f16 changed only a comment of the spare stage after spares-02, so the next ``make`` redoes the flow from that stage.
