@@ -43,4 +43,6 @@ route-15     make signoff, fresh checkout      +31.4      0         +6.75 (FF)  
 views-02     hand-off views and read-back       n/a        n/a       n/a           n/a         n/a       n/a        n/a         route-14 database; models from two sessions a corner, at SS, TT and FF never better than flat by over 0.01 ps; record views-02-models
 tree-rep-0   tree stage ten times, 6 threads   +15.6      0         +11.3         n/a         n/a       62,056     n/a         route-14's stitched database; ten different databases, up to 12 cells in another orientation; record tree-repeat
 tree-rep-1   tree stage ten times, 6 threads   +15.6      0         +11.5         n/a         n/a       62,056     n/a         mirroring by instance name; ten identical databases, shift hold (3) and global route (2) repeat too; record tree-repeat
+spares-01    routed, GDS, views, spares in     +31.8      0         +7.3 (FF)     0           0         63,310     n/a         commit 9aa3f20; flow's own final timing; sign-off stopped: Yosys refuses a tie cell and net of one name; record spares-01
+spares-02    make final from the spare stage   +28.7      0         +7.5 (FF)     0           0         63,310     8,426       commit b66f159; SIGNOFF FAIL: rebuilt (Liberty views of route-14), faults (SLVT fault on dont_touch spares); record spares-01
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
