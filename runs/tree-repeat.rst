@@ -82,7 +82,7 @@ Not checked
 -----------
 
 - No clean build was run with the fix, and nothing after global routing was run, so sign-off, the views and the rebuilt check are not shown to repeat yet.
-- Detailed placement and the two repair stages before the tree still call ``optimize_mirroring``. Their databases agreed in route-12, route-13 and route-14. Detailed placement from route-14's ``3_1_global_place.odb`` and the ``func`` repair from its ``3_2_detail_place.odb``, three runs each at 6 threads, wrote route-14's own databases byte for byte (13,608 and 13,609 cells mirrored). The ``func_mbist`` repair was not rerun. These stages run the step after far less work than the tree stage, which may be why it repeats there, so they keep the same hazard.
+- Detailed placement and the two repair stages before the tree still call ``optimize_mirroring``. Their databases agreed in route-12, route-13 and route-14. Detailed placement from route-14's ``3_1_global_place.odb`` and the ``func`` repair from its ``3_2_detail_place.odb``, three runs each at 6 threads, wrote route-14's own databases byte for byte (13,608 and 13,609 cells mirrored). The ``func_mbist`` repair was not rerun. These stages run the step after far less work than the tree stage, which may be why it repeats there, but they kept the same hazard, so commit fec6f93 gave them ``mirror_cells`` too, and no stage of the flow calls ``optimize_mirroring`` now.
 - The runs before the fix used the copy of the stage with dumps, whose extra work changes the process's memory, so their counts (17,631 to 17,637) differ from route-14's 17,630. The runs after the fix used the committed stage.
 - Detailed routing and the final stage were not rerun from the fixed databases.
 
