@@ -45,3 +45,10 @@ signoff-run: final
 
 signoff: final
 	$(MAKE) -k views signoff-run check-views xcheck scan-shift scan-capture check-targets clock-report mode-power
+
+# Two builds of one commit, file by file: the databases from placement on,
+# the final netlist, DEF, SPEF and GDS, and every view. OTHER names the
+# other build folder.
+.PHONY: compare-builds
+compare-builds:
+	python3 scripts/compare_builds.py build $(OTHER)
