@@ -147,7 +147,7 @@ A reading of the route-11 records, the constraints and the flow scripts added th
 Release 1.1 plan review
 -----------------------
 
-A reading of the release 1.1 plan against the release 1.0 flow, checks and views gave the cases V-1 to V-5. The view findings are below.
+A reading of the release 1.1 plan against the release 1.0 flow, checks and views gave the cases V-1 to V-5.
 
 .. list-table::
    :header-rows: 1
@@ -158,6 +158,11 @@ A reading of the release 1.1 plan against the release 1.0 flow, checks and views
      - Severity
      - Fix
      - Covered by
+   * - V-1
+     - Spare flops inserted after global placement are SDFH, which the stitcher takes from ``3_place.odb``, so chain lengths change and tied clocks stop the shift. Kept off the chains, they fail the target check and the capture test, which hold every SDFH to a chain, and a tied clock is an unclocked register to ``check_setup`` in the repair stages
+     - Serious
+     - Every spare's name starts with ``spare_``, and a spare flop's clock, data, scan input and scan enable are tied. The stitcher, the scan shift and capture tests, the target check and the flow's constraint check leave out exactly the ``spare_`` instances, and the target check holds them equal to the committed spare list, with tied inputs and open outputs
+     - Run spares-01: 8 chains of 830 and 831 flops as before, ``make scan-shift`` and ``make scan-capture`` pass with 32 spare flops left out, ``make check-targets`` holds 944 spares to the list. The planted fault ``spare_register`` (a real register renamed ``spare_``) fails the target check
    * - V-2
      - The models were written with ideal clock ports and the read-back never drove the clocks, while BUFx2 on ``core_clk`` moves the reference register 10.3 ps late and 7.8 ps early at SS, so output setup and input hold could read better than flat
      - Serious

@@ -5,17 +5,17 @@ romblon,bench_mbist_cycles,2620
 romblon,bench_pixels_per_kcycle,2000
 romblon,bench_stream_end_ns,27342
 romblon,bench_stream_start_ns,26802
-romblon,cell_area_um2,8329.9
+romblon,cell_area_um2,8426.32
 romblon,core_area_um2,23325.7
 romblon,die_area_um2,24748.7
 romblon,die_aspect,2
 romblon,excepted_endpoints,1122
 romblon,exceptions,17
-romblon,hold_slack_ns,0.006819
+romblon,hold_slack_ns,0.006758
 romblon,max_delays_ns,1
 romblon,period_ns,1
-romblon,power_mw,92.6335
-romblon,setup_slack_ns,0.030444
+romblon,power_mw,92.6375
+romblon,setup_slack_ns,0.028495
 romblon,synth_cells,57476
 romblon,timed_endpoints,48801
-romblon,wire_length_um,234260
+romblon,wire_length_um,235238
