@@ -21,21 +21,21 @@ TT      ideal to 30                           ideal to 30                       
 FF      ideal to 20                           ideal to 20                            0 to 8 fF
 ======  ====================================  =====================================  ===================
 
-Each entry of a model is taken where these ranges make it worst, so the models read pessimistic. With the specification's BUFx2 drivers and 4 fF loads, the largest pessimism by port group of run views-02 is below, as setup and hold in ps. The note on the hand-off views derives the ceiling of each entry and gives the slow and fast cases.
+Each entry of a model is taken where these ranges make it worst, so the models read pessimistic. With the specification's BUFx2 drivers and 4 fF loads, the largest pessimism by port group on the release database (run route-16) is below, as setup and hold in ps. The note on the hand-off views derives the ceiling of each entry and gives the slow and fast cases.
 
 =====================================  ===========  ==========  =========
 Ports                                  SS (ps)      TT (ps)     FF (ps)
 =====================================  ===========  ==========  =========
-``pix_in_data``                        13.5 / 11.3  10.0 / 7.6  6.0 / 4.4
+``pix_in_data``                        13.5 / 11.3  10.0 / 7.7  6.0 / 4.5
 ``pix_in_valid``, ``sof``, ``eol``     13.5 / 10.4  10.0 / 7.2  6.0 / 4.2
 ``pix_in_ready``                       7.4 / 2.5    5.2 / 1.5   3.0 / 1.0
-``pix_out_data``                       8.0 / 2.6    5.7 / 1.6   3.5 / 1.1
-``pix_out_valid``, ``sof``, ``eol``    7.6 / 2.5    5.2 / 1.6   3.0 / 1.0
-``pix_out_ready``                      12.0 / 12.0  9.1 / 7.9   5.3 / 4.7
+``pix_out_data``                       8.0 / 2.6    5.6 / 1.6   3.5 / 1.1
+``pix_out_valid``, ``sof``, ``eol``    7.5 / 2.5    5.2 / 1.6   3.0 / 1.0
+``pix_out_ready``                      12.0 / 12.0  9.0 / 8.0   5.3 / 4.7
 ``ring_in_data``, ``ring_in_frame``    13.4 / 10.6  9.9 / 7.2   6.0 / 4.2
 ``ring_out_data``, ``ring_out_frame``  7.7 / 2.5    5.3 / 1.5   3.1 / 1.0
 ``scan_in``                            13.5 / 10.7  10.0 / 7.2  6.0 / 4.2
-``scan_out``                           7.4 / 2.5    5.1 / 1.5   2.9 / 1.0
+``scan_out``                           7.4 / 2.6    5.1 / 1.5   2.9 / 1.0
 =====================================  ===========  ==========  =========
 
 Pins
@@ -65,31 +65,31 @@ Clock       Corner  Min (ps)      Mean (ps)     Max (ps)
 core_clk    SS      273.1         299.8         319.5
 core_clk    FF      160.4         178.9         194.5
 ring_clk    SS      166.8         168.7         173.2
-ring_clk    FF      94.2          95.4          98.5
+ring_clk    FF      94.6          96.0          98.9
 ==========  ======  ============  ============  ============
 
 Port budgets
 ------------
 
-The ports are timed against the mean clock arrival at the port registers. The budget is the part of the period that the block leaves to the outside, as the specification gives it, and the same in ``func`` and ``mbist``. The block's part is the rest of the period, and the slack is what is left of it at sign-off in run route-13, in ``func``. ``mbist`` gives the same figures.
+The ports are timed against the mean clock arrival at the port registers. The budget is the part of the period that the block leaves to the outside, as the specification gives it, and the same in ``func`` and ``mbist``. The block's part is the rest of the period, and the slack is what is left of it in the block as sign-off times it, in run route-16, in ``func``. ``mbist`` gives the same figures.
 
 ==========================================  ==========  ============  ==============  ============
 Ports                                       Direction   Budget (ps)   Setup slack     Hold slack
                                                                       at SS (ps)      at FF (ps)
 ==========================================  ==========  ============  ==============  ============
-``pix_in_data``                             in          650           +60.7           +19.4
-``pix_in_valid``, ``sof``, ``eol``          in          650           +85.1           +22.3
-``pix_in_ready``                            out         650           +152.0          +62.6
-``pix_out_data``                            out         450           +304.5          +51.1
-``pix_out_valid``, ``sof``, ``eol``         out         450           +307.7          +54.0
-``pix_out_ready``                           in          450           +65.1           +20.7
-``ring_in_data``, ``ring_in_frame``         in          2,000         +2,634.1        +23.9
-``ring_out_data``, ``ring_out_frame``       out         2,000         +2,689.8        +48.9
-``scan_in``                                 in          500           +234.6          +12.1
-``scan_out``                                out         500           +304.7          +35.2
+``pix_in_data``                             in          650           +60.2           +19.9
+``pix_in_valid``, ``sof``, ``eol``          in          650           +84.2           +22.7
+``pix_in_ready``                            out         650           +154.5          +61.9
+``pix_out_data``                            out         450           +305.6          +50.4
+``pix_out_valid``, ``sof``, ``eol``         out         450           +313.3          +55.0
+``pix_out_ready``                           in          450           +58.8           +20.6
+``ring_in_data``, ``ring_in_frame``         in          2,000         +2,633.7        +23.2
+``ring_out_data``, ``ring_out_frame``       out         2,000         +2,688.5        +48.2
+``scan_in``                                 in          500           +234.9          +12.2
+``scan_out``                                out         500           +301.4          +35.3
 ==========================================  ==========  ============  ==============  ============
 
-The pixel inputs use the most of their part: ``pix_in_data`` leaves 61 ps of its 350 ps. The ring ports, with 3 ns of the 5 ns ring period inside the block, leave over 2.6 ns. The scan ports are budgeted at half a period in the at-speed modes only so that the paths from and to the chain ends stay timed. In ``shift`` they have 2 ns each way at 100 MHz.
+The pixel inputs use the most of their part: ``pix_in_data`` leaves 60 ps of its 350 ps. The ring ports, with 3 ns of the 5 ns ring period inside the block, leave over 2.6 ns. The scan ports are budgeted at half a period in the at-speed modes only so that the paths from and to the chain ends stay timed. In ``shift`` they have 2 ns each way at 100 MHz.
 
 Resets
 ------
@@ -104,9 +104,9 @@ The block has one supply, VDD at 0.7 V nominal (0.63 V at SS), on the M9 straps.
 ==============================================  ==========  ======================  ==============================
 Mode                                            Power (mW)  Static drop, VDD, VSS   Run
 ==============================================  ==========  ======================  ==============================
-``func``, workload, TT                          92.6        1.16%, 1.12%            sign-off, route-13
-``func``, the timer's default activity, SS      191         3.63%, 3.89%            ``make mode-power``, route-13
-``shift``, every net at half the 100 MHz rate   10.8        0.18%, 0.18%            ``make mode-power``, route-13
+``func``, workload, TT                          92.6        1.16%, 1.12%            sign-off, route-16
+``func``, the timer's default activity, SS      191         3.59%, 3.90%            ``make mode-power``, route-16
+``shift``, every net at half the 100 MHz rate   10.9        0.18%, 0.18%            ``make mode-power``, route-16
 ==============================================  ==========  ======================  ==============================
 
 Sign-off takes the macros' power from their Liberty views at the workload's activity: 65.6 of the 92.6 mW, about 4.3 mW for a 256-word macro and 3.4 mW for a 64-word one. That is well above the 1.5 and 0.6 mW that the plan assumed for the drop, so the sign-off drop is the pessimistic one. The two lower rows come from one estimate of the flow for both modes, fed from the straps rather than the M9 pins, with every macro at 1.5 or 0.6 mW in ``func`` and a tenth of that in ``shift``. During shift all 16 macros stay enabled and clocked, and by that estimate shift draws about a twentieth of the power of ``func`` and its drop is a twentieth too, so neither needs a limit of its own.
@@ -139,7 +139,7 @@ The test protocol:
 - In test mode both reset ports act directly as synchronous resets at the capture edge. ``core_rst_n`` also drives the chip enable of every macro, so it must take both values over the patterns for the macro inputs to be observed.
 - At capture, each macro's inputs are observed by flops in its wrapper: the chip enable, write enable and address directly, and each data bit folded with a loaded observe flop into the read register. The macro outputs are bypassed, so an unknown macro output reaches no scan flop.
 
-The scan capture test (``make scan-capture``) checks the last two points on the final netlist, with every macro replaced by a model whose outputs are unknown. In run route-13 it loaded 16 random patterns, found no unknown bit among the 106,336 unloaded, and found every one of the 660 macro input pins observed: 44 of 44 on each 256x34 macro, 42 of 42 on each 256x32 macro and 36 of 36 on each 64x28 macro. The clock pins are not counted, and their edges were checked on their own.
+The scan capture test (``make scan-capture``) checks the last two points on the final netlist, with every macro replaced by a model whose outputs are unknown. In run route-16 it loaded 16 random patterns, found no unknown bit among the 106,336 unloaded, and found every one of the 660 macro input pins observed: 44 of 44 on each 256x34 macro, 42 of 42 on each 256x32 macro and 36 of 36 on each 64x28 macro. The clock pins are not counted, and their edges were checked on their own.
 
 Spare cells
 -----------

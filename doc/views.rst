@@ -32,15 +32,15 @@ A port budget counts from the arrival of the clock at a reference register, the 
 ======  ========  ===============================================  =========================
 Corner  Clock     Reference pin                                    Arrival with drivers (ps)
 ======  ========  ===============================================  =========================
-SS      core_clk  ``u_lane0/u_decode_g/step_2[2]$_DFF_P_/CLK``     277.7 early, 322.0 late
-SS      ring_clk  ``u_ring/table_word[3]$_DFFE_PP_/CLK``           154.5 early, 182.8 late
-TT      core_clk  ``u_lane0/u_delay/stage[86]$_DFF_P_/CLK``        209.8 early, 243.0 late
-TT      ring_clk  ``u_ring/last_index[14]$_DFFE_PP_/CLK``          114.1 early, 134.4 late
-FF      core_clk  ``u_lane0/u_delay/stage[244]$_DFF_P_/CLK``       171.7 early, 197.9 late
-FF      ring_clk  ``u_ring/table_word[24]$_DFFE_PP_/CLK``          91.3 early, 106.6 late
+SS      core_clk  ``u_lane0/u_delay/stage[640]$_DFF_P_/CLK``       278.2 early, 323.2 late
+SS      ring_clk  ``u_ring/write_data[25]$_DFFE_PP_/CLK``          155.7 early, 184.3 late
+TT      core_clk  ``u_lane1/u_delay/stage[498]$_DFF_P_/CLK``       210.3 early, 243.9 late
+TT      ring_clk  ``u_ring/slot_bytes[18]$_DFFE_PP_/CLK``          115.0 early, 135.2 late
+FF      core_clk  ``u_lane0/u_apply_r/product[6]$_SDFF_PP0_/CLK``  172.2 early, 198.7 late
+FF      ring_clk  ``u_ring/table_word[26]$_DFFE_PP_/CLK``          91.8 early, 107.3 late
 ======  ========  ===============================================  =========================
 
-The arrivals are those of run views-02, on the database of route-14.
+The arrivals are those of the release database (run route-16).
 
 Abstract
 --------
@@ -131,41 +131,41 @@ The resets are not compared. Their bound is a ``set_max_delay -ignore_clock_late
 Accuracy
 --------
 
-The model read better than the flat top by at most 0.01 ps in every case, at every corner (run views-02). Its largest pessimism by port group, setup and hold, in ps:
+The model read better than the flat top by at most 0.01 ps in every case, at every corner, on the release database (run route-16, and the same in runs views-02 on route-14's). Its largest pessimism by port group, setup and hold, in ps, in route-16:
 
 ======  =====================================  ===========  ==========  ===========  ===========
 Corner  Ports                                  spec         slow        fast         Ceiling
 ======  =====================================  ===========  ==========  ===========  ===========
-SS      ``pix_in_data``                        13.5 / 11.3  13.4 / 8.0  15.2 / 12.5  26.5 / 26.3
-SS      ``pix_in_valid``, ``sof``, ``eol``     13.5 / 10.4  13.4 / 4.8  15.2 / 12.5  26.5 / 26.3
+SS      ``pix_in_data``                        13.5 / 11.3  13.4 / 7.9  15.2 / 12.5  26.5 / 26.2
+SS      ``pix_in_valid``, ``sof``, ``eol``     13.5 / 10.4  13.4 / 4.8  15.2 / 12.5  26.5 / 26.2
 SS      ``pix_in_ready``                       7.4 / 2.5    0.3 / 5.0   12.5 / 0.0   12.5 / 11.3
 SS      ``pix_out_data``                       8.0 / 2.6    0.3 / 5.0   12.5 / 0.0   12.5 / 11.3
-SS      ``pix_out_valid``, ``sof``, ``eol``    7.6 / 2.5    0.3 / 5.0   12.5 / 0.0   12.5 / 11.3
-SS      ``pix_out_ready``                      12.0 / 12.0  8.9 / 9.7   15.0 / 12.5  26.3 / 26.1
-SS      ``ring_in_data``, ``ring_in_frame``    13.4 / 10.6  13.1 / 5.5  15.2 / 12.5  26.5 / 26.2
+SS      ``pix_out_valid``, ``sof``, ``eol``    7.5 / 2.5    0.3 / 5.0   12.5 / 0.0   12.5 / 11.3
+SS      ``pix_out_ready``                      12.0 / 12.0  8.8 / 9.8   15.1 / 12.5  26.3 / 26.1
+SS      ``ring_in_data``, ``ring_in_frame``    13.4 / 10.6  13.1 / 5.4  15.2 / 12.5  26.5 / 26.2
 SS      ``ring_out_data``, ``ring_out_frame``  7.7 / 2.5    0.6 / 4.7   12.5 / 0.0   12.5 / 11.3
-SS      ``scan_in``                            13.5 / 10.7  13.3 / 5.6  15.2 / 12.5  26.5 / 26.3
-SS      ``scan_out``                           7.4 / 2.5    0.3 / 5.0   12.5 / 0.0   12.5 / 11.3
-TT      ``pix_in_data``                        10.0 / 7.6   9.8 / 5.6   11.0 / 8.3   18.5 / 18.2
-TT      ``pix_in_valid``, ``sof``, ``eol``     10.0 / 7.2   9.7 / 3.9   11.0 / 8.3   18.5 / 18.2
+SS      ``scan_in``                            13.5 / 10.7  13.3 / 5.5  15.2 / 12.5  26.5 / 26.3
+SS      ``scan_out``                           7.4 / 2.6    0.3 / 5.0   12.5 / 0.0   12.5 / 11.3
+TT      ``pix_in_data``                        10.0 / 7.7   9.8 / 5.6   11.0 / 8.3   18.5 / 18.2
+TT      ``pix_in_valid``, ``sof``, ``eol``     10.0 / 7.2   9.8 / 3.9   11.0 / 8.3   18.5 / 18.2
 TT      ``pix_in_ready``                       5.2 / 1.5    1.1 / 3.0   8.3 / 0.0    8.3 / 7.5
-TT      ``pix_out_data``                       5.7 / 1.6    1.1 / 3.0   8.3 / 0.0    8.3 / 7.5
+TT      ``pix_out_data``                       5.6 / 1.6    1.1 / 3.0   8.3 / 0.0    8.3 / 7.5
 TT      ``pix_out_valid``, ``sof``, ``eol``    5.2 / 1.6    1.1 / 3.0   8.3 / 0.0    8.3 / 7.5
-TT      ``pix_out_ready``                      9.1 / 7.9    6.7 / 6.6   11.0 / 8.3   18.5 / 18.2
+TT      ``pix_out_ready``                      9.0 / 8.0    6.6 / 6.7   11.0 / 8.3   18.5 / 18.2
 TT      ``ring_in_data``, ``ring_in_frame``    9.9 / 7.2    9.6 / 4.2   11.0 / 8.2   18.4 / 18.2
-TT      ``ring_out_data``, ``ring_out_frame``  5.3 / 1.5    1.2 / 2.9   8.2 / 0.0    8.2 / 7.5
-TT      ``scan_in``                            10.0 / 7.2   9.7 / 4.4   11.0 / 8.3   18.5 / 18.2
+TT      ``ring_out_data``, ``ring_out_frame``  5.3 / 1.5    1.2 / 2.9   8.2 / 0.0    8.2 / 7.4
+TT      ``scan_in``                            10.0 / 7.2   9.7 / 4.3   11.0 / 8.3   18.5 / 18.2
 TT      ``scan_out``                           5.1 / 1.5    1.0 / 3.0   8.2 / 0.0    8.2 / 7.4
-FF      ``pix_in_data``                        6.0 / 4.4    5.6 / 3.0   6.9 / 5.0    11.4 / 11.2
-FF      ``pix_in_valid``, ``sof``, ``eol``     6.0 / 4.2    5.6 / 2.0   6.8 / 5.0    11.4 / 11.2
+FF      ``pix_in_data``                        6.0 / 4.5    5.6 / 3.0   6.9 / 5.0    11.4 / 11.2
+FF      ``pix_in_valid``, ``sof``, ``eol``     6.0 / 4.2    5.6 / 2.0   6.9 / 5.0    11.4 / 11.2
 FF      ``pix_in_ready``                       3.0 / 1.0    0.3 / 1.9   5.0 / 0.0    5.0 / 4.5
 FF      ``pix_out_data``                       3.5 / 1.1    0.3 / 1.9   5.0 / 0.0    5.0 / 4.5
 FF      ``pix_out_valid``, ``sof``, ``eol``    3.0 / 1.0    0.3 / 1.9   5.0 / 0.0    5.0 / 4.5
-FF      ``pix_out_ready``                      5.3 / 4.7    3.6 / 3.6   6.8 / 5.0    11.3 / 11.1
-FF      ``ring_in_data``, ``ring_in_frame``    6.0 / 4.2    5.5 / 2.2   6.8 / 5.0    11.4 / 11.2
+FF      ``pix_out_ready``                      5.3 / 4.7    3.6 / 3.7   6.8 / 5.0    11.3 / 11.1
+FF      ``ring_in_data``, ``ring_in_frame``    6.0 / 4.2    5.5 / 2.2   6.9 / 5.0    11.4 / 11.2
 FF      ``ring_out_data``, ``ring_out_frame``  3.1 / 1.0    0.4 / 1.8   5.0 / 0.0    5.0 / 4.5
 FF      ``scan_in``                            6.0 / 4.2    5.6 / 2.3   6.9 / 5.0    11.4 / 11.2
-FF      ``scan_out``                           2.9 / 1.0    0.2 / 1.8   4.9 / 0.0    4.9 / 4.5
+FF      ``scan_out``                           2.9 / 1.0    0.2 / 1.9   4.9 / 0.0    4.9 / 4.5
 ======  =====================================  ===========  ==========  ===========  ===========
 
 In the fast case the clock to output arcs reach their ceilings, because the late arcs were taken at the slowest clock edge and the clock edge is ideal. Their early arcs are exact there, which is where the fault ``raised_early_arc`` shows. The figures of each case are in the record of run views-02.
