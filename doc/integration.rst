@@ -57,14 +57,14 @@ Signals inside the block use M2 to M7, and M8 and M9 carry the grid. The abstrac
 Clocks
 ------
 
-``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 200 MHz. They are asynchronous, and every crossing between them is synchronized inside the block. The insertion delay from each clock pin to the registers, for balancing at the top level, is given below from the clock report by region of run route-13 (``make clock-report``), over every register and macro clock pin. The report covers SS and FF. At TT, sign-off gives mean arrivals of 226 ps on ``core_clk`` and 124 ps on ``ring_clk``.
+``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 200 MHz. They are asynchronous, and every crossing between them is synchronized inside the block. The insertion delay from each clock pin to the registers, for balancing at the top level, is given below from the clock report by region of run route-16 (``make clock-report``), over every register and macro clock pin. The report covers SS and FF. At TT, sign-off gives mean arrivals of 227 ps on ``core_clk`` and 125 ps on ``ring_clk``.
 
 ==========  ======  ============  ============  ============
 Clock       Corner  Min (ps)      Mean (ps)     Max (ps)
 ==========  ======  ============  ============  ============
-core_clk    SS      273.1         299.8         319.5
-core_clk    FF      160.4         178.9         194.5
-ring_clk    SS      166.8         168.7         173.2
+core_clk    SS      274.1         300.7         320.0
+core_clk    FF      161.1         179.4         194.2
+ring_clk    SS      168.1         170.0         174.3
 ring_clk    FF      94.6          96.0          98.9
 ==========  ======  ============  ============  ============
 
