@@ -167,14 +167,19 @@ A reading of the release 1.1 plan against the release 1.0 flow, checks and views
      - The models were written with ideal clock ports and the read-back never drove the clocks, while BUFx2 on ``core_clk`` moves the reference register 10.3 ps late and 7.8 ps early at SS, so output setup and input hold could read better than flat
      - Serious
      - Late arcs at the slowest clock edge that the integration notes allow and early arcs at an ideal edge, by ``set_input_transition``, and every case of the read-back drives the clocks
-     - ``make check-views`` at SS, TT and FF with BUFx2, HB1xp67 and ideal edges, run views-02
+     - ``make check-views`` at SS, TT and FF with BUFx2, HB1xp67 and ideal edges, runs views-02 and route-16
    * - V-3
      - A scalar input check taken at the slowest edges raises the setup requirement but lowers the hold requirement, so hold reads better than flat with the specification's driver
      - Serious
      - Two sessions a corner. Setup checks with the slowest data edge and an ideal clock edge, hold checks with an ideal data edge and the slowest clock edge, which is where each is worst. The read-back has a fast case
-     - ``make check-views``, run views-02: no port better than flat by more than 0.01 ps
+     - ``make check-views``, runs views-02 and route-16: no port better than flat by more than 0.01 ps
    * - V-4
      - The view check was two-sided (2 and 10 ps), so a pessimistic model failed it, the planted fault crashed on a table, and a SPEF note above the header fails the SPEF check
      - Serious
      - One-sided comparison with a ceiling for each entry, faults that move every entry of a scalar or a table, and one SPEF file without a note
-     - ``signoff run --only faults``: ``shifted_liberty_arc`` and ``raised_early_arc`` caught by the sign check, run views-02
+     - ``signoff run --only faults``: ``shifted_liberty_arc`` and ``raised_early_arc`` caught by the sign check, runs views-02 and route-16
+   * - V-5
+     - route-14 differed from route-13 after the tree stage and still ended with the same netlist and DEF, so two clean builds that agree prove no fix. The GDS writer stamps the time, so identical layouts differ as files
+     - Serious
+     - The tree stage was run ten times from one stitched database before and after the fix. Every stage flips cells with our own step in order of instance name, with ties left unflipped. Two clean builds are compared file by file by ``scripts/compare_builds.py``, with the time stamps of the GDS and the SPEF left out
+     - Record tree-repeat: ten databases before the fix, one after, and the shift hold and global routing stages repeat too. Record route-16-17: route-17a, route-17b and route-16 agree in 28 of 28 files, from ``3_place.odb`` to the GDS and every view. route-13 against route-14 differs in the tree stage's databases, which shows the comparison fails

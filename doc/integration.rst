@@ -157,7 +157,8 @@ Known limitations
 - The sign-off DRC deck runs on 56 of the die's 276 windows, which the sign-off command chooses, not on the whole die. The SRAM macros have no layout in the kit, so DRC and LVS take them as their LEF pins.
 - The backgrounds of the memory test are solid, so faults between bits of one word are not excited (see the interface note).
 - Capture runs at the 100 MHz shift rate, so scan does not test the block at speed.
-- The Liberty models have scalar input checks and clock arcs, taken where the allowed edge rates make each worst, so they do not follow the edge at a pin and read up to 15 ps pessimistic at SS (Timing models above).
+- The Liberty models have scalar input checks and clock arcs, taken where the allowed edge rates make each worst, so they do not follow the edge at a pin and read up to 15 ps pessimistic at SS (Timing models above). The reset ports are not read back, because their bound is a ``set_max_delay`` that a model does not carry.
 - The SPEF view comes from the flow's own extraction, not from sign-off's, and is one extraction for every corner.
 - No top-level LVS, DRC or placement was run with these views.
+- The spare cells have not been used yet. No metal-only change has been tried on this database, so the routing of a spare into the design is not yet shown.
 - The memory test reports a fail flag per macro, not the failing address or bit.

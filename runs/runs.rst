@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow on the full-size design, in order. ``runs/signoff.csv`` holds the main figures that ``signoff run signoff/romblon.toml --record`` wrote in run route-12r, on route-12's database. Timing is at the SS corner in ``func`` unless noted, with 5% OCV, 10% on the SRAMs' typical-only view and the specification's uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
+Every run of the flow on the full-size design, in order. ``runs/signoff.csv`` holds the main figures that ``signoff run signoff/romblon.toml --record`` wrote in run route-16, the pilot of release 1.1. Timing is at the SS corner in ``func`` unless noted, with 5% OCV, 10% on the SRAMs' typical-only view and the specification's uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
 
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
 Run          Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)     Overflow    DRC       Cells      Area (um2)  Note
@@ -45,4 +45,8 @@ tree-rep-0   tree stage ten times, 6 threads   +15.6      0         +11.3       
 tree-rep-1   tree stage ten times, 6 threads   +15.6      0         +11.5         n/a         n/a       62,056     n/a         mirroring by instance name; ten identical databases, shift hold (3) and global route (2) repeat too; record tree-repeat
 spares-01    routed, GDS, views, spares in     +31.8      0         +7.3 (FF)     0           0         63,310     n/a         commit 9aa3f20; flow's own final timing; sign-off stopped: Yosys refuses a tie cell and net of one name; record spares-01
 spares-02    make final from the spare stage   +28.7      0         +7.5 (FF)     0           0         63,310     8,426       commit b66f159; SIGNOFF FAIL: rebuilt (Liberty views of route-14), faults (SLVT fault on dont_touch spares); record spares-01
+route-16     views and --record, pilot         +28.5      0         +6.8 (FF)     0           0         63,314     8,426       code of 4560e99 from route-14's synthesis; SIGNOFF PASS, 30 checks, writes runs/signoff.csv; record route-16-17
+route-16r    --release, route-16's database    +28.5      0         +6.8 (FF)     0           0         63,314     8,426       commit 4560e99; SIGNOFF PASS, 31 checks, nothing open; record route-16-17
+route-17a    make signoff, fresh clone         +28.5      0         +6.8 (FF)     0           0         63,314     8,426       commit 4560e99, 95 min, side by side with route-17b; SIGNOFF PASS, 31 checks, own scripts pass; record route-16-17
+route-17b    make signoff, fresh clone         +28.5      0         +6.8 (FF)     0           0         63,314     8,426       commit 4560e99, 96 min; SIGNOFF PASS, 31 checks; 28 of 28 files equal to route-17a's and route-16's; record route-16-17
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
