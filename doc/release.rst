@@ -4,7 +4,7 @@ Romblon-HTC releases
 Release 1.1
 -----------
 
-Release 1.1 is the block as ``make signoff`` built it at commit 4560e99, twice, in two fresh clones with empty build folders side by side at six threads (runs route-17a and route-17b). Both sign-off runs ended in SIGNOFF PASS with every script of our own passing, and the two builds agree file by file from synthesis to the GDS and every view, the GDS and SPEF without their time stamps. They also equal route-16, the pilot whose views and figures the commit holds, and ``signoff run signoff/romblon.toml --release`` on route-16's database ended in SIGNOFF PASS with nothing open. The RTL is unchanged from release 1.0.
+Release 1.1 is the block as ``make signoff`` built it at commit 4560e99, twice, in two fresh clones with empty build folders side by side at six threads (runs route-17a and route-17b). Both sign-off runs ended in SIGNOFF PASS with every script of our own passing, and the two builds agree file by file from synthesis to the GDS and every view, the GDS and SPEF without their time stamps. They also equal route-16, the pilot whose views and figures the commit holds, and ``signoff run signoff/romblon.toml --release`` on route-16's and on route-17a's database ended in SIGNOFF PASS with nothing open. The RTL is unchanged from release 1.0.
 
 Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -49,4 +49,5 @@ route-16     views and --record, pilot         +28.5      0         +6.8 (FF)   
 route-16r    --release, route-16's database    +28.5      0         +6.8 (FF)     0           0         63,314     8,426       commit 4560e99; SIGNOFF PASS, 31 checks, nothing open; record route-16-17
 route-17a    make signoff, fresh clone         +28.5      0         +6.8 (FF)     0           0         63,314     8,426       commit 4560e99, 95 min, side by side with route-17b; SIGNOFF PASS, 31 checks, own scripts pass; record route-16-17
 route-17b    make signoff, fresh clone         +28.5      0         +6.8 (FF)     0           0         63,314     8,426       commit 4560e99, 96 min; SIGNOFF PASS, 31 checks; 28 of 28 files equal to route-17a's and route-16's; record route-16-17
+route-17r    --release, route-17a's database   +28.5      0         +6.8 (FF)     0           0         63,314     8,426       commit 4560e99; SIGNOFF PASS, 31 checks, nothing open; record route-16-17
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

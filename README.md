@@ -6,7 +6,7 @@ Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its 
 
 ## Status
 
-Release 1.1 is **signed off** at commit 4560e99. route-17a and route-17b in [runs/](runs/runs.rst) are `make signoff` at that commit in two fresh clones with empty build folders, side by side at six threads (95 and 96 minutes). Both sign-off runs ended in SIGNOFF PASS with 31 checks passed (frozen, antenna and levels not applicable: nothing is frozen, the kit has no antenna rules and there is no hardened sub-block), the committed views equal to the rebuilt ones, and every script of our own passed in both. The two builds, and route-16 before them, agree file by file from synthesis to the GDS and every view, the GDS and SPEF without their time stamps (run record route-16-17). `signoff run signoff/romblon.toml --release` on route-16's database at that commit ended in SIGNOFF PASS with nothing open. `signoff/pending` is empty.
+Release 1.1 is **signed off** at commit 4560e99. route-17a and route-17b in [runs/](runs/runs.rst) are `make signoff` at that commit in two fresh clones with empty build folders, side by side at six threads (95 and 96 minutes). Both sign-off runs ended in SIGNOFF PASS with 31 checks passed (frozen, antenna and levels not applicable: nothing is frozen, the kit has no antenna rules and there is no hardened sub-block), the committed views equal to the rebuilt ones, and every script of our own passed in both. The two builds, and route-16 before them, agree file by file from synthesis to the GDS and every view, the GDS and SPEF without their time stamps (run record route-16-17). `signoff run signoff/romblon.toml --release` on route-16's and on route-17a's database at that commit ended in SIGNOFF PASS with nothing open. `signoff/pending` is empty.
 
 Release 1.1 changes no RTL. It makes the build repeat exactly, writes timing models that never read better than the layout, adds spare cells for metal-only changes and ships one SPEF file (release note). Later commits hold documents and run records only.
 
