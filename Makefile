@@ -141,3 +141,4 @@ clean-flow:
 include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/eco1.mk

@@ -1,0 +1,22 @@
+.PHONY: eco1-sources eco1-bench
+
+# REVISION 2 SOURCES
+# The released RTL and bench stay as they are. Revision 2's sources are
+# copies under build/eco1 with the patches of eco/eco1 applied.
+ECO1 = build/eco1
+ECO1_PATCHES = eco/eco1/rtl.patch $(wildcard eco/eco1/tb.patch)
+
+$(eval $(call stamp,eco1_sources,$(wildcard rtl/*.sv) tb/romblon_tb.sv $(ECO1_PATCHES)))
+
+$(ECO1)/sources.done: $(STAMPS)/eco1_sources.sha
+	rm -rf $(ECO1)/rtl $(ECO1)/tb
+	mkdir -p $(ECO1)/tb
+	cp -r rtl $(ECO1)/rtl
+	cp tb/romblon_tb.sv $(ECO1)/tb/
+	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+eco1-sources: $(ECO1)/sources.done
+
+eco1-bench: $(ECO1)/sources.done
+	signoff run signoff/romblon_eco1.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-eco1-bench
