@@ -1,4 +1,4 @@
-.PHONY: eco1-sources eco1-bench
+.PHONY: eco1-sources eco1-bench eco1-synth
 
 # REVISION 2 SOURCES
 # The released RTL and bench stay as they are. Revision 2's sources are
@@ -20,3 +20,16 @@ eco1-sources: $(ECO1)/sources.done
 
 eco1-bench: $(ECO1)/sources.done
 	signoff run signoff/romblon_eco1.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-eco1-bench
+
+# REVISION 2 SYNTHESIS
+# The patched RTL through the same synthesis, into the eco1 results. The
+# netlist is the reference of the equivalence check and is not placed.
+ECO1_RESULTS = build/flow/results/asap7/romblon/eco1
+ORFS_ECO1 = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=eco1,$(ORFS)) \
+  VERILOG_FILES='$(addprefix $(CURDIR)/$(ECO1)/rtl/,$(notdir $(wildcard rtl/*.sv)))'
+
+$(ECO1_RESULTS)/1_2_yosys.v: $(ECO1)/sources.done flow/config.mk
+	$(ORFS_ECO1) clean_synth
+	$(ORFS_ECO1) synth
+
+eco1-synth: $(ECO1_RESULTS)/1_2_yosys.v
