@@ -3,6 +3,8 @@ Romblon-HTC interface
 
 Romblon-HTC has three interfaces: a pixel input stream on the west edge, a pixel output stream on the east edge, and a byte-wide register ring on the north edge. The pixel streams run on ``core_clk`` and the ring on ``ring_clk``. The two clocks are asynchronous, and each has its own active-low reset port. This note gives what is seen at the ports and in the registers, fully enough to verify the block from it. The arithmetic and the table formats are in the chapter on arithmetic and tables.
 
+The note describes revision 2 of the layout (release 1.2). Revision 1 (releases 1.0 and 1.1) differs in two places only, each stated where it occurs: how table words enter the pipeline during video, and the value of the ID register.
+
 Ports
 -----
 
@@ -43,6 +45,7 @@ The SOF and EOL flags travel with their beat unchanged. The block does not check
 * With ``pix_out_ready`` held high, every beat has the same latency of 28 core cycles, counted from the edge that transfers it at the input to the edge that transfers it at the output, and the output carries no bubble that the input did not have. The block then sustains one beat (two pixels) per cycle.
 * With ``pix_out_ready`` low, the output holds its beat. The pipeline stops within a few cycles, and ``pix_in_ready`` falls once the input buffer is full. No beat is lost or repeated.
 * ``pix_in_ready`` is low while the core is in reset, while the ``RUN`` bit is 0, and while the memory test owns the macros.
+* ``pix_in_ready`` is also low while a table word waits to enter the pipeline, for 3 cycles a word in gapless video (Tables, below). Revision 1 keeps it high then, and the word waits for a gap in the input.
 * ``pix_out_valid`` is low while the core is in reset.
 
 Ring frames
@@ -102,7 +105,7 @@ Registers are 32 bits wide and live in the ring domain. Unused bits read as 0 an
 =======  ============  ======  ==================================================================================
 Address  Name          Access  Contents
 =======  ============  ======  ==================================================================================
-0x00     ID            R       0x5248_01MM, where MM is the mantissa width of the build
+0x00     ID            R       0x5248_02MM, where MM is the mantissa width of the build (0x5248_01MM in revision 1)
 0x01     CONTROL       RW      [0] RUN: the pixel input accepts beats. Reset value 0
 0x02     EXPONENT      RW      [15:0] shadow frame exponent
 0x03     RESCALE       RW      [23:0] shadow peak-rescale factor
@@ -133,15 +136,35 @@ The ring master writes EXPONENT, RESCALE and OPTIONS and then writes COMMIT. The
 Tables
 ------
 
-The ring master loads a table with burst frames. Each burst word crosses to the core by a four-phase handshake, one word at a time. Slots of 8 bytes give the handshake time to finish before the next word arrives. The core puts each word into a queue of 4 entries and acknowledges it at once. Each queued word becomes a token that takes the place of one beat at the input, and it is only let in at a cycle in which no beat is waiting at the input. When the token reaches the read stage of its table, every copy of that curve is written in the same cycle (six decode or encode macros, two log2 or exp2 macros).
+The ring master loads a table with burst frames. Each burst word crosses to the core by a four-phase handshake, one word at a time. Slots of 8 bytes give the handshake time to finish before the next word arrives. The core puts each word into a queue of 4 slots and acknowledges it at once. Each queued word becomes a token that takes the place of one beat at the input. A beat waiting at the input head always goes first, and the oldest token enters at the first cycle in which no beat is waiting there. While a token waits, ``pix_in_ready`` is low, so the head empties within a few cycles even when the input is gapless. When the token reaches the read stage of its table, every copy of that curve is written in the same cycle (six decode or encode macros, two log2 or exp2 macros).
 
 * Beats that left the input buffer before the token use the old entry. Beats after it use the new entry.
-* A word that finds the queue full is dropped, and ``OVERRUN`` is set. This happens when the output is stalled for more than about 150 core cycles during a burst, and it can happen when a burst is sent during gapless video, because tokens then find no free slot.
+* A slot is busy from the word's arrival until its token reaches its table's write rank: the decode tables are written as the token enters the pipeline, the log2, exp2 and encode tables 8, 14 and 22 pipeline advances later. A word that arrives while all 4 slots are busy is dropped, and ``OVERRUN`` is set.
 * A word that arrives while the previous word is still crossing is dropped, and ``OVERRUN`` is set. With correct slots this happens only while the core is in reset.
 * During a memory test, burst words are refused and ``TABLE_REFUSED`` is set.
 * A full load of the four curves (640 words) takes about 5,200 ring cycles.
 
 The memory test overwrites every table, so the tables must be loaded again after it.
+
+Table words during video
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the input gapless and ``pix_out_ready`` high, each word costs the input exactly 3 cycles:
+
+#. The word is stored in the queue at an edge, and its token waits from then on.
+#. ``pix_in_ready`` falls at the next edge. The beat taken at that edge is the last one ahead of the token.
+#. That beat leaves the head at the following edge, and the token enters at the edge after it.
+#. ``pix_in_ready`` rises at the edge after the token entered.
+
+The token takes one pipeline slot, so the output shows the same 3-cycle gap. Every beat keeps its latency of 28 cycles, and the order of beats and tokens is the order in which they reached the head. At the fastest burst, one word every 8 ring cycles (40 core cycles), the input takes 37 beats in 40 cycles, 1,850 pixels per 1,000 cycles. The chip's 1.19 Gpixel/s needs 1,190, so the upstream loses nothing. Between words, and with no burst, the input takes a beat every cycle (2,000 pixels per 1,000 cycles), exactly as in revision 1.
+
+With the output running, at most one slot is ever busy: a token reaches the encode rank 25 cycles after its word arrived, well inside the 40 cycles of a slot. Words are dropped only while the output is stalled. The pipeline then stops within a few cycles, no token enters and no slot is released, and each word that arrives takes a slot. A stall therefore drops the fifth word that arrives during the stop, or the fourth if a token was still short of its write rank when the pipeline stopped. At the fastest burst the first word comes at least 15 cycles into the stop in that second case, so:
+
+* a stop of up to 135 cycles never drops a word, and a stall of 100 cycles in mid-burst drops none;
+* a stop of 200 cycles or more always drops at least one word;
+* between the two, the outcome depends on the phase of the words and on the curve, by the rule of the slots above.
+
+In revision 1 ``pix_in_ready`` stays high while a token waits, so during gapless video the tokens wait for a gap in the input. The slots fill after about 160 cycles of a gapless line (4 words) and the later words of the burst are dropped with ``OVERRUN``, so in revision 1 the ring master must send bursts during blanking.
 
 Memory test over the ring
 -------------------------
@@ -282,7 +305,7 @@ Second commit before a tagged SOF              Replaces the pending bank
 Commit while a tagged beat is in flight        Waits until the beat has passed the last parameter unit
 Shadow write during a commit                   Refused (REFUSED), the shadow keeps its value
 Burst that overruns the table queue            Words that find the queue full are dropped (OVERRUN)
-Burst during gapless video                     Tokens wait for free slots, and words may be dropped (OVERRUN)
+Burst during gapless video                     Each token takes the input for 3 cycles; no word is dropped unless the output stalls (revision 1: tokens wait for a gap, and words are dropped)
 Memory test start during traffic               Refused (BIST_REFUSED)
 Burst or RUN during a memory test              Words refused (TABLE_REFUSED); RUN is treated as 0 until the test ends
 Ring frame cut by a ring reset                 No register written, whole burst words kept, no status byte; the master repeats
