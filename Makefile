@@ -117,10 +117,10 @@ check-placed: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_1_global_place.odb
 	signoff run signoff/romblon.toml -j $(SIGNOFF_THREADS) --early $(RESULTS)/3_1_global_place.odb --out build/signoff-early
 
-# The bench runs beside the flow, which needs most of the time. Both run
-# to their end, whichever fails.
+# The benches of both revisions run beside the flow, which needs most of
+# the time. Each runs to its end, whichever fails.
 ci:
-	$(MAKE) -k -j 2 bench ci-flow
+	$(MAKE) -k -j 3 bench eco1-bench ci-flow
 
 ci-flow: global-place
 	$(MAKE) early check-floorplan
