@@ -1,5 +1,5 @@
 diff --git a/tb/romblon_tb.sv b/tb/romblon_tb.sv
-index 34fd027..4aef6a9 100644
+index 34fd027..c9075b9 100644
 --- a/tb/romblon_tb.sv
 +++ b/tb/romblon_tb.sv
 @@ -16,6 +16,12 @@ module romblon_tb;
@@ -117,7 +117,32 @@ index 34fd027..4aef6a9 100644
        if (beat.sof) begin
          frame_sof_ps[beat.frame % RECORDS] = sent.time_ps;
          frame_sof_edge[beat.frame % RECORDS] = sent.edge_index;
-@@ -978,6 +1037,7 @@ module romblon_tb;
+@@ -649,24 +708,6 @@ module romblon_tb;
+       end
+     endtask
+ 
+-    // Beats of input.hex, with their own flags, that read none of count decode entries from first on.
+-    task automatic queue_beats_avoiding(input int first, input int count);
+-      beat_t beat;
+-      bit reads_entry;
+-      for (int i = 0; i < BEATS; i++) begin
+-        if (input_beats[i][73] || i == 0) next_frame++;
+-        reads_entry = 0;
+-        for (int k = 0; k < count; k++) reads_entry |= beat_uses_decode_entry(i, (first + k) % 256);
+-        if (reads_entry) continue;
+-        beat.frame = 16'(next_frame);
+-        beat.index = 10'(i);
+-        beat.swap = 0;
+-        beat.sof = input_beats[i][73];
+-        beat.eol = input_beats[i][72];
+-        drive_queue.push_back(beat);
+-      end
+-    endtask
+-
+     task automatic wait_drained(input int limit, input string what);
+       int waited;
+       waited = 0;
+@@ -978,6 +1019,7 @@ module romblon_tb;
          prepare_words(curve, firsts[count], table_size(curve), kind);
          build_burst(8'h00, curve, firsts[count]);
          ring_send(ids[count]);
@@ -125,7 +150,7 @@ index 34fd027..4aef6a9 100644
          curves[count] = curve;
          count++;
        end
-@@ -986,7 +1046,7 @@ module romblon_tb;
+@@ -986,7 +1028,7 @@ module romblon_tb;
          check_echo(ids[k], frame_length[ids[k] % RECORDS], 99, 99);
          check_close($sformatf("burst of curve %0d from entry %0d", curves[k], firsts[k]),
                      reply_bytes[frame_length[ids[k] % RECORDS] - 1], CLOSE_ACK, 8'h00);
@@ -134,7 +159,7 @@ index 34fd027..4aef6a9 100644
        end
        if (count > 0) note($sformatf("loaded %0d curves of %s", count, primary_case));
      endtask
-@@ -995,12 +1055,170 @@ module romblon_tb;
+@@ -995,12 +1037,170 @@ module romblon_tb;
        int id;
        build_burst(8'h00, curve, first);
        ring_send(id);
@@ -305,7 +330,7 @@ index 34fd027..4aef6a9 100644
      // RESET CONTROL
      task automatic core_reset(input int cycles);
        @(negedge core_clk);
-@@ -1096,8 +1314,8 @@ module romblon_tb;
+@@ -1096,8 +1296,8 @@ module romblon_tb;
        logic [31:0] value;
        initial_resets();
        register_read(REGISTER_ID, value);
@@ -316,10 +341,98 @@ index 34fd027..4aef6a9 100644
        register_expect(REGISTER_STATUS, STATUS_LOST, ~STATUS_BIST_DONE, "STATUS after reset");
        register_expect(REGISTER_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after reset");
        clear_flags(STICKY_FLAGS);
-@@ -1536,6 +1754,164 @@ module romblon_tb;
-       end
-     endtask
+@@ -1327,8 +1527,6 @@ module romblon_tb;
+       int first;
+       int entry;
+       bit rewriting;
+-      bit used;
+-      bit missed;
+       bring_up();
+       read_case("hlg_to_pq");
  
+@@ -1368,49 +1566,12 @@ module romblon_tb;
+       ready_mode = READY_HIGH;
+       wait_drained(4000, "stream across a stalled burst");
+ 
+-      // burst during gapless video: tokens wait, the last two words are dropped
+-      first = 60 + random_below(120);
+-      check_mode = CHECK_PRIMARY;
+-      latency_check = 1;
+-      statistics_reset();
+-      queue_case_stream();
+-      wait_inputs(1);
+-      prepare_words(CURVE_DECODE, first, 6, WORDS_CORRUPT);
+-      burst(CURVE_DECODE, first, CLOSE_ACK | CLOSE_OVERRUN, 8'h00);
+-      wait_drained(4000, "gapless video during a burst");
+-      latency_check = 0;
+-      if (stat_last_output_edge - stat_first_output_edge + 1 != stat_outputs)
+-        fail("a table token took a slot while beats were waiting");
+-      clear_flags(STATUS_OVERRUN);
+-      table_loaded_valid[CURVE_DECODE] = 0;
++      // table loads at the fastest slot rate during gapless video
++      burst_load();
+ 
+-      // the first four words were written after the video, the last two never
++      // rewritten while the stream has gaps, with one log2 entry written twice on the way
++      first = 60 + random_below(120);
+       check_mode = CHECK_RECORD;
+-      foreach (mismatch_seen[i]) mismatch_seen[i] = 0;
+-      queue_case_stream();
+-      wait_drained(4000, "stream after the corrupt burst");
+-      for (int k = 0; k < 6; k++) begin
+-        used = 0;
+-        missed = 0;
+-        for (int i = 0; i < BEATS; i++) begin
+-          if (!beat_uses_decode_entry(i, first + k)) continue;
+-          used = 1;
+-          if (mismatch_seen[i]) missed = 1;
+-        end
+-        if (!used) fail($sformatf("decode entry %0d is used by no beat of %s", first + k, primary_case));
+-        if (k < 4 && !missed) fail($sformatf("queued decode word %0d was never written after the video", first + k));
+-      end
+-      for (int i = 0; i < BEATS; i++) begin
+-        used = 0;
+-        for (int k = 0; k < 4; k++) used |= beat_uses_decode_entry(i, first + k);
+-        if (!used && mismatch_seen[i]) begin
+-          fail($sformatf("beat %0d changed although it uses no written entry (dropped words %0d and %0d were written?)",
+-                         i, first + 4, first + 5));
+-          break;
+-        end
+-      end
+-
+-      // restore while the stream has gaps, with one log2 entry written twice on the way
+       prepare_words(CURVE_DECODE, (first + 6) % 256, 26, WORDS_CORRUPT);
+       burst(CURVE_DECODE, (first + 6) % 256, CLOSE_ACK, 8'h00);
+       set_pattern(VALID_RANDOM, 60, READY_RANDOM, 70);
+@@ -1433,7 +1594,7 @@ module romblon_tb;
+       wait_drained(8000, "stream while tables were rewritten");
+       mark_loaded(CURVE_DECODE);
+ 
+-      // every log2 entry written twice, corrupt and then right, while tokens wait for gaps and stalls
++      // every log2 entry written twice, corrupt and then right, while the stream has gaps and stalls
+       rewriting = 1;
+       fork
+         begin
+@@ -1449,7 +1610,8 @@ module romblon_tb;
+       join
+       wait_drained(8000, "stream while log2 was written twice");
+ 
+-      // words arrive every 40 core cycles and tokens leave at a gap every 43 or 41, so the two meet in one cycle
++      // words arrive every 40 core cycles and the input idles once in 43 or 41, so the idle cycle passes every
++      // offset from the arrival of a word
+       prepare_words(CURVE_LOG2, 0, 64, WORDS_CORRUPT);
+       burst(CURVE_LOG2, 0, CLOSE_ACK, 8'h00);
+       set_pattern(VALID_PERIODIC, 0, READY_HIGH, 100);
+@@ -1477,63 +1639,166 @@ module romblon_tb;
+       wait_drained(4000, "stream after the tables were restored");
+       latency_check = 0;
+ 
+-      // Four words queued behind gapless video and written once it stops. The first placement is where the
+-      // segment scale falls below 8, so the second word differs from the later ones in its scale field.
++      // stalls in the middle of a burst during gapless video
++      burst_stalls();
++    endtask
++
 +    // BURSTS
 +    // All four curves at the fastest slot rate during gapless video. Decode words of another image go first, so
 +    // that every decode word of the load changes what the beats behind its token read.
@@ -391,38 +504,62 @@ index 34fd027..4aef6a9 100644
 +      statistics_reset();
 +      watch_reset();
 +      video_start();
-+      for (int round = 0; round < 2; round++) begin
-+        if (round == 0) begin
+       for (int round = 0; round < 2; round++) begin
+-        first = -1;
+         if (round == 0) begin
 +          first = random_below(256);
 +        end else begin
 +          first = -1;
-+          for (int k = 0; k + 3 < 256 && first < 0; k++)
+           for (int k = 0; k + 3 < 256 && first < 0; k++)
+-            if (table_image[CURVE_DECODE][k + 1][33:29] >= 8 && table_image[CURVE_DECODE][k + 3][33:29] < 8) first = k;
 +            if (table_image[CURVE_DECODE][k + 1][33:29] >= 8 && table_image[CURVE_DECODE][k + 3][33:29] < 8)
 +              first = (k + 256 - STALL_AFTER - 1) % 256;
-+          if (first < 0) begin
-+            fail("no decode segment scale falls below 8");
-+            first = 0;
-+          end
-+        end
+           if (first < 0) begin
+             fail("no decode segment scale falls below 8");
+             first = 0;
+           end
+-        end else begin
+-          first = 40 + random_below(180);
+         end
+-        for (int k = 0; k < 4; k++) begin
 +        for (int k = 0; k < STALL_BURST; k++) begin
-+          used = 0;
+           used = 0;
+-          for (int i = 0; i < BEATS; i++) used |= beat_uses_decode_entry(i, first + k);
+-          if (!used) fail($sformatf("decode entry %0d is used by no beat of %s", first + k, primary_case));
 +          for (int i = 0; i < BEATS && !used; i++) used = beat_uses_decode_entry(i, (first + k) % 256);
 +          if (!used) fail($sformatf("decode entry %0d is used by no beat of %s", (first + k) % 256, primary_case));
-+        end
+         end
+-        prepare_words(CURVE_DECODE, first, 4, WORDS_CORRUPT);
 +
 +        // the burst's entries hold other words first
 +        watch_start();
 +        prepare_words(CURVE_DECODE, first, STALL_BURST, WORDS_CORRUPT);
-+        burst(CURVE_DECODE, first, CLOSE_ACK, 8'h00);
+         burst(CURVE_DECODE, first, CLOSE_ACK, 8'h00);
 +        wait_tokens(200, "words before a stalled burst");
-+
+ 
+-        // video that reads none of the four entries, with the image words queued behind it
+-        check_mode = CHECK_PRIMARY;
+-        latency_check = 1;
+-        statistics_reset();
+-        @(posedge core_clk);
+-        queue_beats_avoiding(first, 4);
+-        wait_inputs(1);
+-        rewriting = 1;
 +        // pix_out_ready low from about 20 cycles after word STALL_AFTER took its slot, half way to the next word
 +        serial = tokens_seen + STALL_AFTER + 1;
 +        stalled = 0;
 +        prepare_words(CURVE_DECODE, first, STALL_BURST, WORDS_IMAGE);
-+        fork
+         fork
 +          burst(CURVE_DECODE, first, CLOSE_ACK, CLOSE_OVERRUN);
-+          begin
+           begin
+-            prepare_words(CURVE_DECODE, first, 4, WORDS_IMAGE);
+-            burst(CURVE_DECODE, first, CLOSE_ACK, 8'h00);
+-            if (drive_queue.size() == 0) fail("the video ran dry before the queued burst had closed");
+-            rewriting = 0;
+-          end
+-          while (rewriting) begin
+-            if (drive_queue.size() < 64) queue_beats_avoiding(first, 4);
+-            core_wait(50);
 +            waited = 0;
 +            while (tokens_seen < serial && waited < 1000) begin
 +              @(posedge core_clk);
@@ -437,8 +574,22 @@ index 34fd027..4aef6a9 100644
 +              ready_mode = READY_HIGH;
 +              stalled = 1;
 +            end
-+          end
-+        join
+           end
+         join
+-        wait_drained(4000, "gapless video while four words were queued");
+-        latency_check = 0;
+-        if (stat_last_output_edge - stat_first_output_edge + 1 != stat_outputs)
+-          fail("the video behind the queued burst had a gap, so the words may not have waited");
+-        register_expect(REGISTER_STATUS, 32'h0, STATUS_OVERRUN, "OVERRUN after four queued words");
+-        note($sformatf("decode words %0d to %0d queued behind %0d beats of gapless video", first, first + 3,
+-                       stat_outputs));
+-
+-        // every beat, those that read the four entries included, against expected.hex
+-        statistics_reset();
+-        queue_case_stream();
+-        wait_drained(4000, "stream after the queued words were written");
+-        if (stat_outputs != BEATS)
+-          fail($sformatf("stream after the queued words: %0d beats out of %0d", stat_outputs, BEATS));
 +        if (!stalled) begin
 +          fail($sformatf("word %0d of the burst before the %0d-cycle stall took no input slot", STALL_AFTER, lengths[round]));
 +          break;
@@ -465,7 +616,7 @@ index 34fd027..4aef6a9 100644
 +        burst(CURVE_DECODE, first, CLOSE_ACK, 8'h00);
 +        wait_tokens(200, "repeated burst");
 +        wait_inputs(BEATS + 64);
-+      end
+       end
 +      video_stop("video across the stalled bursts");
 +      token_watch = 0;
 +      note($sformatf("%0d beats left the input before the token of a decode word that they read", stale_beats));
@@ -476,12 +627,10 @@ index 34fd027..4aef6a9 100644
 +      start_case("hlg_to_pq", 1);
 +      burst_load();
 +      burst_stalls();
-+    endtask
-+
+     endtask
+ 
      // RESETS
-     task automatic restart_stream_after_core_reset();
-       @(posedge core_clk);
-@@ -2599,6 +2975,8 @@ module romblon_tb;
+@@ -2599,6 +2864,8 @@ module romblon_tb;
        if (core_cycle == core_reset_assert + 3) bench.scoreboard_flush();
        if (input_closed && pix_in_ready !== 1'b0) bench.fail("pix_in_ready high while RUN is 0 or the memory test owns the macros");
  
@@ -490,7 +639,7 @@ index 34fd027..4aef6a9 100644
        // input
        offer = 0;
        if (drive_queue.size() > 0 && !driver_paused)
-@@ -2633,6 +3011,8 @@ module romblon_tb;
+@@ -2633,6 +2900,8 @@ module romblon_tb;
                           {pix_out_sof, pix_out_eol, pix_out_data}));
        end
        ready = bench.decide_ready();
@@ -499,7 +648,7 @@ index 34fd027..4aef6a9 100644
        pix_out_ready = ready;
        if (pix_out_valid === 1'b1 && ready && !bench.in_core_reset(core_cycle)) bench.take_output();
        held = (pix_out_valid === 1'b1) && !ready;
-@@ -2682,6 +3062,7 @@ module romblon_tb;
+@@ -2682,6 +2951,7 @@ module romblon_tb;
      foreach (frame_sof_ps[i]) frame_sof_ps[i] = -1;
      foreach (frame_sof_edge[i]) frame_sof_edge[i] = -1;
      foreach (table_loaded_valid[i]) table_loaded_valid[i] = 0;
@@ -507,7 +656,7 @@ index 34fd027..4aef6a9 100644
      bench.note($sformatf("test %s, seed %0d, core period %0.3f ns, ring period %0.3f ns, ring phase %0.3f ns",
                     test_name, seed, core_period, ring_period, ring_phase));
      fork
-@@ -2697,6 +3078,7 @@ module romblon_tb;
+@@ -2697,6 +2967,7 @@ module romblon_tb;
        "backpressure": bench.test_backpressure();
        "commits": bench.test_commits();
        "tables": bench.test_tables();
