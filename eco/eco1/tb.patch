@@ -1,5 +1,5 @@
 diff --git a/tb/romblon_tb.sv b/tb/romblon_tb.sv
-index 34fd027..c9075b9 100644
+index 34fd027..38af343 100644
 --- a/tb/romblon_tb.sv
 +++ b/tb/romblon_tb.sv
 @@ -16,6 +16,12 @@ module romblon_tb;
@@ -159,7 +159,7 @@ index 34fd027..c9075b9 100644
        end
        if (count > 0) note($sformatf("loaded %0d curves of %s", count, primary_case));
      endtask
-@@ -995,12 +1037,170 @@ module romblon_tb;
+@@ -995,12 +1037,197 @@ module romblon_tb;
        int id;
        build_burst(8'h00, curve, first);
        ring_send(id);
@@ -248,6 +248,17 @@ index 34fd027..c9075b9 100644
 +        fail($sformatf("pix_in_ready low for more than %0d cycles for one table word", TOKEN_GAP));
 +    endfunction
 +
++    task automatic wait_tokens_seen(input int count, input int limit, input string what);
++      int waited;
++      waited = 0;
++      while (tokens_seen < count && waited < limit) begin
++        @(posedge core_clk);
++        waited++;
++      end
++      if (tokens_seen < count)
++        fail($sformatf("%s: %0d table words took no input slot within %0d cycles", what, count - tokens_seen, limit));
++    endtask
++
 +    task automatic wait_tokens(input int limit, input string what);
 +      int waited;
 +      waited = 0;
@@ -327,10 +338,26 @@ index 34fd027..c9075b9 100644
 +      wait_drained(4000, what);
 +    endtask
 +
++    // returns between the negedge after the edge and the next posedge
++    task automatic wait_edge(input longint edge_index);
++      do begin
++        @(negedge core_clk);
++        #(core_period / 4.0);
++      end while (core_cycle < edge_index);
++    endtask
++
++    // pix_out_ready sampled low from edge low_edge up to the edge before high_edge
++    task automatic output_stall(input longint low_edge, input longint high_edge);
++      wait_edge(low_edge - 2);
++      ready_mode = READY_LOW;
++      wait_edge(high_edge - 2);
++      ready_mode = READY_HIGH;
++    endtask
++
      // RESET CONTROL
      task automatic core_reset(input int cycles);
        @(negedge core_clk);
-@@ -1096,8 +1296,8 @@ module romblon_tb;
+@@ -1096,8 +1323,8 @@ module romblon_tb;
        logic [31:0] value;
        initial_resets();
        register_read(REGISTER_ID, value);
@@ -341,7 +368,7 @@ index 34fd027..c9075b9 100644
        register_expect(REGISTER_STATUS, STATUS_LOST, ~STATUS_BIST_DONE, "STATUS after reset");
        register_expect(REGISTER_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after reset");
        clear_flags(STICKY_FLAGS);
-@@ -1327,8 +1527,6 @@ module romblon_tb;
+@@ -1327,8 +1554,6 @@ module romblon_tb;
        int first;
        int entry;
        bit rewriting;
@@ -350,7 +377,7 @@ index 34fd027..c9075b9 100644
        bring_up();
        read_case("hlg_to_pq");
  
-@@ -1368,49 +1566,12 @@ module romblon_tb;
+@@ -1368,49 +1593,12 @@ module romblon_tb;
        ready_mode = READY_HIGH;
        wait_drained(4000, "stream across a stalled burst");
  
@@ -404,7 +431,7 @@ index 34fd027..c9075b9 100644
        prepare_words(CURVE_DECODE, (first + 6) % 256, 26, WORDS_CORRUPT);
        burst(CURVE_DECODE, (first + 6) % 256, CLOSE_ACK, 8'h00);
        set_pattern(VALID_RANDOM, 60, READY_RANDOM, 70);
-@@ -1433,7 +1594,7 @@ module romblon_tb;
+@@ -1433,7 +1621,7 @@ module romblon_tb;
        wait_drained(8000, "stream while tables were rewritten");
        mark_loaded(CURVE_DECODE);
  
@@ -413,7 +440,7 @@ index 34fd027..c9075b9 100644
        rewriting = 1;
        fork
          begin
-@@ -1449,7 +1610,8 @@ module romblon_tb;
+@@ -1449,7 +1637,8 @@ module romblon_tb;
        join
        wait_drained(8000, "stream while log2 was written twice");
  
@@ -423,7 +450,15 @@ index 34fd027..c9075b9 100644
        prepare_words(CURVE_LOG2, 0, 64, WORDS_CORRUPT);
        burst(CURVE_LOG2, 0, CLOSE_ACK, 8'h00);
        set_pattern(VALID_PERIODIC, 0, READY_HIGH, 100);
-@@ -1477,63 +1639,166 @@ module romblon_tb;
+@@ -1469,6 +1658,7 @@ module romblon_tb;
+         join
+         wait_drained(8000, "stream while log2 tokens met arriving words");
+       end
++      stalls_against_words(random_below(256));
+       set_pattern(VALID_ALWAYS, 100, READY_HIGH, 100);
+       check_mode = CHECK_PRIMARY;
+       latency_check = 1;
+@@ -1477,63 +1667,187 @@ module romblon_tb;
        wait_drained(4000, "stream after the tables were restored");
        latency_check = 0;
  
@@ -493,7 +528,6 @@ index 34fd027..c9075b9 100644
 +      int first;
 +      int dropped;
 +      int serial;
-+      int waited;
 +      bit stalled;
 +      bit used;
 +      string fates;
@@ -560,11 +594,7 @@ index 34fd027..c9075b9 100644
 -          while (rewriting) begin
 -            if (drive_queue.size() < 64) queue_beats_avoiding(first, 4);
 -            core_wait(50);
-+            waited = 0;
-+            while (tokens_seen < serial && waited < 1000) begin
-+              @(posedge core_clk);
-+              waited++;
-+            end
++            wait_tokens_seen(serial, 1000, $sformatf("burst before the %0d-cycle stall", lengths[round]));
 +            if (tokens_seen >= serial) begin
 +              core_wait(20);
 +              token_watch = 0;
@@ -583,17 +613,7 @@ index 34fd027..c9075b9 100644
 -        register_expect(REGISTER_STATUS, 32'h0, STATUS_OVERRUN, "OVERRUN after four queued words");
 -        note($sformatf("decode words %0d to %0d queued behind %0d beats of gapless video", first, first + 3,
 -                       stat_outputs));
--
--        // every beat, those that read the four entries included, against expected.hex
--        statistics_reset();
--        queue_case_stream();
--        wait_drained(4000, "stream after the queued words were written");
--        if (stat_outputs != BEATS)
--          fail($sformatf("stream after the queued words: %0d beats out of %0d", stat_outputs, BEATS));
-+        if (!stalled) begin
-+          fail($sformatf("word %0d of the burst before the %0d-cycle stall took no input slot", STALL_AFTER, lengths[round]));
-+          break;
-+        end
++        if (!stalled) break;
 +        core_wait(20);
 +        dropped = settle_stalled(output_low_edge, output_high_edge, fates);
 +        note($sformatf("%0d-cycle stall: words %0d to %0d arrive at cycles%s from its start", output_high_edge - output_low_edge,
@@ -616,10 +636,45 @@ index 34fd027..c9075b9 100644
 +        burst(CURVE_DECODE, first, CLOSE_ACK, 8'h00);
 +        wait_tokens(200, "repeated burst");
 +        wait_inputs(BEATS + 64);
-       end
++      end
 +      video_stop("video across the stalled bursts");
 +      token_watch = 0;
 +      note($sformatf("%0d beats left the input before the token of a decode word that they read", stale_beats));
++    endtask
+ 
+-        // every beat, those that read the four entries included, against expected.hex
+-        statistics_reset();
+-        queue_case_stream();
+-        wait_drained(4000, "stream after the queued words were written");
+-        if (stat_outputs != BEATS)
+-          fail($sformatf("stream after the queued words: %0d beats out of %0d", stat_outputs, BEATS));
++    // Tokens that meet arriving words. The entries first get other words, four of them queued behind a stall,
++    // so that every queue slot is left holding an old word. The image words then come while stalls trap the
++    // token of every second word and end one cycle earlier each time, so that the trapped token enters in the
++    // cycle in which the next word arrives. No old word may be written again.
++    task automatic stalls_against_words(input int first);
++      int id;
++      longint stored [32];
++      set_pattern(VALID_ALWAYS, 100, READY_HIGH, 100);
++      video_start();
++      for (int pass = 0; pass < 2; pass++) begin
++        watch_reset();
++        watch_start();
++        prepare_words(CURVE_DECODE, first, 32, (pass == 0) ? WORDS_CORRUPT : WORDS_IMAGE);
++        build_burst(8'h00, CURVE_DECODE, first);
++        ring_send(id);
++        expect_tokens(id, CURVE_DECODE, first);
++        wait_tokens_seen(1, 1000, "burst against stalls");
++        token_watch = 0;
++        for (int k = 0; k < 32; k++) stored[k] = edges_by(word_arrival_ps(id, k)) + token_delay_max - 1;
++        if (pass == 0) output_stall(stored[0] + 20, stored[4] + 20);
++        else for (int j = 0; 2 * j + 2 < 32; j++) output_stall(stored[2 * j] + 20, stored[2 * j + 2] - j);
++        ring_reply(id, frame_bytes.size());
++        check_echo(id, frame_bytes.size(), 99, 99);
++        check_close("decode burst against stalls", reply_bytes[frame_bytes.size() - 1], CLOSE_ACK, 8'h00);
++        token_queue.delete();
+       end
++      video_stop("stream while trapped tokens met arriving words");
 +    endtask
 +
 +    task automatic test_burst();
@@ -630,7 +685,7 @@ index 34fd027..c9075b9 100644
      endtask
  
      // RESETS
-@@ -2599,6 +2864,8 @@ module romblon_tb;
+@@ -2599,6 +2913,8 @@ module romblon_tb;
        if (core_cycle == core_reset_assert + 3) bench.scoreboard_flush();
        if (input_closed && pix_in_ready !== 1'b0) bench.fail("pix_in_ready high while RUN is 0 or the memory test owns the macros");
  
@@ -639,7 +694,7 @@ index 34fd027..c9075b9 100644
        // input
        offer = 0;
        if (drive_queue.size() > 0 && !driver_paused)
-@@ -2633,6 +2900,8 @@ module romblon_tb;
+@@ -2633,6 +2949,8 @@ module romblon_tb;
                           {pix_out_sof, pix_out_eol, pix_out_data}));
        end
        ready = bench.decide_ready();
@@ -648,7 +703,7 @@ index 34fd027..c9075b9 100644
        pix_out_ready = ready;
        if (pix_out_valid === 1'b1 && ready && !bench.in_core_reset(core_cycle)) bench.take_output();
        held = (pix_out_valid === 1'b1) && !ready;
-@@ -2682,6 +2951,7 @@ module romblon_tb;
+@@ -2682,6 +3000,7 @@ module romblon_tb;
      foreach (frame_sof_ps[i]) frame_sof_ps[i] = -1;
      foreach (frame_sof_edge[i]) frame_sof_edge[i] = -1;
      foreach (table_loaded_valid[i]) table_loaded_valid[i] = 0;
@@ -656,7 +711,7 @@ index 34fd027..c9075b9 100644
      bench.note($sformatf("test %s, seed %0d, core period %0.3f ns, ring period %0.3f ns, ring phase %0.3f ns",
                     test_name, seed, core_period, ring_period, ring_phase));
      fork
-@@ -2697,6 +2967,7 @@ module romblon_tb;
+@@ -2697,6 +3016,7 @@ module romblon_tb;
        "backpressure": bench.test_backpressure();
        "commits": bench.test_commits();
        "tables": bench.test_tables();
