@@ -1,5 +1,5 @@
 diff --git a/tb/romblon_tb.sv b/tb/romblon_tb.sv
-index 34fd027..38af343 100644
+index 34fd027..b140049 100644
 --- a/tb/romblon_tb.sv
 +++ b/tb/romblon_tb.sv
 @@ -16,6 +16,12 @@ module romblon_tb;
@@ -53,7 +53,7 @@ index 34fd027..38af343 100644
 +  } token_t;
 +
 +  token_t token_queue[$];               // words whose token has not been seen to enter
-+  bit     token_watch = 0;              // gapless video and pix_out_ready high, so every fall of pix_in_ready is a token
++  bit     token_watch = 0;              // every fall of pix_in_ready is a token
 +  bit     video_on = 0;
 +  bit     gap_open = 0;
 +  int     gap_cycles = 0;
@@ -100,7 +100,7 @@ index 34fd027..38af343 100644
 +            fail($sformatf("beat %0d of %s: data %h, expected %h (its decode entries hold their image words)",
 +                           sent.beat.index, primary_case, pix_out_data, primary));
 +          if (sent.entries == ENTRIES_STALE && pix_out_data === primary)
-+            fail($sformatf("beat %0d of %s matches expected.hex, although it left the input before the token of a decode word it reads",
++            fail($sformatf("beat %0d of %s matches expected.hex, yet it left the input before a decode word it reads",
 +                           sent.beat.index, primary_case));
 +          if (sent.entries == ENTRIES_STALE) stale_beats++;
 +        end
@@ -458,7 +458,7 @@ index 34fd027..38af343 100644
        set_pattern(VALID_ALWAYS, 100, READY_HIGH, 100);
        check_mode = CHECK_PRIMARY;
        latency_check = 1;
-@@ -1477,63 +1667,187 @@ module romblon_tb;
+@@ -1477,63 +1667,190 @@ module romblon_tb;
        wait_drained(4000, "stream after the tables were restored");
        latency_check = 0;
  
@@ -514,8 +514,10 @@ index 34fd027..38af343 100644
 +      note($sformatf("%0d words in %0d cycles (%0d word periods of %0d cycles), %0d beats taken in them", load_words,
 +                     window_last - window_first, (window_last - window_first) / word_cycles, word_cycles, taken));
 +      $display("FIGURE burst_pixels_per_kcycle %0d", 2000 * taken / (window_last - window_first));
-+      note($sformatf("%0d tokens took an input slot, pix_in_ready low for %0d cycles in all and at most %0d at a time, %0d to %0d cycles after the last byte of the word",
-+                     tokens_seen, gap_total, gap_longest, token_delay_min, token_delay_max));
++      note($sformatf("%0d tokens took an input slot, with pix_in_ready low for %0d cycles in all and %0d at most",
++                     tokens_seen, gap_total, gap_longest));
++      note($sformatf("pix_in_ready fell %0d to %0d cycles after the last byte of a word",
++                     token_delay_min, token_delay_max));
 +      note($sformatf("%0d beats left the input before the token of a decode word that they read", stale_beats));
 +      if (stale_beats == 0) fail("no beat read a decode entry before its word, so the token places went unchecked");
 +    endtask
@@ -616,12 +618,13 @@ index 34fd027..38af343 100644
 +        if (!stalled) break;
 +        core_wait(20);
 +        dropped = settle_stalled(output_low_edge, output_high_edge, fates);
-+        note($sformatf("%0d-cycle stall: words %0d to %0d arrive at cycles%s from its start", output_high_edge - output_low_edge,
-+                       STALL_AFTER + 1, STALL_BURST - 1, fates.substr(0, fates.len() - 2)));
++        note($sformatf("%0d-cycle stall: words %0d to %0d arrive at cycles%s from its start",
++                       output_high_edge - output_low_edge, STALL_AFTER + 1, STALL_BURST - 1,
++                       fates.substr(0, fates.len() - 2)));
 +        if ((round == 0) != (dropped == 0))
 +          fail($sformatf("%0d words dropped by a %0d-cycle stall", dropped, lengths[round]));
-+        check_close($sformatf("decode burst with a %0d-cycle stall", lengths[round]), reply_bytes[frame_bytes.size() - 1],
-+                    (dropped > 0) ? CLOSE_ACK | CLOSE_OVERRUN : CLOSE_ACK, 8'h00);
++        check_close($sformatf("decode burst with a %0d-cycle stall", lengths[round]),
++                    reply_bytes[frame_bytes.size() - 1], (dropped > 0) ? CLOSE_ACK | CLOSE_OVERRUN : CLOSE_ACK, 8'h00);
 +        register_expect(REGISTER_STATUS, (dropped > 0) ? STATUS_OVERRUN : 32'h0, STATUS_OVERRUN,
 +                        $sformatf("OVERRUN after a %0d-cycle stall", lengths[round]));
 +
@@ -685,7 +688,7 @@ index 34fd027..38af343 100644
      endtask
  
      // RESETS
-@@ -2599,6 +2913,8 @@ module romblon_tb;
+@@ -2599,6 +2916,8 @@ module romblon_tb;
        if (core_cycle == core_reset_assert + 3) bench.scoreboard_flush();
        if (input_closed && pix_in_ready !== 1'b0) bench.fail("pix_in_ready high while RUN is 0 or the memory test owns the macros");
  
@@ -694,7 +697,7 @@ index 34fd027..38af343 100644
        // input
        offer = 0;
        if (drive_queue.size() > 0 && !driver_paused)
-@@ -2633,6 +2949,8 @@ module romblon_tb;
+@@ -2633,6 +2952,8 @@ module romblon_tb;
                           {pix_out_sof, pix_out_eol, pix_out_data}));
        end
        ready = bench.decide_ready();
@@ -703,7 +706,7 @@ index 34fd027..38af343 100644
        pix_out_ready = ready;
        if (pix_out_valid === 1'b1 && ready && !bench.in_core_reset(core_cycle)) bench.take_output();
        held = (pix_out_valid === 1'b1) && !ready;
-@@ -2682,6 +3000,7 @@ module romblon_tb;
+@@ -2682,6 +3003,7 @@ module romblon_tb;
      foreach (frame_sof_ps[i]) frame_sof_ps[i] = -1;
      foreach (frame_sof_edge[i]) frame_sof_edge[i] = -1;
      foreach (table_loaded_valid[i]) table_loaded_valid[i] = 0;
@@ -711,7 +714,7 @@ index 34fd027..38af343 100644
      bench.note($sformatf("test %s, seed %0d, core period %0.3f ns, ring period %0.3f ns, ring phase %0.3f ns",
                     test_name, seed, core_period, ring_period, ring_phase));
      fork
-@@ -2697,6 +3016,7 @@ module romblon_tb;
+@@ -2697,6 +3019,7 @@ module romblon_tb;
        "backpressure": bench.test_backpressure();
        "commits": bench.test_commits();
        "tables": bench.test_tables();
