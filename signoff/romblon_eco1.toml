@@ -2,10 +2,22 @@ include = "signoff/romblon.limits.toml"
 name = "romblon_eco1"
 design = "design_eco1.json"
 
-# March C- on all 16 macros, start to done, in core cycles
+# March C- on all 16 macros, start to done, in core cycles, the same
+# 2,620 cycles as revision 1 (record route-16)
 [[goal]]
 figure = "bench_mbist_cycles"
-max = 4000
+min = 2620
+max = 2620
+
+# No word lost while all four curves load during gapless video
+[[goal]]
+figure = "bench_burst_words_lost"
+max = 0
+
+# Input rate during the fastest burst: 37 beats in every 40 cycles
+[[goal]]
+figure = "bench_burst_pixels_per_kcycle"
+min = 1850
 
 # A check on an earlier database: -D layout=3_place
 [vars]
@@ -15,6 +27,27 @@ layout = "6_final"
 synth = "build/flow/results/asap7/romblon/eco1/1_2_yosys.v"
 odb = "build/flow/results/asap7/romblon/eco1/$layout.odb"
 gds = "build/flow/results/asap7/romblon/eco1/6_final.gds"
+
+# METAL-ONLY CHANGE
+# Revision 2 starts from revision 1's routed database. Only the nets that
+# the change reconnects were routed again, each with every other net held.
+[frozen]
+start = "build/flow/results/asap7/romblon/base/6_final.odb"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = [
+  # new nets, driven by the spare cells that the change uses
+  "eco1_token_request_n", "eco1_ready_next_n", "eco1_ready_next",
+  "eco1_read_bit8_next_n", "eco1_read_bit8_next", "eco1_read_bit9_next",
+  # old next states of pix_in_ready and read_value[8] and [9], now into a spare instead of the register
+  "u_stream_in._0381_", "u_ring._0513_", "u_ring._0512_",
+  # token request, load strobe and ID decode, each with a spare input added
+  "u_tables.order_next[0]", "u_ring.net1693", "u_ring._0935_",
+  # tie nets of the two clusters, each with the used spares' inputs taken off
+  "spare_middle_0_low_0", "spare_middle_0_low_1",
+  "spare_middle_4_low_0", "spare_middle_4_low_2", "spare_middle_4_low_3",
+]
+reason = "these are the nets whose pins the change moved: six new nets driven by spares, three old next-state nets that now feed a spare instead of their register, three nets that gained a spare input and five tie nets that lost one, so each was routed anew while every other net was held as special wiring"
 
 # MODES
 
@@ -130,3 +163,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the registers after synthesis, and the chains are stitched after placement"
 
+
+# FAULTS
+# Each is caught by the bench or by one of our own checks.
+
+# Revision 2's ready term, taken out of the patched RTL copy
+[[fault]]
+name = "ready_ignores_token"
+build = "python3 tests/faults/ready_ignores_token.py"
+fails = "bench"
