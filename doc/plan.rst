@@ -255,3 +255,44 @@ Verification
 ------------
 
 The bit-exact Python model writes the table images and the test vectors. The self-checking SystemVerilog testbench is written from this plan and the interface note, independently of the RTL, and compares every output beat with the model's vectors. Its runs are short, and one is the sustained workload that prints the throughput and latency figures and gives the activity for power. Sign-off is ``signoff run signoff/romblon.toml`` in all three modes at SS and FF. Our own scripts measure what that command does not: utilization, SLVT share, scan chain lengths and flush, MBIST cycles, latency, and the four-state reset check.
+
+Revision 2, a metal-only change
+-------------------------------
+
+Release 1.2 changes the block by metal alone, on release 1.1's routed database with the base layers frozen, under the ECO rules of the requirements. The change is called ``eco1``, and the layout it gives is revision 2. Revision 1 (releases 1.0 and 1.1) stays buildable and signed off as it is.
+
+Changes
+~~~~~~~
+
+* Table words during active video. ``pix_in_ready`` is held low while a table token waits at the input (``token_request``, a register output of the table loader), so the head empties and the token enters. In revision 1 a token waited for a gap in the input, so a burst sent during gapless video filled the 4 queue slots after about 160 cycles of line and dropped the later words with ``OVERRUN``, and a curve reloaded when the HDR format switched in live video was corrupted unless the ring master paced every burst to blanking.
+* The ID register reads ``0x5248_02MM``, where revision 1 reads ``0x5248_01MM``.
+
+The interface note derives the behaviour: the input gives up 3 cycles a word, so it takes 37 of every 40 cycles during the fastest burst (1,850 pixels per 1,000 cycles, against the 1,190 that 1.19 Gpixel/s needs); every beat keeps its latency of 28 cycles; and a word is dropped only while the output stalls in mid-burst, never for a stop of up to 135 cycles and always for one of 200 or more. Nothing else changes. With no burst the block behaves exactly as revision 1 (2,000 pixels per 1,000 cycles), beats and tokens keep the order in which they reach the head, and a memory test start with a token waiting is still refused, because the queue is not empty.
+
+Implementation
+~~~~~~~~~~~~~~
+
+* ``rtl/``, ``tb/``, the flow scripts and ``signoff/romblon.toml`` stay as at release 1.1, so ``make`` still builds revision 1. ``eco/eco1/rtl.patch`` (the ready term in the input stream unit, the request routed to it by the top, the ID value in the ring node) and ``eco/eco1/tb.patch`` are applied by ``make eco1-sources`` to copies under ``build/eco1``. ``make eco1-synth`` synthesizes the patched RTL as the release was synthesized, and that netlist is the reference of the equivalence check.
+* The bench patch adds the test ``burst``. It loads all four curves (640 words) at the fastest slot rate while the input is gapless and ``pix_out_ready`` is high, and stalls the output for 100 and for 200 cycles in mid-burst, with a model of the queue slots that predicts which word is dropped. It prints the words lost and the input rate during the load. The sign-off command allows twelve bench runs and revision 1 uses all twelve, so revision 2's tables run (``+test=tables +seed=4``) calls the burst cases in place of its two cases that asserted revision 1's behaviour (a burst during gapless video that drops its last words, and four words queued behind gapless video), and ``+test=burst`` runs them alone. The ID check expects ``0x5248_02MM``. Every other test is unchanged.
+* The ECO is a stage of its own on revision 1's ``6_final.odb``. It finds the registers and the spare clusters by query and connects the spare cells named in the table below. No cell is added, removed, moved, resized or flipped, fill, taps and ties included.
+* Only the changed nets are routed. The incremental router also moves neighbouring nets and clock trunks, and a metal-only change cannot add hold buffers while hold at FF has 6.8 ps, so the changed nets are routed in a session in which every other net is held as special wiring, and their wires are spliced into the database.
+* Two levels are signed off: ``romblon`` (revision 1, ``signoff/romblon.toml``) and ``romblon_eco1`` (revision 2, ``signoff/romblon_eco1.toml``). The second includes the same locked limits, takes its synthesized netlist from the patched RTL, and has a ``[frozen]`` table that starts at revision 1's routed database, keeps ports, placement, base layers, clock tree, pins, pin order and outline, and lists every routing and via layer, with the changed nets as its only exceptions. Its own goals are no burst word lost, at least 1,850 pixels per 1,000 cycles during the fastest burst, and the memory test's 2,620 cycles of revision 1.
+* Revision 1's views and spare list stay as they are. Revision 2's views are built from the ECO database into ``build/views_eco1`` and committed as ``views/romblon_eco1*``. Its spare list marks the used spares, and the target check holds a used spare to its new connections and every other spare to the rules of revision 1.
+
+Spare cells of revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ready register sits on the west edge at (10, 54) um, and the request register of the table loader, placed by the placer, at (115, 54) um. The ID bits sit at (117, 69) um in the ring node. The stage takes the ready logic from the cluster nearest the ready register and the rest from the cluster nearest the request and ID registers, which is the same cluster.
+
+================  ===============================  =====================================================  ========================================
+Term              Spare cell                       Inputs                                                 Output
+================  ===============================  =====================================================  ========================================
+Request repeater  ``spare_middle_4_buffer_1``      request register's QN                                  the long net west, about 110 um
+Ready, and        ``spare_middle_0_nand2_2``       old next state, repeater                               ``eco1_ready_next_n``
+Ready, invert     ``spare_middle_0_inverter_0``    NAND2 output                                           ready register's D (``eco1_ready_next``)
+ID bit 8, invert  ``spare_middle_4_inverter_0``    old next state of bit 8                                ``eco1_read_bit8_next_n``
+ID bit 8, clear   ``spare_middle_4_aoi21_1``       load, ID decode, INV output                            bit 8's D, next & ~(load & ID)
+ID bit 9, set     ``spare_middle_4_mux_0`` (AO22)  load, ID decode, old next state of bit 9 on B1 and B2  bit 9's D, next | (load & ID)
+================  ===============================  =====================================================  ========================================
+
+The request register's QN is the inverted request, because the scan flop has only QN. The repeater keeps the request register's own net short: without it that net would carry the whole 110 um, with a QN edge of about 300 ps at SS (placement estimate). The load strobe and the ID decode are found from the top byte of the read value, whose registers only the ID sets: each loads AO21(load, ID decode, hold).
