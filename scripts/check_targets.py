@@ -197,18 +197,30 @@ def check_scan(block):
     check("scan flops", registers and not plain and not unchained, detail)
 
 
+# A list written after a metal-only change has a used column, and for a
+# used spare the pins that it drives. Without the column no spare is used.
 def read_spare_list(path):
     spares = {}
+    usage = None
     with open(path, newline="") as listing:
         rows = csv.reader(line for line in listing if not line.startswith("#"))
         header = next(rows, None)
         if header is None or header[:2] != ["instance", "master"]:
             raise ValueError(f"{path} has no 'instance,master' header")
+        if "used" in header:
+            if "drives" not in header:
+                raise ValueError(f"{path} has a used column but no drives column")
+            usage = {}
+            used_column, drives_column = header.index("used"), header.index("drives")
         for row in rows:
             if len(row) < 2 or row[0] in spares:
                 raise ValueError(f"{path}: bad or repeated row {row}")
             spares[row[0]] = row[1]
-    return spares
+            if usage is not None:
+                if len(row) != len(header) or row[used_column] not in ("yes", "no"):
+                    raise ValueError(f"{path}: bad used or drives field in {row}")
+                usage[row[0]] = (row[used_column] == "yes", sorted(row[drives_column].split()))
+    return spares, usage
 
 
 def tie_driven(net):
@@ -219,16 +231,48 @@ def tie_driven(net):
             and TIE_MASTERS.match(drivers[0].getInst().getMaster().getName()) is not None)
 
 
+# A used spare's inputs are on signal nets with a driver of the design or
+# an input port, and its output drives at least one pin or port, exactly
+# the ones that the list names.
+def used_spare_problems(name, inst, drives):
+    problems = []
+    for iterm in signal_pins(inst, "INPUT"):
+        pin = iterm.getMTerm().getName()
+        net = iterm.getNet()
+        if tie_driven(net):
+            problems.append(f"{name} is used but its input {pin} is on the tie net {net.getName()}")
+        elif net is None or net.getSigType() not in ("SIGNAL", "CLOCK"):
+            problems.append(f"{name} is used but its input {pin} is on no signal net")
+        elif not any(other.getIoType() == "OUTPUT" for other in net.getITerms()) \
+                and not any(port.getIoType() == "INPUT" for port in net.getBTerms()):
+            problems.append(f"{name} is used but its input {pin} is on {net.getName()}, which nothing drives")
+    sinks = []
+    for iterm in signal_pins(inst, "OUTPUT"):
+        net = iterm.getNet()
+        if net is None:
+            problems.append(f"{name} is used but its output {iterm.getMTerm().getName()} is open")
+            continue
+        sinks += [f"{other.getInst().getName()}/{other.getMTerm().getName()}" for other in net.getITerms()
+                  if other.getIoType() == "INPUT"]
+        sinks += [port.getName() for port in net.getBTerms() if port.getIoType() == "OUTPUT"]
+    if not sinks:
+        problems.append(f"{name} is used but its output drives nothing")
+    elif sorted(sinks) != drives:
+        problems.append(f"{name} drives {' '.join(sorted(sinks))}, listed as {' '.join(drives) or 'nothing'}")
+    return problems
+
+
 def check_spares(block, path):
     built = {inst.getName(): inst for inst in block.getInsts() if is_spare(inst)}
     try:
-        listed = read_spare_list(path)
+        listed, usage = read_spare_list(path)
     except (OSError, ValueError) as error:
         check("spares", False, f"the spare list cannot be read: {error}")
         return
     problems = []
     for name in sorted(set(listed) - set(built)):
         problems.append(f"{name} is listed but not in the database")
+    in_use = 0
     for name, inst in sorted(built.items()):
         master = inst.getMaster().getName()
         if name not in listed:
@@ -237,6 +281,12 @@ def check_spares(block, path):
             problems.append(f"{name} is a {master}, listed as {listed[name]}")
         if not SPARE_MASTERS.match(master):
             problems.append(f"{name} is a {master}, which is no spare master")
+        if usage is not None and name in usage and usage[name][0]:
+            if TIE_MASTERS.match(master):
+                problems.append(f"{name} is a tie cell, listed as used")
+            problems += used_spare_problems(name, inst, usage[name][1])
+            in_use += 1
+            continue
         loose = [iterm.getMTerm().getName() for iterm in signal_pins(inst, "INPUT") if not tie_driven(iterm.getNet())]
         if loose:
             problems.append(f"{name} has inputs {', '.join(loose)} off a tie net")
@@ -249,6 +299,10 @@ def check_spares(block, path):
     flops = sum(1 for inst in built.values() if is_register(inst.getMaster()))
     detail = (f"{len(built)} spare_ instances ({flops} flops) equal the {len(listed)} of {os.path.relpath(path, ROOT)}, "
               f"inputs tied, outputs open, gates dont_touch")
+    if usage is not None:
+        detail = (f"{len(built)} spare_ instances ({flops} flops) equal the {len(listed)} of {os.path.relpath(path, ROOT)}; "
+                  f"{in_use} used, each on signal nets and driving the pins listed; "
+                  f"the other {len(built) - in_use} with inputs tied, outputs open, gates dont_touch")
     if problems:
         detail = f"{len(problems)} problems: " + "; ".join(problems[:5])
     check("spares", not problems and bool(built), detail)
