@@ -36,12 +36,13 @@ def cell_library(names):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json", help="design description, whose files are simulated")
     parser.add_argument("--out", default=str(ROOT / "build/xcheck"))
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / arguments.design).read_text())
     sources = [ROOT / name for name in design["files"]]
     rtl = "\n".join(path.read_text() for path in sources)
     cells = sorted(set(re.findall(r"^\s*(\w+_ASAP7_75t_[RLS]+)\s+\w+\s*\(", rtl, re.M)))
