@@ -142,3 +142,5 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/eco1.mk
+include flow/views_eco1.mk
+include flow/checks_eco1.mk
