@@ -25,11 +25,11 @@ eco1-bench: $(ECO1)/sources.done
 # The patched RTL through the same synthesis, into the eco1 results. The
 # netlist is the reference of the equivalence check and is not placed.
 ECO1_RESULTS = build/flow/results/asap7/romblon/eco1
-ORFS_ECO1 = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=eco1,$(ORFS)) \
+ECO1_SYNTH_ORFS = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=eco1,$(ORFS)) \
   VERILOG_FILES='$(addprefix $(CURDIR)/$(ECO1)/rtl/,$(notdir $(wildcard rtl/*.sv)))'
 
 $(ECO1_RESULTS)/1_2_yosys.v: $(ECO1)/sources.done flow/config.mk
-	$(ORFS_ECO1) clean_synth
-	$(ORFS_ECO1) synth
+	$(ECO1_SYNTH_ORFS) clean_synth
+	$(ECO1_SYNTH_ORFS) synth
 
 eco1-synth: $(ECO1_RESULTS)/1_2_yosys.v

@@ -164,6 +164,43 @@ stage = "layout"
 reason = "scan flops replace the registers after synthesis, and the chains are stitched after placement"
 
 
+# HAND-OFF VIEWS
+# Built by make views-eco1 into build/views_eco1 under revision 1's file
+# names, and committed by make update-views-eco1 under eco1 names.
+
+[[rebuilt]]
+committed = "views/romblon_eco1.lef"
+built = "build/views_eco1/romblon.lef"
+
+[[rebuilt]]
+committed = "views/romblon_eco1_func_SS.lib"
+built = "build/views_eco1/romblon_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/romblon_eco1_func_SS_early.lib"
+built = "build/views_eco1/romblon_func_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/romblon_eco1_func_TT.lib"
+built = "build/views_eco1/romblon_func_TT.lib"
+
+[[rebuilt]]
+committed = "views/romblon_eco1_func_TT_early.lib"
+built = "build/views_eco1/romblon_func_TT_early.lib"
+
+[[rebuilt]]
+committed = "views/romblon_eco1_func_FF.lib"
+built = "build/views_eco1/romblon_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/romblon_eco1_func_FF_early.lib"
+built = "build/views_eco1/romblon_func_FF_early.lib"
+
+# The spare cells of revision 2, with the used ones and the pins they drive
+[[rebuilt]]
+committed = "views/romblon_eco1_spares.csv"
+built = "build/views_eco1/romblon_spares.csv"
+
 # FAULTS
 # Each is caught by the bench or by one of our own checks.
 
@@ -172,3 +209,76 @@ reason = "scan flops replace the registers after synthesis, and the chains are s
 name = "ready_ignores_token"
 build = "python3 tests/faults/ready_ignores_token.py"
 fails = "bench"
+
+# The patch damages rtl/, and the build copies it into build/eco1 with
+# revision 2's patch on top.
+[[fault]]
+patch = "tests/faults/sof_without_reset.patch"
+build = "make eco1-sources"
+command = "python3 scripts/xcheck.py --design design_eco1.json --out build/xcheck_eco1"
+says = "XCHECK FAIL"
+
+# The metal-only change keeps revision 1's chains and their description.
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/faults/break_scan_chain.py --netlist build/flow/results/asap7/romblon/eco1/6_final.v --chains build/flow/results/asap7/romblon/base/scan_chains.txt"
+command = "python3 scripts/scan_shift.py --netlist build/flow/results/asap7/romblon/eco1/6_final.v --chains build/flow/results/asap7/romblon/base/scan_chains.txt --out build/scan_shift_eco1"
+says = "SCAN FAIL"
+needs = ["build/flow/results/asap7/romblon/eco1/6_final.v",
+         "build/flow/results/asap7/romblon/base/scan_chains.txt",
+         "build/flow/results/asap7/romblon/base/scan_parity.txt"]
+
+[[fault]]
+name = "broken_scan_observe"
+build = "python3 tests/faults/break_scan_observe.py --netlist build/flow/results/asap7/romblon/eco1/6_final.v"
+command = "python3 scripts/scan_capture.py --netlist build/flow/results/asap7/romblon/eco1/6_final.v --chains build/flow/results/asap7/romblon/base/scan_chains.txt --out build/scan_capture_eco1"
+says = "SCAN CAPTURE FAIL"
+needs = ["build/flow/results/asap7/romblon/eco1/6_final.v",
+         "build/flow/results/asap7/romblon/base/scan_chains.txt",
+         "build/flow/results/asap7/romblon/base/scan_parity.txt"]
+
+[[fault]]
+name = "used_spare_tied"
+build = "python3 tests/faults/rewired_spare.py --kind tied"
+command = "python3 scripts/check_targets.py build/flow/results/asap7/romblon/eco1/6_final.odb --spares views/romblon_eco1_spares.csv"
+says = "FAIL spares"
+needs = ["build/flow/results/asap7/romblon/eco1/6_final.odb"]
+
+[[fault]]
+name = "unused_spare_connected"
+build = "python3 tests/faults/rewired_spare.py --kind connected"
+command = "python3 scripts/check_targets.py build/flow/results/asap7/romblon/eco1/6_final.odb --spares views/romblon_eco1_spares.csv"
+says = "FAIL spares"
+needs = ["build/flow/results/asap7/romblon/eco1/6_final.odb"]
+
+[[fault]]
+name = "spare_register"
+build = "python3 tests/faults/spare_register.py build/flow/results/asap7/romblon/eco1/6_final.odb"
+command = "python3 scripts/check_targets.py build/flow/results/asap7/romblon/eco1/6_final.odb --spares views/romblon_eco1_spares.csv"
+says = "FAIL spares"
+needs = ["build/flow/results/asap7/romblon/eco1/6_final.odb"]
+
+[[fault]]
+name = "slvt_cells"
+build = "python3 tests/faults/slvt_cells.py build/flow/results/asap7/romblon/eco1/6_final.odb"
+command = "python3 scripts/check_targets.py build/flow/results/asap7/romblon/eco1/6_final.odb --spares views/romblon_eco1_spares.csv"
+says = "FAIL slvt share"
+needs = ["build/flow/results/asap7/romblon/eco1/6_final.odb"]
+
+# The view check reads revision 2's models back against its flat netlist
+# with its SPEF.
+[[fault]]
+name = "shifted_liberty_arc"
+build = "python3 tests/faults/shifted_liberty_arc.py --liberty build/views_eco1/romblon_func_SS.lib"
+command = "python3 scripts/check_views.py --views build/views_eco1"
+says = "read better than flat"
+needs = ["build/views_eco1/romblon.gds", "build/views_eco1/romblon.v", "build/views_eco1/romblon_supply.v",
+         "build/views_eco1/romblon.spef"]
+
+[[fault]]
+name = "raised_early_arc"
+build = "python3 tests/faults/raised_early_arc.py --liberty build/views_eco1/romblon_func_TT_early.lib"
+command = "python3 scripts/check_views.py --views build/views_eco1"
+says = "read better than flat"
+needs = ["build/views_eco1/romblon.gds", "build/views_eco1/romblon.v", "build/views_eco1/romblon_supply.v",
+         "build/views_eco1/romblon.spef"]
