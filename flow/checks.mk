@@ -1,4 +1,4 @@
-.PHONY: signoff signoff-run xcheck scan-shift scan-capture check-targets clock-report clock-report-cts mode-power check-views
+.PHONY: signoff signoff-romblon signoff-run xcheck scan-shift scan-capture check-targets clock-report clock-report-cts mode-power check-views
 
 # OWN CHECKS
 xcheck:
@@ -37,14 +37,19 @@ clock-report-cts: $(RESULTS)/4_cts.odb
 	INPUT=4_cts $(call stage,report_clock,4_4_report_clock)
 
 # SIGN-OFF
-# From a clean checkout to the GDS and the hand-off views, then the
-# sign-off command and our own checks. Each check runs to its end
+# From a clean checkout to the GDS and the hand-off views of both
+# revisions: revision 1's flow, the metal-only change on its database and
+# the synthesis of the patched RTL, then each level's sign-off run and
+# our own checks, the two levels side by side. Each check runs to its end
 # whichever fails, and the target fails if any of them did.
 signoff-run: final
 	signoff run signoff/romblon.toml -j 8 --out build/signoff
 
-signoff: final
-	$(MAKE) -k views signoff-run check-views xcheck scan-shift scan-capture check-targets clock-report mode-power
+signoff-romblon: final
+	$(MAKE) -k -j1 views signoff-run check-views xcheck scan-shift scan-capture check-targets clock-report mode-power
+
+signoff: final eco1 eco1-synth
+	$(MAKE) -k -j2 signoff-romblon signoff-romblon-eco1
 
 # Two builds of one commit, file by file: the databases from placement on,
 # the final netlist, DEF, SPEF and GDS, and every view. OTHER names the

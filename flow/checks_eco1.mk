@@ -1,4 +1,4 @@
-.PHONY: xcheck-eco1 scan-shift-eco1 scan-capture-eco1 check-targets-eco1 check-views-eco1
+.PHONY: signoff-run-eco1 signoff-romblon-eco1 xcheck-eco1 scan-shift-eco1 scan-capture-eco1 check-targets-eco1 check-views-eco1
 
 # OWN CHECKS OF REVISION 2
 # Revision 2's RTL copy, its final database and netlist, its committed
@@ -24,3 +24,10 @@ SIGNOFF_RUN_ECO1 ?= build/signoff-eco1
 
 check-views-eco1: views-eco1
 	python3 scripts/check_views.py --views $(ECO1_VIEWS) --signoff $(SIGNOFF_RUN_ECO1)
+
+# SIGN-OFF OF REVISION 2
+signoff-run-eco1: $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/1_2_yosys.v $(ECO1)/sources.done
+	signoff run signoff/romblon_eco1.toml -j 6 --out $(SIGNOFF_RUN_ECO1)
+
+signoff-romblon-eco1: $(ECO1_RESULTS)/6_final.gds
+	$(MAKE) -k -j1 views-eco1 signoff-run-eco1 check-views-eco1 xcheck-eco1 scan-shift-eco1 scan-capture-eco1 check-targets-eco1
