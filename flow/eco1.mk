@@ -20,3 +20,91 @@ eco1-sources: $(ECO1)/sources.done
 
 eco1-bench: $(ECO1)/sources.done
 	signoff run signoff/romblon_eco1.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-eco1-bench
+
+# METAL-ONLY STAGE
+# Revision 2's layout is release 1.1's routed database with spare cells
+# reconnected. Only the changed nets are routed again, in a scratch
+# database where every other net is special wiring, and their wires are
+# spliced into the patched database. Synthesis of the patched RTL writes
+# into the same result folder, so eco1-clean removes only this stage's
+# files.
+.PHONY: eco1 eco1-clean eco1-keep eco1-compare
+
+ECO1_BASE = build/flow/results/asap7/romblon/base
+ECO1_RESULTS = build/flow/results/asap7/romblon/eco1
+ECO1_REPORTS = build/flow/reports/asap7/romblon/eco1
+ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1
+eco1_stage = $(ECO1_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
+ECO1_MODES = func mbist shift
+
+$(eval $(call stamp,eco1_scratch,scripts/eco1_scratch.py))
+$(eval $(call stamp,eco1_splice,scripts/eco1_splice.py))
+
+$(ECO1_RESULTS)/6_1_patch.odb $(ECO1_RESULTS)/6_1_patch.def &: $(ECO1_BASE)/6_final.odb $(call script,eco1_patch) \
+  $(call script,load) $(call script,checks)
+	$(call eco1_stage,flow/scripts/eco1_patch.tcl,6_1_patch)
+
+$(ECO1_RESULTS)/6_2_scratch.odb: $(ECO1_RESULTS)/6_1_patch.def $(STAMPS)/eco1_scratch.sha
+	$(call eco1_stage,scripts/eco1_scratch.py,6_2_scratch)
+
+$(ECO1_RESULTS)/6_3_scratch_route.odb: $(ECO1_RESULTS)/6_2_scratch.odb $(call script,eco1_route)
+	$(call eco1_stage,flow/scripts/eco1_route.tcl,6_3_scratch_route)
+
+$(ECO1_RESULTS)/6_4_splice.odb: $(ECO1_RESULTS)/6_3_scratch_route.odb $(ECO1_RESULTS)/6_1_patch.odb $(STAMPS)/eco1_splice.sha
+	$(call eco1_stage,scripts/eco1_splice.py,6_4_splice)
+
+$(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef &: \
+  $(ECO1_RESULTS)/6_4_splice.odb $(call script,eco1_final)
+	$(call eco1_stage,flow/scripts/eco1_final.tcl,6_5_final)
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
+	$(ECO1_ORFS) do-gds
+
+# CHECKS AND REPORT
+# Every net outside the change must keep its connections and wires, and
+# every cell its place, as the DEF text shows. Only metal and via masks
+# may change.
+$(ECO1_REPORTS)/eco1_def_check.txt: $(ECO1_RESULTS)/6_final.odb $(ECO1_BASE)/6_final.odb scripts/eco1_check_def.py
+	@mkdir -p $(ECO1_REPORTS)
+	python3 scripts/eco1_check_def.py $(ECO1_BASE)/6_final.def $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/eco1_nets.txt > $@.new \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+$(ECO1_REPORTS)/eco1_gds_layers.txt: $(ECO1_RESULTS)/6_final.gds $(ECO1_BASE)/6_final.gds scripts/compare_gds_layers.py
+	@mkdir -p $(ECO1_REPORTS)
+	$(PYTHON_EXE) scripts/compare_gds_layers.py $(ECO1_BASE)/6_final.gds $(ECO1_RESULTS)/6_final.gds \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# Both databases are timed by one script in each mode.
+$(ECO1_REPORTS)/eco1_timing_base_%.txt: $(ECO1_BASE)/6_final.odb $(call script,eco1_timing) $(STAMPS)/constraints.sha
+	MODE=$* INPUT=../base/6_final LABEL=base $(call eco1_stage,flow/scripts/eco1_timing.tcl,6_7_timing_base_$*)
+
+$(ECO1_REPORTS)/eco1_timing_eco1_%.txt: $(ECO1_RESULTS)/6_final.odb $(call script,eco1_timing) $(STAMPS)/constraints.sha
+	MODE=$* INPUT=6_final LABEL=eco1 $(call eco1_stage,flow/scripts/eco1_timing.tcl,6_8_timing_eco1_$*)
+
+$(ECO1_REPORTS)/eco1_report.txt: $(ECO1_REPORTS)/eco1_def_check.txt $(ECO1_REPORTS)/eco1_gds_layers.txt \
+  $(foreach label,base eco1,$(foreach mode,$(ECO1_MODES),$(ECO1_REPORTS)/eco1_timing_$(label)_$(mode).txt)) scripts/eco1_report.py
+	python3 scripts/eco1_report.py $(ECO1_RESULTS) $(ECO1_REPORTS) $@
+
+eco1: $(ECO1_RESULTS)/6_final.gds $(ECO1_REPORTS)/eco1_report.txt
+
+ECO1_OUTPUTS = 6_1_patch.odb 6_1_patch.def 6_2_scratch.odb 6_3_scratch_route.odb 6_4_splice.odb \
+  6_final.odb 6_final.def 6_final.v 6_final.spef 6_1_merged.gds 6_final.gds eco1_nets.txt eco1_spares.txt
+
+eco1-clean:
+	rm -f $(addprefix $(ECO1_RESULTS)/,$(ECO1_OUTPUTS)) $(ECO1_REPORTS)/eco1_*
+
+# Two runs of the stage, file by file: eco1-keep copies this run's files
+# to KEEP, and eco1-compare holds the present run against them in OTHER.
+ECO1_REPORT_FILES = eco1_estimate.txt eco1_route_drc.rpt eco1_congestion.rpt eco1_antennas.txt eco1_def_check.txt \
+  eco1_gds_layers.txt eco1_report.txt eco1_timing_*
+
+eco1-keep:
+	mkdir -p $(KEEP)
+	cp $(addprefix $(ECO1_RESULTS)/,$(ECO1_OUTPUTS)) $(addprefix $(ECO1_REPORTS)/,$(ECO1_REPORT_FILES)) $(KEEP)/
+
+eco1-compare:
+	python3 scripts/eco1_compare_runs.py --first $(OTHER) --second $(ECO1_RESULTS) $(ECO1_REPORTS)
