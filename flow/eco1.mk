@@ -28,7 +28,7 @@ eco1-bench: $(ECO1)/sources.done
 # spliced into the patched database. Synthesis of the patched RTL writes
 # into the same result folder, so eco1-clean removes only this stage's
 # files.
-.PHONY: eco1 eco1-clean eco1-keep eco1-compare
+.PHONY: eco1 eco1-clean eco1-keep eco1-compare eco1-cones
 
 ECO1_BASE = build/flow/results/asap7/romblon/base
 ECO1_RESULTS = build/flow/results/asap7/romblon/eco1
@@ -96,6 +96,27 @@ ECO1_OUTPUTS = 6_1_patch.odb 6_1_patch.def 6_2_scratch.odb 6_3_scratch_route.odb
 
 eco1-clean:
 	rm -f $(addprefix $(ECO1_RESULTS)/,$(ECO1_OUTPUTS)) $(ECO1_REPORTS)/eco1_*
+
+# CHANGED CONES
+# The next-state cones of the three changed registers, cut at register
+# and macro outputs and ports, from the synthesized patched RTL and from
+# the layout's netlist, proved equal by SAT. Synthesis of the patched RTL
+# is another target's. The whole netlist is sign-off's equiv check.
+ECO1_CONE_REGISTERS = 'u_stream_in/pix_in_ready$$_SDFF_PP0_' 'u_ring/read_value[8]$$_DFFE_PP_' 'u_ring/read_value[9]$$_DFFE_PP_'
+ECO1_CONE_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_*.lib.gz)
+
+$(ECO1_REPORTS)/eco1_cones.txt: $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/6_final.v $(call script,eco1_flatten) scripts/eco1_cones.py
+	@mkdir -p $(ECO1_REPORTS)
+	$(call eco1_stage,flow/scripts/eco1_flatten.tcl,6_9_flatten)
+	python3 scripts/eco1_cones.py $(ECO1_RESULTS)/eco1_synth_flat.v $(ECO1_RESULTS)/6_final.v $(ECO1_REPORTS)/eco1_cones.v \
+	  $(ECO1_CONE_REGISTERS)
+	yosys -q -l $@.new -p "$(foreach lib,$(ECO1_CONE_LIBERTY),read_liberty -ignore_miss_func $(lib);) \
+	  read_verilog $(ECO1_REPORTS)/eco1_cones.v; hierarchy -check; flatten; opt_clean; \
+	  miter -equiv -flatten -make_outputs gold gate miter; hierarchy -top miter; sat -verify -prove trigger 0 -show-outputs miter"
+	mv $@.new $@
+	grep -h "SAT proof finished" $@
+
+eco1-cones: $(ECO1_REPORTS)/eco1_cones.txt
 
 # Two runs of the stage, file by file: eco1-keep copies this run's files
 # to KEEP, and eco1-compare holds the present run against them in OTHER.
