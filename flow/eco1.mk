@@ -120,7 +120,7 @@ eco1-cones: $(ECO1_REPORTS)/eco1_cones.txt
 
 # Two runs of the stage, file by file: eco1-keep copies this run's files
 # to KEEP, and eco1-compare holds the present run against them in OTHER.
-ECO1_REPORT_FILES = eco1_estimate.txt eco1_route_drc.rpt eco1_congestion.rpt eco1_antennas.txt eco1_def_check.txt \
+ECO1_REPORT_FILES = eco1_estimate.txt eco1_route_drc.rpt eco1_antennas.txt eco1_def_check.txt \
   eco1_gds_layers.txt eco1_report.txt eco1_timing_*
 
 eco1-keep:
