@@ -23,11 +23,11 @@ eco1-bench: $(ECO1)/sources.done
 
 # METAL-ONLY STAGE
 # Revision 2's layout is release 1.1's routed database with spare cells
-# reconnected. Only the changed nets are routed again, in a scratch
-# database where every other net is special wiring, and their wires are
-# spliced into the patched database. Synthesis of the patched RTL writes
-# into the same result folder, so eco1-clean removes only this stage's
-# files.
+# reconnected and only the changed nets routed again. The global router
+# runs on a scratch database from the patched DEF, where every other net
+# is special wiring, so that only the changed nets get guides. Synthesis
+# of the patched RTL writes into the same result folder, so eco1-clean
+# removes only this stage's files.
 .PHONY: eco1 eco1-clean eco1-keep eco1-compare eco1-cones
 
 ECO1_BASE = build/flow/results/asap7/romblon/base
@@ -47,15 +47,23 @@ $(ECO1_RESULTS)/6_1_patch.odb $(ECO1_RESULTS)/6_1_patch.def &: $(ECO1_BASE)/6_fi
 $(ECO1_RESULTS)/6_2_scratch.odb: $(ECO1_RESULTS)/6_1_patch.def $(STAMPS)/eco1_scratch.sha
 	$(call eco1_stage,scripts/eco1_scratch.py,6_2_scratch)
 
-$(ECO1_RESULTS)/6_3_scratch_route.odb: $(ECO1_RESULTS)/6_2_scratch.odb $(call script,eco1_route)
-	$(call eco1_stage,flow/scripts/eco1_route.tcl,6_3_scratch_route)
+$(ECO1_RESULTS)/eco1_guides.txt: $(ECO1_RESULTS)/6_2_scratch.odb $(call script,eco1_guides)
+	$(call eco1_stage,flow/scripts/eco1_guides.tcl,6_3_guides)
 
-$(ECO1_RESULTS)/6_4_splice.odb: $(ECO1_RESULTS)/6_3_scratch_route.odb $(ECO1_RESULTS)/6_1_patch.odb $(STAMPS)/eco1_splice.sha
-	$(call eco1_stage,scripts/eco1_splice.py,6_4_splice)
+# The detailed router does not check corner spacing against special
+# wiring, so it works on a copy of the patched database where every net
+# keeps its wire and only the changed nets have guides. It routes those
+# alone, and the splice copies their wires into the patched database.
+$(ECO1_RESULTS)/6_4_route.odb: $(ECO1_RESULTS)/eco1_guides.txt $(ECO1_RESULTS)/6_1_patch.odb $(call script,eco1_route)
+	$(call eco1_stage,flow/scripts/eco1_route.tcl,6_4_route)
+
+$(ECO1_RESULTS)/6_5_splice.odb: $(ECO1_RESULTS)/6_4_route.odb $(ECO1_RESULTS)/6_1_patch.odb $(ECO1_BASE)/6_final.odb \
+  $(STAMPS)/eco1_splice.sha
+	$(call eco1_stage,scripts/eco1_splice.py,6_5_splice)
 
 $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef &: \
-  $(ECO1_RESULTS)/6_4_splice.odb $(call script,eco1_final)
-	$(call eco1_stage,flow/scripts/eco1_final.tcl,6_5_final)
+  $(ECO1_RESULTS)/6_5_splice.odb $(call script,eco1_final)
+	$(call eco1_stage,flow/scripts/eco1_final.tcl,6_6_final)
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
 	$(ECO1_ORFS) do-gds
@@ -78,6 +86,20 @@ $(ECO1_REPORTS)/eco1_gds_layers.txt: $(ECO1_RESULTS)/6_final.gds $(ECO1_BASE)/6_
 	mv $@.new $@
 	cat $@
 
+# The router's own check in the box around the changed nets, on both
+# databases, must find the same markers.
+$(ECO1_REPORTS)/eco1_drc_eco1.txt: $(ECO1_RESULTS)/6_final.odb $(call script,eco1_drc)
+	LABEL=eco1 INPUT=6_final $(call eco1_stage,flow/scripts/eco1_drc.tcl,6_7_drc_eco1)
+
+$(ECO1_REPORTS)/eco1_drc_base.txt: $(ECO1_REPORTS)/eco1_drc_eco1.txt $(ECO1_BASE)/6_final.odb
+	LABEL=base INPUT=../base/6_final $(call eco1_stage,flow/scripts/eco1_drc.tcl,6_7_drc_base)
+
+$(ECO1_REPORTS)/eco1_drc.txt: $(ECO1_REPORTS)/eco1_drc_base.txt $(ECO1_REPORTS)/eco1_drc_eco1.txt
+	diff $^ > $@.new || { cat $@.new; echo "FAIL: the markers around the changed nets differ from the release's"; exit 1; }
+	echo "same $$(grep -c '^violation type' $<) markers as the release in the box $$(cat $(ECO1_REPORTS)/eco1_drc_box.txt) (dbu)" > $@
+	rm $@.new
+	cat $@
+
 # Both databases are timed by one script in each mode.
 $(ECO1_REPORTS)/eco1_timing_base_%.txt: $(ECO1_BASE)/6_final.odb $(call script,eco1_timing) $(STAMPS)/constraints.sha
 	MODE=$* INPUT=../base/6_final LABEL=base $(call eco1_stage,flow/scripts/eco1_timing.tcl,6_7_timing_base_$*)
@@ -85,17 +107,17 @@ $(ECO1_REPORTS)/eco1_timing_base_%.txt: $(ECO1_BASE)/6_final.odb $(call script,e
 $(ECO1_REPORTS)/eco1_timing_eco1_%.txt: $(ECO1_RESULTS)/6_final.odb $(call script,eco1_timing) $(STAMPS)/constraints.sha
 	MODE=$* INPUT=6_final LABEL=eco1 $(call eco1_stage,flow/scripts/eco1_timing.tcl,6_8_timing_eco1_$*)
 
-$(ECO1_REPORTS)/eco1_report.txt: $(ECO1_REPORTS)/eco1_def_check.txt $(ECO1_REPORTS)/eco1_gds_layers.txt \
+$(ECO1_REPORTS)/eco1_report.txt: $(ECO1_REPORTS)/eco1_def_check.txt $(ECO1_REPORTS)/eco1_gds_layers.txt $(ECO1_REPORTS)/eco1_drc.txt \
   $(foreach label,base eco1,$(foreach mode,$(ECO1_MODES),$(ECO1_REPORTS)/eco1_timing_$(label)_$(mode).txt)) scripts/eco1_report.py
 	python3 scripts/eco1_report.py $(ECO1_RESULTS) $(ECO1_REPORTS) $@
 
 eco1: $(ECO1_RESULTS)/6_final.gds $(ECO1_REPORTS)/eco1_report.txt
 
-ECO1_OUTPUTS = 6_1_patch.odb 6_1_patch.def 6_2_scratch.odb 6_3_scratch_route.odb 6_4_splice.odb \
+ECO1_OUTPUTS = 6_1_patch.odb 6_1_patch.def 6_2_scratch.odb eco1_guides.txt 6_4_route.odb 6_5_splice.odb \
   6_final.odb 6_final.def 6_final.v 6_final.spef 6_1_merged.gds 6_final.gds eco1_nets.txt eco1_spares.txt
 
 eco1-clean:
-	rm -f $(addprefix $(ECO1_RESULTS)/,$(ECO1_OUTPUTS)) $(ECO1_REPORTS)/eco1_*
+	rm -f $(addprefix $(ECO1_RESULTS)/,$(ECO1_OUTPUTS) eco1_synth_flat.v) $(ECO1_REPORTS)/eco1_*
 
 # CHANGED CONES
 # The next-state cones of the three changed registers, cut at register
@@ -120,7 +142,7 @@ eco1-cones: $(ECO1_REPORTS)/eco1_cones.txt
 
 # Two runs of the stage, file by file: eco1-keep copies this run's files
 # to KEEP, and eco1-compare holds the present run against them in OTHER.
-ECO1_REPORT_FILES = eco1_estimate.txt eco1_route_drc.rpt eco1_antennas.txt eco1_def_check.txt \
+ECO1_REPORT_FILES = eco1_estimate.txt eco1_route_drc.rpt eco1_splice.txt eco1_antennas.txt eco1_def_check.txt eco1_drc_* eco1_drc.txt \
   eco1_gds_layers.txt eco1_report.txt eco1_timing_*
 
 eco1-keep:

@@ -7,11 +7,12 @@ from pathlib import Path
 
 # Files of the eco1 stage, databases first, then its reports
 FILES = [
-    "6_1_patch.odb", "6_1_patch.def", "6_2_scratch.odb", "6_3_scratch_route.odb", "6_4_splice.odb",
+    "6_1_patch.odb", "6_1_patch.def", "6_2_scratch.odb", "eco1_guides.txt", "6_4_route.odb", "6_5_splice.odb",
     "6_final.odb", "6_final.def", "6_final.v", "6_final.spef", "6_final.gds",
     "eco1_nets.txt", "eco1_spares.txt",
-    "eco1_estimate.txt", "eco1_route_drc.rpt", "eco1_antennas.txt",
-    "eco1_def_check.txt", "eco1_gds_layers.txt", "eco1_report.txt",
+    "eco1_estimate.txt", "eco1_route_drc.rpt", "eco1_splice.txt", "eco1_antennas.txt",
+    "eco1_def_check.txt", "eco1_drc_box.txt", "eco1_drc_base.txt", "eco1_drc_eco1.txt", "eco1_drc.txt",
+    "eco1_gds_layers.txt", "eco1_report.txt",
 ] + [f"eco1_timing_{label}_{mode}.{kind}" for label in ("base", "eco1")
      for mode in ("func", "mbist", "shift") for kind in ("txt", "tsv")]
 

@@ -77,8 +77,12 @@ for start in range(0, len(changed), 4):
 check = lines(arguments.reports / "eco1_def_check.txt")
 out.append("\nWIRE (from the DEF of each database)")
 out.extend(line for line in check if line.startswith("same: ") and "nets" in line)
+out.extend(line for line in lines(arguments.reports / "eco1_splice.txt") if line.startswith("held nets"))
 start = next(index for index, line in enumerate(check) if line.startswith("wire of the"))
 out.extend(check[start:])
+
+out.append("\nDESIGN RULES around the changed nets (detailed router's checker, release and eco1)")
+out.extend(lines(arguments.reports / "eco1_drc.txt"))
 
 # ESTIMATE
 out.append("\nBEFORE ROUTING (placement estimates, from eco1_estimate.txt)")

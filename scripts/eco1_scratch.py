@@ -79,8 +79,8 @@ with open(f"{RESULTS}/eco1_nets.txt") as channel:
 
 # HELD NETS
 # Every net but the changed ones becomes special, its wire redrawn as
-# special wires, so that both routers take it as fixed metal of its own
-# net and leave it alone.
+# special wires, so that the global router gives guides to the changed
+# nets alone and leaves the rest as they are.
 held = 0
 shape_count = 0
 for net in block.getNets():

@@ -1,7 +1,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/checks.tcl
 set ::clock_tree_built 1
-load_stage 6_4_splice.odb
+load_stage 6_5_splice.odb
 set_propagated_clock [all_clocks]
 
 # FILL

@@ -311,8 +311,8 @@ report_checks -path_delay max -corner slow -from [sta_pin $request CLK] -to [sta
 report_net -corner slow [get_full_name [get_nets [$token_repeated getName]]] >> $estimate
 
 # CHANGED NETS
-# Their wires go, and the routing stage draws them again. Every other
-# net keeps its wire.
+# Their wires and the release's route guides go, and the routing stage
+# draws them again. Every other net keeps its wire.
 set changed [list $ready_next $bit8_next $bit9_next $token_request_n $load_strobe $id_select \
   $token_repeated $ready_next_n $ready_new $bit8_next_n $bit8_new $bit9_new {*}$tie_nets]
 set list [open [results_path eco1_nets.txt] w]
@@ -323,6 +323,7 @@ foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  $net clearGuides
   puts $list [$net getName]
 }
 close $list

@@ -1,16 +1,29 @@
 source flow/scripts/load.tcl
-read_db [results_path 6_2_scratch.odb]
+read_db [results_path 6_1_patch.odb]
+set block [ord::get_db_block]
 
-# LAYERS
-# As the release routed its signals: M2 to M7, with the same capacity
-# held back on each layer.
+# GUIDES
+# The detailed router routes exactly the nets that have guides. Every
+# other net keeps its wire as it is and is checked against, corner
+# spacing included, which the router does not check against special
+# wiring.
+foreach net [$block getNets] {
+  $net clearGuides
+}
+read_guides [results_path eco1_guides.txt]
+
+set list [open [results_path eco1_nets.txt]]
+set changed [lsearch -all -inline -not [split [read $list] \n] ""]
+close $list
+foreach net [$block getNets] {
+  set guided [expr {[llength [$net getGuides]] > 0}]
+  if {$guided != ([$net getName] in $changed) && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    fail "[$net getName] [expr {$guided ? "has guides but is not" : "has no guides but is"}] a changed net"
+  }
+}
+
+# DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M5-M6
-set_global_routing_layer_adjustment M2-M7 0.25
-
-# ROUTE
-# Only the changed nets are regular nets here. Every other net is special
-# wiring, which both routers keep as it is and route around.
-global_route -congestion_report_file [report_path eco1_congestion.rpt] -verbose
 detailed_route -output_drc [report_path eco1_route_drc.rpt] -verbose 1
 
 set violations [drt::detailed_route_num_drvs]
@@ -19,4 +32,4 @@ if {$violations > 0} {
   fail "$violations routing violations remain (see [report_path eco1_route_drc.rpt])"
 }
 
-write_db [results_path 6_3_scratch_route.odb]
+write_db [results_path 6_4_route.odb]
