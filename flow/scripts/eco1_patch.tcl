@@ -124,11 +124,11 @@ proc nearest_cluster {inst} {
 # SPARES USED
 # The ready logic sits in the cluster beside the ready register, the ID
 # logic in the cluster nearest the read_value registers. The repeater is
-# the buffer nearest the request register, which is in that same cluster
-# 9 um to its east. A buffer in the next cluster west would save 20 um of
-# the long wire but doubles the wire added to the request register's QN
-# net, and without a repeater that net takes the whole 100 um (QN slew of
-# about 300 ps at SS, from placement estimates).
+# the buffer nearest the request register, 7 um to its east in that same
+# cluster. A buffer in the next cluster west would save 20 um of the long
+# wire but more than double the wire added to the request register's QN
+# net. Without a repeater that net takes the whole 100 um, with a QN slew
+# of about 300 ps at SS from placement estimates.
 set ready_cluster spare_middle_0
 set id_cluster spare_middle_4
 foreach {inst expected} [list $ready $ready_cluster $request $id_cluster $bit8 $id_cluster $bit9 $id_cluster] {
@@ -183,7 +183,6 @@ foreach {role name master_name} $spares {
   set spare($role) $inst
   puts "spare $role: $name ($master_name) at [location $inst]"
 }
-
 
 # ESTIMATE
 # Placement estimates of every wire, taken the same way before and after

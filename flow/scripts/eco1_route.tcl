@@ -3,10 +3,10 @@ read_db [results_path 6_1_patch.odb]
 set block [ord::get_db_block]
 
 # GUIDES
-# The detailed router routes exactly the nets that have guides. Every
-# other net keeps its wire as it is and is checked against, corner
-# spacing included, which the router does not check against special
-# wiring.
+# The detailed router routes only the nets that have guides and takes
+# every other net's wire as it is, holding the new wires to every rule
+# against it. Against special wiring it skips corner spacing, so the
+# other nets stay regular nets here.
 foreach net [$block getNets] {
   $net clearGuides
 }
