@@ -3,10 +3,19 @@ Romblon-HTC integration notes
 
 Romblon-HTC is delivered as one hardened ASAP7 block, 222.48 um wide and 111.24 um tall, with 16 SRAM macros inside. Four instances sit on the chip, one per channel, and share the register ring. These notes give what a chip integrator needs to place, connect, time and test the block. The port behaviour, the registers and the ring protocol are in the interface note. Every figure names the run that made it, and the runs are listed in ``runs/runs.rst``.
 
+Release 1.2 delivers revision 2 of the layout, made from revision 1 (release 1.1) by a change in metal and vias alone. The two revisions have the same outline, pins, cells and clock tree, and their views differ only where noted. A chip that was placed and routed with revision 1 takes revision 2 without a change at the top, apart from the behaviour of ``pix_in_ready`` during table loads below. Figures in these notes are of revision 1 (run route-16) unless they name a revision 2 run.
+
+Pixel input during table loads
+------------------------------
+
+In revision 2, ``pix_in_ready`` falls for 3 core cycles for each table word that the ring master sends while video runs, so that the word's token can enter the pipeline. The upstream sees an ordinary valid/ready stall and must hold its beat, as it must for any low ``pix_in_ready``. At the fastest burst (slots of 8 bytes, a word every 40 core cycles) the input still takes 37 beats in 40 cycles, 1,850 pixels per 1,000 cycles, against the 1,190 that 1.19 Gpixel/s needs, so a full load of the four curves in active video costs the upstream no pixel. Every beat keeps its latency of 28 cycles, and with no burst the input never stalls.
+
+Words are dropped only when the output stalls in mid-burst: never for a stall of up to about 135 cycles, and always for one of 200 cycles or more. The ring master should read the OVERRUN bit of each burst's status byte and repeat a burst that reports it. Revision 1 keeps ``pix_in_ready`` high during table loads, so a burst sent during gapless video loses its words after about 160 cycles of line, and the ring master must send bursts during blanking. The interface note gives both rules.
+
 Views
 -----
 
-``make views`` builds every view from the routed database into ``build/views/``, and ``make signoff`` builds them too. The GDS, the netlists, the SPEF file and the SDC of each mode are built only. ASAP7 has one set of extraction rules, so one SPEF file (``romblon.spef``) serves SS, TT and FF. The LEF abstract and the Liberty models of ``func`` at SS, TT and FF are also committed in ``views/``, and the sign-off run holds each committed file equal to the one just built. ``make check-views`` reads them back in a top level and holds the port timing to the flat netlist and to the last sign-off run. The note on the hand-off views gives each file, how it is written and how a top reads the Liberty pairs.
+``make views`` builds every view of revision 1 from its routed database into ``build/views/``, and ``make views-eco1`` those of revision 2 into ``build/views_eco1/``. ``make signoff`` builds both. The GDS, the netlists, the SPEF file and the SDC of each mode are built only. ASAP7 has one set of extraction rules, so one SPEF file (``romblon.spef``) serves SS, TT and FF. The LEF abstract and the Liberty models of ``func`` at SS, TT and FF are also committed in ``views/``, revision 2's under names that start with ``romblon_eco1``, and each level's sign-off run holds each committed file equal to the one just built. Revision 2's LEF equals revision 1's, because no pin, obstruction or outline changes. ``make check-views`` reads them back in a top level and holds the port timing to the flat netlist and to the last sign-off run. The note on the hand-off views gives each file, how it is written and how a top reads the Liberty pairs.
 
 Timing models
 -------------
@@ -148,7 +157,9 @@ The block carries 944 spare cells in 32 clusters spread over the lane bands and 
 
 A spare's name starts with ``spare_``. Its inputs are tied low by a TIELO of its cluster and its outputs are open. The gates and tie cells are dont_touch, and the flops are not, so that the tree builder can take one over. A spare flop is on no scan chain, and its clock, data, scan input and scan enable pins are tied. It is not in the chain table above and adds nothing to the shift length.
 
-The stitcher, the scan shift and capture tests and the flow's constraint check leave out exactly the ``spare_`` instances. To keep a real register from hiding among them, the target check (``make check-targets``) fails unless the ``spare_`` instances of the final database equal the committed list by name and master, each is of a spare master, every input is on a tie net, every output is open and every gate is dont_touch. A metal-only change that uses a spare must therefore rename it, and a flop that it uses must also join a chain, because the target check holds every other register to one.
+The stitcher, the scan shift and capture tests and the flow's constraint check leave out exactly the ``spare_`` instances. To keep a real register from hiding among them, the target check (``make check-targets``) fails unless the ``spare_`` instances of the final database equal the committed list by name and master, each is of a spare master, every input is on a tie net, every output is open and every gate is dont_touch.
+
+Revision 2 uses 6 of the 944 spares, all gates, and keeps their names. ``views/romblon_eco1_spares.csv`` has two more columns than revision 1's list: ``used``, and for a used spare the pins that it drives. The target check of revision 2 (``make check-targets-eco1``) holds a used spare to its new connections (every input on a driven signal net and none on a tie, the output driving exactly the listed pins) and every other spare to the rules above. The plan lists the spares used and what each does. A later change that uses a spare flop must also put it on a chain, because the scan tests leave out every ``spare_`` flop.
 
 Known limitations
 -----------------
@@ -160,5 +171,5 @@ Known limitations
 - The Liberty models have scalar input checks and clock arcs, taken where the allowed edge rates make each worst, so they do not follow the edge at a pin and read up to 15 ps pessimistic at SS (Timing models above). The reset ports are not read back, because their bound is a ``set_max_delay`` that a model does not carry.
 - The SPEF view comes from the flow's own extraction, not from sign-off's, and is one extraction for every corner.
 - No top-level LVS, DRC or placement was run with these views.
-- The spare cells have not been used yet. No metal-only change has been tried on this database, so the routing of a spare into the design is not yet shown.
+- Revision 2's change used spare gates only. No spare flop has been connected, stitched into a chain and tested.
 - The memory test reports a fail flag per macro, not the failing address or bit.

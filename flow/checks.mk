@@ -45,8 +45,10 @@ clock-report-cts: $(RESULTS)/4_cts.odb
 signoff-run: final
 	signoff run signoff/romblon.toml -j 8 --out build/signoff
 
+# The view sessions are independent, so three run at a time.
 signoff-romblon: final
-	$(MAKE) -k -j1 views signoff-run check-views xcheck scan-shift scan-capture check-targets clock-report mode-power
+	$(MAKE) -j3 views
+	$(MAKE) -k -j1 signoff-run check-views xcheck scan-shift scan-capture check-targets clock-report mode-power
 
 signoff: final eco1 eco1-synth
 	$(MAKE) -k -j2 signoff-romblon signoff-romblon-eco1

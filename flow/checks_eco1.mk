@@ -30,4 +30,5 @@ signoff-run-eco1: $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/1_2_yosys.v $(ECO1
 	signoff run signoff/romblon_eco1.toml -j 6 --out $(SIGNOFF_RUN_ECO1)
 
 signoff-romblon-eco1: $(ECO1_RESULTS)/6_final.gds
-	$(MAKE) -k -j1 views-eco1 signoff-run-eco1 check-views-eco1 xcheck-eco1 scan-shift-eco1 scan-capture-eco1 check-targets-eco1
+	$(MAKE) -j3 views-eco1
+	$(MAKE) -k -j1 signoff-run-eco1 check-views-eco1 xcheck-eco1 scan-shift-eco1 scan-capture-eco1 check-targets-eco1
