@@ -19,3 +19,25 @@ romblon,setup_slack_ns,0.028495
 romblon,synth_cells,57476
 romblon,timed_endpoints,48801
 romblon,wire_length_um,235238
+romblon_eco1,bench_burst_pixels_per_kcycle,1850
+romblon_eco1,bench_burst_words_lost,0
+romblon_eco1,bench_cycles,48958
+romblon_eco1,bench_latency_cycles,28
+romblon_eco1,bench_mbist_cycles,2620
+romblon_eco1,bench_pixels_per_kcycle,2000
+romblon_eco1,bench_stream_end_ns,27342
+romblon_eco1,bench_stream_start_ns,26802
+romblon_eco1,cell_area_um2,8426.32
+romblon_eco1,core_area_um2,23325.7
+romblon_eco1,die_area_um2,24748.7
+romblon_eco1,die_aspect,2
+romblon_eco1,excepted_endpoints,1122
+romblon_eco1,exceptions,17
+romblon_eco1,hold_slack_ns,0.006741
+romblon_eco1,max_delays_ns,1
+romblon_eco1,period_ns,1
+romblon_eco1,power_mw,92.6383
+romblon_eco1,setup_slack_ns,0.028491
+romblon_eco1,synth_cells,57487
+romblon_eco1,timed_endpoints,48801
+romblon_eco1,wire_length_um,235477
