@@ -183,3 +183,28 @@ A reading of the release 1.1 plan against the release 1.0 flow, checks and views
      - Serious
      - The tree stage was run ten times from one stitched database before and after the fix. Every stage flips cells with our own step in order of instance name, with ties left unflipped. Two clean builds are compared file by file by ``scripts/compare_builds.py``, with the time stamps of the GDS and the SPEF left out
      - Record tree-repeat: ten databases before the fix, one after, and the shift hold and global routing stages repeat too. Record route-16-17: route-17a, route-17b and route-16 agree in 28 of 28 files, from ``3_place.odb`` to the GDS and every view. route-13 against route-14 differs in the tree stage's databases, which shows the comparison fails
+
+Release 1.2 plan review
+-----------------------
+
+A reading of the plan for revision 2 worked the metal-only change through normal operation, resets, mode changes and the budgets. The function held: the beat at the head keeps its slot, so the latency stays 28 cycles, the input takes 37 of every 40 cycles during the fastest burst, a core reset clears the queue, and a memory test start with a token waiting is still refused. It found the cases W-1 and W-2 in the sign-off of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W-1
+     - The new net from the table loader runs about 100 um west through the middle band. The incremental router also moves neighbouring nets and clock trunks, and hold at FF has 6.8 ps that a metal-only change cannot mend with new buffers. A ``[frozen]`` table that names no layers would not show that other nets moved
+     - Serious
+     - Only the 17 changed nets are routed: the global router runs where every other net is special wiring, and the detailed router where every other net keeps its wire and has no guide. Their wires are spliced in, every other net's wire entries are held equal to the release's, and ``[frozen]`` lists every routing and via layer with the changed nets as its only exceptions. Hold at FF and clock-pin slew are compared before and after
+     - Runs eco1-01 and route-18: the DEF of 63,068 of 63,068 other nets unchanged, ``frozen`` passes with 17 nets rerouted and no cell added, moved or resized, hold at FF +6.758 to +6.741 ps, no clock-pin slew moved by more than 0.17 ps. eco1-01, with the detailed router in the special-wiring session, failed sign-off's routing check on 3 corner spacings
+   * - W-2
+     - Used spares keep their ``spare_`` names, and the target check wants every ``spare_`` gate tied and open, so it fails on the ECO database. Marking the committed spare list as used breaks revision 1's ``rebuilt`` check, and building revision 2's views into the same folder overwrites revision 1's
+     - Serious
+     - Revision 1's views and spare list stay. Revision 2's views go into ``build/views_eco1`` and are committed as ``views/romblon_eco1*`` with their own ``[[rebuilt]]`` entries. Its spare list has a column for used spares, and the target check holds a used spare to its new connections and every other spare to revision 1's rules
+     - Run route-18: ``make check-targets-eco1`` passes with 6 used spares, sign-off of both levels holds each level's committed views equal to its own rebuilt ones, and the planted faults ``used_spare_tied`` and ``unused_spare_connected`` fail the target check

@@ -3,6 +3,8 @@ Romblon-HTC hand-off views
 
 The block is handed to chip integration as a hard macro. ``make views`` builds its views from the routed database into ``build/views/``, and ``make check-views`` reads them back as a top level would. The LEF abstract, the Liberty models and the spare list are also committed under ``views/``, and sign-off holds each committed file equal to the one just built. Netlists, GDS and SPEF are large and follow every layout, so they are built and never committed.
 
+Revision 2 (release 1.2) has views of its own. ``make views-eco1`` runs the same view stages on the ECO database and writes the same files into ``build/views_eco1/``, and ``make update-views-eco1`` commits the LEF, the Liberty models and the spare list as ``views/romblon_eco1.lef``, ``views/romblon_eco1_func_SS.lib`` (and the others) and ``views/romblon_eco1_spares.csv``. The macro inside keeps its name, ``romblon``. Revision 2's LEF equals revision 1's, and its models differ from revision 1's by at most 0.11 ps (run route-18), from the new wires' coupling. Its spare list has two more columns, ``used`` and, for a used spare, the pins that it drives. ``make check-views-eco1`` reads revision 2's views back as ``make check-views`` does for revision 1.
+
 Views
 -----
 

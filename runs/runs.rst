@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow on the full-size design, in order. ``runs/signoff.csv`` holds the main figures that ``signoff run signoff/romblon.toml --record`` wrote in run route-16, the pilot of release 1.1. Timing is at the SS corner in ``func`` unless noted, with 5% OCV, 10% on the SRAMs' typical-only view and the specification's uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
+Every run of the flow on the full-size design, in order. ``runs/signoff.csv`` holds the main figures that ``signoff run --record`` wrote for level ``romblon`` in run route-16, the pilot of release 1.1, and for level ``romblon_eco1`` in run route-18, the pilot of release 1.2. Timing is at the SS corner in ``func`` unless noted, with 5% OCV, 10% on the SRAMs' typical-only view and the specification's uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
 
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
 Run          Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)     Overflow    DRC       Cells      Area (um2)  Note
@@ -50,4 +50,6 @@ route-16r    --release, route-16's database    +28.5      0         +6.8 (FF)   
 route-17a    make signoff, fresh clone         +28.5      0         +6.8 (FF)     0           0         63,314     8,426       commit 4560e99, 95 min, side by side with route-17b; SIGNOFF PASS, 31 checks, own scripts pass; record route-16-17
 route-17b    make signoff, fresh clone         +28.5      0         +6.8 (FF)     0           0         63,314     8,426       commit 4560e99, 96 min; SIGNOFF PASS, 31 checks; 28 of 28 files equal to route-17a's and route-16's; record route-16-17
 route-17r    --release, route-17a's database   +28.5      0         +6.8 (FF)     0           0         63,314     8,426       commit 4560e99; SIGNOFF PASS, 31 checks, nothing open; record route-16-17
+eco1-01      ECO stage, level sign-off         +28.5      0         +6.7 (FF)     0           0         63,314     8,426       revision 2 routed in the special-wiring session; 26 pass, routing fails: 3 corner spacings; record eco1-18-19
+route-18     ECO stage, views, --record         +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 225193d on route-16's database; romblon_eco1 SIGNOFF PASS, 31 checks, writes its rows of runs/signoff.csv; record eco1-18-19
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

@@ -1,0 +1,62 @@
+eco1-01, route-18 and route-19: revision 2 by a metal-only change
+=================================================================
+
+Revision 2 is release 1.1's routed database with six spare gates reconnected and only the nets around them routed again. ``make eco1`` runs the stage in five steps, each with its database in the eco1 result folder:
+
+#. ``eco1_patch.tcl`` finds the ready register, the request register of the table loader, the ID bits and the spare clusters by query, connects the named spares and takes their inputs off the ties (``6_1_patch.odb`` and its DEF).
+#. ``eco1_scratch.py`` reads that DEF into a scratch database and turns every net but the 17 changed ones into special wiring.
+#. ``eco1_guides.tcl`` runs the global router there, so that only the changed nets get guides.
+#. ``eco1_route.tcl`` runs the detailed router on a copy of the patched database, in which every other net keeps its wire and has no guide, so the router routes the 17 nets alone.
+#. ``eco1_splice.py`` copies their wires into the patched database and holds the wire entries of the other 63,070 nets equal to the release's, and ``eco1_final.tcl`` writes the final database, DEF, netlist and SPEF. The GDS is streamed as the release's.
+
+The stage then compares the two DEF files net by net, the two GDS files layer by layer, and the router's design-rule markers around the changed nets, and times both databases in every mode with one script.
+
+eco1-01: routed in the special-wiring session
+---------------------------------------------
+
+The first version of the stage also ran the detailed router in the scratch database, where it reported no violation, and spliced the wires in. A sign-off run of the level on that database (all checks but coverage, mutants, rebuilt, faults and record) passed 26 checks and failed one::
+
+   FAIL  routing      5 of 7 items passed, 542 s
+           fail rules/Corner_Spacing/M2: 2 in .../routing/violations.txt: tag_taken and u_ring/_0935_ at 124.189 56.493 um, tag_taken and u_ring/net1693 at 124.157 56.529 um
+           fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: u_ring/_0076_ and u_ring/net1693 at 119.439 70.374 um
+
+Each marker is a corner of a held net too close to a new wire. The detailed router does not check corner spacing against special wiring, so the scratch session could not see them. Two other remedies were tried on a copy of that database and dropped. A spacing rule of twice the default on the changed nets left 6 corner markers instead of 3. Keep-out rectangles at the markers cleared them in two rounds, but only by routing around obstructions that are not in the layout. The stage now keeps the special-wiring session for the global router alone and runs the detailed router where every other net is a normal net with its wire and no guide. The router then routed only the 17 changed nets with no violation, the splice found every other wire unchanged, and a sign-off run of ``routing`` and ``frozen`` on that database passed both.
+
+route-18: the pilot
+-------------------
+
+route-18 ran ``make eco1 eco1-synth FLOW_THREADS=6`` at commit 225193d on the build folder of route-16, the release 1.1 database, then ``make -j4 views-eco1``, ``signoff run signoff/romblon_eco1.toml --record`` and our own checks of revision 2. The stage took 23 minutes, 10 of them in detailed routing. Its databases, DEF, netlist, SPEF and GDS equal those of an earlier run of the same scripts in another build folder, file by file (``scripts/eco1_compare_runs.py``, GDS and SPEF without time stamps)::
+
+   same: 63068 of 63068 nets outside the change, connections and wires
+   held nets: 63070, wire entries equal to the release's in the patched and the routed database
+   DEF CHECK PASSED: only the changed nets differ
+   same 5 markers as the release in the box 8485 50803 129449 73901 (dbu)
+   GDS LAYERS PASS: only allowed layers differ
+
+Sign-off of the level passed every check but the three that have nothing to judge::
+
+   PASS  frozen       26 of 26 items passed
+           note: layer/M2: frozen.except allows 17 changes
+   PASS  routing      6 of 6 items passed
+   PASS  goals        10 of 10 items passed
+   PASS  faults       10 of 10 items passed
+   SIGNOFF PASS romblon_eco1: 31 passed; not applicable: antenna, levels, record
+
+The frozen check counted 0 cells added, removed, resized or moved and 17 nets rerouted. Equivalence with the synthesis of the patched RTL passed, and so did the comparison with the RTL. The bench gave ``burst_words_lost`` 0 and ``burst_pixels_per_kcycle`` 1,850, coverage 99.36% of lines and 98.5% of branches, and 30 of 30 and 19 of 20 mutants caught (the survivor is ``u_mbist.drain``, as in revision 1). ``make check-views-eco1``, ``xcheck-eco1``, ``scan-shift-eco1``, ``scan-capture-eco1`` and ``check-targets-eco1`` passed.
+
+==========================================  =====================  =====================
+Figure                                      route-16 (revision 1)  route-18 (revision 2)
+==========================================  =====================  =====================
+Setup at SS, every mode                     +28.495 ps             +28.491 ps
+Hold at FF, every mode                      +6.758 ps              +6.741 ps
+Clock-pin slew at TT                        44.9 ps                44.9 ps
+Wire length                                 235,238 um             235,477 um
+Cells after synthesis, routed               57,476, 63,314         57,487, 63,314
+Power on the workload, TT (estimate)        92.64 mW               92.64 mW
+Static drop, VDD (estimate)                 1.16%                  1.16%
+Burst words lost, load in active video      640 of 640 (RTL)       0
+==========================================  =====================  =====================
+
+The revision 1 figure of lost words comes from ``+test=burst`` of the patched bench on revision 1's RTL, run once outside sign-off: every burst closed with OVERRUN and ``FIGURE burst_words_lost 640``, because four words sent first fill the queue and their tokens never enter during gapless video. The same test fails in the same way when the new ready term is taken out of revision 2's RTL, which the fault ``ready_ignores_token`` of the level's configuration repeats at every sign-off run.
+
+Not checked: the DRC deck ran on the 56 windows that the sign-off command drew, as for revision 1, and whether those windows hold the new wires was not looked at. The router's own checker found no marker around the changed nets that the release does not have.
