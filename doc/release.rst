@@ -1,6 +1,71 @@
 Romblon-HTC releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 is revision 2 of the block, made from release 1.1's routed database by a change in metal and vias alone, under the ECO rules of the requirements. The released RTL, bench, flow scripts and ``signoff/romblon.toml`` are those of release 1.1, so ``make`` still builds revision 1 and its level still signs off. The change is the patch ``eco/eco1/rtl.patch`` with its bench patch ``eco/eco1/tb.patch``, applied by make to copies under ``build/eco1``, and a scripted stage (``make eco1``) on revision 1's ``6_final.odb``. Revision 2 is signed off at its own level, ``romblon_eco1`` (``signoff/romblon_eco1.toml``), with the same locked limits and a ``[frozen]`` table.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Table words during active video. In revision 1 a token waited for a gap in the input, so a burst sent during gapless video filled the 4 queue slots after about 160 cycles of line and dropped the later words with OVERRUN. On revision 1's RTL the new bench test lost 640 of the 640 words of a full load. In revision 2 ``pix_in_ready`` stays low while a token waits, so each word costs the input 3 cycles and no word is lost unless the output stalls in mid-burst. The input then takes 1,850 pixels per 1,000 cycles during the fastest burst, every beat keeps its latency of 28 cycles, and with no burst the block behaves exactly as revision 1.
+- The ID register reads ``0x5248_02MM``.
+
+Nothing else changes. The memory test starts under the same conditions and takes the same 2,620 cycles, beats and tokens keep the order in which they reach the input, and a memory test start with a token waiting is still refused.
+
+The change in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage reconnects 6 of the 944 spare gates and adds, removes, moves, resizes or flips no cell, fill, taps and ties included. Only the 17 nets whose pins moved are routed again, while every other net keeps its wires (design review W-1).
+
+==============================  ===============================  ==========================================================
+Spare cell                      Cluster                          Use
+==============================  ===============================  ==========================================================
+``spare_middle_4_buffer_1``     ``spare_middle_4`` (122, 55 um)  Repeater of the table loader's request, 7 um from its register
+``spare_middle_0_nand2_2``      ``spare_middle_0`` (13, 56 um)   Old next state of ``pix_in_ready`` and the request
+``spare_middle_0_inverter_0``   ``spare_middle_0``               Drives the ready register's D
+``spare_middle_4_inverter_0``   ``spare_middle_4``               Old next state of ID bit 8, inverted
+``spare_middle_4_aoi21_1``      ``spare_middle_4``               ID bit 8 cleared when the ID is loaded
+``spare_middle_4_mux_0``        ``spare_middle_4``               ID bit 9 set when the ID is loaded (AO22, B1 and B2 joined)
+==============================  ===============================  ==========================================================
+
+The 17 nets are 6 new ones, the 3 old next-state nets, the request, load strobe and ID decode nets that gained a spare input, and 5 tie nets that lost one. They took 239 um of new wire (M2 95, M3 73, M4 54, M5 10, M6 5 and M7 3 um). The layer-by-layer comparison of the two GDS files finds every base layer unchanged (well, fin, gate, gate cut, active, selects, local interconnect and V0) and these masks changed: M1 (the landing pads of 74 new M1 to M2 vias), V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7. M8, M9, V7 and V8 are unchanged.
+
+Timing before and after
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From the stage's report, which times both databases with one script on extracted wires, and from sign-off where named.
+
+==========================================  =====================  =====================
+Measure                                     Revision 1             Revision 2
+==========================================  =====================  =====================
+Setup at SS, func and mbist (sign-off)      +28.5 ps               +28.5 ps
+Hold at FF, every mode (sign-off)           +6.758 ps              +6.741 ps
+Hold at FF in shift (stage report)          +10.0 ps               +9.9 ps
+``pix_in_ready`` D, setup at SS             +333.1 ps              +295.4 ps
+``read_value[8]``, ``[9]`` D, setup at SS   +684.5, +736.3 ps      +610.4, +654.3 ps
+Clock-pin slew, largest at SS               55.9 ps                55.9 ps
+Clock-pin slew at TT (sign-off)             44.9 ps                44.9 ps
+Wire length (sign-off)                      235,238 um             235,477 um
+Power on the workload, TT (estimate)        92.64 mW               92.64 mW
+Static drop, VDD (estimate)                 1.16%                  1.16%
+==========================================  =====================  =====================
+
+The worst hold endpoint is the same (``u_control/rank_eol[21]``), 0.02 ps worse from the coupling of the new wires. No clock pin's slew moved by more than 0.17 ps.
+
+Sign-off
+~~~~~~~~
+
+route-18, the pilot, ran the stage at commit 225193d on route-16's database, built revision 2's views and signed off the level ``romblon_eco1`` with ``--record``: SIGNOFF PASS with 31 checks passed, among them ``frozen`` (17 nets rerouted, no cell added, removed, resized or moved, every routing and via layer held but for those nets), ``equiv`` against the synthesis of the patched RTL, ``rebuilt`` for revision 2's own views and ``faults`` with the ten planted faults of the level. Every own script passed on revision 2. The run record eco1-18-19 gives the runs of the change and what failed on the way.
+
+The bench of revision 2 keeps the twelve runs of revision 1. The tables run now loads all four curves (640 words) at the fastest slot rate during gapless video, with no word lost, every beat at latency 28 and ``pix_in_ready`` low for 3 cycles a word, and stalls the output for 100 and 200 cycles in mid-burst, with the dropped words where the slot rule puts them. Coverage is 99.36% of lines and 98.5% of branches, and 30 of 30 and 19 of 20 mutants are caught, as in revision 1.
+
+Views
+~~~~~
+
+Revision 2's views are written by the same stages into ``build/views_eco1/`` and committed as ``views/romblon_eco1.lef``, ``views/romblon_eco1_func_SS.lib`` (with TT, FF and the early models) and ``views/romblon_eco1_spares.csv``. The LEF equals revision 1's, the models differ from revision 1's by at most 0.11 ps, and the spare list marks the 6 used spares with the pins that each drives. Revision 1's views in ``views/`` are unchanged.
+
 Release 1.1
 -----------
 
