@@ -163,3 +163,10 @@ $(ECO1_RESULTS)/1_2_yosys.v: $(ECO1)/sources.done flow/config.mk
 	$(ECO1_SYNTH_ORFS) synth
 
 eco1-synth: $(ECO1_RESULTS)/1_2_yosys.v
+
+# PICTURE OF THE CHANGE
+# The metal that differs between the two GDS files, grown so that it
+# shows, over the outline and the macros.
+runs/eco1_change.png: $(ECO1_BASE)/6_final.gds $(ECO1_RESULTS)/6_final.gds scripts/change_image.py
+	$(PYTHON_EXE) scripts/change_image.py $(ECO1_BASE)/6_final.gds $(ECO1_RESULTS)/6_final.gds $@ \
+	  $(foreach ram,fakeram7_256x34 fakeram7_256x32 fakeram7_64x28,--lef $(FLOW_HOME)/platforms/asap7/lef/$(ram).lef)
