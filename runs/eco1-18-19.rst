@@ -11,6 +11,10 @@ Revision 2 is release 1.1's routed database with six spare gates reconnected and
 
 The stage then compares the two DEF files net by net, the two GDS files layer by layer, and the router's design-rule markers around the changed nets, and times both databases in every mode with one script.
 
+.. image:: eco1_change.png
+
+The picture (``make runs/eco1_change.png``) shows the metal that differs between revision 1's and route-18's GDS, grown by 0.4 um so that it shows: the repeated request running west from the table loader to the ready register on the west edge, and the ID logic beside the ring node.
+
 eco1-01: routed in the special-wiring session
 ---------------------------------------------
 
