@@ -156,7 +156,7 @@ With the input gapless and ``pix_out_ready`` high, each word costs the input exa
 #. That beat leaves the head at the following edge, and the token enters at the edge after it.
 #. ``pix_in_ready`` rises at the edge after the token entered.
 
-The token takes one pipeline slot, so the output shows the same 3-cycle gap. Every beat keeps its latency of 28 cycles, and the order of beats and tokens is the order in which they reached the head. At the fastest burst, one word every 8 ring cycles (40 core cycles), the input takes 37 beats in 40 cycles, 1,850 pixels per 1,000 cycles. The chip's 1.19 Gpixel/s needs 1,190, so the upstream loses nothing. Between words, and with no burst, the input takes a beat every cycle (2,000 pixels per 1,000 cycles), exactly as in revision 1.
+The token takes one pipeline slot, so the output shows the same 3-cycle gap. Every beat keeps its latency of 28 cycles, and the order of beats and tokens is the order in which they reached the head. At the fastest burst, one word every 8 ring cycles (40 core cycles), the input takes 37 beats in 40 cycles, 1,850 pixels per 1,000 cycles. The chip's 1.19 Gpixel/s needs 1,190, so the upstream loses nothing. Between words, and with no burst, the input takes a beat every cycle (2,000 pixels per 1,000 cycles), exactly as in revision 1. The memory test starts under the same conditions as in revision 1, so a start while a token waits is refused, because the table queue is not empty.
 
 With the output running, at most one slot is ever busy: a token reaches the encode rank 25 cycles after its word arrived, well inside the 40 cycles of a slot. Words are dropped only while the output is stalled. The pipeline then stops within a few cycles, no token enters and no slot is released, and each word that arrives takes a slot. A stall therefore drops the fifth word that arrives during the stop, or the fourth if a token was still short of its write rank when the pipeline stopped. At the fastest burst the first word comes at least 15 cycles into the stop in that second case, so:
 
