@@ -64,3 +64,13 @@ Burst words lost, load in active video      640 of 640 (RTL)       0
 The revision 1 figure of lost words comes from ``+test=burst`` of the patched bench on revision 1's RTL, run once outside sign-off: every burst closed with OVERRUN and ``FIGURE burst_words_lost 640``, because four words sent first fill the queue and their tokens never enter during gapless video. The same test fails in the same way when the new ready term is taken out of revision 2's RTL, which the fault ``ready_ignores_token`` of the level's configuration repeats at every sign-off run.
 
 Not checked: the DRC deck ran on the 56 windows that the sign-off command drew, as for revision 1, and whether those windows hold the new wires was not looked at. The router's own checker found no marker around the changed nets that the release does not have.
+
+route-18r: the release bars
+---------------------------
+
+``signoff run --release`` on route-18's databases at commit 3e1f1bc, which holds route-18's views and recorded figures, passed both levels with nothing open::
+
+   SIGNOFF PASS romblon_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS romblon: 31 passed; not applicable: frozen, antenna, levels
+
+The ``record`` check of ``romblon_eco1`` held the run's figures to the rows that route-18 had written.
