@@ -68,7 +68,7 @@ Not checked: the DRC deck ran on the 56 windows that the sign-off command drew, 
 route-18r: the release bars
 ---------------------------
 
-``signoff run --release`` on route-18's databases at commit 3e1f1bc, which holds route-18's views and recorded figures, passed both levels with nothing open::
+``signoff run --release`` at commit 3e1f1bc, which holds route-18's views and recorded figures, passed both levels with nothing open, ``romblon_eco1`` on route-18's database and ``romblon`` on route-16's, the release 1.1 database on which route-18 was built::
 
    SIGNOFF PASS romblon_eco1: 32 passed; not applicable: antenna, levels
    SIGNOFF PASS romblon: 31 passed; not applicable: frozen, antenna, levels

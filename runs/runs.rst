@@ -52,5 +52,5 @@ route-17b    make signoff, fresh clone         +28.5      0         +6.8 (FF)   
 route-17r    --release, route-17a's database   +28.5      0         +6.8 (FF)     0           0         63,314     8,426       commit 4560e99; SIGNOFF PASS, 31 checks, nothing open; record route-16-17
 eco1-01      ECO stage, level sign-off         +28.5      0         +6.7 (FF)     0           0         63,314     8,426       revision 2 routed in the special-wiring session; 26 pass, routing fails: 3 corner spacings; record eco1-18-19
 route-18     ECO stage, views, --record         +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 225193d on route-16's database; romblon_eco1 SIGNOFF PASS, 31 checks, writes its rows of runs/signoff.csv; record eco1-18-19
-route-18r    --release, route-18's databases   +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 3e1f1bc; romblon_eco1 SIGNOFF PASS, 32 checks, and romblon SIGNOFF PASS, 31 checks, nothing open; record eco1-18-19
+route-18r    --release, pilot databases        +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 3e1f1bc; romblon_eco1 SIGNOFF PASS, 32 checks, and romblon SIGNOFF PASS, 31 checks, nothing open; record eco1-18-19
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
