@@ -27,14 +27,15 @@ stage = $(ORFS) run RUN_SCRIPT=flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 # SOURCE STAMPS
 # A stage depends on the content of its sources, not on their dates, so a
 # new checkout over a kept build folder redoes only what changed. A stamp
-# file is rewritten only when the checksums of its sources change.
+# file is rewritten only when the checksums of its sources change. Each
+# writer uses a temporary file of its own, because the two levels of make
+# signoff can check one stamp at the same time.
 STAMPS = build/stamps
 
 define stamp
 $(STAMPS)/$(1).sha: $(2)
 	@mkdir -p $(STAMPS)
-	@sha1sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha1sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv -f $$$$new $$@; fi
 endef
 
 $(eval $(call stamp,rtl,$(wildcard rtl/*.sv) flow/config.mk))
