@@ -74,3 +74,25 @@ route-18r: the release bars
    SIGNOFF PASS romblon: 31 passed; not applicable: frozen, antenna, levels
 
 The ``record`` check of ``romblon_eco1`` held the run's figures to the rows that route-18 had written.
+
+route-19: make signoff from a fresh clone
+-----------------------------------------
+
+route-19 was ``make signoff FLOW_THREADS=6`` at commit 3e1f1bc in a fresh clone with an empty build folder. It built revision 1 from synthesis to the GDS in 44 minutes, then the ECO stage and the synthesis of the patched RTL, and after 70 minutes stopped where the two levels start side by side::
+
+   mv: cannot stat 'build/stamps/views.sha.new': No such file or directory
+   make[2]: *** [Makefile:44: build/stamps/views.sha] Error 1
+   make[1]: *** [flow/checks.mk:50: signoff-romblon] Error 2
+   make: *** [flow/checks.mk:54: signoff] Error 2
+
+Both levels' view stages depend on the same source stamps, which no earlier stage had made in a fresh build folder, so both makes wrote the same temporary file and the second rename failed. The pilot had not shown it, because its stamps already existed. Each stamp is now written through a temporary file named by its writer's process (commit 82f3986), which changes no flow input. route-19's ECO databases, netlist, SPEF and GDS equal route-18's file by file (GDS and SPEF without time stamps).
+
+route-19b: make signoff continued
+---------------------------------
+
+route-19b ran ``make signoff FLOW_THREADS=6`` at commit 82f3986 in route-19's folder, which redid nothing of the flow and started at the views of both levels (47 minutes)::
+
+   SIGNOFF PASS romblon_eco1: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS romblon: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The lock check found no locked copy to compare with in that folder. It passed in route-18r. Each level's committed views equalled its rebuilt ones, and every own script passed on both revisions: the view read-back, the four-state reset check, scan shift (8 chains) and capture (660 of 660 macro inputs), the target check (6 used spares on revision 2), and for revision 1 the clock report and the power of both modes. Revision 1's databases, netlist, DEF, SPEF, GDS and views in route-19 equal route-16's in 28 of 28 files (``make compare-builds``), and revision 2's databases, netlist, SPEF, GDS and views equal route-18's, the GDS and SPEF without time stamps.

@@ -53,4 +53,6 @@ route-17r    --release, route-17a's database   +28.5      0         +6.8 (FF)   
 eco1-01      ECO stage, level sign-off         +28.5      0         +6.7 (FF)     0           0         63,314     8,426       revision 2 routed in the special-wiring session; 26 pass, routing fails: 3 corner spacings; record eco1-18-19
 route-18     ECO stage, views, --record         +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 225193d on route-16's database; romblon_eco1 SIGNOFF PASS, 31 checks, writes its rows of runs/signoff.csv; record eco1-18-19
 route-18r    --release, pilot databases        +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 3e1f1bc; romblon_eco1 SIGNOFF PASS, 32 checks, and romblon SIGNOFF PASS, 31 checks, nothing open; record eco1-18-19
+route-19     make signoff, fresh clone         +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 3e1f1bc; both revisions built in 70 min, then stopped on a race of the two levels' stamp rules; revision 1 equals route-16 in 28 of 28 files, revision 2 equals route-18; record eco1-18-19
+route-19b    make signoff continued            +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 82f3986 in route-19's folder, 47 min; SIGNOFF PASS at both levels (30 and 31 checks, lock not applicable there), own scripts pass; record eco1-18-19
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
