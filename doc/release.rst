@@ -59,7 +59,7 @@ Sign-off
 
 route-18, the pilot, ran the stage at commit 225193d on route-16's database, built revision 2's views and signed off the level ``romblon_eco1`` with ``--record``: SIGNOFF PASS with 31 checks passed, among them ``frozen`` (17 nets rerouted, no cell added, removed, resized or moved, every routing and via layer held but for those nets), ``equiv`` against the synthesis of the patched RTL, ``rebuilt`` for revision 2's own views and ``faults`` with the ten planted faults of the level. Every own script passed on revision 2. The run record eco1-18-19 gives the runs of the change and what failed on the way.
 
-route-19 was ``make signoff`` at commit 3e1f1bc in a fresh clone with an empty build folder. It built both revisions, equal file by file to route-16's and route-18's, and stopped at the views on a race between the two levels' make rules, which commit 82f3986 mends without touching a flow input. route-19b continued ``make signoff`` at 82f3986 in that folder and ended in SIGNOFF PASS at both levels, with every own script passing on both revisions. ``signoff run --release`` passed at both levels with nothing open on the pilot's databases (route-18r).
+route-20 was ``make signoff`` at commit 82f3986 in a fresh clone with an empty build folder (111 minutes). Both levels ended in SIGNOFF PASS, every own script passed on both revisions, and both revisions equal route-16's and route-18's layouts and views file by file. Before it, route-19 was ``make signoff`` at commit 3e1f1bc in a fresh clone with an empty build folder. It built both revisions, equal file by file to route-16's and route-18's, and stopped at the views on a race between the two levels' make rules, which commit 82f3986 mends without touching a flow input. route-19b continued ``make signoff`` at 82f3986 in that folder and ended in SIGNOFF PASS at both levels, with every own script passing on both revisions. ``signoff run --release`` passed at both levels with nothing open on the pilot's databases (route-18r).
 
 The bench of revision 2 keeps the twelve runs of revision 1. The tables run now loads all four curves (640 words) at the fastest slot rate during gapless video, with no word lost, every beat at latency 28 and ``pix_in_ready`` low for 3 cycles a word, and stalls the output for 100 and 200 cycles in mid-burst, with the dropped words where the slot rule puts them. Coverage is 99.36% of lines and 98.5% of branches, and 30 of 30 and 19 of 20 mutants are caught, as in revision 1.
 

@@ -1,5 +1,5 @@
-eco1-01, route-18 and route-19: revision 2 by a metal-only change
-=================================================================
+eco1-01 and route-18 to route-20: revision 2 by a metal-only change
+===================================================================
 
 Revision 2 is release 1.1's routed database with six spare gates reconnected and only the nets around them routed again. ``make eco1`` runs the stage in five steps, each with its database in the eco1 result folder:
 
@@ -96,3 +96,13 @@ route-19b ran ``make signoff FLOW_THREADS=6`` at commit 82f3986 in route-19's fo
    SIGNOFF PASS romblon: 30 passed; not applicable: lock, frozen, antenna, levels
 
 The lock check found no locked copy to compare with in that folder. It passed in route-18r. Each level's committed views equalled its rebuilt ones, and every own script passed on both revisions: the view read-back, the four-state reset check, scan shift (8 chains) and capture (660 of 660 macro inputs), the target check (6 used spares on revision 2), and for revision 1 the clock report and the power of both modes. Revision 1's databases, netlist, DEF, SPEF, GDS and views in route-19 equal route-16's in 28 of 28 files (``make compare-builds``), and revision 2's databases, netlist, SPEF, GDS and views equal route-18's, the GDS and SPEF without time stamps.
+
+route-20: make signoff from a fresh clone at the mended commit
+--------------------------------------------------------------
+
+route-20 was ``make signoff FLOW_THREADS=6`` at commit 82f3986 in a fresh clone with an empty build folder, 111 minutes from synthesis to the last own check::
+
+   SIGNOFF PASS romblon: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS romblon_eco1: 32 passed; not applicable: antenna, levels
+
+Every own script passed on both revisions. Revision 1's databases, netlist, DEF, SPEF, GDS and views equal route-16's in 28 of 28 files, and revision 2's ECO databases, netlist, SPEF, GDS and its 13 views equal route-18's, the GDS and SPEF without time stamps. The ECO stage has now given the same result in four runs: in the build folder where it was written, in route-18, route-19 and route-20.

@@ -55,4 +55,5 @@ route-18     ECO stage, views, --record         +28.5      0         +6.7 (FF)  
 route-18r    --release, pilot databases        +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 3e1f1bc; romblon_eco1 SIGNOFF PASS, 32 checks, and romblon SIGNOFF PASS, 31 checks, nothing open; record eco1-18-19
 route-19     make signoff, fresh clone         +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 3e1f1bc; both revisions built in 70 min, then stopped on a race of the two levels' stamp rules; revision 1 equals route-16 in 28 of 28 files, revision 2 equals route-18; record eco1-18-19
 route-19b    make signoff continued            +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 82f3986 in route-19's folder, 47 min; SIGNOFF PASS at both levels (30 and 31 checks, lock not applicable there), own scripts pass; record eco1-18-19
+route-20     make signoff, fresh clone         +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 82f3986, 111 min; SIGNOFF PASS at both levels (31 and 32 checks), own scripts pass; both revisions equal route-16 and route-18 file by file; record eco1-18-19
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

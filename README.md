@@ -8,11 +8,11 @@ Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its 
 
 Release 1.2 is revision 2 of the layout, made from release 1.1's routed database by a change in metal and vias alone. In revision 2, `pix_in_ready` stays low while a table word waits to enter the pipeline, so curves can be loaded during active video without losing words, and the ID register reads `0x5248_02MM`. The released RTL, bench, flow and `signoff/romblon.toml` are those of 1.1. The change is the patches in `eco/eco1/` and the scripted stage `make eco1` on revision 1's database, and revision 2 signs off at its own level, `romblon_eco1` (`signoff/romblon_eco1.toml`), with the same locked limits and a `[frozen]` table.
 
-Release 1.2 is **signed off** at commit 82f3986. route-19 in [runs/](runs/runs.rst) was `make signoff FLOW_THREADS=6` at commit 3e1f1bc in a fresh clone with an empty build folder. It built revision 1, the ECO stage and revision 2's synthesis, and stopped at the views on a race between the two levels' make rules, which 82f3986 mends without touching a flow input. route-19b continued `make signoff` at 82f3986 in the same folder, and both levels ended in SIGNOFF PASS: `romblon` with 30 checks passed (lock, frozen, antenna and levels not applicable) and `romblon_eco1` with 31 (lock, antenna and levels not applicable). The lock check had no locked copy to compare with in that folder, and passed in route-18r. Every script of our own passed on both revisions. Revision 1's databases, views and GDS in route-19 equal release 1.1's (route-16) in 28 of 28 files, and revision 2's equal route-18's, the GDS and SPEF without time stamps. `signoff run --release` at 3e1f1bc on the pilot's databases ended in SIGNOFF PASS at both levels with nothing open (route-18r). route-20, `make signoff` at 82f3986 from a fresh clone with an empty build folder, was still running when this was written. Later commits hold documents and run records only. `signoff/pending` is empty.
+Release 1.2 is **signed off** at commit 82f3986. route-20 in [runs/](runs/runs.rst) is `make signoff FLOW_THREADS=6` at that commit in a fresh clone with an empty build folder (111 minutes). It built revision 1, the ECO stage and revision 2, and both levels ended in SIGNOFF PASS: `romblon` with 31 checks passed (frozen, antenna and levels not applicable) and `romblon_eco1` with 32 (antenna and levels not applicable; frozen passed). Every script of our own passed on both revisions. Its databases, GDS and views of revision 1 equal release 1.1's (route-16) in 28 of 28 files, and those of revision 2 equal route-18's, the GDS and SPEF without time stamps. Before it, route-19 was `make signoff FLOW_THREADS=6` at commit 3e1f1bc in a fresh clone with an empty build folder. It built revision 1, the ECO stage and revision 2's synthesis, and stopped at the views on a race between the two levels' make rules, which 82f3986 mends without touching a flow input. route-19b continued `make signoff` at 82f3986 in the same folder, and both levels ended in SIGNOFF PASS: `romblon` with 30 checks passed (lock, frozen, antenna and levels not applicable) and `romblon_eco1` with 31 (lock, antenna and levels not applicable). The lock check had no locked copy to compare with in that folder, and passed in route-18r. Every script of our own passed on both revisions. Revision 1's databases, views and GDS in route-19 equal release 1.1's (route-16) in 28 of 28 files, and revision 2's equal route-18's, the GDS and SPEF without time stamps. `signoff run --release` at 3e1f1bc on the pilot's databases ended in SIGNOFF PASS at both levels with nothing open (route-18r). Later commits hold documents and run records only. `signoff/pending` is empty.
 
 Release 1.1, commit 4560e99, and release 1.0, commit ee61a7e, stay buildable as they are. 1.1 rebuilds exactly (run record route-16-17). 1.0 does not: a clean build of it differed in twelve entries of a timing model (route-15).
 
-The figures below are of revision 2 and come from route-18, the pilot at the code of commit 3e1f1bc, unless another run is named. route-19 reproduced route-18's ECO databases, GDS and views file by file.
+The figures below are of revision 2 and come from route-18, the pilot at the code of commit 3e1f1bc, unless another run is named. route-19 and route-20 reproduced route-18's ECO databases, GDS and views file by file.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -31,7 +31,7 @@ The figures below are of revision 2 and come from route-18, the pilot at the cod
 | Clock tree | clock-pin slew at most 60 ps at TT | 44.9 ps, unchanged | route-18 |
 | DRC, LVS | no error beyond a stock block's | DRC clean on the 56 windows checked; LVS passes | route-18 |
 | Timing models | (integration) | no port better than the flat netlist by over 0.5 ps at SS, TT and FF in three cases | route-18, `make check-views-eco1` |
-| Repeatability | (hand-off) | the ECO stage gave the same databases, GDS and SPEF in three runs | route-18, route-19 |
+| Repeatability | (hand-off) | the ECO stage gave the same databases, GDS and SPEF in four runs, and two clean builds gave the same layouts and views of both revisions | route-18, route-19, route-20 |
 
 Closed: the specification of both revisions with the cell count by unit, the bit-exact model, the RTL (frozen at 245470a, with the changes listed in the plan's RTL freeze section) and revision 2's patch, the testbench (12 runs, 99.4% of lines and 98.5% of branches covered on revision 2, 30 of 30 and 19 of 20 mutants caught), the constraints of the three modes, placement with the spare cells, scan, the clock tree, the grid, routing and GDS, the metal-only change with its frozen check, the comparison of the routed netlist with the RTL, the hand-off views of both revisions with their read-back, a build that repeats exactly, and our own checks (four-state reset check, scan shift and scan capture simulations, floorplan, target and view checks, the comparisons of two builds and of two GDS files by layer), each shown to fail on a planted fault or a differing input. The review findings and their runs are in the design review.
 
