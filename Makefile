@@ -39,9 +39,17 @@ $(STAMPS)/$(1).sha: $(2)
 endef
 
 $(eval $(call stamp,rtl,$(wildcard rtl/*.sv) flow/config.mk))
+$(eval $(call stamp,settings_$(VARIANT),flow/settings/$(VARIANT).mk))
 $(eval $(call stamp,constraints,$(wildcard constraints/*.sdc)))
 $(foreach script,$(basename $(notdir $(wildcard flow/scripts/*.tcl))),$(eval $(call stamp,$(script),flow/scripts/$(script).tcl)))
 script = $(STAMPS)/$(1).sha
+
+# VARIANT SETTINGS
+# Outline, macro places and keep-outs, placement density and spare reach
+# of the layout variant. Only the stages that read them depend on the
+# variant's stamp, so a trial of one variant rebuilds nothing of another.
+include flow/settings/$(VARIANT).mk
+SETTINGS = $(STAMPS)/settings_$(VARIANT).sha
 
 .PHONY: all ci ci-flow synth floorplan global-place spares place reports check-floorplan check-placed early bench cases model-test clean-flow
 
@@ -49,10 +57,24 @@ all: place reports
 
 # SYNTHESIS
 # ORFS does not see a change of its own configuration, so a stale
-# netlist is cleared first.
+# netlist is cleared first. The derivative is laid out from revision 2's
+# netlist, which eco1-synth writes.
+# A file is copied only when its content differs, so that a synthesis
+# run again with the same result leaves the derivative's stages as they
+# are.
+ifeq ($(VARIANT),compact)
+SYNTH_FILES = 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc clock_period.txt mem.json
+
+$(RESULTS)/1_synth.odb: build/flow/results/asap7/romblon/eco1/1_2_yosys.v
+	mkdir -p $(RESULTS)
+	for file in $(SYNTH_FILES); do \
+	  cmp -s build/flow/results/asap7/romblon/eco1/$$file $(RESULTS)/$$file || cp build/flow/results/asap7/romblon/eco1/$$file $(RESULTS)/; \
+	done
+else
 $(RESULTS)/1_synth.odb: $(STAMPS)/rtl.sha
 	$(ORFS) clean_synth
 	$(ORFS) synth
+endif
 
 $(REPORTS)/1_3_cell_count.txt: $(RESULTS)/1_synth.odb $(call script,cell_count)
 	$(call stage,cell_count,1_3_cell_count)
@@ -60,19 +82,19 @@ $(REPORTS)/1_3_cell_count.txt: $(RESULTS)/1_synth.odb $(call script,cell_count)
 synth: $(REPORTS)/1_3_cell_count.txt
 
 # FLOORPLAN
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(call script,floorplan) $(call script,load) $(call script,checks)
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(call script,floorplan) $(call script,load) $(call script,checks) $(SETTINGS)
 	$(call stage,floorplan,2_1_floorplan)
 
 $(RESULTS)/2_2_pins.odb: $(RESULTS)/2_1_floorplan.odb $(call script,pins)
 	$(call stage,pins,2_2_pins)
 
-$(RESULTS)/2_3_macros.odb: $(RESULTS)/2_2_pins.odb $(call script,macros)
+$(RESULTS)/2_3_macros.odb: $(RESULTS)/2_2_pins.odb $(call script,macros) $(SETTINGS)
 	$(call stage,macros,2_3_macros)
 
-$(RESULTS)/2_4_pdn.odb: $(RESULTS)/2_3_macros.odb $(call script,pdn)
+$(RESULTS)/2_4_pdn.odb: $(RESULTS)/2_3_macros.odb $(call script,pdn) $(SETTINGS)
 	$(call stage,pdn,2_4_pdn)
 
-$(RESULTS)/2_5_taps.odb: $(RESULTS)/2_4_pdn.odb $(call script,taps)
+$(RESULTS)/2_5_taps.odb: $(RESULTS)/2_4_pdn.odb $(call script,taps) $(SETTINGS)
 	$(call stage,taps,2_5_taps)
 
 $(RESULTS)/2_6_scan.odb: $(RESULTS)/2_5_taps.odb $(call script,scan)
@@ -81,11 +103,11 @@ $(RESULTS)/2_6_scan.odb: $(RESULTS)/2_5_taps.odb $(call script,scan)
 floorplan: $(RESULTS)/2_6_scan.odb
 
 # PLACEMENT
-$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_6_scan.odb $(call script,global_place) $(STAMPS)/constraints.sha
+$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_6_scan.odb $(call script,global_place) $(STAMPS)/constraints.sha $(SETTINGS)
 	$(call stage,global_place,3_1_global_place)
 
 # Spare cells join the placed netlist ahead of legalization.
-$(RESULTS)/3_1b_spares.odb: $(RESULTS)/3_1_global_place.odb $(call script,spares) $(call script,checks)
+$(RESULTS)/3_1b_spares.odb: $(RESULTS)/3_1_global_place.odb $(call script,spares) $(call script,checks) $(SETTINGS)
 	$(call stage,spares,3_1b_spares)
 
 $(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1b_spares.odb $(call script,detail_place) $(call script,mirror)

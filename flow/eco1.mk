@@ -158,7 +158,7 @@ eco1-compare:
 ECO1_SYNTH_ORFS = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=eco1,$(ORFS)) \
   VERILOG_FILES='$(addprefix $(CURDIR)/$(ECO1)/rtl/,$(notdir $(wildcard rtl/*.sv)))'
 
-$(ECO1_RESULTS)/1_2_yosys.v: $(ECO1)/sources.done flow/config.mk
+$(ECO1_RESULTS)/1_2_yosys.v: $(ECO1)/sources.done $(STAMPS)/rtl.sha
 	$(ECO1_SYNTH_ORFS) clean_synth
 	$(ECO1_SYNTH_ORFS) synth
 

@@ -1,14 +1,16 @@
 # Checks that stop the flow. Each ends it with a FAIL line.
 
 # Every macro lies inside the core on the manufacturing grid, in R0 or MX,
-# overlaps no other macro and has no row within its keep-out.
+# overlaps no other macro and has no row within its keep-out, which is
+# wider on the pin side (west).
 proc check_macros {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set grid [[ord::get_db_tech] getManufacturingGrid]
-  set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-  set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+  set pin_side [expr {round($::env(KEEPOUT_PIN_SIDE) * $dbu)}]
+  set pinless_side [expr {round($::env(KEEPOUT_PINLESS_SIDE) * $dbu)}]
+  set halo_y [expr {round($::env(KEEPOUT_Y) * $dbu)}]
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -43,7 +45,7 @@ proc check_macros {} {
     }
     foreach row [$block getRows] {
       set row_box [$row getBBox]
-      if {[$row_box xMin] < [$box xMax] + $halo_x && [$box xMin] - $halo_x < [$row_box xMax]
+      if {[$row_box xMin] < [$box xMax] + $pinless_side && [$box xMin] - $pin_side < [$row_box xMax]
           && [$row_box yMin] < [$box yMax] + $halo_y && [$box yMin] - $halo_y < [$row_box yMax]} {
         fail "row [$row getName] enters the keep-out of macro $name"
       }

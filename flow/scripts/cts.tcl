@@ -138,7 +138,7 @@ dict for {inst choice} $chosen {
   [$inst findITerm clk] connect $branch
   set name [string map {/ _} [$inst getName]]
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
-    -location [list [expr {double($x) / $dbu - $::env(MACRO_ROWS_HALO_X) - 1.0}] [expr {double($y) / $dbu}]] \
+    -location [list [expr {double($x) / $dbu - $::env(KEEPOUT_PIN_SIDE) - 1.0}] [expr {double($y) / $dbu}]] \
     -buffer_name ${name}_clock_buffer -net_name ${name}_clock
   puts [format "%-40s clock buffer on %s" [$inst getName] [$branch getName]]
 }

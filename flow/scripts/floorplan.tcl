@@ -25,9 +25,10 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 # The die is twice as wide as it is tall, and the core inside it holds
-# cells and macros at 54%. A margin of 8 rows on every side keeps the
-# core on the row and site grid.
-set utilization 0.54
+# cells and macros at the variant's utilization, or has the variant's
+# number of rows. A margin of 8 rows on every side keeps the core on the
+# row and site grid.
+set utilization $::env(OUTLINE_UTILIZATION)
 set site ""
 foreach lib [[ord::get_db] getLibs] {
   if {[set found [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
@@ -43,6 +44,9 @@ set root [expr {sqrt(36.0 * $margin * $margin - 8.0 * (4.0 * $margin * $margin -
 set die_height [expr {(6.0 * $margin + $root) / 4.0}]
 
 set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
+if {$::env(OUTLINE_CORE_ROWS) ne ""} {
+  set rows $::env(OUTLINE_CORE_ROWS)
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {2 * $die_height}]
@@ -69,7 +73,7 @@ set core_box [$block getCoreArea]
 set core_um2 [expr {double([$core_box dx]) * [$core_box dy] / $dbu / $dbu}]
 set report [open [report_path 2_1_floorplan.txt] w]
 puts $report [format "die            %.3f x %.3f um" $die_width $die_height]
-puts $report [format "core           %.3f x %.3f um" $core_width $core_height]
+puts $report [format "core           %.3f x %.3f um, %d rows" $core_width $core_height $rows]
 puts $report [format "cell area      %.1f um2 (flops as scan flops)" $cell_area]
 puts $report [format "macro area     %.1f um2" $macro_area]
 puts $report [format "utilization    %.2f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_um2}]]

@@ -16,7 +16,7 @@ foreach port {test_mode scan_en} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(GLOBAL_PLACE_DENSITY)
 estimate_parasitics -placement
 
 # CHECKS

@@ -61,16 +61,20 @@ proc on_track {y orientation direction} {
   return [format %.3f [expr {$offset + $tracks * 0.048}]]
 }
 
-# Each macro carries its keep-out, which the row cut in the tap stage and
-# the macro grid take up.
+# Each macro carries a keep-out on every side, which the row cut in the
+# tap stage and the macro grid take up. Every macro has its pins on its
+# west edge, in R0 and in MX, and the keep-out there may be wider. The
+# halo holds the narrower one only, because its box orders its sides.
+set pin_side [expr {round($::env(KEEPOUT_PIN_SIDE) * $dbu)}]
+set pinless_side [expr {round($::env(KEEPOUT_PINLESS_SIDE) * $dbu)}]
+set halo_y [expr {round($::env(KEEPOUT_Y) * $dbu)}]
+
 proc place {inst x y orientation} {
-  global core_left dbu
+  global core_left dbu pinless_side halo_y
   set x [format %.3f [expr {$core_left + round(($x - $core_left) / 0.054) * 0.054}]]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
-  set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-  set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
-  $inst setHalo $halo_x $halo_y $halo_x $halo_y 0
+  $inst setHalo $pinless_side $halo_y $pinless_side $halo_y 0
   return [expr {$x + [width_of $inst]}]
 }
 
@@ -80,10 +84,10 @@ proc place {inst x y orientation} {
 # pin) sit. The band at the west edge holds the input registers in front
 # of the first decode table, the band at the east edge the output
 # registers behind the last encode table.
-set channel 10.0
-set west_band 10.0
-set east_band 8.0
-set gain_gap 4.0
+set channel $::env(MACRO_CHANNEL)
+set west_band $::env(MACRO_WEST_BAND)
+set east_band $::env(MACRO_EAST_BAND)
+set gain_gap $::env(GAIN_GAP)
 
 # Lane 0 takes the north half, lane 1 the south half mirrored about the
 # middle (MX), so that every macro keeps its pins on its west edge. The
@@ -125,14 +129,39 @@ foreach lane {0 1} {
 
 # KEEP-OUTS
 # No row is left in a keep-out, and a placement blockage over it keeps the
-# global placer out too.
-cut_rows -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+# global placer out too. cut_rows takes one width for both vertical sides,
+# so a row that it leaves in a wider pin-side keep-out is shortened after.
+cut_rows -halo_width_x $::env(KEEPOUT_PINLESS_SIDE) -halo_width_y $::env(KEEPOUT_Y)
+set site_width [[lindex [$block getRows] 0] getSpacing]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set band_left [expr {[$box xMin] - $pin_side}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= $band_left || [$row_box xMin] >= [$box xMin]
+        || [$row_box yMax] <= [$box yMin] - $halo_y || [$row_box yMin] >= [$box yMax] + $halo_y} {
+      continue
+    }
+    set sites [expr {([lindex [$row getOrigin] 0] < $band_left) ? ($band_left - [lindex [$row getOrigin] 0]) / $site_width : 0}]
+    set name [$row getName]
+    set site [$row getSite]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create $block $name $site $origin_x $origin_y $orient $direction $sites $site_width
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    set halo [$inst getHalo]
-    odb::dbBlockage_create $block [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $pin_side}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $pinless_side}] [expr {[$box yMax] + $halo_y}]
   }
 }
 

@@ -71,7 +71,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The core's M5 straps pass over each macro and drop onto its M4 pins.
 define_pdn_grid -name macros -macro -voltage_domains Core \
   -cells {fakeram7_256x34 fakeram7_256x32 fakeram7_64x28} \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  -halo [list $::env(KEEPOUT_PIN_SIDE) $::env(KEEPOUT_Y) $::env(KEEPOUT_PINLESS_SIDE) $::env(KEEPOUT_Y)]
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

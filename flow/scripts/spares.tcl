@@ -61,9 +61,9 @@ foreach row [lsort -real -index 1 $rows] {
 # height: the lane 1 band in the south, the middle band and the lane 0
 # band in the north. The columns are close enough that a point halfway
 # between two lines and two columns is within the planning radius. The
-# radius is 2 um under the 25 um target, which leaves room for the
-# cluster's own spread once legalized.
-set radius 23.0
+# radius is the variant's, 2 um under the 25 um target, which leaves
+# room for the cluster's own spread once legalized.
+set radius $::env(SPARE_REACH)
 set band_height [expr {$core_height / 3}]
 set half_pitch [expr {sqrt($radius * $radius - $band_height * $band_height / 4)}]
 set columns [expr {int(ceil($core_width / (2 * $half_pitch)))}]

@@ -5,10 +5,11 @@ set block [ord::get_db_block]
 
 # TAPS AND END CAPS
 # The kit's tap doubles as end cap, so even the short rows in the channels
-# between macros have a tap at each end.
+# between macros have a tap at each end. The rows are already cut, and the
+# narrower keep-out leaves them as they are.
 set tap $::env(TAP_CELL_NAME)
 tapcell -distance 25 -tapcell_master $tap -endcap_master $tap \
-  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+  -halo_width_x $::env(KEEPOUT_PINLESS_SIDE) -halo_width_y $::env(KEEPOUT_Y)
 
 # CHECK
 set taps {}
