@@ -47,7 +47,11 @@ PICTURE_HIDDEN = M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 PLACEMENT_BL
   M1.PIN M1.LABEL M1.OBS M2.OBS M3.OBS M4.PIN M4.LABEL M5.PIN M5.LABEL M9.PIN M9.LABEL \
   LVTN.OBS LVTP.OBS SLVTN.OBS SLVTP.OBS
 
-runs/placed.png: $(RESULTS)/3_place.odb flow/scripts/layout_image.py $(call script,write_def)
+# Revision 1's pictures keep their names, and another variant's carry its
+# name in front.
+PICTURE = runs/$(if $(filter base,$(VARIANT)),,$(VARIANT)_)
+
+$(PICTURE)placed.png: $(RESULTS)/3_place.odb flow/scripts/layout_image.py $(call script,write_def)
 	INPUT=3_place $(call stage,write_def,3_8_write_def)
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(RESULTS)/3_place.def $@ $(PICTURE_LEFS) \
 	  $(addprefix --hide ,$(PICTURE_HIDDEN)) --frame CELLS=#5577aa --color M4.OBS=#c04040
@@ -55,14 +59,23 @@ runs/placed.png: $(RESULTS)/3_place.odb flow/scripts/layout_image.py $(call scri
 # Signal layers M2 to M7 by their GDS numbers.
 ROUTED_COLORS = 20/0=\#4a78c2 30/0=\#c84a4a 40/0=\#3f9f4f 50/0=\#e09a2a 60/0=\#8a55b5 70/0=\#2ab0b8
 
-runs/routed.png: $(RESULTS)/6_final.gds flow/scripts/layout_image.py
+$(PICTURE)routed.png: $(RESULTS)/6_final.gds flow/scripts/layout_image.py
 	$(PYTHON_EXE) flow/scripts/layout_image.py $< $@ --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  $(foreach color,$(ROUTED_COLORS),--only $(firstword $(subst =, ,$(color))) --color $(color))
 
+# Usage of each GCell by the global routes, over its tracks left free by
+# the macros and the grid, the worst of M2 to M7.
+$(PICTURE)congestion.png: $(RESULTS)/5_1_global_route.odb scripts/congestion_map.py flow/scripts/global_route.tcl
+	@mkdir -p $(REPORTS)
+	python3 scripts/congestion_map.py $< $@ --report $(REPORTS)/5_1_congestion_map.txt
+
 # The static drop of both rails, from the voltage files of the last
-# sign-off run.
-runs/ir_map.png: build/signoff/ir/VDD.voltage.csv build/signoff/ir/VSS.voltage.csv scripts/ir_map.py
-	python3 scripts/ir_map.py build/signoff/ir $@
+# sign-off run of the level.
+SIGNOFF_OUT_base = build/signoff
+SIGNOFF_OUT_compact = build/signoff-compact
+
+$(PICTURE)ir_map.png: $(SIGNOFF_OUT_$(VARIANT))/ir/VDD.voltage.csv $(SIGNOFF_OUT_$(VARIANT))/ir/VSS.voltage.csv scripts/ir_map.py
+	python3 scripts/ir_map.py $(SIGNOFF_OUT_$(VARIANT))/ir $@
 
 .PHONY: pictures
-pictures: runs/placed.png runs/routed.png runs/ir_map.png
+pictures: $(PICTURE)placed.png $(PICTURE)congestion.png $(PICTURE)routed.png $(PICTURE)ir_map.png
