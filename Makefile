@@ -51,7 +51,7 @@ script = $(STAMPS)/$(1).sha
 include flow/settings/$(VARIANT).mk
 SETTINGS = $(STAMPS)/settings_$(VARIANT).sha
 
-.PHONY: all ci ci-flow synth floorplan global-place spares place reports check-floorplan check-placed early bench cases model-test clean-flow
+.PHONY: all ci ci-flow ci-flow-compact synth floorplan global-place spares place reports check-floorplan check-placed early bench cases model-test clean-flow
 
 all: place reports
 
@@ -131,22 +131,33 @@ reports: $(REPORTS)/1_3_cell_count.txt $(RESULTS)/3_place.odb
 	$(call stage,report_ir,3_7_report_ir)
 
 # CHECKS
+# Each layout variant is signed off at a level of its own.
+LEVEL_base = romblon
+LEVEL_compact = romblon_compact
+LEVEL = $(LEVEL_$(VARIANT))
+EARLY_OUT_base = build/signoff-early
+EARLY_OUT_compact = build/signoff-early-compact
+
 check-floorplan: $(RESULTS)/3_1_global_place.odb
-	python3 scripts/check_floorplan.py $(RESULTS)
+	python3 scripts/check_floorplan.py $(RESULTS) --variant $(VARIANT)
 
 check-placed: $(RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py $(RESULTS) --placed 3_place.odb --legalized
+	python3 scripts/check_floorplan.py $(RESULTS) --variant $(VARIANT) --placed 3_place.odb --legalized
 
 early: $(RESULTS)/3_1_global_place.odb
-	signoff run signoff/romblon.toml -j $(SIGNOFF_THREADS) --early $(RESULTS)/3_1_global_place.odb --out build/signoff-early
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --early $(RESULTS)/3_1_global_place.odb --out $(EARLY_OUT_$(VARIANT))
 
-# The benches of both revisions run beside the flow, which needs most of
-# the time. Each runs to its end, whichever fails.
+# The benches of both revisions run beside the flow of both layouts,
+# which needs most of the time. Each runs to its end, whichever fails.
 ci:
-	$(MAKE) -k -j 3 bench eco1-bench ci-flow
+	$(MAKE) -k -j 4 bench eco1-bench ci-flow ci-flow-compact
 
 ci-flow: global-place
 	$(MAKE) early check-floorplan
+
+ci-flow-compact:
+	$(MAKE) VARIANT=compact global-place
+	$(MAKE) VARIANT=compact early check-floorplan
 
 # MODEL AND BENCH
 cases:
@@ -167,3 +178,6 @@ include flow/views.mk
 include flow/eco1.mk
 include flow/views_eco1.mk
 include flow/checks_eco1.mk
+include flow/views_compact.mk
+include flow/checks_compact.mk
+include flow/markers.mk

@@ -37,21 +37,26 @@ clock-report-cts: $(RESULTS)/4_cts.odb
 	INPUT=4_cts $(call stage,report_clock,4_4_report_clock)
 
 # SIGN-OFF
-# From a clean checkout to the GDS and the hand-off views of both
-# revisions: revision 1's flow, the metal-only change on its database and
-# the synthesis of the patched RTL, then each level's sign-off run and
-# our own checks, the two levels side by side. Each check runs to its end
-# whichever fails, and the target fails if any of them did.
+# From a clean checkout to the GDS and the hand-off views of every level:
+# the synthesis of the patched RTL first, then revision 1's flow and the
+# derivative's side by side, the metal-only change on revision 1's
+# database, and each level's sign-off run and our own checks, the three
+# levels side by side. Each check runs to its end whichever fails, and the
+# target fails if any of them did.
+# The three levels' runs share the machine, at 6, 4 and 4 jobs.
 signoff-run: final
-	signoff run signoff/romblon.toml -j 8 --out build/signoff
+	signoff run signoff/romblon.toml -j 6 --out build/signoff
 
 # The view sessions are independent, so three run at a time.
 signoff-romblon: final
 	$(MAKE) -j3 views
 	$(MAKE) -k -j1 signoff-run check-views xcheck scan-shift scan-capture check-targets clock-report mode-power
 
-signoff: final eco1 eco1-synth
-	$(MAKE) -k -j2 signoff-romblon signoff-romblon-eco1
+signoff:
+	$(MAKE) eco1-synth
+	$(MAKE) -j2 final final-compact
+	$(MAKE) eco1
+	$(MAKE) -k -j3 signoff-romblon signoff-romblon-eco1 signoff-romblon-compact
 
 # Two builds of one commit, file by file: the databases from placement on,
 # the final netlist, DEF, SPEF and GDS, and every view. OTHER names the

@@ -27,7 +27,7 @@ check-views-eco1: views-eco1
 
 # SIGN-OFF OF REVISION 2
 signoff-run-eco1: $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/1_2_yosys.v $(ECO1)/sources.done
-	signoff run signoff/romblon_eco1.toml -j 6 --out $(SIGNOFF_RUN_ECO1)
+	signoff run signoff/romblon_eco1.toml -j 4 --out $(SIGNOFF_RUN_ECO1)
 
 signoff-romblon-eco1: $(ECO1_RESULTS)/6_final.gds
 	$(MAKE) -j3 views-eco1

@@ -16,9 +16,11 @@ except ImportError:
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # TARGETS
-UTILIZATION = 54.0           # percent of the core, cells and macros, before placement
+# The outline, starting utilization and keep-outs come from the variant's
+# settings, and the die's bounds from the level's limits.
+LEVELS = {"base": "romblon", "compact": "romblon_compact"}
+SETTINGS = ["OUTLINE_UTILIZATION", "OUTLINE_CORE_ROWS", "KEEPOUT_PIN_SIDE", "KEEPOUT_PINLESS_SIDE", "KEEPOUT_Y"]
 UTILIZATION_TOLERANCE = 1.0  # percentage points
-ASPECT = 2.0                 # die width over height
 SLVT_SHARE = 25.0            # percent of the standard cells
 SIDES = [
     ("west", ["pix_in_*"]),
@@ -50,16 +52,56 @@ def load(path):
     return db.getChip().getBlock()
 
 
-def settings():
+# SETTINGS
+# The routing layers are shared by every variant in flow/config.mk. The
+# variant's own file must hold nothing but export lines, because make
+# includes it and a line that this reader skipped could still change the
+# layout.
+def settings(variant):
     values = {}
     with open(os.path.join(ROOT, "flow", "config.mk")) as config:
         for line in config:
             match = re.match(r"\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
             if match:
                 values[match.group(1)] = match.group(2)
-    with open(os.path.join(ROOT, "signoff", "romblon.limits.toml"), "rb") as limits:
+    path = os.path.join(ROOT, "flow", "settings", f"{variant}.mk")
+    with open(path) as variant_file:
+        for number, line in enumerate(variant_file, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            match = re.fullmatch(r"export\s+(\w+)\s*=\s*(.*?)\s*", line.rstrip("\n"))
+            if match is None:
+                raise ValueError(f"{os.path.relpath(path, ROOT)} line {number} is not 'export NAME = value': {line.strip()}")
+            values[match.group(1)] = match.group(2)
+    missing = [name for name in SETTINGS if name not in values]
+    if missing:
+        raise ValueError(f"{os.path.relpath(path, ROOT)} sets no {', '.join(missing)}")
+    try:
+        values["utilization"] = round(100.0 * float(values["OUTLINE_UTILIZATION"]), 6)
+        values["rows"] = int(values["OUTLINE_CORE_ROWS"]) if values["OUTLINE_CORE_ROWS"] else None
+        for name in ("KEEPOUT_PIN_SIDE", "KEEPOUT_PINLESS_SIDE", "KEEPOUT_Y"):
+            values[name] = float(values[name])
+    except ValueError as error:
+        raise ValueError(f"{os.path.relpath(path, ROOT)}: {error}")
+
+    path = os.path.join(ROOT, "signoff", f"{LEVELS[variant]}.limits.toml")
+    with open(path, "rb") as limits:
         values["limits"] = tomllib.load(limits)
+    for figure in ("die_area_um2", "die_aspect"):
+        goal = next((goal for goal in values["limits"].get("goal", []) if goal.get("figure") == figure), None)
+        if goal is None or ("min" not in goal and "max" not in goal):
+            raise ValueError(f"{os.path.relpath(path, ROOT)} bounds no {figure}")
+        values[figure] = (goal.get("min", float("-inf")), goal.get("max", float("inf")))
     return values
+
+
+def bounds(limits):
+    low, high = limits
+    if low == float("-inf"):
+        return f"at most {high:g}"
+    if high == float("inf"):
+        return f"at least {low:g}"
+    return f"{low:g} to {high:g}"
 
 
 def microns(block, value):
@@ -82,10 +124,10 @@ def box(rect):
     return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
 
 
-# UTILIZATION
+# UTILIZATION AND OUTLINE
 # Measured after the scan swap and before taps and placement, so that it
 # counts the netlist that the core was sized for.
-def check_utilization(block):
+def check_utilization(block, config):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     cells = 0.0
@@ -95,18 +137,36 @@ def check_utilization(block):
             continue
         cells += area(block, master)
     utilization = 100.0 * cells / core_area
-    check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"{utilization:.2f}% of {core_area:.0f} um2, target {UTILIZATION}% +- {UTILIZATION_TOLERANCE}")
+    target = config["utilization"]
+    check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+          f"{utilization:.2f}% of {core_area:.0f} um2, target {target}% +- {UTILIZATION_TOLERANCE}")
+
     die = block.getDieArea()
     aspect = die.dx() / die.dy()
-    check("outline", abs(aspect - ASPECT) < 0.001,
+    low, high = config["die_aspect"]
+    check("outline", low <= aspect <= high,
           f"die {microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um, width over height {aspect:.4f}")
+    die_area = microns(block, die.dx()) * microns(block, die.dy())
+    low, high = config["die_area_um2"]
+    check("die area", low <= die_area <= high, f"{die_area:.1f} um2, {bounds(config['die_area_um2'])} um2")
+
+    # A core sized from a utilization rounds to the nearest row, so a
+    # variant whose die bound is tight sets its rows instead.
+    if config["rows"] is not None:
+        row_height = block.getRows()[0].getSite().getHeight() if block.getRows() else 0
+        rows = core.dy() / row_height if row_height else 0
+        check("core rows", rows == config["rows"],
+              f"{rows:g} rows of {microns(block, row_height):.3f} um, {microns(block, core.dy()):.3f} um high, "
+              f"set to {config['rows']}")
 
 
 # MACROS
+# The halo of each macro holds the narrower side keep-out, and the rows
+# and a placement blockage carry the wider one on its pin side (west).
 def check_macros(block, config, legalized):
-    halo_x = round(float(config["MACRO_ROWS_HALO_X"]) * block.getDbUnitsPerMicron())
-    halo_y = round(float(config["MACRO_ROWS_HALO_Y"]) * block.getDbUnitsPerMicron())
+    pin_side = round(config["KEEPOUT_PIN_SIDE"] * block.getDbUnitsPerMicron())
+    pinless_side = round(config["KEEPOUT_PINLESS_SIDE"] * block.getDbUnitsPerMicron())
+    halo_y = round(config["KEEPOUT_Y"] * block.getDbUnitsPerMicron())
     core = box(block.getCoreArea())
     middle = (core[1] + core[3]) / 2
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -148,11 +208,16 @@ def check_macros(block, config, legalized):
     missing = []
     for inst in macros:
         halo = inst.getHalo()
-        if halo is None or halo.xMin() < halo_x or halo.xMax() < halo_x or halo.yMin() < halo_y or halo.yMax() < halo_y:
-            missing.append(f"{inst.getName()} has no keep-out of {microns(block, halo_x)} x {microns(block, halo_y)} um")
+        if halo is None or halo.xMin() < pinless_side or halo.xMax() < pinless_side \
+                or halo.yMin() < halo_y or halo.yMax() < halo_y:
+            missing.append(f"{inst.getName()} has no halo of {microns(block, pinless_side)} x {microns(block, halo_y)} um")
             continue
         bbox = box(inst.getBBox())
-        keepout = (bbox[0] - halo_x, bbox[1] - halo_y, bbox[2] + halo_x, bbox[3] + halo_y)
+        pins = [box(iterm.getBBox()) for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL"]
+        if not pins or any(pin[0] != bbox[0] for pin in pins):
+            missing.append(f"{inst.getName()} has signal pins off its west edge")
+            continue
+        keepout = (bbox[0] - pin_side, bbox[1] - halo_y, bbox[2] + pinless_side, bbox[3] + halo_y)
         for row in block.getRows():
             if overlaps(box(row.getBBox()), keepout):
                 missing.append(f"row {row.getName()} enters the keep-out of {inst.getName()}")
@@ -165,7 +230,9 @@ def check_macros(block, config, legalized):
             for other in block.getInsts():
                 if not other.getMaster().isBlock() and other.isPlaced() and overlaps(box(other.getBBox()), keepout):
                     missing.append(f"{other.getName()} stands in the keep-out of {inst.getName()}")
-    check("keep-outs", not missing, "every macro has its keep-out clear" if not missing else "; ".join(missing[:10]))
+    detail = (f"every macro has its keep-out clear ({config['KEEPOUT_PIN_SIDE']:g} um west, "
+              f"{config['KEEPOUT_PINLESS_SIDE']:g} um east, {config['KEEPOUT_Y']:g} um north and south)")
+    check("keep-outs", not missing, detail if not missing else "; ".join(missing[:10]))
 
 
 # PINS
@@ -342,12 +409,18 @@ def main():
     parser.add_argument("results", help="the flow's results folder")
     parser.add_argument("--placed", default="3_1_global_place.odb", help="placed database in it, or a path")
     parser.add_argument("--legalized", action="store_true", help="the placed database is legalized")
+    parser.add_argument("--variant", default="base", choices=sorted(LEVELS), help="layout variant, whose settings hold")
     arguments = parser.parse_args(sys.argv[1:])
-    config = settings()
+    try:
+        config = settings(arguments.variant)
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        check("settings", False, f"{error}")
+        print("0 passed, 1 failed")
+        sys.exit(1)
 
     unplaced = load(os.path.join(arguments.results, "2_6_scan.odb"))
     if unplaced is not None:
-        check_utilization(unplaced)
+        check_utilization(unplaced, config)
     placed_path = arguments.placed if os.sep in arguments.placed else os.path.join(arguments.results, arguments.placed)
     placed = load(placed_path)
     if placed is not None:

@@ -13,14 +13,13 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", "-threads", "1", *sys.argv])
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RESULTS = os.path.join(ROOT, "build/flow/results/asap7/romblon/base")
+RESULTS = os.path.join(ROOT, "build/flow/results/asap7/romblon")
 
 # TARGETS
-# The core was sized for 54% at the floorplan. The tree, hold buffers and
-# timing repair then add cells into the same core, so the routed figure
-# may rise by up to 6 points (about 17% more cell area) and never fall by
-# more than 1.
-UTILIZATION = 54.0
+# The core was sized for the variant's starting utilization (54% in the
+# release). The tree, hold buffers and timing repair then add cells into
+# the same core, so the routed figure may rise by up to 6 points (about
+# 17% more cell area at 54%) and never fall by more than 1.
 UTILIZATION_BELOW = 1.0
 UTILIZATION_ABOVE = 6.0
 SLVT_SHARE = 25.0
@@ -34,7 +33,7 @@ PHYSICAL = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP
 # The stitcher and the scan tests leave exactly these out, so a real
 # register under that name would go untested.
 SPARE_PREFIX = "spare_"
-SPARE_LIST = os.path.join(ROOT, "views/romblon_spares.csv")
+SPARE_LISTS = {"base": "views/romblon_spares.csv", "compact": "views/romblon_compact_spares.csv"}
 SPARE_MASTERS = re.compile(r"^(INVx2|BUFx2|BUFx4|NAND2x1|NOR2x1|AOI21x1|OAI21x1|AOI22x1|OAI22x1|XOR2x1|AO22x1"
                            r"|SDFHx1|TIELOx1|TIEHIx1)_ASAP7_75t_[LR]$")
 TIE_MASTERS = re.compile(r"^TIE(LO|HI)x1_ASAP7_75t_[LR]$")
@@ -51,6 +50,24 @@ def finish():
     failed = results.count(False)
     print(f"{results.count(True)} passed, {failed} failed")
     sys.exit(1 if failed or not results else 0)
+
+
+# The variant's settings file holds nothing but export lines.
+def starting_utilization(variant):
+    path = os.path.join(ROOT, "flow", "settings", f"{variant}.mk")
+    values = {}
+    with open(path) as settings:
+        for number, line in enumerate(settings, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            match = re.fullmatch(r"export\s+(\w+)\s*=\s*(.*?)\s*", line.rstrip("\n"))
+            if match is None:
+                raise ValueError(f"{os.path.relpath(path, ROOT)} line {number} is not 'export NAME = value': {line.strip()}")
+            values[match.group(1)] = match.group(2)
+    try:
+        return round(100.0 * float(values["OUTLINE_UTILIZATION"]), 6)
+    except (KeyError, ValueError):
+        raise ValueError(f"{os.path.relpath(path, ROOT)} sets no OUTLINE_UTILIZATION as a fraction")
 
 
 def microns(block, value):
@@ -75,7 +92,7 @@ def signal_pins(inst, direction):
 
 
 # UTILIZATION AND THRESHOLD VOLTAGES
-def check_cells(block):
+def check_cells(block, planned):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     used = 0.0
@@ -95,10 +112,10 @@ def check_cells(block):
         check("utilization", False, "the database has no core or no cells")
         return
     utilization = 100.0 * used / core_area
-    low, high = UTILIZATION - UTILIZATION_BELOW, UTILIZATION + UTILIZATION_ABOVE
+    low, high = planned - UTILIZATION_BELOW, planned + UTILIZATION_ABOVE
     check("utilization", low <= utilization <= high,
           f"{utilization:.2f}% of the {core_area:.0f} um2 core (cells and macros, no fill, taps or end caps); "
-          f"floorplan {UTILIZATION}%, allowed {low:.0f} to {high:.0f}%")
+          f"floorplan {planned}%, allowed {low:g} to {high:g}%")
     share = 100.0 * slvt / cells
     check("slvt share", share <= SLVT_SHARE, f"{slvt} of {cells} cells, {share:.2f}%, at most {SLVT_SHARE:.0f}%")
 
@@ -310,9 +327,17 @@ def check_spares(block, path):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds the final database to the targets that sign-off does not judge.")
-    parser.add_argument("database", nargs="?", default=os.path.join(RESULTS, "6_final.odb"))
-    parser.add_argument("--spares", default=SPARE_LIST, help="committed spare list")
+    parser.add_argument("database", nargs="?", help="final database (default: the variant's 6_final.odb)")
+    parser.add_argument("--spares", help="committed spare list (default: the variant's)")
+    parser.add_argument("--variant", default="base", choices=sorted(SPARE_LISTS), help="layout variant, whose settings hold")
     arguments = parser.parse_args(sys.argv[1:])
+    arguments.database = arguments.database or os.path.join(RESULTS, arguments.variant, "6_final.odb")
+    arguments.spares = arguments.spares or os.path.join(ROOT, SPARE_LISTS[arguments.variant])
+    try:
+        planned = starting_utilization(arguments.variant)
+    except (OSError, ValueError) as error:
+        check("settings", False, f"{error}")
+        finish()
 
     if not os.path.exists(arguments.database):
         check("database", False, f"{arguments.database} is missing")
@@ -325,7 +350,7 @@ def main():
         check("database", False, f"{arguments.database} could not be read: {error}")
         finish()
     print(f"database: {arguments.database}")
-    check_cells(block)
+    check_cells(block, planned)
     check_scan(block)
     check_spares(block, arguments.spares)
     finish()
