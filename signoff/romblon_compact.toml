@@ -173,14 +173,14 @@ built = "build/views_compact/romblon_spares.csv"
 # FAULTS
 # Each is caught by one of our own checks on the derivative's files.
 
-# The patch damages rtl/, and the build copies it into build/eco1 with
-# revision 2's patch on top.
 # Revision 2's ready term, taken out of the patched RTL copy
 [[fault]]
 name = "ready_ignores_token"
 build = "python3 tests/faults/ready_ignores_token.py"
 fails = "bench"
 
+# The patch damages rtl/, and the build copies it into build/eco1 with
+# revision 2's patch on top.
 [[fault]]
 patch = "tests/faults/sof_without_reset.patch"
 build = "make eco1-sources"
