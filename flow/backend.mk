@@ -17,7 +17,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_2_tree.odb $(call script,shift_hold) $(call s
 cts: $(RESULTS)/4_cts.odb
 
 # ROUTING
-$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_cts.odb $(call script,global_route)
+$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_cts.odb $(call script,global_route) $(SETTINGS)
 	$(call stage,global_route,5_1_global_route)
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_global_route.odb $(call script,detail_route)

@@ -4,6 +4,54 @@ set ::clock_tree_built 1
 load_stage 4_cts.odb
 set_propagated_clock [all_clocks]
 
+# PORT CELLS
+# Each cell on an input port's net stands within the variant's reach of
+# the pin, so that the pin's own wire stays short and the port's edge is
+# the one that the timing models assume. The hold repair of the tree stage
+# can leave the first buffer 15 um from its pin where the rows beside the
+# pin are full. A cell farther out is moved to the pin and legalized.
+if {$::env(PORT_CELL_REACH) ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::env(PORT_CELL_REACH) * $dbu)}]
+  set core [$block getCoreArea]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      if {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y) <= $reach} {
+        continue
+      }
+      set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$box dx])}]
+      set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$box dy])}]
+      puts [format "port cell %s of %s moved from (%.2f, %.2f) um" [$inst getName] [$bterm getName] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  if {$moved} {
+    detailed_placement
+    if {[catch {check_placement -verbose} message]} {
+      fail "placement is not legal: $message"
+    }
+  }
+  puts "port cells moved: $moved"
+}
+
 # LAYERS
 # Signals stay on M2 to M7, M8 and M9 carry the supplies. The clock stays
 # on M5 and M6, the layers its wires were estimated on.

@@ -20,7 +20,9 @@ export MACRO_CHANNEL = 10.0
 export GAIN_GAP = 4.0
 
 # PLACEMENT
+# No port cell is moved before global routing.
 export GLOBAL_PLACE_DENSITY = 0.60
+export PORT_CELL_REACH =
 
 # SPARE CELLS
 # Planning radius of a cluster, in um

@@ -23,7 +23,10 @@ export GAIN_GAP = 4.0
 
 # PLACEMENT
 # Ten points above the starting density of the rows, as in the release.
+# Every cell on an input port's net stands within 6 um of the pin, which
+# holds the pin's edge inside the range of the timing models.
 export GLOBAL_PLACE_DENSITY = 0.76
+export PORT_CELL_REACH = 6.0
 
 # SPARE CELLS
 export SPARE_REACH = 23.0
