@@ -208,3 +208,38 @@ A reading of the plan for revision 2 worked the metal-only change through normal
      - Serious
      - Revision 1's views and spare list stay. Revision 2's views go into ``build/views_eco1`` and are committed as ``views/romblon_eco1*`` with their own ``[[rebuilt]]`` entries. Its spare list has a column for used spares, and the target check holds a used spare to its new connections and every other spare to revision 1's rules
      - Run route-18: ``make check-targets-eco1`` passes with 6 used spares, sign-off of both levels holds each level's committed views equal to its own rebuilt ones, and the planted faults ``used_spare_tied`` and ``unused_spare_connected`` fail the target check
+
+Release 1.3 plan review
+-----------------------
+
+A reading of the plan for the derivative, with the locked limits and release 1.2's sources and run records, worked the compact outline through placement, the flow's make rules and the budgets. The pin budgets held, because each pin keeps its share of its edge and the west and east wires only shorten. The middle band keeps about 32 rows, the spare stage still reaches every row within about 23 um, and the static drop was expected near 1.5%, because the macros draw most of the power whatever the die. It found four cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X-1
+     - The compact core less the macros and their keep-outs leaves about 11,100 um2 of rows, which the release's cells fill to 71% at the floorplan and 76% routed, not the 60% budgeted on the core less the macros. With the shared placement density of 0.60 the first global placement stops, and there is no congestion map to set the density from
+     - Serious
+     - Density is budgeted on the rows left after the keep-outs. The keep-out on the three sides of a macro without pins is cut to 0.54 um, which leaves 12,133 um2 of rows and a density of 65.2% at the floorplan. The variant has its own placement density of 0.76. A trial ran through the clock tree and global routing before the floorplan was fixed
+     - Run compact-01: global placement at 0.76, global routing with no overflow and the congestion map, flow setup at global routing +0.6 ps against the release's +3.8 ps by the same script, and sign-off as given in the README
+   * - X-2
+     - The floorplan stage sizes the core from a utilization and rounds to the nearest row. At 0.68 it gives 353 rows and a die of 199.26 x 99.63 um, 19,852 um2, over the locked 19,800
+     - Serious
+     - The variant sets the outline in rows: 352 core rows, a die of 198.72 x 99.36 um (19,745 um2), 68.3% at the floorplan. The floorplan check holds the row count, the die area and the aspect against the limits
+     - Run compact-01: ``make check-floorplan-compact`` passes with 352 rows and 19,744.8 um2. The planted fault ``extra_core_row`` (353 rows) fails it on the core rows and the die area
+   * - X-3
+     - The placement density and the keep-outs were exported from ``flow/config.mk`` to every variant, and that file is in the stamp ahead of synthesis. A trial made there synthesizes and rebuilds revision 1, the ECO stage and both sign-offs, and a changed keep-out changes revision 1's rows
+     - Serious
+     - One settings file per variant with a stamp of its own, on which only that variant's stages depend. ``flow/settings/base.mk`` holds the release's values and ``flow/config.mk`` stays as released. The stages are shared
+     - Run route-21: revision 1 rebuilt with the shared stages equals the release's build (route-20) in 28 of 28 files, and ``make eco1`` on it gives revision 2's databases, GDS and SPEF as released. The derivative's trials ran no synthesis and no stage of revision 1
+   * - X-4
+     - The markers in revision 1's routing came from a checker run in a box around the changed nets. A run cuts wires at the edges of its tiles and box, and the cut ends show as end-of-line and corner markers, so they would count as faults of two signed-off revisions
+     - Minor
+     - The bare check is run over the whole die of each revision twice, with the tiles moved 1 um between the runs, and each marker is placed against the cuts of its tiles and box
+     - Record markers-01: 81 and 47 markers on revision 1, the same on revision 2, every one on a cut and moved with the tiles, so none is a fault of the layout. The release's five box markers lie on cuts too. A marker moved off the cuts fails the classifier

@@ -296,3 +296,62 @@ ID bit 9, set     ``spare_middle_4_mux_0`` (AO22)  load, ID decode, old next sta
 ================  ===============================  =====================================================  ========================================
 
 The request register's QN is the inverted request, because the scan flop has only QN. The repeater keeps the request register's own net short: without it that net would carry the whole 110 um, with a QN edge of about 300 ps at SS (placement estimate). The load strobe and the ID decode are found from the top byte of the read value, whose registers only the ID sets: each loads AO21(load, ID decode, hold).
+
+The derivative ``romblon_compact``
+----------------------------------
+
+Release 1.3 adds a derivative of the block for a chip that asks for the same shape in a fifth less area. Its function is revision 2's exactly, so its sources are the patched copies that ``make eco1-sources`` writes, its netlist is the synthesis of those copies, and it is judged by revision 2's bench. It is laid out anew by the same stages as revision 1, with the settings of the flow variant ``compact``, and signed off at the level ``romblon_compact`` (``signoff/romblon_compact.toml``) on its own locked limits. Revisions 1 and 2 stay as released.
+
+Outline
+~~~~~~~
+
+The limits allow a die of at most 19,800 um2, twice as wide as it is tall. The outline is set in rows, because the floorplan stage sizes the core from a utilization and rounds to the nearest row: at 68.3% it asks for 352.9 rows, rounds to 353 and gives a die of 199.26 x 99.63 um, 19,852 um2, over the limit. With 352 core rows of 0.27 um and the release's margin of eight rows on every side:
+
+============  ======================  ======================
+Outline       Width x height (um)     Area (um2)
+============  ======================  ======================
+Die           198.72 x 99.36          19,745
+Core          194.40 x 95.04          18,476
+============  ======================  ======================
+
+Cells and macros fill 68.3% of the core at the floorplan (7,910 um2 of cells with every flop at the area of its scan flop, and 4,708 um2 of macros), against 54.1% in the release. The floorplan check holds the 352 rows, the die area and aspect against the limits, and the 68.3% to within one point.
+
+Density
+~~~~~~~
+
+The macros and their keep-outs take the same area whatever the die, so the density is budgeted on the rows that they leave, not on the core. With the release's keep-outs (2.16 um east and west, 1.08 um north and south) the compact core would leave about 11,100 um2 of rows, which the release's cells fill to 71% at the floorplan and about 76% routed. The keep-out is needed on the pin side, where the macro pins are reached on M4 and the hold buffers of the pins stand, so it stays at 2.16 um on the west side of every macro. On the three sides without pins it is cut to 0.54 um, ten sites beside the macro and two rows above and below. That is wider than any spacing rule between the rails and the macros' M1 to M3 obstructions, and every row still ends on a tap, which the tap stage checks.
+
+=================================  =======================  =======================
+Rows and cells at the floorplan    Release                  Derivative
+=================================  =======================  =======================
+Core                               23,325 um2               18,476 um2
+Rows left by macros and keep-outs  15,944 um2               12,133 um2
+Cells                              7,906 um2                7,910 um2
+Density of the rows                49.6%                    65.2%
+Global placement density           0.60                     0.76
+=================================  =======================  =======================
+
+The placement density of the variant keeps the release's headroom of about ten points over the density of the rows. The trial (below) set no padding and no blockage, because no GCell of its global routing overflowed.
+
+Macro places and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The topology is the release's. The decode macros stand 10 um from the west core edge with 10 um channels between them, the encode macros 8 um from the east edge with the same channels, and the log2 and exp2 macros 4 um apart about the core's centre line. The core loses 24 um of width, which comes out of the central area between the decode and encode columns (84.5 um wide against 108.3 um), where the gain, luminance, apply and encode logic sits.
+
+* The two 42 um tall macros of a column leave a middle band of 11.0 um (y = 44.18 to 55.20 um, 23 um in the release), with 36 rows between the north and south keep-outs. It carries the flags and handshakes and the west-to-east traffic between the macro columns.
+* Each channel between two tall macros keeps 7.3 um of rows (10 um less the pin-side keep-out of the macro east of it and the narrow one of the macro west of it), against 5.7 um in the release, for the read registers, BIST muxes, observe flops and hold buffers at the pins.
+* The pins of every macro face west in both lanes, because lane 1 uses MX.
+
+Pins, grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the release's order and layers, spread over the same fractions of each edge, so their pitch scales with the edge. The 36 data pins of a pixel on the west and east edges are 1.14 um apart (1.27 um in the release), the ring pins on the north edge 1.67 um (1.87 um) from x = 83.5 to 115.3 um, and the scan and test pins on the south edge lie between x = 63.6 and 135.1 um. Every ring port register stays within 60 um of its pin, as the floorplan check holds.
+
+The grid keeps its plan: rails on M1 and M2, straps on M5 at 6.48 um, M8 at 5.4 um and M9 at 21.6 um, with the extra straps over the 64-word macros. The same power in less area raises the drop. Our estimate on the first placed database, with the timer's default activity and the macro powers of route-11, read 2.37% on VDD against 1.76% for the release by the same method (reports ``3_place_ir.txt``), highest on the rows east of the north and south encode columns, which reach only one M5 strap pair. The sign-off figure on the workload is given below.
+
+The spare stage keeps its mix and its planning radius of 23 um. On the compact core it placed 32 clusters (18 on three lines of six columns and 14 in the channels), 947 spares, and every row lies within 23.0 um of a cluster centre.
+
+Settings by variant
+~~~~~~~~~~~~~~~~~~~
+
+Each variant has a settings file, ``flow/settings/base.mk`` for revision 1 (the release's values) and ``flow/settings/compact.mk`` for the derivative, with a stamp of its own. Only the stages that read a setting depend on that stamp: floorplan (outline), macros, grid and taps (places and keep-outs), global placement (density) and spares (reach). ``flow/config.mk`` stays as released and holds no variant setting that a stage reads, so a trial of the derivative neither synthesizes nor rebuilds revision 1. The derivative's synthesis is revision 2's netlist, copied into the variant's folder only when its content changes.

@@ -35,8 +35,8 @@ if {$::env(PORT_CELL_REACH) ne ""} {
       if {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y) <= $reach} {
         continue
       }
-      set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$box dx])}]
-      set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$box dy])}]
+      set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$box getDX])}]
+      set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$box getDY])}]
       puts [format "port cell %s of %s moved from (%.2f, %.2f) um" [$inst getName] [$bterm getName] \
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
       $inst setLocation $x $y
