@@ -149,7 +149,10 @@ early: $(RESULTS)/3_1_global_place.odb
 
 # The benches of both revisions run beside the flow of both layouts,
 # which needs most of the time. Each runs to its end, whichever fails.
+# Revision 2's sources are written first, because its bench and the
+# derivative's synthesis both read them.
 ci:
+	$(MAKE) eco1-sources
 	$(MAKE) -k -j 4 bench eco1-bench ci-flow ci-flow-compact
 
 ci-flow: global-place
