@@ -27,20 +27,20 @@ romblon_compact,bench_mbist_cycles,2620
 romblon_compact,bench_pixels_per_kcycle,2000
 romblon_compact,bench_stream_end_ns,27342
 romblon_compact,bench_stream_start_ns,26802
-romblon_compact,cell_area_um2,8413.43
+romblon_compact,cell_area_um2,8413.21
 romblon_compact,core_area_um2,18475.8
 romblon_compact,die_area_um2,19744.8
 romblon_compact,die_aspect,2
 romblon_compact,excepted_endpoints,1098
 romblon_compact,exceptions,17
-romblon_compact,hold_slack_ns,0.003439
+romblon_compact,hold_slack_ns,0.004562
 romblon_compact,max_delays_ns,1
 romblon_compact,period_ns,1
-romblon_compact,power_mw,92.6177
-romblon_compact,setup_slack_ns,0.017273
+romblon_compact,power_mw,92.6142
+romblon_compact,setup_slack_ns,0.018343
 romblon_compact,synth_cells,57487
 romblon_compact,timed_endpoints,48801
-romblon_compact,wire_length_um,226204
+romblon_compact,wire_length_um,226290
 romblon_eco1,bench_burst_pixels_per_kcycle,1850
 romblon_eco1,bench_burst_words_lost,0
 romblon_eco1,bench_cycles,48958
