@@ -3,7 +3,7 @@ Romblon-HTC integration notes
 
 Romblon-HTC is delivered as one hardened ASAP7 block, 222.48 um wide and 111.24 um tall, with 16 SRAM macros inside. Four instances sit on the chip, one per channel, and share the register ring. These notes give what a chip integrator needs to place, connect, time and test the block. The port behaviour, the registers and the ring protocol are in the interface note. Every figure names the run that made it, and the runs are listed in ``runs/runs.rst``.
 
-Release 1.2 delivers revision 2 of the layout, made from revision 1 (release 1.1) by a change in metal and vias alone. The two revisions have the same outline, pins, cells and clock tree, and their views differ only where noted. A chip that was placed and routed with revision 1 takes revision 2 without a change at the top, apart from the behaviour of ``pix_in_ready`` during table loads below. Figures in these notes are of revision 1 (run route-16) unless they name a revision 2 run.
+Release 1.3 adds the derivative ``romblon_compact``, the same function in 198.72 x 99.36 um, which has a section of its own below. Release 1.2 delivers revision 2 of the layout, made from revision 1 (release 1.1) by a change in metal and vias alone. The two revisions have the same outline, pins, cells and clock tree, and their views differ only where noted. A chip that was placed and routed with revision 1 takes revision 2 without a change at the top, apart from the behaviour of ``pix_in_ready`` during table loads below. Figures in these notes are of revision 1 (run route-16) unless they name a revision 2 run.
 
 Pixel input during table loads
 ------------------------------
@@ -160,6 +160,70 @@ A spare's name starts with ``spare_``. Its inputs are tied low by a TIELO of its
 The stitcher, the scan shift and capture tests and the flow's constraint check leave out exactly the ``spare_`` instances. To keep a real register from hiding among them, the target check (``make check-targets``) fails unless the ``spare_`` instances of the final database equal the committed list by name and master, each is of a spare master, every input is on a tie net, every output is open and every gate is dont_touch.
 
 Revision 2 uses 6 of the 944 spares, all gates, and keeps their names. ``views/romblon_eco1_spares.csv`` has two more columns than revision 1's list: ``used``, and for a used spare the pins that it drives. The target check of revision 2 (``make check-targets-eco1``) holds a used spare to its new connections (every input on a driven signal net and none on a tie, the output driving exactly the listed pins) and every other spare to the rules above. The plan lists the spares used and what each does. A later change that uses a spare flop must also put it on a chain, because the scan tests leave out every ``spare_`` flop.
+
+The derivative ``romblon_compact``
+----------------------------------
+
+Release 1.3 also delivers the derivative ``romblon_compact``, revision 2's function in a fifth less area for a chip that places the block in a smaller slot. Its ports, registers, ring protocol, port budgets, resets, memory test and scan protocol are revision 2's, and everything above holds for it but for the figures in this section, which are of run compact-02. A top level that used revision 2 takes the derivative with a new outline, new pin places and its own views.
+
+==================  ======================  ======================
+Outline             Width x height (um)     Area (um2)
+==================  ======================  ======================
+Revision 2          222.48 x 111.24         24,749
+Derivative          198.72 x 99.36          19,745
+==================  ======================  ======================
+
+The pins keep their edges, layers and order, spread over the same fractions of each edge as in revision 2, so every pin moves toward its edge's centre and the pitch shrinks with the edge. The supply pins are nine VDD and nine VSS straps on M9, 1.6 um wide, running the full core height.
+
+=====  =====  =====================================================================
+Edge   Layer  Pins
+=====  =====  =====================================================================
+West   M4     ``pix_in_*``, data pins of a pixel 1.14 um apart
+East   M4     ``pix_out_*``, data pins of a pixel 1.14 um apart
+North  M5     ring pins from x = 83.5 um to 115.3 um, 1.67 um apart
+South  M5     ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, from x = 63.6 um to 135.1 um
+=====  =====  =====================================================================
+
+Clock insertion delay from each clock pin to the registers and macro clock pins, from the clock report by region (``make clock-report-compact``). At TT, sign-off gives mean arrivals of 222 ps on ``core_clk`` and 120 ps on ``ring_clk``.
+
+==========  ======  ============  ============  ============
+Clock       Corner  Min (ps)      Mean (ps)     Max (ps)
+==========  ======  ============  ============  ============
+core_clk    SS      275.5         295.4         319.7
+core_clk    FF      162.0         175.7         195.3
+ring_clk    SS      161.3         163.5         171.3
+ring_clk    FF      90.0          91.7          96.8
+==========  ======  ============  ============  ============
+
+The port budgets are revision 2's. What the block leaves of its part of the period, in ``func``, with the specification's drivers and loads (``make check-views-compact``, which equals sign-off within 0.01 ps):
+
+==========================================  ==============  ============
+Ports                                       Setup slack     Hold slack
+                                            at SS (ps)      at FF (ps)
+==========================================  ==============  ============
+``pix_in_data``                             +66.3           +14.7
+``pix_in_valid``, ``sof``, ``eol``          +98.2           +16.6
+``pix_in_ready``                            +136.7          +72.5
+``pix_out_data``                            +312.8          +49.6
+``pix_out_valid``, ``sof``, ``eol``         +323.1          +53.3
+``pix_out_ready``                           +45.7           +15.0
+``ring_in_data``, ``ring_in_frame``         +2,671.6        +13.3
+``ring_out_data``, ``ring_out_frame``       +2,702.0        +50.5
+``scan_in``                                 +247.3          +12.3
+``scan_out``                                +277.5          +39.1
+==========================================  ==============  ============
+
+Every input port's first cell stands within 6 um of its pin, so the edge at a pin stays inside the ranges of the timing models above, and the models of ``views/romblon_compact*`` hold within those ranges as revision 2's do.
+
+==============================================  ==========  ======================  ==============================
+Mode                                            Power (mW)  Static drop, VDD, VSS   Run
+==============================================  ==========  ======================  ==============================
+``func``, workload, TT                          92.6        1.20%                   sign-off, compact-02
+``func``, the timer's default activity, SS      161         5.03%, 4.17%            ``make mode-power-compact``
+``shift``, every net at half the 100 MHz rate   6.5         0.18%, 0.17%            ``make mode-power-compact``
+==============================================  ==========  ======================  ==============================
+
+The same power flows through a grid of the same pitch over less area, so the drop is higher than revision 2's at every activity (revision 2: 1.16% on the workload, 3.59% and 3.90% at the default activity). The workload's drop is the one that sign-off holds to 2%. The scan chains have the same lengths (830 and 831 flops), stitched by the derivative's own placement, and its spare list ``views/romblon_compact_spares.csv`` has 947 spares in 32 clusters, every row within 23.0 um of a cluster centre.
 
 Known limitations
 -----------------

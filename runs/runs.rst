@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow on the full-size design, in order. ``runs/signoff.csv`` holds the main figures that ``signoff run --record`` wrote for level ``romblon`` in run route-16, the pilot of release 1.1, and for level ``romblon_eco1`` in run route-18, the pilot of release 1.2. Timing is at the SS corner in ``func`` unless noted, with 5% OCV, 10% on the SRAMs' typical-only view and the specification's uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
+Every run of the flow on the full-size design, in order. ``runs/signoff.csv`` holds the main figures that ``signoff run --record`` wrote for level ``romblon`` in run route-16, the pilot of release 1.1, for level ``romblon_eco1`` in run route-18, the pilot of release 1.2, and for level ``romblon_compact`` in run compact-02, the pilot of release 1.3. Timing is at the SS corner in ``func`` unless noted, with 5% OCV, 10% on the SRAMs' typical-only view and the specification's uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
 
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
 Run          Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)     Overflow    DRC       Cells      Area (um2)  Note
@@ -56,4 +56,8 @@ route-18r    --release, pilot databases        +28.5      0         +6.7 (FF)   
 route-19     make signoff, fresh clone         +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 3e1f1bc; both revisions built in 70 min, then stopped on a race of the two levels' stamp rules; revision 1 equals route-16 in 28 of 28 files, revision 2 equals route-18; record eco1-18-19
 route-19b    make signoff continued            +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 82f3986 in route-19's folder, 47 min; SIGNOFF PASS at both levels (30 and 31 checks, lock not applicable there), own scripts pass; record eco1-18-19
 route-20     make signoff, fresh clone         +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 82f3986, 111 min; SIGNOFF PASS at both levels (31 and 32 checks), own scripts pass; both revisions equal route-16 and route-18 file by file; record eco1-18-19
+markers-01   router check, whole die           n/a        n/a       n/a           n/a         n/a       63,314     n/a         route-20's databases of revisions 1 and 2; 81 and 47 markers, all on the checker's cuts, none a layout fault; record markers-01
+route-21     rev. 1 from floorplan, eco1       +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 6cb7d79, shared stages with settings by variant; 28 of 28 files equal to route-20 (figures of route-20), make eco1 36 of 36; record compact-01-02
+compact-01   derivative, trial to GDS          +17.3      0         +3.4 (FF)     0           0         63,132     8,413       352 rows, density 0.76; no overflow at global routing (flow +0.6 ps); sign-off 29 pass, faults fail on the view check of ring_in_data[7]; record compact-01-02
+compact-02   derivative from global route      +18.3      0         +4.6 (FF)     0           0         63,129     8,413       port cells within 6 um of their pins; romblon_compact SIGNOFF PASS, 30 checks, writes its rows of runs/signoff.csv; own scripts pass; record compact-01-02
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
