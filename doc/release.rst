@@ -1,6 +1,60 @@
 Romblon-HTC releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 adds the derivative ``romblon_compact``: revision 2's function laid out anew from its RTL in a die of 198.72 x 99.36 um (19,745 um2), a fifth less than revision 2's 24,749 um2, with the same shape, ports, budgets and targets. It is signed off at its own level (``signoff/romblon_compact.toml``) on its own locked limits. Revisions 1 and 2 are unchanged: their RTL, patches, constraints, configurations, views and spare lists are those of release 1.2, and their databases rebuild file by file as released.
+
+What changed
+~~~~~~~~~~~~
+
+- The testbench is locked (``tb/``, ``tests/cases/`` and revision 2's bench patch), and the open items moved to ``tb/pending``, which the lock holds.
+- Each layout variant has a settings file of its own (``flow/settings/base.mk``, ``flow/settings/compact.mk``) with its own stamp: outline, keep-outs, macro bands and channels, placement density, spare reach and the reach of port cells. The stages are shared, and only those that read a setting depend on its stamp.
+- The derivative's outline is set in rows (352 core rows), its keep-outs are 2.16 um on the macros' pin side and 0.54 um on the other sides, and its placement density is 0.76. Before global routing every cell on an input port's net is kept within 6 um of its pin.
+- The floorplan and target checks read the variant's settings and the level's limits. The congestion map of the global routes and the router's check over the whole die are new own scripts.
+- ``make signoff`` builds revision 1 and the derivative side by side, then the metal-only change, and signs off all three levels with their own checks. CI also runs the derivative through global placement with its early sign-off run and floorplan check.
+
+The derivative against revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off runs route-18 (revision 2) and compact-02 (derivative). Hold and clock buffers are counted by their instance names on the final databases.
+
+==========================================  =====================  =====================
+Measure                                     Revision 2             Derivative
+==========================================  =====================  =====================
+Die                                         222.48 x 111.24 um     198.72 x 99.36 um
+Die area                                    24,749 um2             19,745 um2
+Utilization at the floorplan                54.1%                  68.3%
+Utilization routed (cells and macros)       57.0%                  71.8%
+Cell density of the rows at the floorplan   49.6%                  65.2%
+Cells routed                                63,314                 63,129
+Hold buffers                                5,184                  5,090
+Clock buffers                               473                    469
+Wire                                        235,477 um             226,290 um
+Vias                                        550,507                559,914
+Setup at SS                                 +28.5 ps               +18.3 ps
+Hold at FF                                  +6.7 ps                +4.6 ps
+Clock-pin slew at TT                        44.9 ps                44.9 ps
+Skew at the port registers                  26.7 ps                20.9 ps
+Clock skew                                  45.9 ps                40.8 ps
+Insertion delay, ``core_clk`` at SS         301 ps                 295 ps
+Power in ``func``, workload at TT           92.6 mW                92.6 mW
+Static drop, VDD                            1.16%                  1.20%
+==========================================  =====================  =====================
+
+The derivative pays for its area in setup margin (10 ps) and hold margin at FF (2 ps), both still positive at sign-off. The wire is 4% shorter, and the macros draw the same power, so the drop rises only slightly.
+
+Router markers of releases 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's own check over the whole die of revisions 1 and 2 (record markers-01) found 81 markers with its tiles at one place and 47 with them moved by 1 um, and every one lay on a line where the checker cuts wires, 2 um outside a tile's edge. The five markers that the ECO stage of release 1.2 found in its box lie on such lines too. None is a fault of the layout, so no marker of either revision is listed and the derivative's router settings did not change for them. The derivative's own check found 106 and 22 markers, all on cuts.
+
+Sign-off
+~~~~~~~~
+
+compact-02, the pilot, signed off ``romblon_compact`` with ``--record``: SIGNOFF PASS with 30 checks passed. Every own script passed on the derivative. The clean build of the release is in the runs table and the README.
+
 Release 1.2
 -----------
 
