@@ -63,4 +63,4 @@ signoff:
 # other build folder.
 .PHONY: compare-builds
 compare-builds:
-	python3 scripts/compare_builds.py build $(OTHER)
+	python3 scripts/compare_builds.py build $(OTHER) --variant $(VARIANT)

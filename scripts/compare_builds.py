@@ -5,34 +5,24 @@ import struct
 import sys
 from pathlib import Path
 
-RESULTS = Path("flow/results/asap7/romblon/base")
+# Results and views of each layout variant, relative to a build folder
+VIEWS = {"base": Path("views"), "compact": Path("views_compact")}
 
-# Files of the flow and the views, relative to a build folder
-FILES = [
-    RESULTS / "1_2_yosys.v",
-    RESULTS / "3_place.odb",
-    RESULTS / "4_1_stitch.odb",
-    RESULTS / "4_2_tree.odb",
-    RESULTS / "4_cts.odb",
-    RESULTS / "5_1_global_route.odb",
-    RESULTS / "5_route.odb",
-    RESULTS / "6_final.odb",
-    RESULTS / "6_final.v",
-    RESULTS / "6_final.def",
-    RESULTS / "6_final.spef",
-    RESULTS / "scan_chains.txt",
-    Path("views/romblon.v"),
-    Path("views/romblon_supply.v"),
-    Path("views/romblon.spef"),
-    Path("views/romblon.lef"),
-    Path("views/romblon_spares.csv"),
-    Path("views/romblon_func.sdc"),
-    Path("views/romblon_mbist.sdc"),
-    Path("views/romblon_shift.sdc"),
-] + [Path(f"views/romblon_func_{corner}{kind}.lib") for corner in ("SS", "TT", "FF") for kind in ("", "_early")]
 
-GDS_FILES = [RESULTS / "6_final.gds", Path("views/romblon.gds")]
-SPEF_FILES = [RESULTS / "6_final.spef", Path("views/romblon.spef")]
+def files_of(variant):
+    results = Path("flow/results/asap7/romblon") / variant
+    views = VIEWS[variant]
+    files = [results / name for name in ("1_2_yosys.v", "3_place.odb", "4_1_stitch.odb", "4_2_tree.odb", "4_cts.odb",
+                                         "5_1_global_route.odb", "5_route.odb", "6_final.odb", "6_final.v",
+                                         "6_final.def", "6_final.spef", "scan_chains.txt")]
+    files += [views / name for name in ("romblon.v", "romblon_supply.v", "romblon.spef", "romblon.lef",
+                                        "romblon_spares.csv", "romblon_func.sdc", "romblon_mbist.sdc",
+                                        "romblon_shift.sdc")]
+    files += [views / f"romblon_func_{corner}{kind}.lib" for corner in ("SS", "TT", "FF") for kind in ("", "_early")]
+    gds = [results / "6_final.gds", views / "romblon.gds"]
+    spef = [results / "6_final.spef", views / "romblon.spef"]
+    return files, gds, spef
+
 
 # GDSII records that carry the time of writing
 BGNLIB = 0x0102
@@ -87,7 +77,9 @@ def gds_digest(path):
 parser = argparse.ArgumentParser()
 parser.add_argument("first", type=Path, help="build folder")
 parser.add_argument("second", type=Path, help="build folder")
+parser.add_argument("--variant", choices=sorted(VIEWS), default="base", help="layout variant")
 arguments = parser.parse_args()
+FILES, GDS_FILES, SPEF_FILES = files_of(arguments.variant)
 
 failures = 0
 for name in FILES + GDS_FILES:
