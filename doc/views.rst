@@ -5,6 +5,8 @@ The block is handed to chip integration as a hard macro. ``make views`` builds i
 
 Revision 2 (release 1.2) has views of its own. ``make views-eco1`` runs the same view stages on the ECO database and writes the same files into ``build/views_eco1/``, and ``make update-views-eco1`` commits the LEF, the Liberty models and the spare list as ``views/romblon_eco1.lef``, ``views/romblon_eco1_func_SS.lib`` (and the others) and ``views/romblon_eco1_spares.csv``. The macro inside keeps its name, ``romblon``. Revision 2's LEF equals revision 1's, and its models differ from revision 1's by at most 0.11 ps (run route-18), from the new wires' coupling. Its spare list has two more columns, ``used`` and, for a used spare, the pins that it drives. ``make check-views-eco1`` reads revision 2's views back as ``make check-views`` does for revision 1.
 
+The derivative ``romblon_compact`` (release 1.3) has views of its own too. ``make views-compact`` runs the same stages on its final database into ``build/views_compact/``, and ``make update-views-compact`` commits ``views/romblon_compact.lef``, ``views/romblon_compact_func_SS.lib`` (and the others) and ``views/romblon_compact_spares.csv``. The macro keeps its name, ``romblon``, and its LEF has the derivative's outline of 198.72 x 99.36 um and its pin places. The models are written at the same edge rates and loads, so the ranges of the integration notes hold for them. ``make check-views-compact`` reads them back, and in run compact-02 no port read better than the flat netlist by over 0.5 ps in any case.
+
 Views
 -----
 
