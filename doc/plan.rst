@@ -331,7 +331,7 @@ Density of the rows                49.6%                    65.2%
 Global placement density           0.60                     0.76
 =================================  =======================  =======================
 
-The placement density of the variant keeps the release's headroom of about ten points over the density of the rows. The trial (below) set no padding and no blockage, because no GCell of its global routing overflowed.
+The placement density of the variant keeps the release's headroom of about ten points over the density of the rows. The trial (run compact-01), which ran through the clock tree and global routing before the floorplan was fixed, set no padding and no blockage, because no GCell of its global routing overflowed. Its setup margin at global routing was 3 ps below the release's by the same script, which left the floorplan as planned.
 
 Macro places and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,9 +345,9 @@ The topology is the release's. The decode macros stand 10 um from the west core 
 Pins, grid and spares
 ~~~~~~~~~~~~~~~~~~~~~
 
-The pins keep the release's order and layers, spread over the same fractions of each edge, so their pitch scales with the edge. The 36 data pins of a pixel on the west and east edges are 1.14 um apart (1.27 um in the release), the ring pins on the north edge 1.67 um (1.87 um) from x = 83.5 to 115.3 um, and the scan and test pins on the south edge lie between x = 63.6 and 135.1 um. Every ring port register stays within 60 um of its pin, as the floorplan check holds.
+The pins keep the release's order and layers, spread over the same fractions of each edge, so their pitch scales with the edge. The 36 data pins of a pixel on the west and east edges are 1.14 um apart (1.27 um in the release), the ring pins on the north edge 1.67 um (1.87 um) from x = 83.5 to 115.3 um, and the scan and test pins on the south edge lie between x = 63.6 and 135.1 um. Every ring port register stays within 60 um of its pin, as the floorplan check holds. Every cell on an input port's net is moved within 6 um of its pin before global routing, because the tree stage's hold repair had left the first buffer of two ring inputs 15 um away, where the rows beside the pins were full, and the pin's edge then fell outside the range of the timing models (run compact-01).
 
-The grid keeps its plan: rails on M1 and M2, straps on M5 at 6.48 um, M8 at 5.4 um and M9 at 21.6 um, with the extra straps over the 64-word macros. The same power in less area raises the drop. Our estimate on the first placed database, with the timer's default activity and the macro powers of route-11, read 2.37% on VDD against 1.76% for the release by the same method (reports ``3_place_ir.txt``), highest on the rows east of the north and south encode columns, which reach only one M5 strap pair. The sign-off figure on the workload is given below.
+The grid keeps its plan: rails on M1 and M2, straps on M5 at 6.48 um, M8 at 5.4 um and M9 at 21.6 um, with the extra straps over the 64-word macros. The same power in less area raises the drop. Our estimate on the first placed database, with the timer's default activity and the macro powers of route-11, read 2.37% on VDD against 1.76% for the release by the same method (reports ``3_place_ir.txt``), highest on the rows east of the north and south encode columns, which reach only one M5 strap pair. Sign-off on the workload read 1.20% (run compact-02, limit 2%), so no strap was added.
 
 The spare stage keeps its mix and its planning radius of 23 um. On the compact core it placed 32 clusters (18 on three lines of six columns and 14 in the channels), 947 spares, and every row lies within 23.0 um of a cluster centre.
 
