@@ -354,4 +354,4 @@ The spare stage keeps its mix and its planning radius of 23 um. On the compact c
 Settings by variant
 ~~~~~~~~~~~~~~~~~~~
 
-Each variant has a settings file, ``flow/settings/base.mk`` for revision 1 (the release's values) and ``flow/settings/compact.mk`` for the derivative, with a stamp of its own. Only the stages that read a setting depend on that stamp: floorplan (outline), macros, grid and taps (places and keep-outs), global placement (density) and spares (reach). ``flow/config.mk`` stays as released and holds no variant setting that a stage reads, so a trial of the derivative neither synthesizes nor rebuilds revision 1. The derivative's synthesis is revision 2's netlist, copied into the variant's folder only when its content changes.
+Each variant has a settings file, ``flow/settings/base.mk`` for revision 1 (the release's values) and ``flow/settings/compact.mk`` for the derivative, with a stamp of its own. Only the stages that read a setting depend on that stamp: floorplan (outline), macros, grid and taps (places and keep-outs), global placement (density), spares (reach) and global routing (the reach of port cells). ``flow/config.mk`` stays as released and holds no variant setting that a stage reads, so a trial of the derivative neither synthesizes nor rebuilds revision 1. The derivative's synthesis is revision 2's netlist, copied into the variant's folder only when its content changes.
