@@ -68,3 +68,18 @@ Faults                                 8 of 10       10 of 10
 =====================================  ============  ============
 
 Not checked: the drop with the macros' real power views (they have typical views only), DRC outside the 56 windows that sign-off chooses, and hold inside a top level, where the derivative keeps 4.6 ps at FF against revision 2's 6.7 ps.
+
+route-22: the clean build of release 1.3
+----------------------------------------
+
+route-22 was ``make signoff FLOW_THREADS=6`` at commit a3b3c34 in a fresh clone with an empty build folder. It synthesized revision 2's RTL, built revision 1 and the derivative side by side, ran the metal-only change, and signed off the three levels side by side in 110.5 minutes::
+
+   SIGNOFF PASS romblon: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS romblon_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS romblon_compact: 31 passed; not applicable: frozen, antenna, levels
+
+Every own script passed at every level: the view read-back, the four-state reset check, scan shift and scan capture, the target checks, and for the derivative the floorplan check on its global-placed and legalized databases. Its files against the pilots:
+
+- Revision 1 against route-20, the clean build of release 1.2: ``BUILDS AGREE: 28 files``, every view rebuilt.
+- Revision 2's ECO results and reports against route-20's: ``RUNS AGREE: 36 files``. Its synthesis and its LEF, Liberty models, netlist, SDC and spare list are byte for byte route-20's.
+- The derivative against compact-02: 27 of 28 files equal, every database from ``3_place.odb`` to ``6_final.odb``, the netlist, DEF, SPEF, GDS and every view among them. The synthesized netlist differs only in the source paths that Yosys writes into its attributes, because compact-02's build folder is a link into a cache folder. route-22's netlist equals route-20's synthesis of the same RTL byte for byte.
