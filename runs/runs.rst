@@ -60,4 +60,6 @@ markers-01   router check, whole die           n/a        n/a       n/a         
 route-21     rev. 1 from floorplan, eco1       +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 6cb7d79, shared stages with settings by variant; 28 of 28 files equal to route-20 (figures of route-20), make eco1 36 of 36; record compact-01-02
 compact-01   derivative, trial to GDS          +17.3      0         +3.4 (FF)     0           0         63,132     8,413       352 rows, density 0.76; no overflow at global routing (flow +0.6 ps); sign-off 29 pass, faults fail on the view check of ring_in_data[7]; record compact-01-02
 compact-02   derivative from global route      +18.3      0         +4.6 (FF)     0           0         63,129     8,413       port cells within 6 um of their pins; romblon_compact SIGNOFF PASS, 30 checks, writes its rows of runs/signoff.csv; own scripts pass; record compact-01-02
+route-22     make signoff, fresh clone         +18.3      0         +4.6 (FF)     0           0         63,129     8,413       commit a3b3c34, 110.5 min, three levels; SIGNOFF PASS at each (31, 32 and 31 checks), own scripts pass; revision 1 equals route-20, revision 2 route-20's ECO, the derivative compact-02; record compact-01-02
+route-22r    --release, route-22               +18.3      0         +4.6 (FF)     0           0         63,129     8,413       commit a3b3c34; SIGNOFF PASS at romblon, romblon_eco1 and romblon_compact, nothing open; figures of the derivative
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

@@ -8,7 +8,7 @@ Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its 
 
 Release 1.3 adds the derivative `romblon_compact`: revision 2's function, laid out anew from its RTL in a die of 19,745 um2, a fifth less than revision 2's 24,749 um2, with width twice the height, at every other target of the release. It is signed off at its own level, `romblon_compact` (`signoff/romblon_compact.toml`), on its own locked limits, and judged by revision 2's bench as released, which is now locked. Revisions 1 and 2 stay as released. Their flow stages are shared with the derivative, each layout variant has a settings file of its own, and revision 1 rebuilt with the shared stages equals release 1.2's build file by file, as does revision 2 from `make eco1` (run route-21).
 
-Release 1.3 is not yet signed off from a clean build. Its pilot, compact-02, signed off the level `romblon_compact` with SIGNOFF PASS (30 checks passed; frozen, antenna, levels and record not applicable), and every own script passed on the derivative. A clean `make signoff` of all three levels at one commit is the release's remaining step. `tb/pending` is empty.
+Release 1.3 is **signed off** at commit a3b3c34. route-22 in [runs/](runs/runs.rst) is `make signoff FLOW_THREADS=6` at that commit in a fresh clone with an empty build folder (110.5 minutes). It built revision 1 and the derivative side by side, the ECO stage and revision 2, and all three levels ended in SIGNOFF PASS: `romblon` with 31 checks passed (frozen, antenna and levels not applicable), `romblon_eco1` with 32 (antenna and levels not applicable) and `romblon_compact` with 31 (frozen, antenna and levels not applicable). Every script of our own passed at every level. Revision 1's databases, GDS and views equal release 1.2's clean build (route-20) in 28 of 28 files, revision 2's ECO results equal route-20's in 36 of 36, and the derivative's equal its pilot compact-02's in 27 of 28, the 28th being the synthesized netlist, whose source-path attributes differ. `signoff run --release` on route-22's databases ended in SIGNOFF PASS at all three levels with nothing open (route-22r). Later commits hold documents and run records only. `tb/pending` is empty.
 
 Release 1.2, commit 82f3986, release 1.1, commit 4560e99, and release 1.0, commit ee61a7e, stay buildable as they are. 1.2 and 1.1 rebuild exactly (run records eco1-18-19 and route-16-17). 1.0 does not: a clean build of it differed in twelve entries of a timing model (route-15).
 
@@ -31,7 +31,7 @@ The figures of revision 2 come from route-18, the pilot of release 1.2, which ro
 | Clock tree | clock-pin slew at most 60 ps at TT | 44.9 ps | 44.9 ps | route-18, compact-02 |
 | DRC, LVS | no error beyond a stock block's | clean on 56 of 276 windows, LVS passes | clean on 40 of 200 windows, LVS passes | route-18, compact-02 |
 | Timing models | (integration) | no port better than flat by over 0.5 ps | no port better than flat by over 0.5 ps | route-18, compact-02, `make check-views-compact` |
-| Repeatability | (hand-off) | two clean builds equal file by file | not yet shown | route-20 |
+| Repeatability | (hand-off) | two clean builds equal file by file | the clean build equals the pilot in every database, GDS and view | route-20, route-22 |
 
 Router markers of releases 1.1 and 1.2: the router's own check over the whole die of revisions 1 and 2 found 81 markers, and 47 with its tiles moved by 1 um. Every one lies on a line where the checker cuts wires at its tiles, 2 um outside a tile's edge, and moves with the tiles, and the five markers that the ECO stage found in its box in release 1.2 lie on such lines too. They are artefacts of the check, not faults of the layout, so no marker of either revision is listed here (record markers-01). The derivative's check found 106 and 22 markers, all on cuts.
 
