@@ -84,4 +84,4 @@ Every own script passed at every level: the view read-back, the four-state reset
 - Revision 2's ECO results and reports against route-20's: ``RUNS AGREE: 36 files``. Its synthesis and its LEF, Liberty models, netlist, SDC and spare list are byte for byte route-20's.
 - The derivative against compact-02: 27 of 28 files equal, every database from ``3_place.odb`` to ``6_final.odb``, the netlist, DEF, SPEF, GDS and every view among them. The synthesized netlist differs only in the source paths that Yosys writes into its attributes, because compact-02's build folder is a link into a cache folder. route-22's netlist equals route-20's synthesis of the same RTL byte for byte.
 
-``signoff run --release`` on route-22's databases at the same commit (route-22r) ended in SIGNOFF PASS at all three levels with nothing open, each in about 19 minutes with the three side by side.
+``signoff run --release`` on route-22's databases at the same commit (route-22r) ended in SIGNOFF PASS at all three levels with nothing open, in about 40 minutes with the three side by side.
