@@ -15,7 +15,8 @@ module romblon_tb;
   localparam int RECORDS = 4096;
   localparam int MINI_FRAME = 32;
   localparam int OUTPUT_BEATS = 4;                 // output port register and three buffer entries
-  localparam longint COMMIT_SETTLE_PS = 100000;   // commit copy after its frame, tag wait included
+  localparam int COMMIT_SETTLE_RING = 4;         // commit copy after its frame: request and margin
+  localparam int COMMIT_SETTLE_CORE = 80;        // synchronizer and tag wait, stalls included
 
   localparam logic [7:0] COMMAND_WRITE = 8'h01;
   localparam logic [7:0] COMMAND_READ = 8'h02;
@@ -93,6 +94,8 @@ module romblon_tb;
   real    core_period = 1.0;
   real    ring_period = 5.0;
   real    ring_phase = 0.0;
+  real    core_low = 0.5;
+  real    core_high = 0.5;
   longint core_cycle = 0;
   longint ring_cycle = 0;
 
@@ -309,6 +312,60 @@ module romblon_tb;
       return {random_word(), random_word(), random_word()};
     endfunction
 
+    // CLOCK RATIO
+    // Lengths that the ring sets are written in ring cycles and converted here, so the bench runs at any core
+    // period. Each gives the released figure at 1.0 ns.
+    function automatic int in_core_cycles(input real ring_cycles);
+      return int'(ring_cycles * ring_period / core_period);
+    endfunction
+
+    function automatic int in_ring_cycles(input real core_cycles);
+      return int'(core_cycles * core_period / ring_period);
+    endfunction
+
+    function automatic longint ring_span_ps(input int cycles);
+      return longint'(real'(cycles) * ring_period * 1000.0);
+    endfunction
+
+    function automatic longint core_span_ps(input int cycles);
+      return longint'(real'(cycles) * core_period * 1000.0);
+    endfunction
+
+    // core cycles between burst words at the fastest slot rate
+    function automatic int word_slot();
+      return in_core_cycles(8.0);
+    endfunction
+
+    // a frame that outlasts the register frames of a commit: 89.6 ring cycles, 448 beats at 1.0 ns
+    function automatic int commit_frame_beats();
+      return in_core_cycles(89.6);
+    endfunction
+
+    // the smallest odd step of 3 or more that shares no factor with the word slot, so that an idle cycle that
+    // drifts by it from word to word meets the words at every offset
+    function automatic int drift_step();
+      int step;
+      int a;
+      int b;
+      int t;
+      step = 3;
+      forever begin
+        a = step;
+        b = word_slot();
+        while (b != 0) begin
+          t = a % b;
+          a = b;
+          b = t;
+        end
+        if (a == 1) return step;
+        step += 2;
+      end
+    endfunction
+
+    function automatic longint commit_settle_ps();
+      return ring_span_ps(COMMIT_SETTLE_RING) + core_span_ps(COMMIT_SETTLE_CORE);
+    endfunction
+
     // CASE FILES
     function automatic int table_size(input int curve);
       return (curve == CURVE_LOG2 || curve == CURVE_EXP2) ? 64 : 256;
@@ -461,7 +518,7 @@ module romblon_tb;
       chosen = -1;
       for (int i = 0; i < commit_set.size(); i++) begin
         if (commit_written[i] < sof) high = i;
-        if (!commit_uncertain[i] && commit_written[i] + COMMIT_SETTLE_PS < sof) low = i;
+        if (!commit_uncertain[i] && commit_written[i] + commit_settle_ps() < sof) low = i;
       end
       if (commit_floor > low) low = commit_floor;
       if (last_commit_used > low) low = last_commit_used;
@@ -897,15 +954,17 @@ module romblon_tb;
         fail($sformatf("%s: %s reads %h, expected %h under mask %h", what, register_name(address), seen, value, mask));
     endtask
 
-    task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit_ns, input string what);
+    task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input longint limit_ps,
+                               input string what);
       logic [31:0] status;
       longint deadline;
-      deadline = now_ps() + longint'(limit_ns) * 1000;
+      deadline = now_ps() + limit_ps;
       forever begin
         register_read(REGISTER_STATUS, status);
         if ((status & mask) == value) break;
         if (now_ps() > deadline) begin
-          fail($sformatf("%s: STATUS %h after %0d ns, waiting for %h under mask %h", what, status, limit_ns, value, mask));
+          fail($sformatf("%s: STATUS %h after %0d ns, waiting for %h under mask %h", what, status, limit_ps / 1000, value,
+                         mask));
           break;
         end
       end
@@ -945,7 +1004,7 @@ module romblon_tb;
     endtask
 
     task automatic wait_commit_idle(input string what = "commit");
-      wait_status(STATUS_COMMIT_PENDING, 32'h0, 3000, what);
+      wait_status(STATUS_COMMIT_PENDING, 32'h0, ring_span_ps(600), what);
     endtask
 
     task automatic use_parameters(input int set);
@@ -1266,6 +1325,8 @@ module romblon_tb;
     task automatic test_commits();
       int frame;
       int held_frame;
+      int sweep_first;
+      int sweep_last;
       logic [31:0] status;
       bring_up();
       read_case("hlg_to_pq");
@@ -1284,16 +1345,20 @@ module romblon_tb;
       stream_frames(1, 64, "first frame after two commits");
       commit_floor = -1;
 
-      // commit swept across the pipeline around an SOF
-      for (int offset = -40; offset <= 20; offset++) commit_around_sof(offset);
-      note($sformatf("commit sweep from offset -40 to 20: %s", sweep_sets));
+      // commit swept across the pipeline around an SOF, from 8 ring cycles before the commit's last byte to 4
+      // after, so the sweep spans the request's crossing and the whole pipeline ahead of it at any ratio
+      sweep_first = in_core_cycles(-8.0);
+      sweep_last = in_core_cycles(4.0);
+      for (int offset = sweep_first; offset <= sweep_last; offset++) commit_around_sof(offset);
+      note($sformatf("commit sweep from offset %0d to %0d: %s", sweep_first, sweep_last, sweep_sets));
       if (sweep_sets.substr(0, 0) != "o" || sweep_sets.substr(sweep_sets.len() - 1, sweep_sets.len() - 1) != "n")
         fail("the commit sweep did not cross the SOF");
 
-      // commit held while a tagged SOF waits in a stall
+      // commit held while a tagged SOF waits in a stall; the first frame outlasts the commit's five register
+      // frames (about 77 ring cycles), so the commit is copied before the held SOF enters
       wait_commit_idle();
       @(posedge core_clk);
-      queue_frame(next_window(64), 448, frame);
+      queue_frame(next_window(64), commit_frame_beats(), frame);
       queue_frame(next_window(64), 64, held_frame);
       queue_frame(next_window(64), 64, frame);
       hold_on_frame = held_frame;
@@ -1449,12 +1514,13 @@ module romblon_tb;
       join
       wait_drained(8000, "stream while log2 was written twice");
 
-      // words arrive every 40 core cycles and tokens leave at a gap every 43 or 41, so the two meet in one cycle
+      // words arrive one slot apart (40 core cycles at 1.0 ns), and tokens leave at a gap once in a slot and a few
+      // cycles, so the two meet in one cycle
       prepare_words(CURVE_LOG2, 0, 64, WORDS_CORRUPT);
       burst(CURVE_LOG2, 0, CLOSE_ACK, 8'h00);
       set_pattern(VALID_PERIODIC, 0, READY_HIGH, 100);
       for (int half = 0; half < 2; half++) begin
-        valid_period = (half == 0) ? 43 : 41;
+        valid_period = word_slot() + ((half == 0) ? drift_step() : 1);
         rewriting = 1;
         fork
           begin
@@ -1797,7 +1863,7 @@ module romblon_tb;
 
       // commit during a frame of the old set, so the next SOF is tagged and follows it without a gap
       @(posedge core_clk);
-      queue_frame(next_window(MINI_FRAME), 448, frame);
+      queue_frame(next_window(MINI_FRAME), commit_frame_beats(), frame);
       while (frame_sof_edge[frame % RECORDS] < 0) @(posedge core_clk);
       commit_parameters();
       wait_commit_idle($sformatf("commit before a core reset at tag offset %0d", offset));
@@ -1931,7 +1997,7 @@ module romblon_tb;
       // words during a long core reset: the first crossing cannot finish, so later words are dropped
       id = random_below(200);
       fork
-        core_reset(300);
+        core_reset(in_core_cycles(60.0));
         begin
           wait (core_rst_n === 1'b0);
           prepare_words(CURVE_DECODE, id, 3, WORDS_CORRUPT);
@@ -2069,11 +2135,11 @@ module romblon_tb;
       set_pattern(VALID_ALWAYS, 100, READY_HIGH, 100);
       stream_frames(1, MINI_FRAME, "first frame");
 
-      for (int offset = -5; offset <= 40; offset++) commit_core_reset(offset);
+      for (int offset = in_core_cycles(-1.0); offset <= in_core_cycles(8.0); offset++) commit_core_reset(offset);
       clear_flags(STATUS_LOST);
       for (int offset = -2; offset <= 9; offset++) commit_ring_reset(offset);
       clear_flags(STATUS_LOST);
-      for (int offset = -5; offset <= 40; offset++) table_reset(offset, 0);
+      for (int offset = in_core_cycles(-1.0); offset <= in_core_cycles(8.0); offset++) table_reset(offset, 0);
       for (int offset = -2; offset <= 9; offset++) table_reset(offset, 1);
       commit_floor = -1;
       set_run(1);
@@ -2221,17 +2287,18 @@ module romblon_tb;
           fail($sformatf("%s: start refused, STATUS %h", what, status));
           return;
         end
-        if (sample_index - start_index > 2 * MBIST_LIMIT / 5) begin
-          fail($sformatf("%s: no BIST_DONE %0d ring cycles after the start, STATUS %h", what, 2 * MBIST_LIMIT / 5, status));
+        if (sample_index - start_index > in_ring_cycles(2 * MBIST_LIMIT)) begin
+          fail($sformatf("%s: no BIST_DONE %0d ring cycles after the start, STATUS %h", what,
+                         in_ring_cycles(2 * MBIST_LIMIT), status));
           return;
         end
       end
       if (busy_index < 0) fail($sformatf("%s: BIST_BUSY never seen", what));
       note($sformatf("%s: BIST_BUSY first read %0d ring cycles after the start, BIST_DONE first read %0d (not yet at %0d), %0d polls",
                      what, busy_index, done_index, before_index, polls));
-      if (5 * done_index > MBIST_LIMIT)
+      if (in_core_cycles(done_index) > MBIST_LIMIT)
         fail($sformatf("%s: BIST_DONE read %0d ring cycles (%0d core cycles) after the start, limit %0d core cycles",
-                       what, done_index, 5 * done_index, MBIST_LIMIT));
+                       what, done_index, in_core_cycles(done_index), MBIST_LIMIT));
       access(ACCESS_RESULTS, close, fails);
       check_close({what, ": results"}, close, CLOSE_ACK, 8'h00);
       note($sformatf("%s: %0d ring cycles from the first byte of the start frame to the last byte of the results coming back",
@@ -2308,13 +2375,13 @@ module romblon_tb;
 
       // a core reset ends a running test, and the next start runs clean
       register_write(REGISTER_BIST, 32'h1);
-      wait_status(STATUS_BIST_BUSY, STATUS_BIST_BUSY, 2000, "second memory test");
+      wait_status(STATUS_BIST_BUSY, STATUS_BIST_BUSY, ring_span_ps(400), "second memory test");
       core_wait(800);
       core_reset(CORE_RESET_CYCLES);
       core_reset_settle();
       register_expect(REGISTER_STATUS, 32'h0, STATUS_BIST_BUSY | STATUS_BIST_PENDING, "memory test cut by a core reset");
       register_write(REGISTER_BIST, 32'h1);
-      wait_status(STATUS_BIST_DONE, STATUS_BIST_DONE, 6000, "memory test after a core reset");
+      wait_status(STATUS_BIST_DONE, STATUS_BIST_DONE, core_span_ps(3 * MBIST_LIMIT / 2), "memory test after a core reset");
       register_read(REGISTER_BIST_FAIL, fails);
       if (fails !== {16'h0, expected})
         fail($sformatf("BIST_FAIL reads %h after a test that followed a core reset, expected %h", fails, expected));
@@ -2330,7 +2397,7 @@ module romblon_tb;
       queue_case_stream();
       wait_inputs(100);
       register_write(REGISTER_BIST, 32'h1);
-      wait_status(STATUS_BIST_PENDING, 32'h0, 2000, "start during traffic");
+      wait_status(STATUS_BIST_PENDING, 32'h0, ring_span_ps(400), "start during traffic");
       register_expect(REGISTER_STATUS, STATUS_BIST_REFUSED | STATUS_BIST_DONE,
                       STATUS_BIST_REFUSED | STATUS_BIST_DONE | STATUS_BIST_BUSY, "start during traffic");
       register_expect(REGISTER_BIST_FAIL, 32'h0, 32'hffff_ffff, "BIST_FAIL after a refused start");
@@ -2344,7 +2411,7 @@ module romblon_tb;
       set_run(0);
       core_wait(20);
       register_write(REGISTER_BIST, 32'h1);
-      wait_status(STATUS_BIST_PENDING, 32'h0, 2000, "start with beats in the pipeline");
+      wait_status(STATUS_BIST_PENDING, 32'h0, ring_span_ps(400), "start with beats in the pipeline");
       register_expect(REGISTER_STATUS, STATUS_BIST_REFUSED, STATUS_BIST_REFUSED | STATUS_BIST_BUSY,
                       "start with beats in the pipeline");
       clear_flags(STATUS_BIST_REFUSED);
@@ -2361,10 +2428,11 @@ module romblon_tb;
       if (pix_out_valid !== 1'b1) fail("no beat waiting at the output before the memory test");
       set_run(0);
       register_write(REGISTER_BIST, 32'h1);
-      wait_status(STATUS_BIST_PENDING, 32'h0, 2000, "start with beats in the output buffer");
+      wait_status(STATUS_BIST_PENDING, 32'h0, ring_span_ps(400), "start with beats in the output buffer");
       register_expect(REGISTER_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY | STATUS_BIST_REFUSED,
                       "start with beats in the output buffer");
-      wait_status(STATUS_BIST_DONE, STATUS_BIST_DONE, 6000, "memory test with beats in the output buffer");
+      wait_status(STATUS_BIST_DONE, STATUS_BIST_DONE, core_span_ps(3 * MBIST_LIMIT / 2),
+                  "memory test with beats in the output buffer");
       register_expect(REGISTER_BIST_FAIL, 32'h0, 32'hffff_ffff, "memory test with beats in the output buffer");
       if (sent_queue.size() != OUTPUT_BEATS)
         fail($sformatf("%0d of %0d held beats left during the memory test with pix_out_ready low",
@@ -2378,7 +2446,7 @@ module romblon_tb;
     task automatic access_wait(input logic [31:0] mask, input logic [31:0] value, input string what,
                                output logic [31:0] status);
       longint deadline;
-      deadline = ring_cycle + 2 * MBIST_LIMIT / 5;
+      deadline = ring_cycle + in_ring_cycles(2 * MBIST_LIMIT);
       forever begin
         access_status(status);
         if ((status & mask) == value) break;
@@ -2677,15 +2745,24 @@ module romblon_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
     random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     if (random_state == 0) random_state = 1;
-    // ring edges never meet core edges: the fraction stays clear of 0 and 0.5 ns
+    // At 1.0 ns the ring edges never meet core edges, as the fraction stays clear of 0 and 0.5 ns. At other core
+    // periods they drift across the core edges, and the crossings must stand that.
     ring_phase = real'(seed % 5) + 0.11 + 0.07 * real'(seed % 5);
     foreach (frame_sof_ps[i]) frame_sof_ps[i] = -1;
     foreach (frame_sof_edge[i]) frame_sof_edge[i] = -1;
     foreach (table_loaded_valid[i]) table_loaded_valid[i] = 0;
     bench.note($sformatf("test %s, seed %0d, core period %0.3f ns, ring period %0.3f ns, ring phase %0.3f ns",
                    test_name, seed, core_period, ring_period, ring_phase));
+    // The time step is 1 ps, so a period with no whole half (0.833 ns) is split into a low phase of its larger
+    // half and a high phase of its smaller one. The period then stays exact.
+    core_period = real'(longint'(core_period * 1000.0)) / 1000.0;
+    core_high = real'(longint'(core_period * 1000.0) / 2) / 1000.0;
+    core_low = core_period - core_high;
     fork
-      forever #(core_period / 2.0) core_clk = ~core_clk;
+      forever begin
+        #(core_low) core_clk = 1'b1;
+        #(core_high) core_clk = 1'b0;
+      end
       begin
         #(ring_phase);
         forever #(ring_period / 2.0) ring_clk = ~ring_clk;

@@ -1,11 +1,11 @@
 diff --git a/tb/romblon_tb.sv b/tb/romblon_tb.sv
-index 34fd027..b140049 100644
+index 5524142..b616cef 100644
 --- a/tb/romblon_tb.sv
 +++ b/tb/romblon_tb.sv
-@@ -16,6 +16,12 @@ module romblon_tb;
-   localparam int MINI_FRAME = 32;
+@@ -17,6 +17,12 @@ module romblon_tb;
    localparam int OUTPUT_BEATS = 4;                 // output port register and three buffer entries
-   localparam longint COMMIT_SETTLE_PS = 100000;   // commit copy after its frame, tag wait included
+   localparam int COMMIT_SETTLE_RING = 4;         // commit copy after its frame: request and margin
+   localparam int COMMIT_SETTLE_CORE = 80;        // synchronizer and tag wait, stalls included
 +  localparam int TABLE_QUEUE = 4;
 +  localparam int TOKEN_GAP = 3;                    // pix_in_ready low per table word in gapless video
 +  localparam int STALL_BURST = 12;
@@ -15,7 +15,7 @@ index 34fd027..b140049 100644
  
    localparam logic [7:0] COMMAND_WRITE = 8'h01;
    localparam logic [7:0] COMMAND_READ = 8'h02;
-@@ -167,15 +173,19 @@ module romblon_tb;
+@@ -170,15 +176,19 @@ module romblon_tb;
      logic        eol;
    } beat_t;
  
@@ -39,7 +39,7 @@ index 34fd027..b140049 100644
  
    beat_t       drive_queue[$];
    transfer_t   sent_queue[$];
-@@ -263,6 +273,32 @@ module romblon_tb;
+@@ -266,6 +276,32 @@ module romblon_tb;
  
    longint     open_ps = -1;            // pix_in_ready seen to rise after a memory test
  
@@ -72,7 +72,7 @@ index 34fd027..b140049 100644
    // COMMITS
    int window_cursor = 0;
    string sweep_sets = "";   // per offset: n when frame X took the new set, o when the old one
-@@ -430,6 +466,18 @@ module romblon_tb;
+@@ -487,6 +523,18 @@ module romblon_tb;
        return 0;
      endfunction
  
@@ -91,7 +91,7 @@ index 34fd027..b140049 100644
      // SCOREBOARD
      function automatic void statistics_reset();
        stat_inputs = 0;
-@@ -547,6 +595,15 @@ module romblon_tb;
+@@ -604,6 +652,15 @@ module romblon_tb;
            end
            open_beats++;
          end
@@ -107,7 +107,7 @@ index 34fd027..b140049 100644
          default: begin
            if (pix_out_data !== primary) mismatch_seen[sent.beat.index] = 1;
          end
-@@ -569,7 +626,9 @@ module romblon_tb;
+@@ -626,7 +683,9 @@ module romblon_tb;
        sent.beat = beat;
        sent.edge_index = core_cycle + 1;
        sent.time_ps = now_ps() + longint'(core_period * 500.0);
@@ -117,7 +117,7 @@ index 34fd027..b140049 100644
        if (beat.sof) begin
          frame_sof_ps[beat.frame % RECORDS] = sent.time_ps;
          frame_sof_edge[beat.frame % RECORDS] = sent.edge_index;
-@@ -649,24 +708,6 @@ module romblon_tb;
+@@ -706,24 +765,6 @@ module romblon_tb;
        end
      endtask
  
@@ -142,7 +142,7 @@ index 34fd027..b140049 100644
      task automatic wait_drained(input int limit, input string what);
        int waited;
        waited = 0;
-@@ -978,6 +1019,7 @@ module romblon_tb;
+@@ -1037,6 +1078,7 @@ module romblon_tb;
          prepare_words(curve, firsts[count], table_size(curve), kind);
          build_burst(8'h00, curve, firsts[count]);
          ring_send(ids[count]);
@@ -150,7 +150,7 @@ index 34fd027..b140049 100644
          curves[count] = curve;
          count++;
        end
-@@ -986,7 +1028,7 @@ module romblon_tb;
+@@ -1045,7 +1087,7 @@ module romblon_tb;
          check_echo(ids[k], frame_length[ids[k] % RECORDS], 99, 99);
          check_close($sformatf("burst of curve %0d from entry %0d", curves[k], firsts[k]),
                      reply_bytes[frame_length[ids[k] % RECORDS] - 1], CLOSE_ACK, 8'h00);
@@ -159,7 +159,7 @@ index 34fd027..b140049 100644
        end
        if (count > 0) note($sformatf("loaded %0d curves of %s", count, primary_case));
      endtask
-@@ -995,12 +1037,197 @@ module romblon_tb;
+@@ -1054,12 +1096,197 @@ module romblon_tb;
        int id;
        build_burst(8'h00, curve, first);
        ring_send(id);
@@ -357,7 +357,7 @@ index 34fd027..b140049 100644
      // RESET CONTROL
      task automatic core_reset(input int cycles);
        @(negedge core_clk);
-@@ -1096,8 +1323,8 @@ module romblon_tb;
+@@ -1155,8 +1382,8 @@ module romblon_tb;
        logic [31:0] value;
        initial_resets();
        register_read(REGISTER_ID, value);
@@ -368,7 +368,7 @@ index 34fd027..b140049 100644
        register_expect(REGISTER_STATUS, STATUS_LOST, ~STATUS_BIST_DONE, "STATUS after reset");
        register_expect(REGISTER_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after reset");
        clear_flags(STICKY_FLAGS);
-@@ -1327,8 +1554,6 @@ module romblon_tb;
+@@ -1392,8 +1619,6 @@ module romblon_tb;
        int first;
        int entry;
        bit rewriting;
@@ -377,7 +377,7 @@ index 34fd027..b140049 100644
        bring_up();
        read_case("hlg_to_pq");
  
-@@ -1368,49 +1593,12 @@ module romblon_tb;
+@@ -1433,49 +1658,12 @@ module romblon_tb;
        ready_mode = READY_HIGH;
        wait_drained(4000, "stream across a stalled burst");
  
@@ -431,7 +431,7 @@ index 34fd027..b140049 100644
        prepare_words(CURVE_DECODE, (first + 6) % 256, 26, WORDS_CORRUPT);
        burst(CURVE_DECODE, (first + 6) % 256, CLOSE_ACK, 8'h00);
        set_pattern(VALID_RANDOM, 60, READY_RANDOM, 70);
-@@ -1433,7 +1621,7 @@ module romblon_tb;
+@@ -1498,7 +1686,7 @@ module romblon_tb;
        wait_drained(8000, "stream while tables were rewritten");
        mark_loaded(CURVE_DECODE);
  
@@ -440,17 +440,18 @@ index 34fd027..b140049 100644
        rewriting = 1;
        fork
          begin
-@@ -1449,7 +1637,8 @@ module romblon_tb;
+@@ -1514,8 +1702,8 @@ module romblon_tb;
        join
        wait_drained(8000, "stream while log2 was written twice");
  
--      // words arrive every 40 core cycles and tokens leave at a gap every 43 or 41, so the two meet in one cycle
-+      // words arrive every 40 core cycles and the input idles once in 43 or 41, so the idle cycle passes every
-+      // offset from the arrival of a word
+-      // words arrive one slot apart (40 core cycles at 1.0 ns), and tokens leave at a gap once in a slot and a few
+-      // cycles, so the two meet in one cycle
++      // words arrive one slot apart (40 core cycles at 1.0 ns), and the input idles once in a slot and a few
++      // cycles, so the idle cycle passes every offset from the arrival of a word
        prepare_words(CURVE_LOG2, 0, 64, WORDS_CORRUPT);
        burst(CURVE_LOG2, 0, CLOSE_ACK, 8'h00);
        set_pattern(VALID_PERIODIC, 0, READY_HIGH, 100);
-@@ -1469,6 +1658,7 @@ module romblon_tb;
+@@ -1535,6 +1723,7 @@ module romblon_tb;
          join
          wait_drained(8000, "stream while log2 tokens met arriving words");
        end
@@ -458,7 +459,7 @@ index 34fd027..b140049 100644
        set_pattern(VALID_ALWAYS, 100, READY_HIGH, 100);
        check_mode = CHECK_PRIMARY;
        latency_check = 1;
-@@ -1477,63 +1667,190 @@ module romblon_tb;
+@@ -1543,63 +1732,191 @@ module romblon_tb;
        wait_drained(4000, "stream after the tables were restored");
        latency_check = 0;
  
@@ -494,7 +495,7 @@ index 34fd027..b140049 100644
 +      load_tokens = tokens_sent;
 +      load_tables(WORDS_IMAGE, 1);
 +      load_words = tokens_sent - load_tokens;
-+      wait_tokens(1000, "table load during video");
++      wait_tokens(25 * word_slot(), "table load during video");
 +      register_expect(REGISTER_STATUS, 32'h0, STATUS_OVERRUN, "OVERRUN after the table load during video");
 +      video_stop("video during the table load");
 +      token_watch = 0;
@@ -522,9 +523,10 @@ index 34fd027..b140049 100644
 +      if (stale_beats == 0) fail("no beat read a decode entry before its word, so the token places went unchecked");
 +    endtask
 +
-+    // Output stalls of 100 and 200 cycles in the middle of a decode burst during gapless video. The long stall
-+    // queues four words where the segment scale falls below 8, so that the second differs from the later ones
-+    // in its scale field.
++    // Output stalls of 2.5 and 5 word slots (100 and 200 cycles at 1.0 ns) in the middle of a decode burst during
++    // gapless video. The short stall spans at most three arrivals, so it drops no word; the long one spans five,
++    // so the fifth finds every queue slot held. The long stall queues four words where the segment scale falls
++    // below 8, so that the second differs from the later ones in its scale field.
 +    task automatic burst_stalls();
 +      int lengths[2];
 +      int first;
@@ -533,8 +535,8 @@ index 34fd027..b140049 100644
 +      bit stalled;
 +      bit used;
 +      string fates;
-+      lengths[0] = 100;
-+      lengths[1] = 200;
++      lengths[0] = (5 * word_slot() + 1) / 2;
++      lengths[1] = 5 * word_slot();
 +      check_mode = CHECK_ENTRIES;
 +      set_pattern(VALID_ALWAYS, 100, READY_HIGH, 100);
 +      statistics_reset();
@@ -571,7 +573,7 @@ index 34fd027..b140049 100644
 +        watch_start();
 +        prepare_words(CURVE_DECODE, first, STALL_BURST, WORDS_CORRUPT);
          burst(CURVE_DECODE, first, CLOSE_ACK, 8'h00);
-+        wait_tokens(200, "words before a stalled burst");
++        wait_tokens(5 * word_slot(), "words before a stalled burst");
  
 -        // video that reads none of the four entries, with the image words queued behind it
 -        check_mode = CHECK_PRIMARY;
@@ -581,7 +583,7 @@ index 34fd027..b140049 100644
 -        queue_beats_avoiding(first, 4);
 -        wait_inputs(1);
 -        rewriting = 1;
-+        // pix_out_ready low from about 20 cycles after word STALL_AFTER took its slot, half way to the next word
++        // pix_out_ready low from half a slot after word STALL_AFTER took its slot, half way to the next word
 +        serial = tokens_seen + STALL_AFTER + 1;
 +        stalled = 0;
 +        prepare_words(CURVE_DECODE, first, STALL_BURST, WORDS_IMAGE);
@@ -596,9 +598,9 @@ index 34fd027..b140049 100644
 -          while (rewriting) begin
 -            if (drive_queue.size() < 64) queue_beats_avoiding(first, 4);
 -            core_wait(50);
-+            wait_tokens_seen(serial, 1000, $sformatf("burst before the %0d-cycle stall", lengths[round]));
++            wait_tokens_seen(serial, 25 * word_slot(), $sformatf("burst before the %0d-cycle stall", lengths[round]));
 +            if (tokens_seen >= serial) begin
-+              core_wait(20);
++              core_wait(word_slot() / 2);
 +              token_watch = 0;
 +              foreach (token_queue[i]) entry_unsettled[token_queue[i].entry] = 1;
 +              ready_mode = READY_LOW;
@@ -637,7 +639,7 @@ index 34fd027..b140049 100644
 +        clear_flags(STATUS_OVERRUN);
 +        prepare_words(CURVE_DECODE, first, STALL_BURST, WORDS_IMAGE);
 +        burst(CURVE_DECODE, first, CLOSE_ACK, 8'h00);
-+        wait_tokens(200, "repeated burst");
++        wait_tokens(5 * word_slot(), "repeated burst");
 +        wait_inputs(BEATS + 64);
 +      end
 +      video_stop("video across the stalled bursts");
@@ -667,11 +669,11 @@ index 34fd027..b140049 100644
 +        build_burst(8'h00, CURVE_DECODE, first);
 +        ring_send(id);
 +        expect_tokens(id, CURVE_DECODE, first);
-+        wait_tokens_seen(1, 1000, "burst against stalls");
++        wait_tokens_seen(1, 25 * word_slot(), "burst against stalls");
 +        token_watch = 0;
 +        for (int k = 0; k < 32; k++) stored[k] = edges_by(word_arrival_ps(id, k)) + token_delay_max - 1;
-+        if (pass == 0) output_stall(stored[0] + 20, stored[4] + 20);
-+        else for (int j = 0; 2 * j + 2 < 32; j++) output_stall(stored[2 * j] + 20, stored[2 * j + 2] - j);
++        if (pass == 0) output_stall(stored[0] + word_slot() / 2, stored[4] + word_slot() / 2);
++        else for (int j = 0; 2 * j + 2 < 32; j++) output_stall(stored[2 * j] + word_slot() / 2, stored[2 * j + 2] - j);
 +        ring_reply(id, frame_bytes.size());
 +        check_echo(id, frame_bytes.size(), 99, 99);
 +        check_close("decode burst against stalls", reply_bytes[frame_bytes.size() - 1], CLOSE_ACK, 8'h00);
@@ -688,7 +690,7 @@ index 34fd027..b140049 100644
      endtask
  
      // RESETS
-@@ -2599,6 +2916,8 @@ module romblon_tb;
+@@ -2667,6 +2984,8 @@ module romblon_tb;
        if (core_cycle == core_reset_assert + 3) bench.scoreboard_flush();
        if (input_closed && pix_in_ready !== 1'b0) bench.fail("pix_in_ready high while RUN is 0 or the memory test owns the macros");
  
@@ -697,7 +699,7 @@ index 34fd027..b140049 100644
        // input
        offer = 0;
        if (drive_queue.size() > 0 && !driver_paused)
-@@ -2633,6 +2952,8 @@ module romblon_tb;
+@@ -2701,6 +3020,8 @@ module romblon_tb;
                           {pix_out_sof, pix_out_eol, pix_out_data}));
        end
        ready = bench.decide_ready();
@@ -706,15 +708,15 @@ index 34fd027..b140049 100644
        pix_out_ready = ready;
        if (pix_out_valid === 1'b1 && ready && !bench.in_core_reset(core_cycle)) bench.take_output();
        held = (pix_out_valid === 1'b1) && !ready;
-@@ -2682,6 +3003,7 @@ module romblon_tb;
+@@ -2751,6 +3072,7 @@ module romblon_tb;
      foreach (frame_sof_ps[i]) frame_sof_ps[i] = -1;
      foreach (frame_sof_edge[i]) frame_sof_edge[i] = -1;
      foreach (table_loaded_valid[i]) table_loaded_valid[i] = 0;
 +    foreach (entry_unsettled[i]) entry_unsettled[i] = 0;
      bench.note($sformatf("test %s, seed %0d, core period %0.3f ns, ring period %0.3f ns, ring phase %0.3f ns",
                     test_name, seed, core_period, ring_period, ring_phase));
-     fork
-@@ -2697,6 +3019,7 @@ module romblon_tb;
+     // The time step is 1 ps, so a period with no whole half (0.833 ns) is split into a low phase of its larger
+@@ -2774,6 +3096,7 @@ module romblon_tb;
        "backpressure": bench.test_backpressure();
        "commits": bench.test_commits();
        "tables": bench.test_tables();
