@@ -15,8 +15,10 @@ module romblon_tb;
   localparam int RECORDS = 4096;
   localparam int MINI_FRAME = 32;
   localparam int OUTPUT_BEATS = 4;                 // output port register and three buffer entries
-  localparam int COMMIT_SETTLE_RING = 4;         // commit copy after its frame: request and margin
-  localparam int COMMIT_SETTLE_CORE = 80;        // synchronizer and tag wait, stalls included
+  localparam int COMMIT_SETTLE_RING = 4;           // commit copied after its frame: request and margin
+  localparam int COMMIT_SETTLE_CORE = 80;          // then synchronizer and tag wait, stalls included
+  localparam int WATCHDOG_RING = 40000;            // run time-out, 400 us at 1.0 ns
+  localparam int WATCHDOG_CORE = 200000;
 
   localparam logic [7:0] COMMAND_WRITE = 8'h01;
   localparam logic [7:0] COMMAND_READ = 8'h02;
@@ -87,7 +89,6 @@ module romblon_tb;
   int     seed = 1;
   int     error_count = 0;
   string  first_error = "";
-  int     watchdog_us = 400;
   int unsigned random_state = 32'h2545_f491;
 
   // CLOCKS AND PORTS
@@ -2625,8 +2626,10 @@ module romblon_tb;
 
     // RUN
     task automatic watchdog();
-      #(real'(watchdog_us) * 1000.0);
-      fail($sformatf("watchdog: test %s still running after %0d us", test_name, watchdog_us));
+      longint limit_ps;
+      limit_ps = ring_span_ps(WATCHDOG_RING) + core_span_ps(WATCHDOG_CORE);
+      #(real'(limit_ps) / 1000.0);
+      fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_ps / 1000000));
       finish_run();
     endtask
 
