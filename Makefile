@@ -51,7 +51,7 @@ script = $(STAMPS)/$(1).sha
 include flow/settings/$(VARIANT).mk
 SETTINGS = $(STAMPS)/settings_$(VARIANT).sha
 
-.PHONY: all ci ci-flow ci-flow-compact synth floorplan global-place spares place reports check-floorplan check-placed early bench cases model-test clean-flow
+.PHONY: all ci ci-flow ci-flow-compact bench-1g2 synth floorplan global-place spares place reports check-floorplan check-placed early bench cases model-test clean-flow
 
 all: place reports
 
@@ -147,13 +147,13 @@ check-placed: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_1_global_place.odb
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --early $(RESULTS)/3_1_global_place.odb --out $(EARLY_OUT_$(VARIANT))
 
-# The benches of both revisions run beside the flow of both layouts,
-# which needs most of the time. Each runs to its end, whichever fails.
-# Revision 2's sources are written first, because its bench and the
-# derivative's synthesis both read them.
+# The benches of both revisions and of the speed grade run beside the
+# flow of both layouts, which needs most of the time. Each runs to its
+# end, whichever fails. Revision 2's sources are written first, because
+# its bench, the speed grade's and the derivative's synthesis read them.
 ci:
 	$(MAKE) eco1-sources
-	$(MAKE) -k -j 4 bench eco1-bench ci-flow ci-flow-compact
+	$(MAKE) -k -j 5 bench eco1-bench bench-1g2 ci-flow ci-flow-compact
 
 ci-flow: global-place
 	$(MAKE) early check-floorplan
@@ -171,6 +171,10 @@ model-test:
 
 bench:
 	signoff run signoff/romblon.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
+
+# Revision 2's sources and bench with core_clk at 0.833 ns
+bench-1g2: eco1-sources
+	signoff run signoff/romblon_1g2.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-1g2-bench
 
 clean-flow:
 	rm -rf build/flow/*/asap7/romblon/$(VARIANT)

@@ -243,3 +243,23 @@ A reading of the plan for the derivative, with the locked limits and release 1.2
      - Minor
      - The bare check is run over the whole die of each revision twice, with the tiles moved 1 um between the runs, and each marker is placed against the cuts of its tiles and box
      - Record markers-01: 81 and 47 markers on revision 1, the same on revision 2, every one on a cut and moved with the tiles, so none is a fault of the layout. The release's five box markers lie on cuts too. A marker moved off the cuts fails the classifier
+
+Release 1.4 plan review
+-----------------------
+
+A reading of the plan for the 1.2 GHz speed grade, with the locked limits and release 1.3's sources, notes and SRAM models, worked the grade through the port budgets, the bench, the modes, the drop and the 8K60 arithmetic, and ran revision 2's RTL with the released bench at 0.833 ns. It found the cases S-1 to S-5. S-2 to S-5 concern the speed grade's RTL change, constraints, grid and integration figures, and get their rows with the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - Sign-off runs every bench run at the level's first clock, so the speed grade's bench runs at 0.833 ns against a 5 ns ring clock, a ratio of 6.0 where the released bench assumes 5.0. Revision 2's RTL failed ``test=tables,seed=4`` (0 words dropped by a 200-cycle stall) and ``test=commits,seed=3`` (a commit during a stall with a tagged SOF inside did not wait), and the memory test read 2,666 cycles against 2,620
+     - Serious
+     - Both failures were traced to the bench. Every length that the ring sets is written in ring cycles or word slots and converted by the two periods, and the core clock keeps an exact period of whole picoseconds. The interface note gives the drop thresholds and burst rates as functions of the ratio, with the figures at 1.0 and 1.2 GHz, and the memory test's count at both. The speed grade's count is a goal of its own
+     - Record bench-01-03: at 1.0 ns every run of revisions 1 and 2 gives the released bench's log line for line. At 0.833 ns every run of revision 2 passes, a stall of 120 cycles drops no word and one of 240 drops one, the burst rate is 1,875 pixels per 1,000 cycles and the memory test 2,666 cycles. Coverage and mutants at both clocks are as released

@@ -8,7 +8,7 @@ Release 1.3 adds the derivative ``romblon_compact``, the same function in 198.72
 Pixel input during table loads
 ------------------------------
 
-In revision 2, ``pix_in_ready`` falls for 3 core cycles for each table word that the ring master sends while video runs, so that the word's token can enter the pipeline. The upstream sees an ordinary valid/ready stall and must hold its beat, as it must for any low ``pix_in_ready``. At the fastest burst (slots of 8 bytes, a word every 40 core cycles) the input still takes 37 beats in 40 cycles, 1,850 pixels per 1,000 cycles, against the 1,190 that 1.19 Gpixel/s needs, so a full load of the four curves in active video costs the upstream no pixel. Every beat keeps its latency of 28 cycles, and with no burst the input never stalls.
+In revision 2, ``pix_in_ready`` falls for 3 core cycles for each table word that the ring master sends while video runs, so that the word's token can enter the pipeline. The upstream sees an ordinary valid/ready stall and must hold its beat, as it must for any low ``pix_in_ready``. At the fastest burst (slots of 8 bytes, a word every 40 core cycles at 1.0 GHz) the input still takes 37 beats in 40 cycles, 1,850 pixels per 1,000 cycles, against the 1,190 that 1.19 Gpixel/s needs, so a full load of the four curves in active video costs the upstream no pixel. Every beat keeps its latency of 28 cycles, and with no burst the input never stalls.
 
 Words are dropped only when the output stalls in mid-burst: never for a stall of up to about 135 cycles, and always for one of 200 cycles or more. The ring master should read the OVERRUN bit of each burst's status byte and repeat a burst that reports it. Revision 1 keeps ``pix_in_ready`` high during table loads, so a burst sent during gapless video loses its words after about 160 cycles of line, and the ring master must send bursts during blanking. The interface note gives both rules.
 
@@ -123,7 +123,7 @@ Sign-off takes the macros' power from their Liberty views at the workload's acti
 Memory test and scan
 --------------------
 
-The memory test is started and read over the ring. The exact frames, the timing and the refusal cases are in the BIST access section of the interface note. The test takes 2,620 core cycles from the start request reaching the core (bench run ``test=mbist``), within the 4,000 allowed, and reports one fail flag per macro.
+The memory test is started and read over the ring. The exact frames, the timing and the refusal cases are in the BIST access section of the interface note. The test itself takes 2,562 core cycles. The bench run ``test=mbist`` counts 2,620 core cycles at 1.0 GHz from the status byte of the start frame to the poll that first reads ``BIST_DONE``, within the 4,000 allowed, and 2,666 at 1.2 GHz, where the ring's share of that time is more core cycles. The test reports one fail flag per macro.
 
 Every register is on one of 8 scan chains of SDFH flops. SDFH has only QN, so every stage inverts, and a chain of odd length gives ``scan_out`` the inverse of what entered at ``scan_in``. The chains are stitched by location after placement, so their order follows the layout of each run. The table is that of run route-13, as ``scripts/scan_capture.py`` prints it into ``build/scan_capture/chains.txt``.
 

@@ -156,15 +156,30 @@ With the input gapless and ``pix_out_ready`` high, each word costs the input exa
 #. That beat leaves the head at the following edge, and the token enters at the edge after it.
 #. ``pix_in_ready`` rises at the edge after the token entered.
 
-The token takes one pipeline slot, so the output shows the same 3-cycle gap. Every beat keeps its latency of 28 cycles, and the order of beats and tokens is the order in which they reached the head. At the fastest burst, one word every 8 ring cycles (40 core cycles), the input takes 37 beats in 40 cycles, 1,850 pixels per 1,000 cycles. The chip's 1.19 Gpixel/s needs 1,190, so the upstream loses nothing. Between words, and with no burst, the input takes a beat every cycle (2,000 pixels per 1,000 cycles), exactly as in revision 1. The memory test starts under the same conditions as in revision 1, so a start while a token waits is refused, because the table queue is not empty.
+The token takes one pipeline slot, so the output shows the same 3-cycle gap. Every beat keeps its latency of 28 cycles, and the order of beats and tokens is the order in which they reached the head. Between words, and with no burst, the input takes a beat every cycle (2,000 pixels per 1,000 cycles), exactly as in revision 1. The memory test starts under the same conditions as in revision 1, so a start while a token waits is refused, because the table queue is not empty.
 
-With the output running, at most one slot is ever busy: a token reaches the encode rank 25 cycles after its word arrived, well inside the 40 cycles of a slot. Words are dropped only while the output is stalled. The pipeline then stops within a few cycles, no token enters and no slot is released, and each word that arrives takes a slot. A stall therefore drops the fifth word that arrives during the stop, or the fourth if a token was still short of its write rank when the pipeline stopped. At the fastest burst the first word comes at least 15 cycles into the stop in that second case, so:
+The fastest burst brings one word every 8 ring cycles. In core cycles that slot is W = 8 x T_ring / T_core, where T_ring and T_core are the two clock periods, so every figure that follows changes with the core clock. During the fastest burst the input takes W - 3 beats in every W cycles. At 1.0 GHz that is 37 in 40, 1,850 pixels per 1,000 cycles, and the chip's 1.19 Gpixel/s needs 1,190, so the upstream loses nothing. At 1.2 GHz it is 45 in 48, 1,875 pixels per 1,000 cycles, while an 8K60 line brings 1,980 per 1,000 cycles, so during a line with a burst the upstream falls behind and catches up in blanking.
 
-* a stop of up to 135 cycles never drops a word, and a stall of 100 cycles in mid-burst drops none;
-* a stop of 200 cycles or more always drops at least one word;
+With the output running, at most one slot is ever busy: a token reaches the encode rank 25 cycles after its word arrived, inside the slot at either clock. Words are dropped only while the output is stalled. The pipeline then stops within a few cycles, no token enters and no slot is released, and each word that arrives takes a slot. A stall therefore drops the fifth word that arrives during the stop, or the fourth if a token was still short of its write rank when the pipeline stopped. In that second case the first word comes at least W - 25 cycles into the stop, so:
+
+* a stop of up to 4W - 25 cycles never drops a word;
+* a stop of 5W cycles or more always drops at least one word, because five words arrive within it whatever their phase;
 * between the two, the outcome depends on the phase of the words and on the curve, by the rule of the slots above.
 
-In revision 1 ``pix_in_ready`` stays high while a token waits, so during gapless video the tokens wait for a gap in the input. The slots fill after about 160 cycles of a gapless line (4 words) and the later words of the burst are dropped with ``OVERRUN``, so in revision 1 the ring master must send bursts during blanking.
+In revision 1 ``pix_in_ready`` stays high while a token waits, so during gapless video the tokens wait for a gap in the input. The slots fill after about 4W cycles of a gapless line (4 words) and the later words of the burst are dropped with ``OVERRUN``, so in revision 1 the ring master must send bursts during blanking.
+
+The figures at the two core clocks of the block are given below. The run ``test=tables`` measures the burst rate and forces both outcomes of a stall, with stalls of 2.5 W and 5 W cycles.
+
+=============================================  ==============  ==========================  ==========================
+Figure, in core cycles                         Rule            1.0 GHz (T_core 1.0 ns)     1.2 GHz (T_core 0.833 ns)
+=============================================  ==============  ==========================  ==========================
+Word slot at the fastest burst                 W               40                          48
+Beats taken per slot during the fastest burst  W - 3           37 (1,850 pixels per 1,000  45 (1,875 pixels per 1,000
+                                                               cycles)                     cycles)
+Longest stop that never drops a word           4W - 25         135                         167
+Shortest stop that always drops a word         5W              200                         240
+Revision 1: gapless line that fills the slots  4W              160                         192
+=============================================  ==============  ==========================  ==========================
 
 Memory test over the ring
 -------------------------
@@ -242,14 +257,16 @@ Lane 0 converts pixel 0 and lane 1 pixel 1 of each beat.
 Duration
 ~~~~~~~~
 
-We measured the test in the bench run ``test=access,seed=8`` on the RTL. Ring cycles are counted from the ring edge that takes in the closing status byte of frame 3.
+We measured the test in the bench run ``test=access,seed=8`` on the RTL at both core clocks. Ring cycles are counted from the ring edge that takes in the closing status byte of frame 3.
 
 * ``BIST_BUSY`` read 1 in the first poll, whose register address byte arrived 11 ring cycles after that edge.
-* With ``RUN`` written 1 during the test, ``pix_in_ready`` rose 2,576 core cycles (515.2 ring cycles) after that edge, as the test released the macros. 2,560 of these cycles are operations, and the other 16 cover the register write after its frame, the synchronizer of the request and the compare pipeline.
-* With a poll every 16 ring cycles, ``BIST_DONE`` was first read at 523 ring cycles, and the poll at 507 still read ``BIST_BUSY``.
-* From the first byte of frame 3 to the last byte of frame 5 coming back took 556 ring cycles (2,780 core cycles).
+* With ``RUN`` written 1 during the test, ``pix_in_ready`` rose 2,576 core cycles after that edge at 1.0 GHz (515.2 ring cycles) and 2,578 at 1.2 GHz (429.5 ring cycles), as the test released the macros. 2,560 of these cycles are operations. The rest cover the register write after its frame, which takes ring time, the synchronizer of the request and the compare pipeline.
+* With a poll every 16 ring cycles, ``BIST_DONE`` was first read at 523 ring cycles at 1.0 GHz (the poll at 507 still read ``BIST_BUSY``) and at 443 ring cycles at 1.2 GHz (not yet at 427).
+* From the first byte of frame 3 to the last byte of frame 5 coming back took 556 ring cycles (2,780 core cycles) at 1.0 GHz and 476 ring cycles (2,857 core cycles) at 1.2 GHz.
 
-The limit is 4,000 core cycles (800 ring cycles). The polls of the run ``test=faults`` gave the same figures.
+The limit is 4,000 core cycles, 800 ring cycles at 1.0 GHz and 666 at 1.2 GHz. The polls of the run ``test=faults`` gave the same figures.
+
+The run ``test=mbist`` counts core cycles from the edge that takes in the status byte of the start frame to the poll that first reads ``BIST_DONE``: 2,620 at 1.0 GHz and 2,666 at 1.2 GHz. The test itself takes 2,562 core cycles at either clock, the 2,560 operations and the compare pipeline. The start's crossing, the done flag's synchronizer and the wait for the next poll take ring time, 58 ns at 1.0 GHz and 86 ns at 1.2 GHz. Most of the difference is the wait for the poll, because the done flag reaches the ring at another phase of the poll.
 
 Refusals and retries
 ~~~~~~~~~~~~~~~~~~~~
@@ -284,9 +301,11 @@ Each reset port passes a two-stage synchronizer of its own clock and then acts a
 ===============  ==========================  ===============================================================================
 Reset            Minimum length              What it does
 ===============  ==========================  ===============================================================================
-``core_rst_n``   16 core cycles (3.2 ring)   Discards every beat in flight and in the stream buffers, the table queue and tokens, and a running memory test. ``pix_in_ready`` and ``pix_out_valid`` are low. Every clock gate is enabled and every macro's chip enable and write is blocked. The pending bank is kept and armed. The ring sees the reset and sets ``LOST``.
-``ring_rst_n``   4 ring cycles (20 core)     Resets the node's frame state, CONTROL (so ``RUN`` falls and the input stops), the request levels and the sticky flags, and sets ``LOST``. ``ring_out_frame`` is low. Frames are dropped until the reset has ended and ``ring_in_frame`` has been low.
+``core_rst_n``   16 core cycles              Discards every beat in flight and in the stream buffers, the table queue and tokens, and a running memory test. ``pix_in_ready`` and ``pix_out_valid`` are low. Every clock gate is enabled and every macro's chip enable and write is blocked. The pending bank is kept and armed. The ring sees the reset and sets ``LOST``.
+``ring_rst_n``   4 ring cycles               Resets the node's frame state, CONTROL (so ``RUN`` falls and the input stops), the request levels and the sticky flags, and sets ``LOST``. ``ring_out_frame`` is low. Frames are dropped until the reset has ended and ``ring_in_frame`` has been low.
 ===============  ==========================  ===============================================================================
+
+The core reset's 16 core cycles are 3.2 ring cycles at 1.0 GHz and 2.7 at 1.2 GHz, and the ring reset's 4 ring cycles are 20 and 24 core cycles. Either length holds at both clocks, because the ring's synchronizer needs the core's reset level for one whole ring cycle and the core sees the ring's request levels fall within 3 core cycles.
 
 The internal reset rises at the second ``core_clk`` edge that samples ``core_rst_n`` low, so ``pix_in_ready`` and ``pix_out_valid`` fall at the third edge and may still be high in the first cycle of the internal reset. After release, ``pix_in_ready`` rises at the third edge at the earliest. ``ring_out_frame`` is low from the second ring cycle after ``ring_rst_n`` is sampled low, and ``ring_out_data`` has no meaning while ``ring_out_frame`` is low.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow on the full-size design, in order. ``runs/signoff.csv`` holds the main figures that ``signoff run --record`` wrote for level ``romblon`` in run route-16, the pilot of release 1.1, for level ``romblon_eco1`` in run route-18, the pilot of release 1.2, and for level ``romblon_compact`` in run compact-02, the pilot of release 1.3. Timing is at the SS corner in ``func`` unless noted, with 5% OCV, 10% on the SRAMs' typical-only view and the specification's uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
+Every run of the flow on the full-size design, in order, and the bench runs that changed the bench. ``runs/signoff.csv`` holds the main figures that ``signoff run --record`` wrote for level ``romblon`` in run route-16, the pilot of release 1.1, for level ``romblon_eco1`` in run route-18, the pilot of release 1.2, and for level ``romblon_compact`` in run compact-02, the pilot of release 1.3. Timing is at the SS corner in ``func`` unless noted, with 5% OCV, 10% on the SRAMs' typical-only view and the specification's uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
 
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
 Run          Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)     Overflow    DRC       Cells      Area (um2)  Note
@@ -62,4 +62,7 @@ compact-01   derivative, trial to GDS          +17.3      0         +3.4 (FF)   
 compact-02   derivative from global route      +18.3      0         +4.6 (FF)     0           0         63,129     8,413       port cells within 6 um of their pins; romblon_compact SIGNOFF PASS, 30 checks, writes its rows of runs/signoff.csv; own scripts pass; record compact-01-02
 route-22     make signoff, fresh clone         +18.3      0         +4.6 (FF)     0           0         63,129     8,413       commit a3b3c34, 110.5 min, three levels; SIGNOFF PASS at each (31, 32 and 31 checks), own scripts pass; revision 1 equals route-20, revision 2 route-20's ECO, the derivative compact-02; record compact-01-02
 route-22r    --release, route-22               +18.3      0         +4.6 (FF)     0           0         63,129     8,413       commit a3b3c34; SIGNOFF PASS at romblon, romblon_eco1 and romblon_compact, nothing open; figures of the derivative
+bench-01     bench only, 0.833 ns              n/a        n/a       n/a           n/a         n/a       n/a        n/a         commit 343de49, released bench on revision 2's RTL at romblon_1g2; 14 of 16: commits and tables fail, both the bench's; record bench-01-03
+bench-02     bench only, 1.0 and 0.833 ns      n/a        n/a       n/a           n/a         n/a       n/a        n/a         commits 042614c and f1faa6b; at 1.0 ns every run's log equals the released bench's; at 0.833 ns 16 of 16, burst 1,875 pixels per kcycle, memory test 2,666 cycles; record bench-01-03
+bench-03     bench, coverage, mutants          n/a        n/a       n/a           n/a         n/a       n/a        n/a         commit f1faa6b at four levels, one at a time; 99.36% lines, 98.51% branches at each; 30 of 30 at romblon and 29 of 30 at revision 2's levels, where the proof of the equivalent mutant 30 gave no verdict; 19 of 20; record bench-01-03
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
