@@ -135,4 +135,6 @@ romblon_1g2      no verdict            equivalent              no verdict
 
 Revision 2's three levels gave the command the same proof input (``proof.blif`` equal byte for byte), so the proof that ended at ``romblon_eco1`` and ``romblon_1g2`` holds for ``romblon_compact`` too. The bench itself cannot catch an equivalent mutant. The build folder of release 1.3's clean build (route-22, commit a3b3c34) has the same case at ``romblon_eco1``, where ``mutants.csv`` reads it as survived. The bars (26 of 30 and 14 of 20) hold in every run.
 
-What was not run: the flow, gate-level simulation and every check after ``mutants``, because the bench change touches no RTL and no layout. Revision 1's bench was not run at 0.833 ns, because no level runs it there.
+``.ci/run`` in a fresh clone at commit 093979b, with an empty HOME, passed in 910 s with the speed grade's bench, coverage and mutants beside the two released benches and both flows through global placement.
+
+What was not run: the flow beyond CI's global placement, gate-level simulation and every check after ``mutants``, because the bench change touches no RTL and no layout. Revision 1's bench was not run at 0.833 ns, because no level runs it there.
