@@ -273,7 +273,7 @@ Implementation
 ~~~~~~~~~~~~~~
 
 * ``rtl/``, ``tb/``, the flow scripts and ``signoff/romblon.toml`` stay as at release 1.1, so ``make`` still builds revision 1. ``eco/eco1/rtl.patch`` (the ready term in the input stream unit, the request routed to it by the top, the ID value in the ring node) and ``eco/eco1/tb.patch`` are applied by ``make eco1-sources`` to copies under ``build/eco1``. ``make eco1-synth`` synthesizes the patched RTL as the release was synthesized, and that netlist is the reference of the equivalence check.
-* The bench patch adds the test ``burst``. It loads all four curves (640 words) at the fastest slot rate while the input is gapless and ``pix_out_ready`` is high, and stalls the output for 100 and for 200 cycles in mid-burst, with a model of the queue slots that predicts which word is dropped. It prints the words lost and the input rate during the load. The sign-off command allows twelve bench runs and revision 1 uses all twelve, so revision 2's tables run (``+test=tables +seed=4``) calls the burst cases in place of its two cases that asserted revision 1's behaviour (a burst during gapless video that drops its last words, and four words queued behind gapless video), and ``+test=burst`` runs them alone. The ID check expects ``0x5248_02MM``. Every other test is unchanged.
+* The bench patch adds the test ``burst``. It loads all four curves (640 words) at the fastest slot rate while the input is gapless and ``pix_out_ready`` is high, and stalls the output for 2.5 and for 5 word slots in mid-burst (100 and 200 cycles at 1.0 GHz), with a model of the queue slots that predicts which word is dropped. It prints the words lost and the input rate during the load. The sign-off command allows twelve bench runs and revision 1 uses all twelve, so revision 2's tables run (``+test=tables +seed=4``) calls the burst cases in place of its two cases that asserted revision 1's behaviour (a burst during gapless video that drops its last words, and four words queued behind gapless video), and ``+test=burst`` runs them alone. The ID check expects ``0x5248_02MM``. Every other test is unchanged.
 * The ECO is a stage of its own on revision 1's ``6_final.odb``. It finds the registers and the spare clusters by query and connects the spare cells named in the table below. No cell is added, removed, moved, resized or flipped, fill, taps and ties included.
 * Only the changed nets are routed. The incremental router also moves neighbouring nets and clock trunks, and a metal-only change cannot add hold buffers while hold at FF has 6.8 ps. The global router therefore runs in a session in which every other net is held as special wiring, so that only the changed nets get guides, and the detailed router runs on a copy of the patched database in which every other net keeps its wire and has no guide. The detailed router does not check corner spacing against special wiring, which is why it does not run in the first session (run record eco1-18-19). The changed nets' wires are spliced into the patched database, and the stage stops if any other net's wire differs from the release's.
 * Two levels are signed off: ``romblon`` (revision 1, ``signoff/romblon.toml``) and ``romblon_eco1`` (revision 2, ``signoff/romblon_eco1.toml``). The second includes the same locked limits, takes its synthesized netlist from the patched RTL, and has a ``[frozen]`` table that starts at revision 1's routed database, keeps ports, placement, base layers, clock tree, pins, pin order and outline, and lists every routing and via layer, with the changed nets as its only exceptions. Its own goals are no burst word lost, at least 1,850 pixels per 1,000 cycles during the fastest burst, and the memory test's 2,620 cycles of revision 1.
