@@ -15,9 +15,11 @@ module romblon_tb;
   localparam int RECORDS = 4096;
   localparam int MINI_FRAME = 32;
   localparam int OUTPUT_BEATS = 4;                 // output port register and three buffer entries
-  localparam int COMMIT_SETTLE_RING = 4;           // commit copied after its frame: request and margin
-  localparam int COMMIT_SETTLE_CORE = 80;          // then synchronizer and tag wait, stalls included
-  localparam int WATCHDOG_RING = 40000;            // run time-out, 400 us at 1.0 ns
+  localparam int COMMIT_SETTLE_RING = 4;           // request after the commit frame, with margin
+  localparam int COMMIT_SETTLE_CORE = 80;          // synchronizer and tag wait, stalls included
+
+  // run time-out, 400 us at 1.0 ns
+  localparam int WATCHDOG_RING = 40000;
   localparam int WATCHDOG_CORE = 200000;
 
   localparam logic [7:0] COMMAND_WRITE = 8'h01;
@@ -314,8 +316,7 @@ module romblon_tb;
     endfunction
 
     // CLOCK RATIO
-    // Lengths that the ring sets are written in ring cycles and converted here, so the bench runs at any core
-    // period. Each gives the released figure at 1.0 ns.
+    // Lengths that the ring sets are kept in ring cycles and converted by the two periods.
     function automatic int in_core_cycles(input real ring_cycles);
       return int'(ring_cycles * ring_period / core_period);
     endfunction
@@ -337,14 +338,16 @@ module romblon_tb;
       return in_core_cycles(8.0);
     endfunction
 
-    // a frame that outlasts the register frames of a commit: 89.6 ring cycles, 448 beats at 1.0 ns
+    // frame longer than a commit's register frames, 448 beats at 1.0 ns
     function automatic int commit_frame_beats();
       return in_core_cycles(89.6);
     endfunction
 
-    // the smallest odd step of 3 or more that shares no factor with the word slot, so that an idle cycle that
-    // drifts by it from word to word meets the words at every offset
-    function automatic int drift_step();
+    // Input period with one idle cycle, drifting against the word slot by the smallest step of 3 or more that
+    // shares no factor with it, so that the idle cycle meets the words at every offset. Revision 1's tokens
+    // enter only at idle cycles, so the period is shorter than the slot where a longer one would leave more
+    // than 2.5 of the 32 words of a burst waiting.
+    function automatic int idle_period();
       int step;
       int a;
       int b;
@@ -358,9 +361,11 @@ module romblon_tb;
           a = b;
           b = t;
         end
-        if (a == 1) return step;
-        step += 2;
+        if (a == 1) break;
+        step += 1;
       end
+      if (32.0 * real'(step) / real'(word_slot() + step) > 2.5) return word_slot() - step;
+      return word_slot() + step;
     endfunction
 
     function automatic longint commit_settle_ps();
@@ -1346,17 +1351,18 @@ module romblon_tb;
       stream_frames(1, 64, "first frame after two commits");
       commit_floor = -1;
 
-      // commit swept across the pipeline around an SOF, from 8 ring cycles before the commit's last byte to 4
-      // after, so the sweep spans the request's crossing and the whole pipeline ahead of it at any ratio
-      sweep_first = in_core_cycles(-8.0);
+      // commit swept across the pipeline around an SOF, from 8 ring cycles or the pipeline and 12 cycles before
+      // the commit's last byte, whichever is longer, to 4 ring cycles after it
+      sweep_first = -in_core_cycles(8.0);
+      if (sweep_first > -(PORT_LATENCY + 12)) sweep_first = -(PORT_LATENCY + 12);
       sweep_last = in_core_cycles(4.0);
       for (int offset = sweep_first; offset <= sweep_last; offset++) commit_around_sof(offset);
       note($sformatf("commit sweep from offset %0d to %0d: %s", sweep_first, sweep_last, sweep_sets));
       if (sweep_sets.substr(0, 0) != "o" || sweep_sets.substr(sweep_sets.len() - 1, sweep_sets.len() - 1) != "n")
         fail("the commit sweep did not cross the SOF");
 
-      // commit held while a tagged SOF waits in a stall; the first frame outlasts the commit's five register
-      // frames (about 77 ring cycles), so the commit is copied before the held SOF enters
+      // commit held while a tagged SOF waits in a stall. The first frame outlasts the commit's five register
+      // frames (about 77 ring cycles), so the commit is copied before the held SOF enters.
       wait_commit_idle();
       @(posedge core_clk);
       queue_frame(next_window(64), commit_frame_beats(), frame);
@@ -1515,13 +1521,12 @@ module romblon_tb;
       join
       wait_drained(8000, "stream while log2 was written twice");
 
-      // words arrive one slot apart (40 core cycles at 1.0 ns), and tokens leave at a gap once in a slot and a few
-      // cycles, so the two meet in one cycle
+      // idle input cycle against arriving words, then one more cycle a word
       prepare_words(CURVE_LOG2, 0, 64, WORDS_CORRUPT);
       burst(CURVE_LOG2, 0, CLOSE_ACK, 8'h00);
       set_pattern(VALID_PERIODIC, 0, READY_HIGH, 100);
       for (int half = 0; half < 2; half++) begin
-        valid_period = word_slot() + ((half == 0) ? drift_step() : 1);
+        valid_period = (half == 0) ? idle_period() : word_slot() + 1;
         rewriting = 1;
         fork
           begin
@@ -2297,7 +2302,7 @@ module romblon_tb;
       if (busy_index < 0) fail($sformatf("%s: BIST_BUSY never seen", what));
       note($sformatf("%s: BIST_BUSY first read %0d ring cycles after the start, BIST_DONE first read %0d (not yet at %0d), %0d polls",
                      what, busy_index, done_index, before_index, polls));
-      if (in_core_cycles(done_index) > MBIST_LIMIT)
+      if (ring_span_ps(done_index) > core_span_ps(MBIST_LIMIT))
         fail($sformatf("%s: BIST_DONE read %0d ring cycles (%0d core cycles) after the start, limit %0d core cycles",
                        what, done_index, in_core_cycles(done_index), MBIST_LIMIT));
       access(ACCESS_RESULTS, close, fails);
@@ -2749,7 +2754,7 @@ module romblon_tb;
     random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     if (random_state == 0) random_state = 1;
     // At 1.0 ns the ring edges never meet core edges, as the fraction stays clear of 0 and 0.5 ns. At other core
-    // periods they drift across the core edges, and the crossings must stand that.
+    // periods they drift across the core edges, which the crossings must tolerate.
     ring_phase = real'(seed % 5) + 0.11 + 0.07 * real'(seed % 5);
     foreach (frame_sof_ps[i]) frame_sof_ps[i] = -1;
     foreach (frame_sof_edge[i]) frame_sof_edge[i] = -1;

@@ -1,10 +1,10 @@
 diff --git a/tb/romblon_tb.sv b/tb/romblon_tb.sv
-index 0faa3c9..b628fa7 100644
+index a4ef365..451a19f 100644
 --- a/tb/romblon_tb.sv
 +++ b/tb/romblon_tb.sv
-@@ -19,6 +19,12 @@ module romblon_tb;
-   localparam int COMMIT_SETTLE_CORE = 80;          // then synchronizer and tag wait, stalls included
-   localparam int WATCHDOG_RING = 40000;            // run time-out, 400 us at 1.0 ns
+@@ -21,6 +21,12 @@ module romblon_tb;
+   // run time-out, 400 us at 1.0 ns
+   localparam int WATCHDOG_RING = 40000;
    localparam int WATCHDOG_CORE = 200000;
 +  localparam int TABLE_QUEUE = 4;
 +  localparam int TOKEN_GAP = 3;                    // pix_in_ready low per table word in gapless video
@@ -15,7 +15,7 @@ index 0faa3c9..b628fa7 100644
  
    localparam logic [7:0] COMMAND_WRITE = 8'h01;
    localparam logic [7:0] COMMAND_READ = 8'h02;
-@@ -171,15 +177,19 @@ module romblon_tb;
+@@ -173,15 +179,19 @@ module romblon_tb;
      logic        eol;
    } beat_t;
  
@@ -39,7 +39,7 @@ index 0faa3c9..b628fa7 100644
  
    beat_t       drive_queue[$];
    transfer_t   sent_queue[$];
-@@ -267,6 +277,32 @@ module romblon_tb;
+@@ -269,6 +279,32 @@ module romblon_tb;
  
    longint     open_ps = -1;            // pix_in_ready seen to rise after a memory test
  
@@ -72,7 +72,7 @@ index 0faa3c9..b628fa7 100644
    // COMMITS
    int window_cursor = 0;
    string sweep_sets = "";   // per offset: n when frame X took the new set, o when the old one
-@@ -488,6 +524,18 @@ module romblon_tb;
+@@ -493,6 +529,18 @@ module romblon_tb;
        return 0;
      endfunction
  
@@ -91,7 +91,7 @@ index 0faa3c9..b628fa7 100644
      // SCOREBOARD
      function automatic void statistics_reset();
        stat_inputs = 0;
-@@ -605,6 +653,15 @@ module romblon_tb;
+@@ -610,6 +658,15 @@ module romblon_tb;
            end
            open_beats++;
          end
@@ -107,7 +107,7 @@ index 0faa3c9..b628fa7 100644
          default: begin
            if (pix_out_data !== primary) mismatch_seen[sent.beat.index] = 1;
          end
-@@ -627,7 +684,9 @@ module romblon_tb;
+@@ -632,7 +689,9 @@ module romblon_tb;
        sent.beat = beat;
        sent.edge_index = core_cycle + 1;
        sent.time_ps = now_ps() + longint'(core_period * 500.0);
@@ -117,7 +117,7 @@ index 0faa3c9..b628fa7 100644
        if (beat.sof) begin
          frame_sof_ps[beat.frame % RECORDS] = sent.time_ps;
          frame_sof_edge[beat.frame % RECORDS] = sent.edge_index;
-@@ -707,24 +766,6 @@ module romblon_tb;
+@@ -712,24 +771,6 @@ module romblon_tb;
        end
      endtask
  
@@ -142,7 +142,7 @@ index 0faa3c9..b628fa7 100644
      task automatic wait_drained(input int limit, input string what);
        int waited;
        waited = 0;
-@@ -1038,6 +1079,7 @@ module romblon_tb;
+@@ -1043,6 +1084,7 @@ module romblon_tb;
          prepare_words(curve, firsts[count], table_size(curve), kind);
          build_burst(8'h00, curve, firsts[count]);
          ring_send(ids[count]);
@@ -150,7 +150,7 @@ index 0faa3c9..b628fa7 100644
          curves[count] = curve;
          count++;
        end
-@@ -1046,7 +1088,7 @@ module romblon_tb;
+@@ -1051,7 +1093,7 @@ module romblon_tb;
          check_echo(ids[k], frame_length[ids[k] % RECORDS], 99, 99);
          check_close($sformatf("burst of curve %0d from entry %0d", curves[k], firsts[k]),
                      reply_bytes[frame_length[ids[k] % RECORDS] - 1], CLOSE_ACK, 8'h00);
@@ -159,7 +159,7 @@ index 0faa3c9..b628fa7 100644
        end
        if (count > 0) note($sformatf("loaded %0d curves of %s", count, primary_case));
      endtask
-@@ -1055,12 +1097,197 @@ module romblon_tb;
+@@ -1060,12 +1102,197 @@ module romblon_tb;
        int id;
        build_burst(8'h00, curve, first);
        ring_send(id);
@@ -357,7 +357,7 @@ index 0faa3c9..b628fa7 100644
      // RESET CONTROL
      task automatic core_reset(input int cycles);
        @(negedge core_clk);
-@@ -1156,8 +1383,8 @@ module romblon_tb;
+@@ -1161,8 +1388,8 @@ module romblon_tb;
        logic [31:0] value;
        initial_resets();
        register_read(REGISTER_ID, value);
@@ -368,7 +368,7 @@ index 0faa3c9..b628fa7 100644
        register_expect(REGISTER_STATUS, STATUS_LOST, ~STATUS_BIST_DONE, "STATUS after reset");
        register_expect(REGISTER_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after reset");
        clear_flags(STICKY_FLAGS);
-@@ -1393,8 +1620,6 @@ module romblon_tb;
+@@ -1399,8 +1626,6 @@ module romblon_tb;
        int first;
        int entry;
        bit rewriting;
@@ -377,7 +377,7 @@ index 0faa3c9..b628fa7 100644
        bring_up();
        read_case("hlg_to_pq");
  
-@@ -1434,49 +1659,12 @@ module romblon_tb;
+@@ -1440,49 +1665,12 @@ module romblon_tb;
        ready_mode = READY_HIGH;
        wait_drained(4000, "stream across a stalled burst");
  
@@ -431,7 +431,7 @@ index 0faa3c9..b628fa7 100644
        prepare_words(CURVE_DECODE, (first + 6) % 256, 26, WORDS_CORRUPT);
        burst(CURVE_DECODE, (first + 6) % 256, CLOSE_ACK, 8'h00);
        set_pattern(VALID_RANDOM, 60, READY_RANDOM, 70);
-@@ -1499,7 +1687,7 @@ module romblon_tb;
+@@ -1505,7 +1693,7 @@ module romblon_tb;
        wait_drained(8000, "stream while tables were rewritten");
        mark_loaded(CURVE_DECODE);
  
@@ -440,18 +440,7 @@ index 0faa3c9..b628fa7 100644
        rewriting = 1;
        fork
          begin
-@@ -1515,8 +1703,8 @@ module romblon_tb;
-       join
-       wait_drained(8000, "stream while log2 was written twice");
- 
--      // words arrive one slot apart (40 core cycles at 1.0 ns), and tokens leave at a gap once in a slot and a few
--      // cycles, so the two meet in one cycle
-+      // words arrive one slot apart (40 core cycles at 1.0 ns), and the input idles once in a slot and a few
-+      // cycles, so the idle cycle passes every offset from the arrival of a word
-       prepare_words(CURVE_LOG2, 0, 64, WORDS_CORRUPT);
-       burst(CURVE_LOG2, 0, CLOSE_ACK, 8'h00);
-       set_pattern(VALID_PERIODIC, 0, READY_HIGH, 100);
-@@ -1536,6 +1724,7 @@ module romblon_tb;
+@@ -1541,6 +1729,7 @@ module romblon_tb;
          join
          wait_drained(8000, "stream while log2 tokens met arriving words");
        end
@@ -459,7 +448,7 @@ index 0faa3c9..b628fa7 100644
        set_pattern(VALID_ALWAYS, 100, READY_HIGH, 100);
        check_mode = CHECK_PRIMARY;
        latency_check = 1;
-@@ -1544,63 +1733,191 @@ module romblon_tb;
+@@ -1549,63 +1738,191 @@ module romblon_tb;
        wait_drained(4000, "stream after the tables were restored");
        latency_check = 0;
  
@@ -507,7 +496,7 @@ index 0faa3c9..b628fa7 100644
 +      $display("FIGURE burst_words_lost %0d", lost);
 +
 +      // input rate between the arrivals of the first and last words, a whole number of word periods
-+      word_cycles = int'(8.0 * ring_period / core_period);
++      word_cycles = word_slot();
 +      window_first = edges_by(word_arrival_ps(load_frame, 0));
 +      window_last = edges_by(word_arrival_ps(load_frame + 3, (frame_length[(load_frame + 3) % RECORDS] - 7) / 8 - 1));
 +      taken = 0;
@@ -690,7 +679,7 @@ index 0faa3c9..b628fa7 100644
      endtask
  
      // RESETS
-@@ -2670,6 +2987,8 @@ module romblon_tb;
+@@ -2675,6 +2992,8 @@ module romblon_tb;
        if (core_cycle == core_reset_assert + 3) bench.scoreboard_flush();
        if (input_closed && pix_in_ready !== 1'b0) bench.fail("pix_in_ready high while RUN is 0 or the memory test owns the macros");
  
@@ -699,7 +688,7 @@ index 0faa3c9..b628fa7 100644
        // input
        offer = 0;
        if (drive_queue.size() > 0 && !driver_paused)
-@@ -2704,6 +3023,8 @@ module romblon_tb;
+@@ -2709,6 +3028,8 @@ module romblon_tb;
                           {pix_out_sof, pix_out_eol, pix_out_data}));
        end
        ready = bench.decide_ready();
@@ -708,7 +697,7 @@ index 0faa3c9..b628fa7 100644
        pix_out_ready = ready;
        if (pix_out_valid === 1'b1 && ready && !bench.in_core_reset(core_cycle)) bench.take_output();
        held = (pix_out_valid === 1'b1) && !ready;
-@@ -2754,6 +3075,7 @@ module romblon_tb;
+@@ -2759,6 +3080,7 @@ module romblon_tb;
      foreach (frame_sof_ps[i]) frame_sof_ps[i] = -1;
      foreach (frame_sof_edge[i]) frame_sof_edge[i] = -1;
      foreach (table_loaded_valid[i]) table_loaded_valid[i] = 0;
@@ -716,7 +705,7 @@ index 0faa3c9..b628fa7 100644
      bench.note($sformatf("test %s, seed %0d, core period %0.3f ns, ring period %0.3f ns, ring phase %0.3f ns",
                     test_name, seed, core_period, ring_period, ring_phase));
      // The time step is 1 ps, so a period with no whole half (0.833 ns) is split into a low phase of its larger
-@@ -2777,6 +3099,7 @@ module romblon_tb;
+@@ -2782,6 +3104,7 @@ module romblon_tb;
        "backpressure": bench.test_backpressure();
        "commits": bench.test_commits();
        "tables": bench.test_tables();
