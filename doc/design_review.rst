@@ -247,7 +247,7 @@ A reading of the plan for the derivative, with the locked limits and release 1.2
 Release 1.4 plan review
 -----------------------
 
-A reading of the plan for the 1.2 GHz speed grade, with the locked limits and release 1.3's sources, notes and SRAM models, worked the grade through the port budgets, the bench, the modes, the drop and the 8K60 arithmetic, and ran revision 2's RTL with the released bench at 0.833 ns. It found the cases S-1 to S-5. S-2 to S-5 concern the speed grade's RTL change, constraints, grid and integration figures, and get their rows with the runs that cover them.
+The plan for the 1.2 GHz speed grade was read with the locked limits and release 1.3's sources, notes and SRAM models, and the grade was worked through the port budgets, the bench, the modes, the drop and the 8K60 arithmetic. Revision 2's RTL was also run with the released bench at 0.833 ns. The port budgets, the 8K60 rates, the macro power, the drop estimate, the memory test's paths and the skew of the port registers held. Five cases were found. S-2 to S-5 are covered by the speed grade's layout, which has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -262,4 +262,24 @@ A reading of the plan for the 1.2 GHz speed grade, with the locked limits and re
      - Sign-off runs every bench run at the level's first clock, so the speed grade's bench runs at 0.833 ns against a 5 ns ring clock, a ratio of 6.0 where the released bench assumes 5.0. Revision 2's RTL failed ``test=tables,seed=4`` (0 words dropped by a 200-cycle stall) and ``test=commits,seed=3`` (a commit during a stall with a tagged SOF inside did not wait), and the memory test read 2,666 cycles against 2,620
      - Serious
      - Both failures were traced to the bench. Every length that the ring sets is written in ring cycles or word slots and converted by the two periods, and the core clock keeps an exact period of whole picoseconds. The interface note gives the drop thresholds and burst rates as functions of the ratio, with the figures at 1.0 and 1.2 GHz, and the memory test's count at both. The speed grade's count is a goal of its own
-     - Record bench-01-03: at 1.0 ns every run of revisions 1 and 2 gives the released bench's log line for line. At 0.833 ns every run of revision 2 passes, a stall of 120 cycles drops no word and one of 240 drops one, the burst rate is 1,875 pixels per 1,000 cycles and the memory test 2,666 cycles. Coverage and mutants at both clocks are as released
+     - Record bench-01-03: at 1.0 ns every run of revisions 1 and 2 gives the released bench's log line for line. At 0.833 ns every run of both revisions passes, a stall of 120 cycles drops no word and one of 240 drops one, the burst rate is 1,875 pixels per 1,000 cycles and the memory test 2,666 cycles. Coverage is 99.36% of lines and 98.51% of branches at every level, and 19 of 20 control mutants and 29 or 30 of 30 others are caught, the 30th being an equivalent mutant whose proof ends in some runs only
+   * - S-2
+     - In the output buffer the write enables of all three entries depend on ``pix_out_ready``, so the port reaches about 300 loads, not 80. A fanout tree will not recover the 108 ps that the port needs at 0.833 ns, and the plan's rule for RTL changes did not allow the fix
+     - Serious
+     - Each arriving lane beat is written into the entry at the write pointer, which is always free, so the port moves only the port register, the pointers and the count (about 81 loads). An RTL change may be any change that keeps every port's behaviour cycle for cycle
+     - Not yet run: the speed grade's trial and its patch on revision 2's sources
+   * - S-3
+     - The drop trigger of 1.7% was set on the flow's estimate at the first placed database, which read about 1.5 times the sign-off figure in revision 2. At 1.2 GHz it would read about 2.1% and add straps that sign-off does not need
+     - Minor
+     - The trigger is 2.6% on the flow's estimate, about 1.7% at sign-off
+     - Not yet run: the speed grade's first placed database
+   * - S-4
+     - At 2,250 against 2,376 Mpixel/s the upstream falls 407 pixels behind over a 7,680-pixel line, not 430, and the mixer receives the same gaps, which the integration rule left out
+     - Minor
+     - Figures corrected in the plan, and the rule covers the upstream and the mixer
+     - The plan's section on the speed grade. The integration notes get the rule with the speed grade's views
+   * - S-5
+     - Constraints of all three modes at 0.833 ns would put scan shift at 0.833 ns, where the tester's 2 ns budgets exceed the period
+     - Minor
+     - ``func`` and ``mbist`` run at 0.833 ns and ``shift`` stays at 10 ns
+     - Not yet run: the speed grade's constraints and sign-off

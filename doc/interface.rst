@@ -168,7 +168,7 @@ With the output running, at most one slot is ever busy: a token reaches the enco
 
 In revision 1 ``pix_in_ready`` stays high while a token waits, so during gapless video the tokens wait for a gap in the input. The slots fill after about 4W cycles of a gapless line (4 words) and the later words of the burst are dropped with ``OVERRUN``, so in revision 1 the ring master must send bursts during blanking.
 
-The figures at the two core clocks of the block are given below. The run ``test=tables`` measures the burst rate and forces both outcomes of a stall, with stalls of 2.5 W and 5 W cycles.
+The figures at the two core clocks of the block are given below. At 0.833 ns W is 48.02, and each figure is rounded to the safe side. The run ``test=tables`` measures the burst rate and forces both outcomes of a stall, with stalls of 2.5 W and 5 W cycles.
 
 =============================================  ==============  ==========================  ==========================
 Figure, in core cycles                         Rule            1.0 GHz (T_core 1.0 ns)     1.2 GHz (T_core 0.833 ns)
@@ -177,7 +177,7 @@ Word slot at the fastest burst                 W               40               
 Beats taken per slot during the fastest burst  W - 3           37 (1,850 pixels per 1,000  45 (1,875 pixels per 1,000
                                                                cycles)                     cycles)
 Longest stop that never drops a word           4W - 25         135                         167
-Shortest stop that always drops a word         5W              200                         240
+Shortest stop that always drops a word         5W, rounded up  200                         241
 Revision 1: gapless line that fills the slots  4W              160                         192
 =============================================  ==============  ==========================  ==========================
 

@@ -355,3 +355,28 @@ Settings by variant
 ~~~~~~~~~~~~~~~~~~~
 
 Each variant has a settings file, ``flow/settings/base.mk`` for revision 1 (the release's values) and ``flow/settings/compact.mk`` for the derivative, with a stamp of its own. Only the stages that read a setting depend on that stamp: floorplan (outline), macros, grid and taps (places and keep-outs), global placement (density), spares (reach) and global routing (the reach of port cells). ``flow/config.mk`` stays as released and holds no variant setting that a stage reads, so a trial of the derivative neither synthesizes nor rebuilds revision 1. The derivative's synthesis is revision 2's netlist, copied into the variant's folder only when its content changes.
+
+The speed grade ``romblon_1g2``
+-------------------------------
+
+An 8K60 channel brings 8,800 x 4,500 pixels a frame with blanking, 2,376 Mpixel/s during a line, which two pixels per cycle carry at 1.188 GHz. Release 1.4 adds a speed grade of revision 2 closed at 1.2 GHz at SS, so that one copy of the block carries such a channel. It keeps revision 2's function, outline and pins, so that a chip can place either grade in the same slot. It is signed off at the level ``romblon_1g2`` (``signoff/romblon_1g2.toml``) on its own locked limits, with revision 2's sources and bench read through ``design_1g2.json``. Revisions 1 and 2 and the derivative stay as released.
+
+Targets
+~~~~~~~
+
+* ``core_clk`` at 0.833 ns in ``func`` and ``mbist`` at SS, 0.63 V, 100 C, with revision 2's uncertainties and 5% OCV. ``ring_clk`` stays at 5 ns and scan shift at 10 ns.
+* The port budgets stay absolute (650 ps west, 450 ps east, 2.0 ns on the ring), because the upstream link and the mixer do not speed up with the core. The block keeps 183 ps of the period at the west pixel ports and 383 ps at the east.
+* Function, latency (28 cycles), throughput (2 pixels per cycle), table loads in video (no word lost, at least 1,850 pixels per 1,000 cycles in the bench's fastest burst), the memory test (March C- within 4,000 core cycles) and scan (8 chains within 5%) are revision 2's, judged by the bench at 0.833 ns.
+* Static drop within 2% per rail with the macros at their full read rate at 1.2 GHz (1.8 mW for 256 words, 0.72 mW for 64), SLVT at most 25% of cells, clock-pin slew at most 60 ps at TT, signals on M2 to M7 and supplies on M8 and M9, and revision 1's spare cells.
+
+The bench at both clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs every bench run at the level's first clock, so the speed grade's bench runs at 0.833 ns against a ring clock of 5 ns, a ratio of 6.0 where the earlier levels run 5.0. The bench keeps every length that the ring sets in ring cycles, or in word slots of 8 ring cycles, and converts it by the two periods, and it makes the core clock of whole-picosecond phases so that its period is exact. At 1.0 ns it gives the released logs line for line, and at 0.833 ns every run passes on revision 2's RTL (run record bench-01-03). The interface note gives the burst rate, the drop thresholds and the memory test's count at both clocks.
+
+During the fastest burst a word arrives every 48 core cycles at 1.2 GHz and costs 3 input cycles, so the input takes 2,250 Mpixel/s, less than the 2,376 of an 8K60 line. Over a 7,680-pixel line the upstream falls about 407 pixels behind, the output to the mixer has the same gaps, and both catch up in the 1,120 pixels of blanking. The ring master can instead keep table loads to blanking.
+
+Layout
+~~~~~~
+
+The speed grade has its own synthesis and settings, in a flow variant ``1g2`` with a stamp of its own, so that its trials rebuild no released level. An RTL change is made only where a trial's paths show that a stage cannot close at 0.833 ns with cell choice and placement, keeps every port's behaviour cycle for cycle and adds no latency, and is a patch on revision 2's sources. The classes read first in the trial are the west pixel inputs, ``pix_in_ready``, ``pix_out_ready`` into the output buffer, the gain path's multiplies, the macro reads and the memory test's wiring. The layout and its constraints are still to come.

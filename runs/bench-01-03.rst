@@ -33,7 +33,7 @@ Second commit, ``tag_in_flight`` at its copy   1, waits     0, copied
 
 With no tagged beat inside, the second commit replaced the pending bank at once, as the interface note specifies for a commit before any SOF has been tagged. The RTL is right.
 
-``tables``. The 200-cycle stall starts half a slot after word 3 took its input slot. At 0.833 ns a word arrives every 48 core cycles, so the stall spans four arrivals and the fifth comes at cycle 218, after ``pix_out_ready`` rose. By the slot rule no word is dropped. We turned the bench's expectation into a note in a copy: the RTL then closed the burst with ACK alone, STATUS read no OVERRUN, every beat matched the entries as they settled, and the run ended in BENCH PASS. The bench's stall assumed 40-cycle slots.
+``tables``. The 200-cycle stall starts 20 cycles after word 3 took its input slot. At 0.834 ns a word arrives every 48 core cycles, so the stall spans four arrivals and the fifth comes at cycle 218, after ``pix_out_ready`` rose. By the slot rule no word is dropped. We turned the bench's expectation into a note in a copy: the RTL then closed the burst with ACK alone, STATUS read no OVERRUN, every beat matched the entries as they settled, and the run ended in BENCH PASS. The bench's stall assumed 40-cycle slots.
 
 The trace found a third fault of the bench. The clock was made by ``#(core_period / 2.0)``, and 0.4165 ns rounds to 417 ps in a 1 ps time step, so the run went at 0.834 ns while the bench's own edge arithmetic used 833 ps and drifted by one cycle every 694 ns. The tables log shows it::
 
@@ -42,28 +42,32 @@ The trace found a third fault of the bench. The clock was made by ``#(core_perio
 bench-02: the bench with derived lengths
 ----------------------------------------
 
-Every length that the ring sets is now written in ring cycles, or in word slots of W = 8 ring cycles in core cycles, and converted by the two periods. Each conversion gives the released figure at 1.0 ns. The core clock is made of a low phase of 417 ps and a high phase of 416 ps at 0.833 ns (500 and 500 ps at 1.0 ns), so its period is exact.
+Every length that the ring sets is now kept in ring cycles, or in word slots of W = 8 ring cycles in core cycles, and converted by the two periods. Each conversion gives the released figure at 1.0 ns. The core clock is made of a low phase of 417 ps and a high phase of 416 ps at 0.833 ns (500 and 500 ps at 1.0 ns), so its period is exact. The bench as it stands came in three commits, 042614c, f1faa6b (the watchdog) and f817536 (the idle period and the sweep's lower end).
 
-=====================================  ============================  ==================  ====================
-Length                                 Rule                          1.0 ns              0.833 ns
-=====================================  ============================  ==================  ====================
-Commit sweep around an SOF             -8 to +4 ring cycles          -40 to 20           -48 to 24
-Frame that outlasts a commit           89.6 ring cycles              448 beats           538 beats
-Core reset across a commit or a word   -1 to +8 ring cycles          -5 to 40            -6 to 48
-Core reset that outlasts a burst       60 ring cycles                300                 360
-Commit settle time                     4 ring + 80 core cycles       100 ns              86.6 ns
-Idle input cycle against words         W + s and W + 1               43 and 41           53 and 49
-Stalls in mid-burst (revision 2)       2.5 W and 5 W                 100 and 200         120 and 240
-Stall start after a word's slot        W / 2                         20                  24
-Waits for tokens                       5 W and 25 W                  200 and 1,000       240 and 1,200
-Memory test limits in ring cycles      2 x 4,000 core cycles         1,600               1,333
-Status time-outs                       600 or 400 ring cycles,       3,000, 2,000 and    3,000, 2,000 and
-                                       6,000 core cycles             6,000 ns            4,998 ns
-=====================================  ============================  ==================  ====================
+=====================================  ======================================  ==================  ====================
+Length                                 Rule                                    1.0 ns              0.833 ns
+=====================================  ======================================  ==================  ====================
+Commit sweep around an SOF             8 ring cycles or 40 core cycles back,   -40 to 20           -48 to 24
+                                       whichever is more, to 4 ring cycles
+Frame that outlasts a commit           89.6 ring cycles                        448 beats           538 beats
+Core reset across a commit or a word   -1 to +8 ring cycles                    -5 to 40            -6 to 48
+Core reset that outlasts a burst       60 ring cycles                          300                 360
+Commit settle time                     4 ring and 80 core cycles               100 ns              86.6 ns
+Idle input cycle against words         W + s or W - s, then W + 1              43 and 41           43 and 49
+Stalls in mid-burst (revision 2)       2.5 W and 5 W                           100 and 200         120 and 240
+Stall start after a word's slot        W / 2                                   20                  24
+Waits for tokens                       5 W and 25 W                            200 and 1,000       240 and 1,200
+Memory test limits in ring cycles      2 x 4,000 core cycles                   1,600               1,333
+Status time-outs                       600 or 400 ring cycles,                 3,000, 2,000 and    3,000, 2,000 and
+                                       6,000 core cycles                       6,000 ns            4,998 ns
+Run watchdog                           40,000 ring and 200,000 core cycles     400 us              367 us
+=====================================  ======================================  ==================  ====================
 
-The step s is the smallest odd number from 3 up that shares no factor with W, 3 for W = 40 and 5 for W = 48, so that the idle cycle meets the words at every offset. 3 would share a factor with 48 and reach only a third of the offsets.
+The step s is the smallest from 3 up that shares no factor with W, so that the idle cycle meets the words at every offset: 3 for W = 40 and 5 for W = 48. In revision 1 a token enters only at an idle cycle, so a period of W + s leaves 32 s / (W + s) of a 32-word burst waiting, and the bench uses W - s where that would exceed 2.5 words. With W + s alone (commit 042614c) revision 1's ``test=tables,seed=4`` failed at 0.889 ns, where W is 45 and s is 7::
 
-At 1.0 ns we ran ``signoff run --only bench`` with the released bench (commit 343de49) and with the new one (commits 042614c and f1faa6b, the second with the watchdog derived too), at ``romblon`` and ``romblon_eco1``, and compared every run's log. They are equal line for line except the source line of ``$finish`` and Verilator's own timing lines. The FIGURE lines and last lines, the same before and after::
+   BENCH FAIL 47424 ns: burst of 32 words to curve 1 from entry 0: closing status 05, expected 01 (bits 00 not compared)
+
+At 1.0 ns we ran ``signoff run --only bench`` with the released bench (commit 343de49) and with the new one at each of its three commits, at ``romblon`` and ``romblon_eco1``, and compared every run's log, and ``romblon_compact``'s too at f817536. They are equal line for line except the source line of ``$finish`` and Verilator's own timing lines. The FIGURE lines and last lines, the same before and after::
 
    revision 1 and 2  test=workload             FIGURE stream_start_ns 26802  stream_end_ns 27342  pixels_per_kcycle 2000  latency_cycles 28  cycles 48958  BENCH PASS
    revision 1 and 2  test=backpressure,seed=1  FIGURE cycles 32163  BENCH PASS
@@ -81,16 +85,32 @@ At 1.0 ns we ran ``signoff run --only bench`` with the released bench (commit 34
 
 Revision 2's ``test=burst``, which is not among the twelve runs, also gave the released log at 1.0 ns.
 
-At 0.833 ns every run of revision 2 passes (``signoff run signoff/romblon_1g2.toml --only bench``, 16 of 16 items), with the same logs at both commits. The runs that changed::
+At 0.833 ns every run of revision 2 passes (``signoff run signoff/romblon_1g2.toml --only bench``, 16 of 16 items). The runs that changed, at f817536::
 
-   test=commits,seed=3   commit sweep from offset -48 to 24: ooo...o (62) nnnnnnnnnnn (11); 152 frames checked against 77 commits
+   test=commits,seed=3   commit sweep from offset -48 to 24: ooo...o (62) nnnnnnnnnnn (11)
    test=tables,seed=4    640 words in 30828 cycles (642 word periods of 48 cycles), 28911 beats taken in them
                          pix_in_ready fell 10 to 11 cycles after the last byte of a word
                          120-cycle stall: words 4 to 11 arrive at cycles 21 stored, 69 stored, 117 stored, 165 stored, 213 stored, ...
-                         240-cycle stall: words 4 to 11 arrive at cycles 21 stored, 69 stored, 117 stored, 165 stored, 213 dropped, ...
+                         240-cycle stall: words 4 to 11 arrive at cycles 20 stored, 68 stored, 116 stored, 164 stored, 213 dropped, ...
    figures: bench_pixels_per_kcycle=2000 bench_latency_cycles=28 bench_burst_words_lost=0 bench_burst_pixels_per_kcycle=1875 bench_mbist_cycles=2666
 
 The burst rate is 45 beats in each 48-cycle slot, 1,875 pixels per 1,000 cycles. The set changes at sweep offset 14 against 12 at 1.0 ns. That fits a copy about 2 ring cycles and 2 core cycles after the commit's last byte (12 = 2 x 5 + 2, 14 = 2 x 6 + 2).
+
+We also ran the bench binaries of f817536 directly at other core periods, all twelve runs of each revision and revision 2's ``test=burst``:
+
+==========  ===========  ===========  ==========================  ===================
+Period      Revision 1   Revision 2   Burst (pixels per 1,000)    Memory test cycles
+==========  ===========  ===========  ==========================  ===================
+0.667 ns    12 of 12     13 of 13     1,900                       2,729
+0.75 ns     12 of 12     13 of 13     1,888                       2,640
+0.833 ns    12 of 12     13 of 13     1,875                       2,666
+0.889 ns    12 of 12     13 of 13     1,867                       2,678
+1.0 ns      12 of 12     13 of 13     1,850                       2,620
+1.25 ns     12 of 12     11 of 13     1,813                       2,608
+1.5 ns      12 of 12     11 of 13     1,776                       2,600
+==========  ===========  ===========  ==========================  ===================
+
+At 1.25 and 1.5 ns revision 2's ``tables`` and ``burst`` fail with "the stall leaves the fate of decode word 30 open". The slot is then 32 or 27 cycles, and the 5-slot stall ends within the restart slack of a word's arrival, where the bench's model of the slots declines to predict. No level runs a core clock below 1.0 GHz, so we left it. The memory test's count moves with the phase of the polls, as below.
 
 The memory test reads 2,666 cycles against 2,620. We printed its events in a copy of the bench (``test=mbist``, seed 1):
 
@@ -110,31 +130,19 @@ The test runs 2,562 core cycles at either clock. The rest is ring time, 58 ns at
 bench-03: coverage and mutants
 ------------------------------
 
-``signoff run --only lock,design,bench,coverage,mutants`` with the new bench at commit f1faa6b, one level at a time at six threads (``build/s8-*``). Coverage is the same at every level and both clocks, and it was the same in the earlier runs at commit 042614c:
+``signoff run --only lock,design,bench,coverage,mutants`` with the bench at f817536, one level at a time at six threads. Coverage was the same at every level and both clocks, and the same in the earlier runs at 042614c and f1faa6b:
 
 ===============  ========  ===================  ===================  ============  ================
 Level            Clock     Lines                Branches             Mutants, all  Mutants, control
 ===============  ========  ===================  ===================  ============  ================
 romblon          1.0 ns    99.36% (621 of 625)  98.51% (264 of 268)  30 of 30      19 of 20
 romblon_eco1     1.0 ns    99.36% (621 of 625)  98.51% (264 of 268)  29 of 30      19 of 20
-romblon_compact  1.0 ns    99.36% (621 of 625)  98.51% (264 of 268)  29 of 30      19 of 20
-romblon_1g2      0.833 ns  99.36% (621 of 625)  98.51% (264 of 268)  29 of 30      19 of 20
+romblon_compact  1.0 ns    99.36% (621 of 625)  98.51% (264 of 268)  30 of 30      19 of 20
+romblon_1g2      0.833 ns  99.36% (621 of 625)  98.51% (264 of 268)  30 of 30      19 of 20
 ===============  ========  ===================  ===================  ============  ================
 
-The control survivor is ``u_mbist.drain`` stuck at 1 at every level, as released (design review, I-3). The one survivor of the main draw is mutant 30, bit 1 of ``product_sum_5`` in ``luma_sum``, and it is equivalent. The command proves it with ABC under a CPU limit, and the proof either ends with "Networks are equivalent" or stops after "Reached limit on the number of timeframes (8)" with no verdict, which the command counts as a survivor. Over the eleven runs of this record it ended so:
-
-===============  ====================  ======================  ====================
-Level            Three levels side by  One at a time, 042614c  One at a time,
-                 side, 042614c                                 f1faa6b
-===============  ====================  ======================  ====================
-romblon          no verdict            equivalent              equivalent
-romblon_eco1     equivalent            not run                 no verdict
-romblon_compact  not run               no verdict, twice       no verdict
-romblon_1g2      no verdict            equivalent              no verdict
-===============  ====================  ======================  ====================
-
-Revision 2's three levels gave the command the same proof input (``proof.blif`` equal byte for byte), so the proof that ended at ``romblon_eco1`` and ``romblon_1g2`` holds for ``romblon_compact`` too. The bench itself cannot catch an equivalent mutant. The build folder of release 1.3's clean build (route-22, commit a3b3c34) has the same case at ``romblon_eco1``, where ``mutants.csv`` reads it as survived. The bars (26 of 30 and 14 of 20) hold in every run.
+The control survivor is ``u_mbist.drain`` stuck at 1 at every level, as released (design review, I-3). The survivor at ``romblon_eco1`` is mutant 30, bit 1 of ``product_sum_5`` in ``luma_sum``, which is equivalent. The command proves it with ABC under a CPU limit, and the proof ends either with "Networks are equivalent" or after "Reached limit on the number of timeframes (8)" with no verdict, which the command counts as a survivor. Over the 18 runs of this record and CI, at all four levels and four commits, it ended with "equivalent" 7 times, at every level at least once, and never with a difference. Revision 2's three levels give the command the same proof input, byte for byte. The build folder of release 1.3's clean build (route-22, commit a3b3c34) has the same case at ``romblon_eco1``. The bars (26 of 30 and 14 of 20) held in every run.
 
 ``.ci/run`` in a fresh clone at commit 093979b, with an empty HOME, passed in 910 s with the speed grade's bench, coverage and mutants beside the two released benches and both flows through global placement.
 
-What was not run: the flow beyond CI's global placement, gate-level simulation and every check after ``mutants``, because the bench change touches no RTL and no layout. Revision 1's bench was not run at 0.833 ns, because no level runs it there.
+What was not run: the flow beyond CI's global placement, gate-level simulation and every check after ``mutants``, because the bench change touches no RTL and no layout.

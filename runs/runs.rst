@@ -63,6 +63,6 @@ compact-02   derivative from global route      +18.3      0         +4.6 (FF)   
 route-22     make signoff, fresh clone         +18.3      0         +4.6 (FF)     0           0         63,129     8,413       commit a3b3c34, 110.5 min, three levels; SIGNOFF PASS at each (31, 32 and 31 checks), own scripts pass; revision 1 equals route-20, revision 2 route-20's ECO, the derivative compact-02; record compact-01-02
 route-22r    --release, route-22               +18.3      0         +4.6 (FF)     0           0         63,129     8,413       commit a3b3c34; SIGNOFF PASS at romblon, romblon_eco1 and romblon_compact, nothing open; figures of the derivative
 bench-01     bench only, 0.833 ns              n/a        n/a       n/a           n/a         n/a       n/a        n/a         commit 343de49, released bench on revision 2's RTL at romblon_1g2; 14 of 16: commits and tables fail, both the bench's; record bench-01-03
-bench-02     bench only, 1.0 and 0.833 ns      n/a        n/a       n/a           n/a         n/a       n/a        n/a         commits 042614c and f1faa6b; at 1.0 ns every run's log equals the released bench's; at 0.833 ns 16 of 16, burst 1,875 pixels per kcycle, memory test 2,666 cycles; record bench-01-03
-bench-03     bench, coverage, mutants          n/a        n/a       n/a           n/a         n/a       n/a        n/a         commit f1faa6b at four levels, one at a time; 99.36% lines, 98.51% branches at each; 30 of 30 at romblon and 29 of 30 at revision 2's levels, where the proof of the equivalent mutant 30 gave no verdict; 19 of 20; record bench-01-03
+bench-02     bench only, 1.0 and 0.833 ns      n/a        n/a       n/a           n/a         n/a       n/a        n/a         commits 042614c to f817536; at 1.0 ns every run's log equals the released bench's; at 0.833 ns 16 of 16, burst 1,875 pixels per kcycle, memory test 2,666 cycles; both revisions pass from 0.667 to 1.0 ns; record bench-01-03
+bench-03     bench, coverage, mutants          n/a        n/a       n/a           n/a         n/a       n/a        n/a         commit f817536 at four levels, one at a time; 99.36% lines, 98.51% branches at each; 30 of 30 but at romblon_eco1 (29, the proof of the equivalent mutant 30 gave no verdict); 19 of 20; record bench-01-03
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

@@ -2,15 +2,19 @@ include = "signoff/romblon_1g2.limits.toml"
 name = "romblon_1g2"
 design = "design_1g2.json"
 
-# March C- on all 16 macros, start to done as the ring master sees it, in
-# core cycles at 0.833 ns. The test itself takes 2,562 core cycles at any
-# clock. The start's crossing, the done flag's synchronizer and the wait
-# for the next STATUS poll (one every 16 ring cycles) run on the ring
-# clock, and take 86 ns here against 58 ns at 1.0 ns (2,620 cycles).
+# March C- on all 16 macros, start to done as the ring master sees it.
+# The ring's share (crossings and the wait for the next poll) is more core
+# cycles at 0.833 ns than the 2,620 cycles of 1.0 ns.
 [[goal]]
 figure = "bench_mbist_cycles"
 min = 2666
 max = 2666
+
+# Input rate during the fastest burst: 45 beats in every 48-cycle slot,
+# tighter than the locked 1,850 of 40-cycle slots
+[[goal]]
+figure = "bench_burst_pixels_per_kcycle"
+min = 1875
 
 # LAYOUT
 # The speed grade's synthesis, constraints, modes and layout are still to

@@ -6,11 +6,11 @@ Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its 
 
 ## Status
 
-Release 1.3 adds the derivative `romblon_compact`: revision 2's function, laid out anew from its RTL in a die of 19,745 um2, a fifth less than revision 2's 24,749 um2, with width twice the height, at every other target of the release. It is signed off at its own level, `romblon_compact` (`signoff/romblon_compact.toml`), on its own locked limits, and judged by revision 2's bench as released, which is now locked. Revisions 1 and 2 stay as released. Their flow stages are shared with the derivative, each layout variant has a settings file of its own, and revision 1 rebuilt with the shared stages equals release 1.2's build file by file, as does revision 2 from `make eco1` (run route-21).
+Release 1.3 adds the derivative `romblon_compact`: revision 2's function, laid out anew from its RTL in a die of 19,745 um2, a fifth less than revision 2's 24,749 um2, with width twice the height, at every other target of the release. It is signed off at its own level, `romblon_compact` (`signoff/romblon_compact.toml`), on its own locked limits, and judged by revision 2's bench as released, which was locked for that release. Revisions 1 and 2 stay as released. Their flow stages are shared with the derivative, each layout variant has a settings file of its own, and revision 1 rebuilt with the shared stages equals release 1.2's build file by file, as does revision 2 from `make eco1` (run route-21).
 
-Release 1.3 is **signed off** at commit a3b3c34. route-22 in [runs/](runs/runs.rst) is `make signoff FLOW_THREADS=6` at that commit in a fresh clone with an empty build folder (110.5 minutes). It built revision 1 and the derivative side by side, the ECO stage and revision 2, and all three levels ended in SIGNOFF PASS: `romblon` with 31 checks passed (frozen, antenna and levels not applicable), `romblon_eco1` with 32 (antenna and levels not applicable) and `romblon_compact` with 31 (frozen, antenna and levels not applicable). Every script of our own passed at every level. Revision 1's databases, GDS and views equal release 1.2's clean build (route-20) in 28 of 28 files, revision 2's ECO results equal route-20's in 36 of 36, and the derivative's equal its pilot compact-02's in 27 of 28, the 28th being the synthesized netlist, whose source-path attributes differ. `signoff run --release` on route-22's databases ended in SIGNOFF PASS at all three levels with nothing open (route-22r). Up to 0cbbede, later commits held documents and run records only; the bench change below came after. `tb/pending` holds one row of our own, on a locked goal of the speed grade (below).
+Release 1.3 is **signed off** at commit a3b3c34. route-22 in [runs/](runs/runs.rst) is `make signoff FLOW_THREADS=6` at that commit in a fresh clone with an empty build folder (110.5 minutes). It built revision 1 and the derivative side by side, the ECO stage and revision 2, and all three levels ended in SIGNOFF PASS: `romblon` with 31 checks passed (frozen, antenna and levels not applicable), `romblon_eco1` with 32 (antenna and levels not applicable) and `romblon_compact` with 31 (frozen, antenna and levels not applicable). Every script of our own passed at every level. Revision 1's databases, GDS and views equal release 1.2's clean build (route-20) in 28 of 28 files, revision 2's ECO results equal route-20's in 36 of 36, and the derivative's equal its pilot compact-02's in 27 of 28, the 28th being the synthesized netlist, whose source-path attributes differ. `signoff run --release` on route-22's databases ended in SIGNOFF PASS at all three levels with nothing open (route-22r). The commits up to 0cbbede after it hold documents and run records only.
 
-Since release 1.3 the testbench runs at any ratio of the two clocks, ahead of the 1.2 GHz speed grade `romblon_1g2`. Every length that the ring sets, such as the commit sweep, the frame that outlasts a commit, the stalls that must and must not drop a burst word, the waits and the memory test's limits, is derived from the two periods, and the core clock keeps an exact period. At 1.0 ns every run of revisions 1 and 2 gives the released bench's log line for line, so the figures of release 1.3, which came from the earlier bench at commit a3b3c34, stand. At 0.833 ns every run on revision 2's RTL passes, and both failures of the earlier bench there were the bench's (record bench-01-03). The speed grade's level `romblon_1g2` (`signoff/romblon_1g2.toml`, `design_1g2.json`) reads revision 2's sources and bench with `core_clk` at 0.833 ns and passes `signoff run --only lock,design,bench,coverage,mutants`. Its layout has not been started. The released levels pass the same checks with the new bench, and the next clean build signs them off with it. Nothing of the released layouts changes.
+The commits after release 1.3 change the testbench and add the first part of the 1.2 GHz speed grade `romblon_1g2`. They are not signed off as a whole, and no layout was built for them. The bench now derives every length that the ring sets from the two clock periods, such as the commit sweep, the frame that outlasts a commit, the stalls that must and must not drop a burst word, the waits and the memory test's limits, and the core clock keeps an exact period. At 1.0 ns every run of revisions 1 and 2 gives the released bench's log line for line, so the figures of release 1.3, which came from the earlier bench at commit a3b3c34, stand. At 0.833 ns every run of both revisions passes, and both failures of the earlier bench there were the bench's. Both revisions' runs also pass at core periods of 0.667, 0.75 and 0.889 ns (record bench-01-03). The speed grade's level (`signoff/romblon_1g2.toml`, `design_1g2.json`) reads revision 2's sources and bench with `core_clk` at 0.833 ns. It and the three released levels passed `signoff run --only lock,design,bench,coverage,mutants` with the new bench (run bench-03), and CI passed. The speed grade's figures, 1,875 pixels per 1,000 cycles during the fastest burst and 2,666 cycles for the memory test, come from run bench-03. The next clean build signs the released levels off with this bench, and nothing of their layouts changes. The bench is out of the lock while it is readied for the speed grade, and goes back in before the speed grade's layout starts. `tb/pending` holds one row of our own, on a locked goal of the speed grade (below).
 
 Release 1.2, commit 82f3986, release 1.1, commit 4560e99, and release 1.0, commit ee61a7e, stay buildable as they are. 1.2 and 1.1 rebuild exactly (run records eco1-18-19 and route-16-17). 1.0 does not: a clean build of it differed in twelve entries of a timing model (route-15).
 
@@ -37,14 +37,15 @@ The figures of revision 2 come from route-18, the pilot of release 1.2, which ro
 
 Router markers of releases 1.1 and 1.2: the router's own check over the whole die of revisions 1 and 2 found 81 markers, and 47 with its tiles moved by 1 um. Every one lies on a line where the checker cuts wires at its tiles, 2 um outside a tile's edge, and moves with the tiles, and the five markers that the ECO stage found in its box in release 1.2 lie on such lines too. They are artefacts of the check, not faults of the layout, so no marker of either revision is listed here (record markers-01). The derivative's check found 106 and 22 markers, all on cuts.
 
-Closed: the specification of every level, with the derivative's outline, density budget, keep-outs and settings in the plan and its review findings X-1 to X-4, the bit-exact model, the RTL (frozen at 245470a, with the changes listed in the plan's RTL freeze section) and revision 2's patch, the testbench at any ratio of the two clocks (12 runs, 99.4% of lines and 98.5% of branches covered at each of the four levels, at 1.0 ns and at the speed grade's 0.833 ns, and 19 of 20 control mutants and 29 or 30 of 30 others caught, record bench-01-03) with review finding S-1, the constraints of the three modes, placement with the spare cells, scan, the clock tree, the grid, routing and GDS of revision 1 and of the derivative, the metal-only change of revision 2 with its frozen check, the comparison of the routed netlist with the RTL, the hand-off views of all three levels with their read-back, a build that repeats exactly, and our own checks (four-state reset check, scan shift and scan capture simulations, floorplan, target and view checks, the congestion map, the router markers check, the comparisons of two builds and of two GDS files by layer), each shown to fail on a planted fault or a differing input. The review findings and their runs are in the design review.
+Closed: the specification of every level, with the derivative's outline, density budget, keep-outs and settings in the plan and its review findings X-1 to X-4, the bit-exact model, the RTL (frozen at 245470a, with the changes listed in the plan's RTL freeze section) and revision 2's patch, the testbench with its lengths derived from the two clock periods (12 runs, 99.4% of lines and 98.5% of branches covered at each of the four levels, at 1.0 ns and at the speed grade's 0.833 ns, and 19 of 20 control mutants and 29 or 30 of 30 others caught, record bench-01-03) with review finding S-1, the constraints of the three modes, placement with the spare cells, scan, the clock tree, the grid, routing and GDS of revision 1 and of the derivative, the metal-only change of revision 2 with its frozen check, the comparison of the routed netlist with the RTL, the hand-off views of all three levels with their read-back, a build that repeats exactly, and our own checks (four-state reset check, scan shift and scan capture simulations, floorplan, target and view checks, the congestion map, the router markers check, the comparisons of two builds and of two GDS files by layer), each shown to fail on a planted fault or a differing input. The review findings and their runs are in the design review.
 
 Open, and known weaknesses:
 
 - The speed grade `romblon_1g2` has its bench, coverage and mutants only. Its constraints, synthesis and layout, and the review findings S-2 to S-5, are still to come.
-- The locked goal `bench_burst_pixels_per_kcycle` of `romblon_1g2` keeps revision 2's 1,850, set for 3 input cycles in a 40-cycle word slot. The speed grade's slot is 48 cycles, where 3 cycles give 1,875, so the goal would pass 3.6 cycles a word. The bench itself fails any word that holds `pix_in_ready` low for more than 3 cycles. The item is in `tb/pending`.
-- Mutant 30 (bit 1 of `product_sum_5` in `luma_sum`) is equivalent, but the sign-off command's proof of it ends with a verdict in only some runs (4 of 11 in record bench-01-03, with the same proof input at revision 2's three levels), and a run without one counts it as a survivor (29 of 30, bar 26). The last runs read 30 of 30 at `romblon` and 29 of 30 at `romblon_eco1`, `romblon_compact` and `romblon_1g2`.
-- At 0.833 ns the ring and core edges drift across each other and meet about every 833 ring cycles. Every run passes, but the bench does not aim a crossing at such an edge. Revision 1's bench was not run at 0.833 ns, because no level runs it there.
+- The locked goal `bench_burst_pixels_per_kcycle` of `romblon_1g2` keeps revision 2's 1,850, set for 3 input cycles in a 40-cycle word slot. The speed grade's slot is 48 cycles, where 3 cycles give 1,875, so the locked goal would pass 3.6 cycles a word. The level's configuration adds a goal of 1,875, and the bench fails any word that holds `pix_in_ready` low for more than 3 cycles. The item is in `tb/pending`.
+- Mutant 30 (bit 1 of `product_sum_5` in `luma_sum`) is equivalent, but the sign-off command's proof of it ended with a verdict in only 7 of 18 runs (record bench-01-03), and a run without one counts it as a survivor (29 of 30, bar 26). Run bench-03 read 30 of 30 at `romblon`, `romblon_compact` and `romblon_1g2` and 29 of 30 at `romblon_eco1`.
+- At 0.833 ns the ring and core edges drift across each other and meet about every 833 ring cycles. Every run passes, but the bench does not aim a crossing at such an edge.
+- The bench holds at core periods from 0.667 to 1.0 ns. At 1.25 and 1.5 ns revision 2's tables and burst runs fail with "the stall leaves the fate of decode word 30 open", because the 5-slot stall then ends within the restart slack of a word's arrival. No level runs a core clock below 1.0 GHz.
 - The derivative keeps less margin than revision 2: setup +18.3 ps at SS against +28.5 ps, and hold +4.6 ps at FF against +6.7 ps. No ECO was needed, because sign-off found no violation.
 - The derivative's drop rises with the same power over less area: 1.20% on the workload (limit 2%), and by the flow's estimate at the timer's default activity 5.03% against revision 2's 3.59%. Our estimate on its first placed database read 2.37%, highest east of the encode columns, where each channel reaches one M5 strap pair. No strap was added, because the sign-off figure holds.
 - The mutant `u_mbist.drain` stuck at 1 survives at every level. It moves the end of the memory test by one cycle, which the specification leaves free, and a run with a fault that only the last read sees still reports it (design review, I-3). No mutant of revision 2's ready term was drawn. A planted fault that removes it fails the bench (`ready_ignores_token`) at revision 2's level and at the derivative's.
