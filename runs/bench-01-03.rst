@@ -1,12 +1,12 @@
-bench-01 to bench-03: the bench at any ratio of the two clocks
-==============================================================
+bench-01 to bench-03: the bench at other core clocks
+====================================================
 
 The speed grade ``romblon_1g2`` runs revision 2's RTL with ``core_clk`` at 0.833 ns against the 5 ns ring clock, a ratio of 6.0 where every release so far ran 5.0. Sign-off runs each bench run at the level's first clock, so the released bench was run at that clock first (bench-01), then made to derive its clock-dependent lengths from the two periods (bench-02), and then held to the released coverage and mutants at every level (bench-03). None of these runs touches a layout.
 
 bench-01: the released bench at 0.833 ns
 ----------------------------------------
 
-``signoff run signoff/romblon_1g2.toml --only bench`` at commit 343de49, with ``design_1g2.json`` (revision 2's sources and bench, ``core_clk`` at 0.833 ns)::
+``signoff run signoff/romblon_1g2.toml --only bench`` at commit 343de49, with first versions of that configuration and of ``design_1g2.json`` (revision 2's sources and bench, ``core_clk`` at 0.833 ns)::
 
    FAIL  bench        14 of 16 items passed, 25 s
         fail run/test=commits,seed=3: BENCH FAIL 62463 ns: commit during a stall with a tagged SOF inside did not wait,
@@ -18,10 +18,10 @@ bench-01: the released bench at 0.833 ns
 
 Both failures are the bench's. We traced them in a copy of the bench that printed the commit handshake, the tag and the ports at every core edge (the copy is not kept).
 
-``commits``. The bench queues a frame of 448 beats, then a held frame whose SOF turns ``pix_out_ready`` low, and writes a commit as the first frame enters. The commit's five register frames take 385 ns of ring time from the first frame's SOF to the copy, at either clock. 448 beats last 448 ns at 1.0 GHz but 373 ns at 1.2 GHz, so the held SOF left the input before the copy and was not tagged:
+``commits``. The bench queues a frame of 448 beats, then a held frame whose SOF turns ``pix_out_ready`` low, and writes a commit as the first frame enters. The commit's five register frames take 385 ns of ring time from the first frame's SOF to the copy, at either clock. 448 beats last 448 ns at 1.0 ns but 373 ns at 0.834 ns, so the held SOF left the input before the copy and was not tagged:
 
 =============================================  ===========  ===========
-Event                                          1.0 ns       0.833 ns
+Event                                          1.0 ns       0.834 ns
 =============================================  ===========  ===========
 SOF of the 448-beat frame taken                62,074 ns    61,569 ns
 First commit copied, bank armed                62,459 ns    61,954 ns
