@@ -141,8 +141,8 @@ romblon_compact  1.0 ns    99.36% (621 of 625)  98.51% (264 of 268)  30 of 30   
 romblon_1g2      0.833 ns  99.36% (621 of 625)  98.51% (264 of 268)  30 of 30      19 of 20
 ===============  ========  ===================  ===================  ============  ================
 
-The control survivor is ``u_mbist.drain`` stuck at 1 at every level, as released (design review, I-3). The survivor at ``romblon_eco1`` is mutant 30, bit 1 of ``product_sum_5`` in ``luma_sum``, which is equivalent. The command proves it with ABC under a CPU limit, and the proof ends either with "Networks are equivalent" or after "Reached limit on the number of timeframes (8)" with no verdict, which the command counts as a survivor. Over the 18 runs of this record and CI, at all four levels and four commits, it ended with "equivalent" 7 times, at every level at least once, and never with a difference. Revision 2's three levels give the command the same proof input, byte for byte. The build folder of release 1.3's clean build (route-22, commit a3b3c34) has the same case at ``romblon_eco1``. The bars (26 of 30 and 14 of 20) held in every run.
+The control survivor is ``u_mbist.drain`` stuck at 1 at every level, as released (design review, I-3). The survivor at ``romblon_eco1`` is mutant 30, bit 1 of ``product_sum_5`` in ``luma_sum``, which is equivalent. The command proves it with ABC under a CPU limit, and the proof ends either with "Networks are equivalent" or after "Reached limit on the number of timeframes (8)" with no verdict, which the command counts as a survivor. Over the 21 runs of this record and of two CI runs, at all four levels and five commits, it ended with "equivalent" 9 times, at every level at least once, and never with a difference. Revision 2's three levels give the command the same proof input, byte for byte. The build folder of release 1.3's clean build (route-22, commit a3b3c34) has the same case at ``romblon_eco1``. The bars (26 of 30 and 14 of 20) held in every run.
 
-``.ci/run`` in a fresh clone at commit 093979b, with an empty HOME, passed in 910 s with the speed grade's bench, coverage and mutants beside the two released benches and both flows through global placement.
+``.ci/run`` in a fresh clone with an empty HOME passed in 910 s at commit 093979b and in 849 s at 7287c04, with the speed grade's bench, coverage and mutants beside the two released benches and both flows through global placement.
 
 What was not run: the flow beyond CI's global placement, gate-level simulation and every check after ``mutants``, because the bench change touches no RTL and no layout.

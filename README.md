@@ -43,7 +43,7 @@ Open, and known weaknesses:
 
 - The speed grade `romblon_1g2` has its bench, coverage and mutants only. Its constraints, synthesis and layout, and the review findings S-2 to S-5, are still to come.
 - The locked goal `bench_burst_pixels_per_kcycle` of `romblon_1g2` keeps revision 2's 1,850, set for 3 input cycles in a 40-cycle word slot. The speed grade's slot is 48 cycles, where 3 cycles give 1,875, so the locked goal would pass 3.6 cycles a word. The level's configuration adds a goal of 1,875, and the bench fails any word that holds `pix_in_ready` low for more than 3 cycles. The item is in `tb/pending`.
-- Mutant 30 (bit 1 of `product_sum_5` in `luma_sum`) is equivalent, but the sign-off command's proof of it ended with a verdict in only 7 of 18 runs (record bench-01-03), and a run without one counts it as a survivor (29 of 30, bar 26). Run bench-03 read 30 of 30 at `romblon`, `romblon_compact` and `romblon_1g2` and 29 of 30 at `romblon_eco1`.
+- Mutant 30 (bit 1 of `product_sum_5` in `luma_sum`) is equivalent, but the sign-off command's proof of it ended with a verdict in only 9 of 21 runs (record bench-01-03), and a run without one counts it as a survivor (29 of 30, bar 26). Run bench-03 read 30 of 30 at `romblon`, `romblon_compact` and `romblon_1g2` and 29 of 30 at `romblon_eco1`.
 - At 0.833 ns the ring and core edges drift across each other and meet about every 833 ring cycles. Every run passes, but the bench does not aim a crossing at such an edge.
 - The bench holds at core periods from 0.667 to 1.0 ns. At 1.25 and 1.5 ns revision 2's tables and burst runs fail with "the stall leaves the fate of decode word 30 open", because the 5-slot stall then ends within the restart slack of a word's arrival. No level runs a core clock below 1.0 GHz.
 - The derivative keeps less margin than revision 2: setup +18.3 ps at SS against +28.5 ps, and hold +4.6 ps at FF against +6.7 ps. No ECO was needed, because sign-off found no violation.
