@@ -106,11 +106,12 @@ min = 1.995
 max = 2.005
 
 # Revision 2's table loads during active video: no word lost, and the
-# input gives up at most 3 cycles in each 40-cycle word slot of the bench
+# input gives up at most 3 cycles in each word slot of 8 ring cycles,
+# 48 core cycles at 0.833 ns: 45 of 48 beats, 2 pixels a beat
 [[goal]]
 figure = "bench_burst_words_lost"
 max = 0
 
 [[goal]]
 figure = "bench_burst_pixels_per_kcycle"
-min = 1850
+min = 1875

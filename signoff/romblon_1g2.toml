@@ -10,12 +10,6 @@ figure = "bench_mbist_cycles"
 min = 2666
 max = 2666
 
-# Input rate during the fastest burst: 45 beats in every 48-cycle slot,
-# tighter than the locked 1,850 of 40-cycle slots
-[[goal]]
-figure = "bench_burst_pixels_per_kcycle"
-min = 1875
-
 # LAYOUT
 # The speed grade's synthesis, constraints, modes and layout are still to
 # come, so these databases do not exist yet and design_1g2.json names no

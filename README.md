@@ -10,7 +10,7 @@ Release 1.3 adds the derivative `romblon_compact`: revision 2's function, laid o
 
 Release 1.3 is **signed off** at commit a3b3c34. route-22 in [runs/](runs/runs.rst) is `make signoff FLOW_THREADS=6` at that commit in a fresh clone with an empty build folder (110.5 minutes). It built revision 1 and the derivative side by side, the ECO stage and revision 2, and all three levels ended in SIGNOFF PASS: `romblon` with 31 checks passed (frozen, antenna and levels not applicable), `romblon_eco1` with 32 (antenna and levels not applicable) and `romblon_compact` with 31 (frozen, antenna and levels not applicable). Every script of our own passed at every level. Revision 1's databases, GDS and views equal release 1.2's clean build (route-20) in 28 of 28 files, revision 2's ECO results equal route-20's in 36 of 36, and the derivative's equal its pilot compact-02's in 27 of 28, the 28th being the synthesized netlist, whose source-path attributes differ. `signoff run --release` on route-22's databases ended in SIGNOFF PASS at all three levels with nothing open (route-22r). The commits up to 0cbbede after it hold documents and run records only.
 
-The commits after release 1.3 change the testbench and add the first part of the 1.2 GHz speed grade `romblon_1g2`. They are not signed off as a whole, and no layout was built for them. The bench now derives every length that the ring sets from the two clock periods, such as the commit sweep, the frame that outlasts a commit, the stalls that must and must not drop a burst word, the waits and the memory test's limits, and the core clock keeps an exact period. At 1.0 ns every run of revisions 1 and 2 gives the released bench's log line for line, so the figures of release 1.3, which came from the earlier bench at commit a3b3c34, stand. At 0.833 ns every run of both revisions passes, and both failures of the earlier bench there were the bench's. Both revisions' runs also pass at core periods of 0.667, 0.75 and 0.889 ns (record bench-01-03). The speed grade's level (`signoff/romblon_1g2.toml`, `design_1g2.json`) reads revision 2's sources and bench with `core_clk` at 0.833 ns. It and the three released levels passed `signoff run --only lock,design,bench,coverage,mutants` with the new bench (run bench-03), and CI passed. The speed grade's figures, 1,875 pixels per 1,000 cycles during the fastest burst and 2,666 cycles for the memory test, come from run bench-03. The next clean build signs the released levels off with this bench, and nothing of their layouts changes. The bench is out of the lock while it is readied for the speed grade, and goes back in before the speed grade's layout starts. `tb/pending` holds one row of our own, on a locked goal of the speed grade (below).
+The commits after release 1.3 change the testbench and add the first part of the 1.2 GHz speed grade `romblon_1g2`. They are not signed off as a whole, and no layout was built for them. The bench now derives every length that the ring sets from the two clock periods, such as the commit sweep, the frame that outlasts a commit, the stalls that must and must not drop a burst word, the waits and the memory test's limits, and the core clock keeps an exact period. At 1.0 ns every run of revisions 1 and 2 gives the released bench's log line for line, so the figures of release 1.3, which came from the earlier bench at commit a3b3c34, stand. At 0.833 ns every run of both revisions passes, and both failures of the earlier bench there were the bench's. Both revisions' runs also pass at core periods of 0.667, 0.75 and 0.889 ns (record bench-01-03). The speed grade's level (`signoff/romblon_1g2.toml`, `design_1g2.json`) reads revision 2's sources and bench with `core_clk` at 0.833 ns. It and the three released levels passed `signoff run --only lock,design,bench,coverage,mutants` with the new bench (run bench-03), and CI passed. The speed grade's figures, 1,875 pixels per 1,000 cycles during the fastest burst and 2,666 cycles for the memory test, come from run bench-03. The next clean build signs the released levels off with this bench, and nothing of their layouts changes. The lock now holds this bench, and the speed grade's locked burst goal is 1,875, so `tb/pending` is empty.
 
 Release 1.2, commit 82f3986, release 1.1, commit 4560e99, and release 1.0, commit ee61a7e, stay buildable as they are. 1.2 and 1.1 rebuild exactly (run records eco1-18-19 and route-16-17). 1.0 does not: a clean build of it differed in twelve entries of a timing model (route-15).
 
@@ -42,7 +42,6 @@ Closed: the specification of every level, with the derivative's outline, density
 Open, and known weaknesses:
 
 - The speed grade `romblon_1g2` has its bench, coverage and mutants only. Its constraints, synthesis and layout, and the review findings S-2 to S-5, are still to come.
-- The locked goal `bench_burst_pixels_per_kcycle` of `romblon_1g2` keeps revision 2's 1,850, set for 3 input cycles in a 40-cycle word slot. The speed grade's slot is 48 cycles, where 3 cycles give 1,875, so the locked goal would pass 3.6 cycles a word. The level's configuration adds a goal of 1,875, and the bench fails any word that holds `pix_in_ready` low for more than 3 cycles. The item is in `tb/pending`.
 - Mutant 30 (bit 1 of `product_sum_5` in `luma_sum`) is equivalent, but the sign-off command's proof of it ended with a verdict in only 9 of 21 runs (record bench-01-03), and a run without one counts it as a survivor (29 of 30, bar 26). Run bench-03 read 30 of 30 at `romblon`, `romblon_compact` and `romblon_1g2` and 29 of 30 at `romblon_eco1`.
 - At 0.833 ns the ring and core edges drift across each other and meet about every 833 ring cycles. Every run passes, but the bench does not aim a crossing at such an edge.
 - The bench holds at core periods from 0.667 to 1.0 ns. At 1.25 and 1.5 ns revision 2's tables and burst runs fail with "the stall leaves the fate of decode word 30 open", because the 5-slot stall then ends within the restart slack of a word's arrival. No level runs a core clock below 1.0 GHz.
