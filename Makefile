@@ -17,6 +17,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(DONT_USE)'
 
+# The speed grade's stages see the SLVT libraries too. Its scripts let
+# only setup repair use those cells.
+DONT_USE_SLVT = *_ASAP7_75t_SL
+ifeq ($(VARIANT),1g2)
+DONT_USE += $(DONT_USE_SLVT)
+ORFS += ASAP7_USE_VT='LVT RVT SLVT'
+endif
+
 RESULTS = build/flow/results/asap7/romblon/$(VARIANT)
 REPORTS = build/flow/reports/asap7/romblon/$(VARIANT)
 
@@ -41,6 +49,7 @@ endef
 $(eval $(call stamp,rtl,$(wildcard rtl/*.sv) flow/config.mk))
 $(eval $(call stamp,settings_$(VARIANT),flow/settings/$(VARIANT).mk))
 $(eval $(call stamp,constraints,$(wildcard constraints/*.sdc)))
+$(eval $(call stamp,constraints_1g2,$(wildcard constraints/1g2/*.sdc) constraints/romblon_shift.sdc))
 $(foreach script,$(basename $(notdir $(wildcard flow/scripts/*.tcl))),$(eval $(call stamp,$(script),flow/scripts/$(script).tcl)))
 script = $(STAMPS)/$(1).sha
 
@@ -50,10 +59,18 @@ script = $(STAMPS)/$(1).sha
 # variant's stamp, so a trial of one variant rebuilds nothing of another.
 include flow/settings/$(VARIANT).mk
 SETTINGS = $(STAMPS)/settings_$(VARIANT).sha
+CONSTRAINTS_STAMP = $(STAMPS)/constraints$(if $(filter 1g2,$(VARIANT)),_1g2).sha
 
-.PHONY: all ci ci-flow ci-flow-compact bench-1g2 synth floorplan global-place spares place reports check-floorplan check-placed early bench cases model-test clean-flow
+.PHONY: all ci ci-flow ci-flow-compact ci-flow-1g2 bench-1g2 synth floorplan global-place spares place reports check-floorplan check-placed early bench cases model-test clean-flow
 
 all: place reports
+
+# SPEED GRADE SOURCES
+# Revision 2's sources with the speed grade's patch, which
+# flow/sources_1g2.mk writes.
+SPEED_GRADE = build/1g2
+SPEED_GRADE_SOURCES = $(SPEED_GRADE)/sources.done
+SPEED_GRADE_RTL = $(addprefix $(CURDIR)/$(SPEED_GRADE)/rtl/,$(notdir $(wildcard rtl/*.sv)))
 
 # SYNTHESIS
 # ORFS does not see a change of its own configuration, so a stale
@@ -70,6 +87,12 @@ $(RESULTS)/1_synth.odb: build/flow/results/asap7/romblon/eco1/1_2_yosys.v
 	for file in $(SYNTH_FILES); do \
 	  cmp -s build/flow/results/asap7/romblon/eco1/$$file $(RESULTS)/$$file || cp build/flow/results/asap7/romblon/eco1/$$file $(RESULTS)/; \
 	done
+else ifeq ($(VARIANT),1g2)
+# The speed grade maps at its own clock, from revision 2's sources.
+$(RESULTS)/1_synth.odb: $(SPEED_GRADE_SOURCES) $(STAMPS)/rtl.sha $(SETTINGS)
+	$(ORFS) clean_synth
+	$(ORFS) VERILOG_FILES='$(SPEED_GRADE_RTL)' SDC_FILE=$(CURDIR)/$(CONSTRAINTS_FOLDER)/romblon_func.sdc \
+	  ABC_CLOCK_PERIOD_IN_PS=$(SYNTH_CLOCK_PERIOD) synth
 else
 $(RESULTS)/1_synth.odb: $(STAMPS)/rtl.sha
 	$(ORFS) clean_synth
@@ -103,7 +126,7 @@ $(RESULTS)/2_6_scan.odb: $(RESULTS)/2_5_taps.odb $(call script,scan)
 floorplan: $(RESULTS)/2_6_scan.odb
 
 # PLACEMENT
-$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_6_scan.odb $(call script,global_place) $(STAMPS)/constraints.sha $(SETTINGS)
+$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_6_scan.odb $(call script,global_place) $(CONSTRAINTS_STAMP) $(SETTINGS)
 	$(call stage,global_place,3_1_global_place)
 
 # Spare cells join the placed netlist ahead of legalization.
@@ -134,9 +157,11 @@ reports: $(REPORTS)/1_3_cell_count.txt $(RESULTS)/3_place.odb
 # Each layout variant is signed off at a level of its own.
 LEVEL_base = romblon
 LEVEL_compact = romblon_compact
+LEVEL_1g2 = romblon_1g2
 LEVEL = $(LEVEL_$(VARIANT))
 EARLY_OUT_base = build/signoff-early
 EARLY_OUT_compact = build/signoff-early-compact
+EARLY_OUT_1g2 = build/signoff-early-1g2
 
 check-floorplan: $(RESULTS)/3_1_global_place.odb
 	python3 scripts/check_floorplan.py $(RESULTS) --variant $(VARIANT)
@@ -148,12 +173,12 @@ early: $(RESULTS)/3_1_global_place.odb
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --early $(RESULTS)/3_1_global_place.odb --out $(EARLY_OUT_$(VARIANT))
 
 # The benches of both revisions and of the speed grade run beside the
-# flow of both layouts, which needs most of the time. Each runs to its
+# flow of the three layouts, which needs most of the time. Each runs to its
 # end, whichever fails. Revision 2's sources are written first, because
 # its bench, the speed grade's and the derivative's synthesis read them.
 ci:
-	$(MAKE) eco1-sources
-	$(MAKE) -k -j 5 bench eco1-bench bench-1g2 ci-flow ci-flow-compact
+	$(MAKE) eco1-sources 1g2-sources
+	$(MAKE) -k -j 6 bench eco1-bench bench-1g2 ci-flow ci-flow-compact ci-flow-1g2
 
 ci-flow: global-place
 	$(MAKE) early check-floorplan
@@ -161,6 +186,10 @@ ci-flow: global-place
 ci-flow-compact:
 	$(MAKE) VARIANT=compact global-place
 	$(MAKE) VARIANT=compact early check-floorplan
+
+ci-flow-1g2:
+	$(MAKE) VARIANT=1g2 global-place
+	$(MAKE) VARIANT=1g2 early check-floorplan
 
 # MODEL AND BENCH
 cases:
@@ -172,8 +201,9 @@ model-test:
 bench:
 	signoff run signoff/romblon.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-# Revision 2's sources and bench with core_clk at 0.833 ns
-bench-1g2: eco1-sources
+# The speed grade's sources and revision 2's bench with core_clk at
+# 0.833 ns
+bench-1g2: 1g2-sources
 	signoff run signoff/romblon_1g2.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-1g2-bench
 
 clean-flow:
@@ -183,8 +213,10 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/eco1.mk
+include flow/sources_1g2.mk
 include flow/views_eco1.mk
 include flow/checks_eco1.mk
 include flow/views_compact.mk
 include flow/checks_compact.mk
 include flow/markers.mk
+include flow/checks_1g2.mk

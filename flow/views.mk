@@ -4,7 +4,10 @@
 # Netlists, GDS and SPEF are built only. The LEF, the Liberty models and
 # the spare list are committed under views/ and held to the build by
 # sign-off.
-VIEWS = build/views
+# The speed grade's views go to a folder of their own, and its committed
+# copies carry its name.
+VIEW_SUFFIX = $(if $(filter 1g2,$(VARIANT)),_1g2)
+VIEWS = build/views$(VIEW_SUFFIX)
 MODEL = $(VIEWS)/model
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func mbist shift
@@ -42,7 +45,7 @@ $(VIEWS)/romblon.lef $(VIEWS)/romblon_supply.v &: $(RESULTS)/6_final.odb $(call 
 	@mkdir -p $(VIEWS)
 	$(view) $(call stage,views,7_1_views)
 
-$(VIEWS)/romblon_%.sdc: $(RESULTS)/6_final.odb $(call script,views_sdc) $(STAMPS)/constraints.sha
+$(VIEWS)/romblon_%.sdc: $(RESULTS)/6_final.odb $(call script,views_sdc) $(CONSTRAINTS_STAMP)
 	@mkdir -p $(VIEWS)
 	MODE=$* $(view) $(call stage,views_sdc,7_2_views_sdc_$*)
 
@@ -84,7 +87,7 @@ $(VIEWS)/romblon_func_%.lib $(VIEWS)/romblon_func_%_early.lib $(MODEL)/romblon_f
 # The block as sign-off times it, with the drivers and the reference pins
 # of the port budgets, for the read-back in the same setting.
 $(MODEL)/romblon_func_%_signoff.tsv $(MODEL)/romblon_%_libraries.txt &: $(RESULTS)/6_final.odb $(VIEWS)/romblon.spef \
-  $(call script,views_ports) $(call script,views_load) $(STAMPS)/constraints.sha
+  $(call script,views_ports) $(call script,views_load) $(CONSTRAINTS_STAMP)
 	@mkdir -p $(MODEL)
 	VIEW_CORNER=$* $(view) $(call stage,views_ports,7_4_views_ports_$*)
 
@@ -102,5 +105,8 @@ views: $(VIEWS)/romblon.gds $(VIEWS)/romblon.v $(VIEWS)/romblon.lef $(VIEWS)/rom
     $(MODEL)/romblon_func_$(corner)_signoff.tsv) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/romblon_$(mode).sdc)
 
+COMMITTED_VIEWS = romblon.lef romblon_spares.csv \
+  $(foreach corner,$(VIEW_CORNERS),romblon_func_$(corner).lib romblon_func_$(corner)_early.lib)
+
 update-views: views
-	cp $(VIEWS)/romblon.lef $(VIEWS)/romblon_spares.csv $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/romblon_func_$(corner).lib $(VIEWS)/romblon_func_$(corner)_early.lib) views/
+	for file in $(COMMITTED_VIEWS); do cp $(VIEWS)/$$file views/romblon$(VIEW_SUFFIX)$${file#romblon} || exit 1; done

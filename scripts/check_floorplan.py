@@ -18,7 +18,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # TARGETS
 # The outline, starting utilization and keep-outs come from the variant's
 # settings, and the die's bounds from the level's limits.
-LEVELS = {"base": "romblon", "compact": "romblon_compact"}
+LEVELS = {"base": "romblon", "compact": "romblon_compact", "1g2": "romblon_1g2"}
 SETTINGS = ["OUTLINE_UTILIZATION", "OUTLINE_CORE_ROWS", "KEEPOUT_PIN_SIDE", "KEEPOUT_PINLESS_SIDE", "KEEPOUT_Y"]
 UTILIZATION_TOLERANCE = 1.0  # percentage points
 SLVT_SHARE = 25.0            # percent of the standard cells

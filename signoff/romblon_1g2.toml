@@ -10,10 +10,7 @@ figure = "bench_mbist_cycles"
 min = 2666
 max = 2666
 
-# LAYOUT
-# The speed grade's synthesis, constraints, modes and layout are still to
-# come, so these databases do not exist yet and design_1g2.json names no
-# flow. A check on an earlier database: -D layout=3_place
+# A check on an earlier database: -D layout=3_place
 [vars]
 layout = "6_final"
 
@@ -21,6 +18,64 @@ layout = "6_final"
 synth = "build/flow/results/asap7/romblon/1g2/1_2_yosys.v"
 odb = "build/flow/results/asap7/romblon/1g2/$layout.odb"
 gds = "build/flow/results/asap7/romblon/1g2/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/1g2/romblon_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/1g2/romblon_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/1g2/romblon_shift.sdc"]
+
+# PORTS IN SHIFT
+# Capture cycles keep the at-speed budgets, now against core_clk
+[[timing.port]]
+name = ["pix_in_data*", "pix_in_valid", "pix_in_sof", "pix_in_eol", "pix_in_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["pix_out_data*", "pix_out_valid", "pix_out_sof", "pix_out_eol", "pix_out_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["ring_in_data*", "ring_in_frame", "ring_out_data*", "ring_out_frame"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Scan budgets: the tester drives 2 ns after its edge and samples 2 ns
+# before the next, and drives the resets and ring_clk like scan_en
+[[timing.port]]
+name = ["scan_in*", "scan_en", "core_rst_n", "ring_rst_n", "ring_clk"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+# Scan ports at speed: the chain ends reach flops in every mode, and half
+# a period each way keeps those paths timed
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4165]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.4165]
 
 # MACROS
 
@@ -77,3 +132,141 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the registers after synthesis, and the chains are stitched after placement"
+
+# HAND-OFF VIEWS
+# Built by make views-1g2 into build/views_1g2 under revision 1's file
+# names, and committed by make update-views-1g2 under the speed grade's
+# names.
+
+[[rebuilt]]
+committed = "views/romblon_1g2.lef"
+built = "build/views_1g2/romblon.lef"
+
+[[rebuilt]]
+committed = "views/romblon_1g2_func_SS.lib"
+built = "build/views_1g2/romblon_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/romblon_1g2_func_SS_early.lib"
+built = "build/views_1g2/romblon_func_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/romblon_1g2_func_TT.lib"
+built = "build/views_1g2/romblon_func_TT.lib"
+
+[[rebuilt]]
+committed = "views/romblon_1g2_func_TT_early.lib"
+built = "build/views_1g2/romblon_func_TT_early.lib"
+
+[[rebuilt]]
+committed = "views/romblon_1g2_func_FF.lib"
+built = "build/views_1g2/romblon_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/romblon_1g2_func_FF_early.lib"
+built = "build/views_1g2/romblon_func_FF_early.lib"
+
+# The spare cells of the speed grade, none of them used
+[[rebuilt]]
+committed = "views/romblon_1g2_spares.csv"
+built = "build/views_1g2/romblon_spares.csv"
+
+# FAULTS
+# Each is caught by one of our own checks on the speed grade's files.
+
+# Revision 2's ready term, taken out of the speed grade's RTL copy
+[[fault]]
+name = "ready_ignores_token"
+build = "python3 tests/faults/ready_ignores_token.py build/1g2/rtl/stream_in.sv"
+fails = "bench"
+
+# The patch damages rtl/, and the build copies it into build/1g2 with the
+# patches of revision 2 and the speed grade on top.
+[[fault]]
+patch = "tests/faults/sof_without_reset.patch"
+build = "make 1g2-sources"
+command = "python3 scripts/xcheck.py --design design_1g2.json --out build/xcheck_1g2"
+says = "XCHECK FAIL"
+
+# The output buffer's proof against revision 2, run again on a copy that
+# writes one entry ahead
+[[fault]]
+name = "buffer_write_ahead"
+build = "python3 tests/faults/buffer_write_ahead.py build/1g2/rtl/stream_out.sv"
+command = "make -W scripts/stream_out_miter.sv prove-1g2-stream-out"
+says = "DONE (FAIL"
+
+# Revision 2's outline and pins
+[[fault]]
+name = "moved_pin"
+build = "python3 tests/faults/moved_pin.py build/views_1g2/romblon.lef"
+command = "python3 scripts/check_pins.py views/romblon_eco1.lef build/views_1g2/romblon.lef"
+says = "PINS FAIL"
+needs = ["build/views_1g2/romblon.lef"]
+
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/faults/break_scan_chain.py --netlist build/flow/results/asap7/romblon/1g2/6_final.v --chains build/flow/results/asap7/romblon/1g2/scan_chains.txt"
+command = "python3 scripts/scan_shift.py --netlist build/flow/results/asap7/romblon/1g2/6_final.v --chains build/flow/results/asap7/romblon/1g2/scan_chains.txt --out build/scan_shift_1g2"
+says = "SCAN FAIL"
+needs = ["build/flow/results/asap7/romblon/1g2/6_final.v",
+         "build/flow/results/asap7/romblon/1g2/scan_chains.txt",
+         "build/flow/results/asap7/romblon/1g2/scan_parity.txt"]
+
+[[fault]]
+name = "broken_scan_observe"
+build = "python3 tests/faults/break_scan_observe.py --netlist build/flow/results/asap7/romblon/1g2/6_final.v"
+command = "python3 scripts/scan_capture.py --netlist build/flow/results/asap7/romblon/1g2/6_final.v --chains build/flow/results/asap7/romblon/1g2/scan_chains.txt --out build/scan_capture_1g2"
+says = "SCAN CAPTURE FAIL"
+needs = ["build/flow/results/asap7/romblon/1g2/6_final.v",
+         "build/flow/results/asap7/romblon/1g2/scan_chains.txt",
+         "build/flow/results/asap7/romblon/1g2/scan_parity.txt"]
+
+[[fault]]
+name = "slvt_cells"
+build = "python3 tests/faults/slvt_cells.py build/flow/results/asap7/romblon/1g2/6_final.odb"
+command = "python3 scripts/check_targets.py --variant 1g2"
+says = "FAIL slvt share"
+needs = ["build/flow/results/asap7/romblon/1g2/6_final.odb"]
+
+[[fault]]
+name = "spare_register"
+build = "python3 tests/faults/spare_register.py build/flow/results/asap7/romblon/1g2/6_final.odb"
+command = "python3 scripts/check_targets.py --variant 1g2"
+says = "FAIL spares"
+needs = ["build/flow/results/asap7/romblon/1g2/6_final.odb"]
+
+[[fault]]
+name = "far_ring_register"
+build = "python3 tests/faults/far_ring_register.py build/flow/results/asap7/romblon/1g2/3_1_global_place.odb"
+command = "python3 scripts/check_floorplan.py build/flow/results/asap7/romblon/1g2 --variant 1g2"
+says = "FAIL ring ports"
+needs = ["build/flow/results/asap7/romblon/1g2/2_6_scan.odb",
+         "build/flow/results/asap7/romblon/1g2/3_1_global_place.odb"]
+
+# An outline of one row more than revision 2's 396
+[[fault]]
+name = "extra_core_row"
+build = "python3 tests/faults/extra_core_row.py build/flow/results/asap7/romblon/1g2"
+command = "python3 scripts/check_floorplan.py build/flow/results/asap7/romblon/1g2 --variant 1g2"
+says = "FAIL core rows"
+needs = ["build/flow/results/asap7/romblon/1g2/2_6_scan.odb",
+         "build/flow/results/asap7/romblon/1g2/3_1_global_place.odb"]
+
+# The view check reads the speed grade's models back against its flat
+# netlist with its SPEF.
+[[fault]]
+name = "shifted_liberty_arc"
+build = "python3 tests/faults/shifted_liberty_arc.py --liberty build/views_1g2/romblon_func_SS.lib"
+command = "python3 scripts/check_views.py --views build/views_1g2"
+says = "read better than flat"
+needs = ["build/views_1g2/romblon.gds", "build/views_1g2/romblon.v", "build/views_1g2/romblon_supply.v",
+         "build/views_1g2/romblon.spef"]
+
+[[fault]]
+name = "raised_early_arc"
+build = "python3 tests/faults/raised_early_arc.py --liberty build/views_1g2/romblon_func_TT_early.lib"
+command = "python3 scripts/check_views.py --views build/views_1g2"
+says = "read better than flat"
+needs = ["build/views_1g2/romblon.gds", "build/views_1g2/romblon.v", "build/views_1g2/romblon_supply.v",
+         "build/views_1g2/romblon.spef"]

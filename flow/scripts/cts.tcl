@@ -22,10 +22,14 @@ foreach inst [$block getInsts] {
 # CLOCK GATES
 # The RTL instantiates ICGx1, which needed 17 um of wire to the root
 # buffer of its branch and gave 84 ps edges at SS. Each gate takes the x4
-# size of the same cell.
+# size, of the same cell or of the variant's.
+set gate_master ICGx4_ASAP7_75t_R
+if {[info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne ""} {
+  set gate_master $::env(CLOCK_GATE_CELL)
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+    $inst swapMaster [[ord::get_db] findMaster $gate_master]
   }
 }
 
@@ -228,10 +232,10 @@ repair_design -verbose
 # Setup and hold at both corners in func, then with the BIST select free,
 # which adds the paths of mbist.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
+repair_setup
 repair_timing -hold -hold_margin 15 -verbose
 unset_case_analysis [bist_select]
-repair_timing -setup -repair_tns 100 -verbose
+repair_setup
 repair_timing -hold -hold_margin 15 -verbose
 
 detailed_placement

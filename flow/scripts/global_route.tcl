@@ -71,10 +71,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_path 5_1_congestion_design.rpt]
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
+repair_setup
 repair_timing -hold -hold_margin 10 -verbose
 unset_case_analysis [bist_select]
-repair_timing -setup -repair_tns 100 -verbose
+repair_setup
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement

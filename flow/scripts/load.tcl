@@ -47,20 +47,26 @@ proc load_stage {database {mode func}} {
 }
 
 # Reads the mode's SDC and stops on any name in it that matches nothing.
+# A variant with a clock of its own names its folder of constraints.
 proc read_constraints {mode} {
+  set folder constraints
+  if {[info exists ::env(CONSTRAINTS_FOLDER)] && $::env(CONSTRAINTS_FOLDER) ne ""} {
+    set folder $::env(CONSTRAINTS_FOLDER)
+  }
+  set sdc $folder/romblon_$mode.sdc
   set log [report_path sdc_$mode.log]
   sta::redirect_file_begin $log
-  set failed [catch {read_sdc constraints/romblon_$mode.sdc} message]
+  set failed [catch {read_sdc $sdc} message]
   sta::redirect_file_end
   set text [read [set channel [open $log]]]
   close $channel
   puts -nonewline $text
   if {$failed} {
-    error "constraints/romblon_$mode.sdc: $message"
+    error "$sdc: $message"
   }
   set misses [regexp -all -line {^.*(not found|matches nothing|no such).*$} $text]
   if {$misses} {
-    error "constraints/romblon_$mode.sdc: $misses names match nothing (see $log)"
+    error "$sdc: $misses names match nothing (see $log)"
   }
 }
 
@@ -87,4 +93,55 @@ proc scan_twin {master_name} {
 proc fail {message} {
   puts "FAIL: $message"
   exit 1
+}
+
+# SETUP REPAIR
+# A variant that sets SETUP_REPAIR_SLVT lets setup repair take SLVT cells
+# for the cells of failing paths. Every other step keeps them out, hold
+# buffers too, and the stage stops once they pass a quarter of the cells.
+proc repair_setup {} {
+  set slvt [expr {[info exists ::env(SETUP_REPAIR_SLVT)] && $::env(SETUP_REPAIR_SLVT) eq "1"}]
+  if {!$slvt} {
+    repair_timing -setup -repair_tns 100 -verbose
+    return
+  }
+
+  # The SLVT cells that no other pattern of the list keeps out
+  set allowed {}
+  foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+    set name [get_name $cell]
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {$pattern ni {*_ASAP7_75t_SL SDF*} && [string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      lappend allowed $cell
+    }
+  }
+  unset_dont_use $allowed
+  repair_timing -setup -repair_tns 100 -verbose
+  set_dont_use $allowed
+  check_slvt_share
+}
+
+proc check_slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {100.0 * $slvt / max($cells, 1)}]
+  puts [format "SLVT share: %d of %d cells, %.2f%%" $slvt $cells $share]
+  if {$share > 25.0} {
+    fail [format "SLVT share %.2f%% is over 25%%" $share]
+  }
 }

@@ -8,7 +8,7 @@ load_stage $::env(INPUT) $mode
 # Both corners are loaded, so each endpoint is repaired at its worse one.
 # Hold waits for the clock tree.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
+repair_setup
 
 # LEGALIZATION
 detailed_placement

@@ -3,7 +3,7 @@
 import sys
 from pathlib import Path
 
-source = Path("build/eco1/rtl/stream_in.sv")
+source = Path(sys.argv[1] if len(sys.argv) > 1 else "build/eco1/rtl/stream_in.sv")
 text = source.read_text()
 term = " & ~token_request"
 if text.count(term) != 1:

@@ -1,0 +1,40 @@
+# Settings of the speed grade romblon_1g2: revision 2's function at
+# 1.2 GHz in revision 2's outline and pins.
+
+# SYNTHESIS
+# Mapping for the slow corner at the speed grade's clock, to LVT and RVT
+# as in revision 1. SLVT comes in only by timing repair.
+export SYNTH_CLOCK_PERIOD = 833
+export CONSTRAINTS_FOLDER = constraints/1g2
+
+# OUTLINE
+# Revision 2's die of 222.48 x 111.24 um, set in rows, so that the
+# speed grade takes the same slot whatever its netlist's area.
+export OUTLINE_UTILIZATION = 0.54
+export OUTLINE_CORE_ROWS = 396
+
+# MACROS
+export KEEPOUT_PIN_SIDE = 2.16
+export KEEPOUT_PINLESS_SIDE = 2.16
+export KEEPOUT_Y = 1.08
+export MACRO_WEST_BAND = 10.0
+export MACRO_EAST_BAND = 8.0
+export MACRO_CHANNEL = 10.0
+export GAIN_GAP = 4.0
+
+# PLACEMENT
+export GLOBAL_PLACE_DENSITY = 0.60
+export PORT_CELL_REACH =
+
+# CLOCK TREE
+# LVT clock gates, like the tree's buffers. With RVT gates the gated
+# registers were 40 ps early at FF and 38 ps late at SS against the west
+# port registers, which left those inputs no window for hold.
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+
+# TIMING REPAIR
+# Setup repair may take SLVT cells, up to a quarter of the cells.
+export SETUP_REPAIR_SLVT = 1
+
+# SPARE CELLS
+export SPARE_REACH = 23.0
