@@ -25,11 +25,22 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_global_route.odb $(call script,detail_rou
 
 route: $(RESULTS)/5_route.odb
 
+# HOLD ECO
+# A variant that sets ECO_HOLD_MARGIN repairs hold once more on the
+# routed database with extracted wires, and routes the new buffers.
+ifneq ($(ECO_HOLD_MARGIN),)
+ROUTED = 5_3_hold
+$(RESULTS)/5_3_hold.odb: $(RESULTS)/5_route.odb $(call script,hold_eco)
+	$(call stage,hold_eco,5_3_hold)
+else
+ROUTED = 5_route
+endif
+
 # FINAL
 # Fill, the final database, DEF and netlist, then the GDS streamed by
 # the flow's own KLayout script with the platform's layer map.
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call script,final)
-	$(call stage,final,6_1_final)
+$(RESULTS)/6_final.odb: $(RESULTS)/$(ROUTED).odb $(call script,final)
+	INPUT=$(ROUTED).odb $(call stage,final,6_1_final)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds

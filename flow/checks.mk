@@ -38,14 +38,15 @@ clock-report-cts: $(RESULTS)/4_cts.odb
 
 # SIGN-OFF
 # From a clean checkout to the GDS and the hand-off views of every level:
-# the synthesis of the patched RTL first, then revision 1's flow and the
-# derivative's side by side, the metal-only change on revision 1's
-# database, and each level's sign-off run and our own checks, the three
-# levels side by side. Each check runs to its end whichever fails, and the
+# the synthesis of the patched RTL and the speed grade's sources first,
+# then revision 1's flow and the derivative's side by side, the
+# metal-only change on revision 1's database beside the speed grade's
+# flow, and each level's sign-off run and our own checks, the four levels
+# side by side. Each check runs to its end whichever fails, and the
 # target fails if any of them did.
-# The three levels' runs share the machine, at 6, 4 and 4 jobs.
+# The four levels' runs share the machine, at 4, 4, 4 and 3 jobs.
 signoff-run: final
-	signoff run signoff/romblon.toml -j 6 --out build/signoff
+	signoff run signoff/romblon.toml -j 4 --out build/signoff
 
 # The view sessions are independent, so three run at a time.
 signoff-romblon: final
@@ -53,10 +54,10 @@ signoff-romblon: final
 	$(MAKE) -k -j1 signoff-run check-views xcheck scan-shift scan-capture check-targets clock-report mode-power
 
 signoff:
-	$(MAKE) eco1-synth
+	$(MAKE) eco1-synth 1g2-sources
 	$(MAKE) -j2 final final-compact
-	$(MAKE) eco1
-	$(MAKE) -k -j3 signoff-romblon signoff-romblon-eco1 signoff-romblon-compact
+	$(MAKE) -j2 eco1 final-1g2
+	$(MAKE) -k -j4 signoff-romblon signoff-romblon-eco1 signoff-romblon-compact signoff-romblon-1g2
 
 # Two builds of one commit, file by file: the databases from placement on,
 # the final netlist, DEF, SPEF and GDS, and every view. OTHER names the

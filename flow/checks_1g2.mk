@@ -49,7 +49,7 @@ mode-power-1g2:
 
 # SIGN-OFF OF THE SPEED GRADE
 signoff-run-1g2: $(SPEED_GRADE_RESULTS)/6_final.gds $(SPEED_GRADE_RESULTS)/1_2_yosys.v $(SPEED_GRADE_SOURCES)
-	signoff run signoff/romblon_1g2.toml -j 4 --out $(SIGNOFF_RUN_1G2)
+	signoff run signoff/romblon_1g2.toml -j 3 --out $(SIGNOFF_RUN_1G2)
 
 signoff-romblon-1g2: final-1g2
 	$(MAKE) -j3 VARIANT=1g2 views

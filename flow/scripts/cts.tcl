@@ -211,6 +211,82 @@ dict for {tree nets} $leaves {
 }
 puts "stray sinks moved: $stray_count"
 
+# WEST PORT BRANCH
+# A variant may give the registers behind the west pixel inputs a branch
+# of their own from the root: a chain of WEST_PORT_STAGES buffers of
+# WEST_PORT_CELL, then WEST_PORT_LEAVES leaves along the edge. The tree
+# balances them at SS with LVT delay buffers, whose delay falls less from
+# SS to FF than that of the gated branches, so they end up early at SS and
+# late at FF against the mean arrival that the port budgets count from.
+# RVT buffers fall more, which turns both around.
+if {[info exists ::env(WEST_PORT_STAGES)] && $::env(WEST_PORT_STAGES) ne ""} {
+  set root [[[[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst] findITerm Y] getNet]
+  set registers [lindex [west_port_paths] 0]
+
+  # Registers along the edge from south to north
+  set placed {}
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    lappend placed [list $inst $x $y]
+  }
+  set placed [lsort -integer -index 2 $placed]
+  set west [tcl::mathfunc::min {*}[lmap entry $placed {lindex $entry 1}]]
+  set middle [expr {([lindex $placed 0 2] + [lindex $placed end 2]) / 2}]
+
+  # Every clock pin moves to the root, and the chain grows from the root
+  # towards the middle of the edge, each buffer inserted next to the pins.
+  set clock_pins {}
+  foreach entry $placed {
+    set iterm [[lindex $entry 0] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $root
+    lappend clock_pins [get_pins [string map {\\ ""} [[lindex $entry 0] getName]]/CLK]
+  }
+  lassign [[[$root getFirstOutput] getInst] getLocation] root_x root_y
+  set stages $::env(WEST_PORT_STAGES)
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set fraction [expr {double($stage) / ($stages + 1)}]
+    set x [expr {($root_x + ($west - $root_x) * $fraction) / double($dbu)}]
+    set y [expr {($root_y + ($middle - $root_y) * $fraction) / double($dbu)}]
+    insert_buffer -buffer_cell $::env(WEST_PORT_CELL) -load_pins $clock_pins -location [list $x $y] \
+      -buffer_name west_port_clock_buffer -net_name west_port_clock
+  }
+
+  # One leaf for each group of neighbouring registers
+  set leaves $::env(WEST_PORT_LEAVES)
+  set size [expr {int(ceil(double([llength $placed]) / $leaves))}]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set pins [lrange $clock_pins $first [expr {$first + $size - 1}]]
+    set x [expr {($west / double($dbu)) + 1.0}]
+    set y [expr {([lindex $group 0 2] + [lindex $group end 2]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::env(WEST_PORT_CELL) -load_pins $pins -location [list $x $y] \
+      -buffer_name west_port_leaf_buffer -net_name west_port_leaf
+  }
+  puts "west port branch: [llength $placed] registers, $stages stages and $leaves leaves of $::env(WEST_PORT_CELL)"
+
+  # Tree buffers left without a load are taken out.
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] == 1)} {
+        set net [$output getNet]
+        puts "west port branch: [$inst getName] drives nothing and is taken out"
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+      }
+    }
+  }
+}
+
 # LEGALIZATION
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
@@ -224,19 +300,49 @@ read_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Latency of the west port registers against the mean of all registers
+if {[info exists ::env(WEST_PORT_STAGES)] && $::env(WEST_PORT_STAGES) ne ""} {
+  set latencies [dict get [::clock_arrival::latencies] core_clk]
+  set names [lmap inst $registers {string map {\\ ""} [$inst getName]}]
+  foreach corner {slow fast} {
+    set all {}
+    set ports {}
+    dict for {pin corners} $latencies {
+      if {![dict exists $corners $corner]} {
+        continue
+      }
+      set time [dict get $corners $corner]
+      lappend all $time
+      if {[get_name [$pin instance]] in $names} {
+        lappend ports $time
+      }
+    }
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$all]] / [llength $all]}]
+    puts [format "west port branch at %s: registers %.1f to %.1f ps, mean of all registers %.1f ps" $corner \
+      [expr {[tcl::mathfunc::min {*}$ports] * 1e12}] [expr {[tcl::mathfunc::max {*}$ports] * 1e12}] [expr {$mean * 1e12}]]
+  }
+}
+
 # DESIGN RULES
 # The scan nets were joined after placement.
 repair_design -verbose
+
+# With the west port branch, the mean arrival is taken again once the
+# tree's nets are repaired, so that hold repair aims where sign-off will.
+if {[info exists ::env(WEST_PORT_STAGES)] && $::env(WEST_PORT_STAGES) ne ""} {
+  read_constraints func
+  set_propagated_clock [all_clocks]
+}
 
 # TIMING REPAIR
 # Setup and hold at both corners in func, then with the BIST select free,
 # which adds the paths of mbist.
 estimate_parasitics -placement
 repair_setup
-repair_timing -hold -hold_margin 15 -verbose
+repair_hold 15
 unset_case_analysis [bist_select]
 repair_setup
-repair_timing -hold -hold_margin 15 -verbose
+repair_hold 15
 
 detailed_placement
 mirror_cells

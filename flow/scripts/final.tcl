@@ -1,7 +1,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/checks.tcl
 set ::clock_tree_built 1
-load_stage 5_route.odb
+load_stage $::env(INPUT)
 set_propagated_clock [all_clocks]
 
 # FILL

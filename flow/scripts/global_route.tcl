@@ -72,10 +72,10 @@ global_route -end_incremental -congestion_report_file [report_path 5_1_congestio
 
 estimate_parasitics -global_routing
 repair_setup
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 10
 unset_case_analysis [bist_select]
 repair_setup
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_path 5_1_congestion_timing.rpt]

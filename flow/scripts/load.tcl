@@ -123,6 +123,18 @@ proc repair_setup {} {
   unset_dont_use $allowed
   repair_timing -setup -repair_tns 100 -verbose
   set_dont_use $allowed
+
+  # Setup repair may swap a hold buffer on a failing path to SLVT, which
+  # takes back the delay that hold needs. Those return to LVT.
+  set returned 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match hold* [$inst getName]] && [string match *_ASAP7_75t_SL $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} $master _L]]
+      incr returned
+    }
+  }
+  puts "hold buffers returned from SLVT to LVT: $returned"
   check_slvt_share
 }
 
@@ -144,4 +156,55 @@ proc check_slvt_share {} {
   if {$share > 25.0} {
     fail [format "SLVT share %.2f%% is over 25%%" $share]
   }
+}
+
+# WEST PORT PATHS
+# The registers behind the west pixel inputs and the nets from the pins
+# to them, through buffers and one AND gate of a synchronous reset
+proc west_port_paths {} {
+  set registers {}
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^pix_in_(data|valid|sof|eol)} [$bterm getName]]} {
+      continue
+    }
+    set pending [list [list [$bterm getNet] 0]]
+    while {[llength $pending]} {
+      set pending [lassign $pending entry]
+      lassign $entry net gates
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          lappend pending [list [[$inst findITerm Y] getNet] $gates]
+        } elseif {[string match AND* $master] && $gates == 0} {
+          lappend pending [list [[$inst findITerm Y] getNet] 1]
+        } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+          lappend registers $inst
+        }
+      }
+    }
+  }
+  return [list [lsort -unique $registers] [lsort -unique $nets]]
+}
+
+# HOLD REPAIR
+# A variant that sets WEST_PORT_HOLD_MARGIN repairs the west port paths
+# to that margin and every other path to the stage's. Their setup and
+# hold slack together are a few tens of ps, and a hold buffer costs about
+# twice its FF delay at SS.
+proc repair_hold {margin} {
+  if {![info exists ::env(WEST_PORT_HOLD_MARGIN)] || $::env(WEST_PORT_HOLD_MARGIN) eq ""} {
+    repair_timing -hold -hold_margin $margin -verbose
+    return
+  }
+  set nets [get_nets [lmap net [lindex [west_port_paths] 1] {string map {\\ ""} [$net getName]}]]
+  set_dont_touch $nets
+  repair_timing -hold -hold_margin $margin -verbose
+  unset_dont_touch $nets
+  repair_timing -hold -hold_margin $::env(WEST_PORT_HOLD_MARGIN) -verbose
 }

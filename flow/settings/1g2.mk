@@ -27,14 +27,25 @@ export GLOBAL_PLACE_DENSITY = 0.60
 export PORT_CELL_REACH =
 
 # CLOCK TREE
-# LVT clock gates, like the tree's buffers. With RVT gates the gated
-# registers were 40 ps early at FF and 38 ps late at SS against the west
-# port registers, which left those inputs no window for hold.
+# LVT clock gates, like the tree's buffers, which take about 7 ps off
+# each gated branch at SS.
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 
+# The west port registers on a branch of their own, two RVT buffers from
+# the root and four leaves along the edge
+export WEST_PORT_STAGES = 2
+export WEST_PORT_CELL = BUFx4_ASAP7_75t_R
+export WEST_PORT_LEAVES = 4
+
 # TIMING REPAIR
-# Setup repair may take SLVT cells, up to a quarter of the cells.
+# Setup repair may take SLVT cells, up to a quarter of the cells. The
+# west port paths are repaired for hold to a margin of their own.
 export SETUP_REPAIR_SLVT = 1
+export WEST_PORT_HOLD_MARGIN = 5
+
+# HOLD ECO
+# Hold repaired once more on the routed database with extracted wires
+export ECO_HOLD_MARGIN = 5
 
 # SPARE CELLS
 export SPARE_REACH = 23.0

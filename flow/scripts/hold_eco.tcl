@@ -1,0 +1,88 @@
+source flow/scripts/load.tcl
+source flow/scripts/checks.tcl
+set ::clock_tree_built 1
+load_stage 5_route.odb
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# EXTRACTED WIRES
+# The estimates of the earlier stages put the clock of the gated branches
+# tens of ps away from the extracted one at SS, so the last hold misses
+# show only here. The platform leaves M8 and M9 without resistance.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [results_path 5_3_hold_before.spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner [results_path 5_3_hold_before.spef]
+}
+
+# HOLD REPAIR
+# In func with the BIST select free, which holds the paths of mbist, at
+# both corners. Setup keeps its slack, and no cell is SLVT.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+global_route -start_incremental
+unset_case_analysis [bist_select]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# PLACEMENT
+# Only the new buffers move.
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+if {[catch {check_placement -verbose} message]} {
+  fail "placement is not legal: $message"
+}
+check_supplies
+puts "hold buffers added: [llength $added]"
+
+# ROUTING
+# The nets of the new buffers get global routes of their own. Detailed
+# routing then starts again from the guides of every net, because on
+# the routed database the router broke the connectivity of untouched
+# nets and stopped.
+global_route -end_incremental -congestion_report_file [report_path 5_3_congestion.rpt]
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "wires taken out: $destroyed"
+
+set_routing_layers -signal M2-M7 -clock M5-M6
+detailed_route \
+  -output_drc [report_path 5_3_route_drc.rpt] \
+  -save_guide_updates \
+  -verbose 1
+
+set violations [drt::detailed_route_num_drvs]
+puts "routing violations: $violations"
+if {$violations > 0} {
+  write_db [results_path 5_3_hold_violations.odb]
+  fail "$violations routing violations remain (see [report_path 5_3_route_drc.rpt])"
+}
+check_antennas -report_file [report_path 5_3_antennas.txt]
+
+write_db [results_path 5_3_hold.odb]
