@@ -19,6 +19,12 @@ foreach corner {slow fast} {
   read_spef -corner $corner [results_path 5_3_hold_before.spef]
 }
 
+# The port budgets count from the mean arrival on these wires, as
+# sign-off takes it. Taken on the unannotated wires of the loaded
+# database, it left five west inputs 8 ps short of hold at SS.
+read_constraints func
+set_propagated_clock [all_clocks]
+
 # HOLD REPAIR
 # In func with the BIST select free, which holds the paths of mbist, at
 # both corners. Setup keeps its slack, and no cell is SLVT.
