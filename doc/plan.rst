@@ -379,4 +379,21 @@ During the fastest burst a word arrives every 48 core cycles at 1.2 GHz and cost
 Layout
 ~~~~~~
 
-The speed grade has its own synthesis and settings, in a flow variant ``1g2`` with a stamp of its own, so that its trials rebuild no released level. An RTL change is made only where a trial's paths show that a stage cannot close at 0.833 ns with cell choice and placement, keeps every port's behaviour cycle for cycle and adds no latency, and is a patch on revision 2's sources. The classes read first in the trial are the west pixel inputs, ``pix_in_ready``, ``pix_out_ready`` into the output buffer, the gain path's multiplies, the macro reads and the memory test's wiring. The layout and its constraints are still to come.
+The speed grade has its own synthesis and settings, in a flow variant ``1g2`` with a stamp of its own (``flow/settings/1g2.mk``), so that its trials rebuild no released level. The outline is set in rows, 396 as in revision 2, so the die is revision 2's 222.48 x 111.24 um whatever the netlist's area, and the pins are placed by the same stage. ``make check-pins-1g2`` holds the speed grade's LEF abstract to revision 2's committed one: outline, and every pin by direction, use, layer, shapes and order.
+
+Synthesis maps revision 2's sources, with the patch below, at 833 ps to LVT and RVT, as in revision 1. The constraints of ``func`` and ``mbist`` (``constraints/1g2/``) run ``core_clk`` at 833 ps. Every bound of one core period follows the clock, and the scan ports' at-speed budgets are half the period, 416.5 ps. ``shift`` keeps revision 1's constraints with its 10 ns clock. The chains pass from core registers into ring registers, and at 833 ps against 5 ns the timer's nearest core edge comes 2 ps before the ring's capture, so those scan links carry a bound of one core period with hold not checked, like the other crossings. ``scan_en`` is 0 in both at-speed modes, so they carry no data there.
+
+The trial ran revision 2's sources through placement, the tree and global routing with the released stages. Its failing endpoints fell into four classes (run record speed-01-04):
+
+* The scan links into the ring registers above, 23 register groups at up to -422 ps.
+* The luminance sum of lane 1 (``distance_6`` to ``total_7``, a barrel shift and a three-input add in 23 cells), -71 ps after placement and -77 ps after the tree. Setup repair with SLVT closed it with 114 SLVT cells after placement.
+* ``pix_out_ready`` into the output buffer's entries, short by 1.7 ps at placement with ideal clocks. This is the path of design review S-2. The port reached the write enable of all three entries through one buffer with 26 loads.
+* Hold at the west pixel inputs, 75 endpoints short by up to 32.7 ps after the tree, with setup and hold slack together of a few ps.
+
+The output buffer now writes every arriving lane beat into the entry at the write pointer, which is always free, while the pointers and the count still move only when the beat is stored. ``pix_out_ready`` then reaches the port register, the pointers and the count only. The change is the patch ``eco/1g2/rtl.patch`` on revision 2's sources, which ``make 1g2-sources`` applies to a copy in ``build/1g2``. ``make prove-1g2-stream-out`` proves the patched output buffer equal to revision 2's at every output, cycle for cycle from reset, by k-induction, and the locked bench runs on the patched copy.
+
+Setup repair may take SLVT cells, only for the cells of failing paths and only in setup repair. The stage stops if they pass a quarter of the cells, hold buffers stay LVT or RVT, and a hold buffer that setup repair swapped to SLVT returns to LVT. The clock gates are LVT, like the tree's buffers.
+
+The west pixel inputs have 183 ps of the period, counted from the mean clock arrival at the registers. With the released tree the port registers hang below four LVT delay buffers that balance them against the gated branches, and on extracted wires they came 32 ps late at SS and 22 ps late at FF, which left their hold 33 to 41 ps short at every corner with setup and hold slack together of only 21 to 28 ps. A hold buffer costs about twice its FF delay at SS, so no buffer could close them. The port registers now have a branch of their own from the clock root: two RVT buffers and four leaves along the west edge (``WEST_PORT_STAGES``). RVT delay falls more from SS to FF than that of the LVT tree, so the registers come later at SS and earlier at FF against the mean, which widens the window at both corners. Their paths are repaired for hold to a margin of 5 ps, and every other path to the stage's margin.
+
+The earlier stages estimate the clock wires of the gated branches tens of ps away from their extraction at SS, so the last hold misses show only on extracted wires. A hold ECO stage (``flow/scripts/hold_eco.tcl``) extracts the routed database, reads the constraints again so that the port budgets count from the mean arrival on those wires, repairs hold at both corners to 5 ps with setup kept, places only the new buffers, and routes again from the guides of every net. On the routed database the detailed router broke the connectivity of nets that the ECO had not touched and stopped, so the stage takes every wire out first.

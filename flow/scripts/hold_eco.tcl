@@ -36,6 +36,23 @@ global_route -start_incremental
 unset_case_analysis [bist_select]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# Repair leaves a few endpoints short, at the west inputs at SS. Each
+# one whose setup slack can pay for it gets a buffer of its own at the
+# register, a BUFx2 of about 25 ps at SS. The property is in ps.
+set margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
+set short [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+set pins {}
+foreach path $short {
+  set pin [$path pin]
+  if {[lsearch -exact $pins $pin] < 0 && [get_property $pin slack_max] > 30.0} {
+    lappend pins $pin
+  }
+}
+foreach pin $pins {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_eco -net_name hold_eco
+}
+puts "endpoints given a buffer of their own: [llength $pins] of [llength $short] short"
+
 # PLACEMENT
 # Only the new buffers move.
 set added {}
