@@ -36,22 +36,22 @@ global_route -start_incremental
 unset_case_analysis [bist_select]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# Repair leaves a few endpoints short, at the west inputs at SS. Each
-# one whose setup slack can pay for it gets a buffer of its own at the
-# register, a BUFx2 of about 25 ps at SS. The property is in ps.
+# Repair leaves a few endpoints short, at the west inputs at SS, where
+# setup and hold at SS together have about 30 ps. Each one whose setup
+# slack pays for it gets a fast buffer of its own at the register, a
+# BUFx12f of about 16 ps at SS. The property is in ps.
 set margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
-set short [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
-set pins {}
-foreach path $short {
-  set pin [$path pin]
-  if {[lsearch -exact $pins $pin] < 0 && [get_property $pin slack_max] > 30.0} {
-    lappend pins $pin
+set short {}
+foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+  set name [get_full_name [$path pin]]
+  if {$name ni $short && [get_property [$path pin] slack_max] > 25.0} {
+    lappend short $name
   }
 }
-foreach pin $pins {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_eco -net_name hold_eco
+foreach name $short {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name] -buffer_name hold_eco -net_name hold_eco
 }
-puts "endpoints given a buffer of their own: [llength $pins] of [llength $short] short"
+puts "endpoints given a buffer of their own: [llength $short]"
 
 # PLACEMENT
 # Only the new buffers move.
