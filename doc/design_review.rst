@@ -247,7 +247,7 @@ A reading of the plan for the derivative, with the locked limits and release 1.2
 Release 1.4 plan review
 -----------------------
 
-The plan for the 1.2 GHz speed grade was read with the locked limits and release 1.3's sources, notes and SRAM models, and the grade was worked through the port budgets, the bench, the modes, the drop and the 8K60 arithmetic. Revision 2's RTL was also run with the released bench at 0.833 ns. The port budgets, the 8K60 rates, the macro power, the drop estimate, the memory test's paths and the skew of the port registers held. Five cases were found. S-2 to S-5 are covered by the speed grade's layout, which has not been run yet.
+The plan for the 1.2 GHz speed grade was read with the locked limits and release 1.3's sources, notes and SRAM models, and the grade was worked through the port budgets, the bench, the modes, the drop and the 8K60 arithmetic. Revision 2's RTL was also run with the released bench at 0.833 ns. The port budgets, the 8K60 rates, the macro power, the drop estimate, the memory test's paths and the skew of the port registers held. Five cases were found. S-2 to S-5 are covered by the speed grade's trial and layout, runs speed-01 to speed-05.
 
 .. list-table::
    :header-rows: 1
@@ -267,19 +267,19 @@ The plan for the 1.2 GHz speed grade was read with the locked limits and release
      - In the output buffer the write enables of all three entries depend on ``pix_out_ready``, so the port reaches about 300 loads, not 80. A fanout tree will not recover the 108 ps that the port needs at 0.833 ns, and the plan's rule for RTL changes did not allow the fix
      - Serious
      - Each arriving lane beat is written into the entry at the write pointer, which is always free, so the port moves only the port register, the pointers and the count (about 81 loads). An RTL change may be any change that keeps every port's behaviour cycle for cycle
-     - Not yet run: the speed grade's trial and its patch on revision 2's sources
+     - Record speed-01-05: in the trial, ``pix_out_ready`` reached ``buffer_data[169]`` 1.7 ps short at placement with ideal clocks, through one buffer with 26 loads. The patch ``eco/1g2/rtl.patch`` is proved equal to revision 2's output buffer at every output by ``make prove-1g2-stream-out`` (k-induction, and it fails on a copy that writes one entry ahead), and the locked bench passes on the patched copy with the figures of revision 2's RTL
    * - S-3
      - The drop trigger of 1.7% was set on the flow's estimate at the first placed database, which read about 1.5 times the sign-off figure in revision 2. At 1.2 GHz it would read about 2.1% and add straps that sign-off does not need
      - Minor
      - The trigger is 2.6% on the flow's estimate, about 1.7% at sign-off
-     - Not yet run: the speed grade's first placed database
+     - Record speed-01-05: the flow's estimate on the speed grade's first placed database read 1.85% on VDD and 1.76% on VSS (revision 2: 1.76%), under the trigger, so the grid keeps its plan
    * - S-4
      - At 2,250 against 2,376 Mpixel/s the upstream falls 407 pixels behind over a 7,680-pixel line, not 430, and the mixer receives the same gaps, which the integration rule left out
      - Minor
      - Figures corrected in the plan, and the rule covers the upstream and the mixer
-     - The plan's section on the speed grade. The integration notes get the rule with the speed grade's views
+     - The plan's section on the speed grade and the integration notes' section on the speed grade
    * - S-5
      - Constraints of all three modes at 0.833 ns would put scan shift at 0.833 ns, where the tester's 2 ns budgets exceed the period
      - Minor
      - ``func`` and ``mbist`` run at 0.833 ns and ``shift`` stays at 10 ns
-     - Not yet run: the speed grade's constraints and sign-off
+     - ``constraints/1g2/``: ``func`` and ``mbist`` at 833 ps and ``shift`` as released, read by sign-off's three modes (record speed-01-05)

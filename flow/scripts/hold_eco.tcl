@@ -39,7 +39,9 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # Repair leaves a few endpoints short, at the west inputs at SS, where
 # setup and hold at SS together have about 30 ps. Each one whose setup
 # slack pays for it gets a fast buffer of its own at the register, a
-# BUFx12f of about 16 ps at SS. The property is in ps.
+# BUFx12f of about 16 ps at SS. The property is in ps. Buffers and nets
+# take prefixes of their own, because readers refuse a buffer and a net
+# of one name.
 set margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
 set short {}
 foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
@@ -49,7 +51,7 @@ foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -end
   }
 }
 foreach name $short {
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name] -buffer_name hold_eco -net_name hold_eco
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name] -buffer_name hold_eco_buffer -net_name hold_eco_net
 }
 puts "endpoints given a buffer of their own: [llength $short]"
 
