@@ -37,16 +37,16 @@ unset_case_analysis [bist_select]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Repair leaves a few endpoints short, at the west inputs at SS, where
-# setup and hold at SS together have about 30 ps. Each one whose setup
-# slack pays for it gets a fast buffer of its own at the register, a
-# BUFx12f of about 16 ps at SS. The property is in ps. Buffers and nets
-# take prefixes of their own, because readers refuse a buffer and a net
-# of one name.
-set margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
+# setup and hold at SS together have about 30 ps. Each one still below
+# zero whose setup slack pays for it gets a fast buffer of its own at the
+# register, a BUFx12f of about 16 ps at SS. Routing again from the guides
+# moved such a setup slack by up to 11 ps, which the bound of 30 ps
+# leaves room for. The property is in ps. Buffers and nets take prefixes
+# of their own, because readers refuse a buffer and a net of one name.
 set short {}
-foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
   set name [get_full_name [$path pin]]
-  if {$name ni $short && [get_property [$path pin] slack_max] > 25.0} {
+  if {$name ni $short && [get_property [$path pin] slack_max] > 30.0} {
     lappend short $name
   }
 }
