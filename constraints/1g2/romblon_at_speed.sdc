@@ -134,9 +134,33 @@ set_false_path -hold -from [get_clocks core_clk] -to $ring_synchronizers
 # Scan chains pass from core registers into ring registers. scan_en is 0
 # in the at-speed modes, so these links carry no data, but against the
 # 5 ns ring clock the timer's nearest core edge comes 2 ps before the
-# capture. One core period bounds them like the crossings above. The
-# pins exist only once scan flops replace the registers.
-set ring_scan_inputs [get_pins -quiet -of_objects [all_registers -clock ring_clk] -filter "name == SI"]
+# capture. One core period bounds them like the crossings above. Until
+# the chains are stitched each scan input takes its own flop's output,
+# so only the inputs that a core register drives, through buffers, are
+# named.
+set core_registers {}
+foreach register [all_registers -clock core_clk] {
+  dict set core_registers [get_full_name $register] 1
+}
+set ring_scan_inputs {}
+foreach pin [get_pins -quiet -of_objects [all_registers -clock ring_clk] -filter "name == SI"] {
+  set current $pin
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $current] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[dict exists $core_registers [get_full_name $cell]]} {
+      lappend ring_scan_inputs $pin
+      break
+    }
+    set current [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $current] != 1} {
+      break
+    }
+  }
+}
 if {[llength $ring_scan_inputs]} {
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $ring_scan_inputs
   # A scan link in an at-speed mode captures nothing, so hold is not checked.
