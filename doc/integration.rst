@@ -3,7 +3,7 @@ Romblon-HTC integration notes
 
 Romblon-HTC is delivered as one hardened ASAP7 block, 222.48 um wide and 111.24 um tall, with 16 SRAM macros inside. Four instances sit on the chip, one per channel, and share the register ring. These notes give what a chip integrator needs to place, connect, time and test the block. The port behaviour, the registers and the ring protocol are in the interface note. Every figure names the run that made it, and the runs are listed in ``runs/runs.rst``.
 
-Release 1.3 adds the derivative ``romblon_compact``, the same function in 198.72 x 99.36 um, which has a section of its own below. Release 1.2 delivers revision 2 of the layout, made from revision 1 (release 1.1) by a change in metal and vias alone. The two revisions have the same outline, pins, cells and clock tree, and their views differ only where noted. A chip that was placed and routed with revision 1 takes revision 2 without a change at the top, apart from the behaviour of ``pix_in_ready`` during table loads below. Figures in these notes are of revision 1 (run route-16) unless they name a revision 2 run.
+Release 1.4 adds the speed grade ``romblon_1g2``, revision 2 closed at 1.2 GHz in revision 2's outline and pins, and release 1.3 the derivative ``romblon_compact``, the same function in 198.72 x 99.36 um. Each has a section of its own below. Release 1.2 delivers revision 2 of the layout, made from revision 1 (release 1.1) by a change in metal and vias alone. The two revisions have the same outline, pins, cells and clock tree, and their views differ only where noted. A chip that was placed and routed with revision 1 takes revision 2 without a change at the top, apart from the behaviour of ``pix_in_ready`` during table loads below. Figures in these notes are of revision 1 (run route-16) unless they name a revision 2 run.
 
 Pixel input during table loads
 ------------------------------
@@ -225,8 +225,42 @@ Mode                                            Power (mW)  Static drop, VDD, VS
 
 The same power flows through a grid of the same pitch over less area, so the drop is higher than revision 2's at every activity (revision 2: 1.16% on the workload, 3.59% and 3.90% at the default activity). The workload's drop is the one that sign-off holds to 2%. The scan chains have the same lengths (830 and 831 flops), stitched by the derivative's own placement, and its spare list ``views/romblon_compact_spares.csv`` has 947 spares in 32 clusters, every row within 23.0 um of a cluster centre.
 
+The speed grade ``romblon_1g2``
+-------------------------------
+
+Release 1.4 delivers the speed grade ``romblon_1g2``, revision 2's function closed with ``core_clk`` at 1.2 GHz (833 ps) at SS, so that one copy carries an 8K60 channel. Its ports, registers, ring protocol, port budgets, resets, memory test and scan protocol are revision 2's, and everything above holds for it but for the figures in this section, which are of run speed-05. Its outline and pins are revision 2's: ``views/romblon_1g2.lef`` has revision 2's size and every pin with the same direction, use, layer, shapes and order (``make check-pins-1g2``), so a chip can place either grade in the same slot. Its timing models, SPEF and spare list are its own.
+
+The port budgets stay as absolute delays, because the upstream link and the mixer keep their timing, so the block's part of the period is 183 ps at the west pixel inputs and 383 ps at the east. ``ring_clk`` stays at 200 MHz, and ``shift`` at 100 MHz with revision 1's constraints. The scan ports are budgeted at half the period, 416.5 ps, in the at-speed modes. Sign-off's worst setup slack of the speed grade, +6.2 ps at SS, is at the west inputs, where setup and hold at SS share about 25 ps (run speed-05).
+
+The registers behind the west pixel inputs are clocked by a branch of their own from the clock root, of RVT buffers, so their arrival follows the mean differently at SS and FF than the rest of the tree does. Clock insertion delay from each clock pin to the registers and macro clock pins, from the clock report by region (``make clock-report-1g2``):
+
+==========  ======  ============  ============  ============
+Clock       Corner  Min (ps)      Mean (ps)     Max (ps)
+==========  ======  ============  ============  ============
+core_clk    SS      269.0         297.0         324.1
+core_clk    FF      143.3         180.0         200.0
+ring_clk    SS      165.0         167.7         178.3
+ring_clk    FF      92.1          94.3          101.6
+==========  ======  ============  ============  ============
+
+During a table load in active video the input takes 45 beats in each 48-cycle word slot at 1.2 GHz, 2,250 Mpixel/s, while an 8K60 line delivers 2,376 Mpixel/s. If the ring master loads tables during a line, the upstream must hold back up to 407 pixels by the end of a 7,680-pixel line and catch up in the 1,120 pixels of blanking. The output carries the same gaps, so the mixer sees ``pix_out_valid`` fall for 3 cycles per word and receives the line at the same 2,250 Mpixel/s, up to 407 pixels late at its end. An upstream and a mixer that cannot absorb that must have table loads kept to blanking, where neither sees a gap. Without a table load the block takes 2,400 Mpixel/s and neither side waits.
+
+==============================================  ==========  ======================  ==============================
+Mode                                            Power (mW)  Static drop, VDD, VSS   Run
+==============================================  ==========  ======================  ==============================
+``func``, workload, TT                          111.1       1.39%, 1.35%            sign-off, speed-05
+``func``, the timer's default activity, SS      220         4.22%, 4.93%            ``make mode-power-1g2``
+``shift``, every net at half the 100 MHz rate   11.0        0.18%, 0.18%            ``make mode-power-1g2``
+==============================================  ==========  ======================  ==============================
+
+Sign-off takes the macros at their full read rate at 1.2 GHz, 1.8 mW for a 256-word macro and 0.72 mW for a 64-word one. The SLVT cells, 370 of 64,465, all come from setup repair.
+
+The memory test takes 2,666 core cycles at 1.2 GHz (see Memory test and scan). The scan chains keep their lengths of 830 and 831 flops, stitched by the speed grade's own placement, and its spare list ``views/romblon_1g2_spares.csv`` comes from its own layout, with no spare in use.
+
 Known limitations
 -----------------
+
+- The speed grade is not signed off. In run speed-05 the west input ``pix_in_data[50]`` misses hold at SS by 1.2 ps into its port register, in every mode. Every other path of the speed grade meets setup and hold, and the west inputs keep setup slack of +6 ps and more at SS.
 
 - The SRAM macros have typical-only timing views. Their delays carry a 10% derate at every corner, and every figure that rests on them (macro paths, power, static drop) is an estimate.
 - The sign-off DRC deck runs on 56 of the die's 276 windows, which the sign-off command chooses, not on the whole die. The SRAM macros have no layout in the kit, so DRC and LVS take them as their LEF pins.

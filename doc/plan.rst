@@ -381,7 +381,7 @@ Layout
 
 The speed grade has its own synthesis and settings, in a flow variant ``1g2`` with a stamp of its own (``flow/settings/1g2.mk``), so that its trials rebuild no released level. The outline is set in rows, 396 as in revision 2, so the die is revision 2's 222.48 x 111.24 um whatever the netlist's area, and the pins are placed by the same stage. ``make check-pins-1g2`` holds the speed grade's LEF abstract to revision 2's committed one: outline, and every pin by direction, use, layer, shapes and order.
 
-Synthesis maps revision 2's sources, with the patch below, at 833 ps to LVT and RVT, as in revision 1. The constraints of ``func`` and ``mbist`` (``constraints/1g2/``) run ``core_clk`` at 833 ps. Every bound of one core period follows the clock, and the scan ports' at-speed budgets are half the period, 416.5 ps. ``shift`` keeps revision 1's constraints with its 10 ns clock. The chains pass from core registers into ring registers, and at 833 ps against 5 ns the timer's nearest core edge comes 2 ps before the ring's capture, so those scan links carry a bound of one core period with hold not checked, like the other crossings. ``scan_en`` is 0 in both at-speed modes, so they carry no data there.
+Synthesis maps revision 2's sources, with the patch below, at 833 ps to LVT and RVT, as in revision 1. The constraints of ``func`` and ``mbist`` (``constraints/1g2/``) run ``core_clk`` at 833 ps. Every bound of one core period follows the clock, and the scan ports' at-speed budgets are half the period, 416.5 ps. ``shift`` keeps revision 1's constraints with its 10 ns clock. The chains pass from core registers into ring registers, and at 833 ps against 5 ns the timer's nearest core edge comes 2 ps before the ring's capture, so those scan links carry a bound of one core period with hold not checked, like the other crossings. ``scan_en`` is 0 in both at-speed modes, so they carry no data there. The bound names the ring registers' scan inputs that a core register drives through buffers, which exist only once the chains are stitched.
 
 The trial ran revision 2's sources through placement, the tree and global routing with the released stages. Its failing endpoints fell into four classes (run record speed-01-04):
 
@@ -396,4 +396,4 @@ Setup repair may take SLVT cells, only for the cells of failing paths and only i
 
 The west pixel inputs have 183 ps of the period, counted from the mean clock arrival at the registers. With the released tree the port registers hang below four LVT delay buffers that balance them against the gated branches, and on extracted wires they came 32 ps late at SS and 22 ps late at FF, which left their hold 33 to 41 ps short at every corner with setup and hold slack together of only 21 to 28 ps. A hold buffer costs about twice its FF delay at SS, so no buffer could close them. The port registers now have a branch of their own from the clock root: two RVT buffers and four leaves along the west edge (``WEST_PORT_STAGES``). RVT delay falls more from SS to FF than that of the LVT tree, so the registers come later at SS and earlier at FF against the mean, which widens the window at both corners. Their paths are repaired for hold to a margin of 5 ps, and every other path to the stage's margin.
 
-The earlier stages estimate the clock wires of the gated branches tens of ps away from their extraction at SS, so the last hold misses show only on extracted wires. A hold ECO stage (``flow/scripts/hold_eco.tcl``) extracts the routed database, reads the constraints again so that the port budgets count from the mean arrival on those wires, repairs hold at both corners to 5 ps with setup kept, places only the new buffers, and routes again from the guides of every net. On the routed database the detailed router broke the connectivity of nets that the ECO had not touched and stopped, so the stage takes every wire out first.
+The earlier stages estimate the clock wires of the gated branches tens of ps away from their extraction at SS, so the last hold misses show only on extracted wires. A hold ECO stage (``flow/scripts/hold_eco.tcl``) extracts the routed database, reads the constraints again so that the port budgets count from the mean arrival on those wires, repairs hold at both corners to 5 ps with setup kept, gives an endpoint still below zero a BUFx12f of its own at the register where 30 ps of setup slack pay for it, places only the new buffers, and routes again from the guides of every net. On the routed database the detailed router broke the connectivity of nets that the ECO had not touched and stopped, so the stage takes every wire out first. The runs and their figures are in the run record speed-01-05. In run speed-05 one west input stayed 1.2 ps short of hold at SS.

@@ -65,4 +65,10 @@ route-22r    --release, route-22               +18.3      0         +4.6 (FF)   
 bench-01     bench only, 0.833 ns              n/a        n/a       n/a           n/a         n/a       n/a        n/a         commit 343de49, released bench on revision 2's RTL at romblon_1g2; 14 of 16: commits and tables fail, both the bench's; record bench-01-03
 bench-02     bench only, 1.0 and 0.833 ns      n/a        n/a       n/a           n/a         n/a       n/a        n/a         commits 042614c to f817536; at 1.0 ns every run's log equals the released bench's; at 0.833 ns 16 of 16, burst 1,875 pixels per kcycle, memory test 2,666 cycles; both revisions pass from 0.667 to 1.0 ns; record bench-01-03
 bench-03     bench, coverage, mutants          n/a        n/a       n/a           n/a         n/a       n/a        n/a         commit f817536 at four levels, one at a time; 99.36% lines, 98.51% branches at each; 30 of 30 but at romblon_eco1 (29, the proof of the equivalent mutant 30 gave no verdict); 19 of 20; record bench-01-03
+speed-01     trial to global route, 1.2 GHz    -421.8     n/a       -32.7 (FF)    0           n/a       n/a        7,425       revision 2's sources at 833 ps, released stages; classes: scan links into ring, lane 1 luma sum, pix_out_ready, west input hold; record speed-01-05
+speed-02     routed, sign-off timing           met        0         -41.6 (SS)    0           0         n/a        n/a         output buffer patch, scan-link bound, SLVT in setup repair (0.66%), LVT gates; 75 hold misses at the west inputs only; record speed-01-05
+speed-03     routed, sign-off timing           met        0         -6.8 (SS)     0           0         n/a        n/a         west port registers on an RVT branch of two stages; 5 hold misses at SS, 20 at FF; record speed-01-05
+speed-04     hold ECO trials, timing           -2.0       -2.0      -7.8 (SS)     n/a         0         n/a        n/a         ECO on extracted wires; fixes for the reference, the routing and the names; record speed-01-05
+verify-24    rev. 1 clean clone, compare       +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 01aa806, revision 1 with the shared stages of the speed grade; 28 of 28 files equal to route-22 (figures of route-22)
+speed-05     make final-1g2, fresh clone       +6.2       0         -1.2 (SS)     0           0         64,465     8,529       flow of 5a0a959, sign-off at 3dfda71 with --record; SIGNOFF FAIL on one hold item group (pending); 29 checks pass; record speed-01-05
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

@@ -19,6 +19,28 @@ romblon,setup_slack_ns,0.028495
 romblon,synth_cells,57476
 romblon,timed_endpoints,48801
 romblon,wire_length_um,235238
+romblon_1g2,bench_burst_pixels_per_kcycle,1875
+romblon_1g2,bench_burst_words_lost,0
+romblon_1g2,bench_cycles,58555
+romblon_1g2,bench_latency_cycles,28
+romblon_1g2,bench_mbist_cycles,2666
+romblon_1g2,bench_pixels_per_kcycle,2000
+romblon_1g2,bench_stream_end_ns,27251
+romblon_1g2,bench_stream_start_ns,26801
+romblon_1g2,cell_area_um2,8529.27
+romblon_1g2,core_area_um2,23325.7
+romblon_1g2,die_area_um2,24748.7
+romblon_1g2,die_aspect,2
+romblon_1g2,excepted_endpoints,1328
+romblon_1g2,exceptions,19
+romblon_1g2,hold_slack_ns,-0.001227
+romblon_1g2,max_delays_ns,0.833
+romblon_1g2,period_ns,0.833
+romblon_1g2,power_mw,111.084
+romblon_1g2,setup_slack_ns,0.006172
+romblon_1g2,synth_cells,57599
+romblon_1g2,timed_endpoints,48801
+romblon_1g2,wire_length_um,237327
 romblon_compact,bench_burst_pixels_per_kcycle,1850
 romblon_compact,bench_burst_words_lost,0
 romblon_compact,bench_cycles,48958
