@@ -230,7 +230,25 @@ The speed grade ``romblon_1g2``
 
 Release 1.4 delivers the speed grade ``romblon_1g2``, revision 2's function closed with ``core_clk`` at 1.2 GHz (833 ps) at SS, so that one copy carries an 8K60 channel. Its ports, registers, ring protocol, port budgets, resets, memory test and scan protocol are revision 2's, and everything above holds for it but for the figures in this section, which are of run speed-05. Its outline and pins are revision 2's: ``views/romblon_1g2.lef`` has revision 2's size and every pin with the same direction, use, layer, shapes and order (``make check-pins-1g2``), so a chip can place either grade in the same slot. Its timing models, SPEF and spare list are its own.
 
-The port budgets stay as absolute delays, because the upstream link and the mixer keep their timing, so the block's part of the period is 183 ps at the west pixel inputs and 383 ps at the east. ``ring_clk`` stays at 200 MHz, and ``shift`` at 100 MHz with revision 1's constraints. The scan ports are budgeted at half the period, 416.5 ps, in the at-speed modes. Sign-off's worst setup slack of the speed grade, +6.2 ps at SS, is at the west inputs, where setup and hold at SS share about 25 ps (run speed-05).
+The port budgets stay as absolute delays, because the upstream link and the mixer keep their timing, so the block's part of the period is 183 ps at the west pixel inputs and 383 ps at the east. ``ring_clk`` stays at 200 MHz, and ``shift`` at 100 MHz with revision 1's constraints. The scan ports are budgeted at half the period, 416.5 ps, in the at-speed modes. What the block leaves of its part, in ``func``, with the specification's drivers and loads (``make check-views-1g2``, which equals sign-off within 0.01 ps). Hold is given at SS too, where the west inputs are tightest.
+
+==========================================  ==============  ============  ============
+Ports                                       Setup slack     Hold slack    Hold slack
+                                            at SS (ps)      at SS (ps)    at FF (ps)
+==========================================  ==============  ============  ============
+``pix_in_data``                             +6.2            -1.2          +10.7
+``pix_in_valid``, ``sof``, ``eol``          +17.8           +0.5          +13.7
+``pix_in_ready``                            +8.3            +115.9        +55.0
+``pix_out_data``                            +128.1          +114.1        +55.7
+``pix_out_valid``, ``sof``, ``eol``         +137.6          +115.1        +55.3
+``pix_out_ready``                           +44.6           +47.1         +9.6
+``ring_in_data``, ``ring_in_frame``         +2,627.4        +86.2         +28.7
+``ring_out_data``, ``ring_out_frame``       +2,676.8        +106.2        +47.9
+``scan_in``                                 +158.2          +56.5         +16.2
+``scan_out``                                +203.5          +79.7         +35.5
+==========================================  ==============  ============  ============
+
+The timing models read no port better than the flat netlist by over 0.5 ps in any case, but their pessimism, up to 13.5 ps at SS, is larger than what the west inputs keep: a top that times the speed grade by ``views/romblon_1g2_func_SS*.lib`` reads ``pix_in_data`` at -6.7 ps of setup and -11.2 ps of hold at SS. A chip that closes the west edge of the speed grade must time it flat, with the netlist and SPEF.
 
 The registers behind the west pixel inputs are clocked by a branch of their own from the clock root, of RVT buffers, so their arrival follows the mean differently at SS and FF than the rest of the tree does. Clock insertion delay from each clock pin to the registers and macro clock pins, from the clock report by region (``make clock-report-1g2``):
 

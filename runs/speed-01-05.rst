@@ -73,7 +73,7 @@ Commit 3dfda71 then changed the at-speed constraints' bound on the scan links to
 
 By our own read of the flow's extraction with the constraints read after it, ``port_data[50]`` had +26.4 ps of setup and -1.1 ps of hold at SS, so the ECO's bound of 30 ps gave it no buffer of its own, while the two endpoints that got one, ``port_data[48]`` and ``port_data[54]``, ended at +7.6 and +6.2 ps of setup. The miss stands in ``tb/pending``. Every other figure met its limit: drop 1.39% on VDD and 1.35% on VSS, clock-pin slew 41.2 ps at TT, port registers within the port skew limit at every corner, SLVT 0.57% (370 cells), routing, DRC on 56 of 276 windows and LVS clean, the bench and its goals at 0.833 ns (1,875 pixels per 1,000 cycles in the burst, 2,666 cycles for the memory test), equivalence, crossings and the 12 faults.
 
-Own scripts on the clone's databases: the abstract against revision 2's (194 of 194 pins and the outline equal), the four-state reset check (330 cycles), scan shift (8 chains, 3,324 cycles) and capture (660 of 660 macro inputs observed, no unknown bit), the floorplan check on the global-placed and legalized databases (15 of 15 each, 54.17% at the floorplan) and the target check (6 of 6, 56.75% routed, chains of 830 and 831) passed.
+Own scripts on the clone's databases: the abstract against revision 2's (194 of 194 pins and the outline equal), the four-state reset check (330 cycles), scan shift (8 chains, 3,324 cycles) and capture (660 of 660 macro inputs observed, no unknown bit), the floorplan check on the global-placed and legalized databases (15 of 15 each, 54.17% at the floorplan) and the target check (6 of 6, 56.75% routed, chains of 830 and 831) passed, and the read-back of the views passed with no port better than flat by over 0.5 ps (largest difference from sign-off 0.01 ps). The models' pessimism reaches 13.5 ps at SS, so they read ``pix_in_data`` at -6.7 ps of setup and -11.2 ps of hold at SS, against +6.2 and -1.2 ps flat.
 
 =================================  ============  ============  ============  ============
 Sign-off figure                    speed-02      speed-03      speed-05      limit

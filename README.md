@@ -8,7 +8,7 @@ Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its 
 
 Release 1.4 adds the speed grade `romblon_1g2`: revision 2's function, latency and bench, laid out anew in revision 2's outline and pins with `core_clk` at 1.2 GHz (833 ps) at SS, so that one copy carries an 8K60 channel. Its RTL is revision 2's with one patch (`eco/1g2/rtl.patch`), which writes every arriving beat into the output buffer's free entry so that `pix_out_ready` moves only the port register, the pointers and the count, proved equal to revision 2's output buffer at every output (`make prove-1g2-stream-out`). The plan's section on the speed grade gives the layout and the run record speed-01-05 the five runs.
 
-Release 1.4 is **not signed off**. Run speed-05, `make final-1g2` in a fresh clone at 6 threads and `signoff run signoff/romblon_1g2.toml --record` on its databases at commit 3dfda71, passed every check of `romblon_1g2` but one item group: hold at SS at one west pixel input, `pix_in_data[50]` into `u_stream_in/port_data[50]`, misses by 1.23 ps in `func` and `mbist` and by 0.88 ps in `shift`. Every other endpoint meets setup and hold in every mode at every corner. The miss stands in `tb/pending`. At SS a west input has about 25 ps that setup and hold share, and the hold ECO on the routed database gave this one no buffer of its own because its setup slack of 26 ps was under the stage's bound of 30 ps. The three attempts of the plan's timing rule were LVT clock gates (no effect on the west inputs), a clock branch of RVT buffers for the west port registers (75 hold misses of up to 41.6 ps down to 25 of up to 6.8 ps) and the hold ECO on extracted wires (down to this one). Every own script passed on speed-05: the abstract against revision 2's pins, the four-state reset check, scan shift and capture, the floorplan and target checks.
+Release 1.4 is **not signed off**. Run speed-05, `make final-1g2` in a fresh clone at 6 threads and `signoff run signoff/romblon_1g2.toml --record` on its databases at commit 3dfda71, passed every check of `romblon_1g2` but one item group: hold at SS at one west pixel input, `pix_in_data[50]` into `u_stream_in/port_data[50]`, misses by 1.23 ps in `func` and `mbist` and by 0.88 ps in `shift`. Every other endpoint meets setup and hold in every mode at every corner. The miss stands in `tb/pending`. At SS a west input has about 25 ps that setup and hold share, and the hold ECO on the routed database gave this one no buffer of its own because its setup slack of 26 ps was under the stage's bound of 30 ps. The three attempts of the plan's timing rule were LVT clock gates (no effect on the west inputs), a clock branch of RVT buffers for the west port registers (75 hold misses of up to 41.6 ps down to 25 of up to 6.8 ps) and the hold ECO on extracted wires (down to this one). Every own script passed on speed-05: the abstract against revision 2's pins, the read-back of the views, the four-state reset check, scan shift and capture, the floorplan and target checks.
 
 Revision 1 rebuilt with the changed shared stages at commit 01aa806 equals release 1.3's clean build route-22 in 28 of 28 files (`make compare-builds`, run verify-24). The derivative and revision 2's metal-only stage were not rebuilt in this release, and `make signoff` of all four levels was not run. Release 1.3 stays signed off at commit a3b3c34.
 
@@ -38,7 +38,7 @@ The figures of revision 2 come from route-18, the pilot of release 1.2, which ro
 | Scan | 8 chains within 5% | 830 and 831 flops, shift and capture pass | 830 and 831 flops, shift and capture pass, 660 of 660 macro inputs observed | 830 and 831 flops, shift and capture pass, 660 of 660 macro inputs observed | route-18, compact-02 |
 | Clock tree | clock-pin slew at most 60 ps at TT | 44.9 ps | 44.9 ps | 41.2 ps | route-18, compact-02 |
 | DRC, LVS | no error beyond a stock block's | clean on 56 of 276 windows, LVS passes | clean on 40 of 200 windows, LVS passes | clean on 56 of 276 windows, LVS passes | route-18, compact-02 |
-| Timing models | (integration) | no port better than flat by over 0.5 ps | no port better than flat by over 0.5 ps | see speed-05 | route-18, compact-02, `make check-views-compact` |
+| Timing models | (integration) | no port better than flat by over 0.5 ps | no port better than flat by over 0.5 ps | no port better than flat by over 0.5 ps; the west inputs read negative by the models at SS (integration notes) | route-18, compact-02, `make check-views-compact` |
 | Repeatability | (hand-off) | two clean builds equal file by file | the clean build equals the pilot in every database, GDS and view | one clean build, not repeated | route-20, route-22 |
 
 Router markers of releases 1.1 and 1.2: the router's own check over the whole die of revisions 1 and 2 found 81 markers, and 47 with its tiles moved by 1 um. Every one lies on a line where the checker cuts wires at its tiles, 2 um outside a tile's edge, and moves with the tiles, and the five markers that the ECO stage found in its box in release 1.2 lie on such lines too. They are artefacts of the check, not faults of the layout, so no marker of either revision is listed here (record markers-01). The derivative's check found 106 and 22 markers, all on cuts.
@@ -50,6 +50,7 @@ Open, and known weaknesses:
 - Release 1.4 is not signed off: `pix_in_data[50]` misses hold at SS by 1.23 ps (above, `tb/pending`). The next step is the hold ECO's bound for a buffer of its own, or a buffer finer than BUFx12f, and a clean run of the four levels.
 - The west pixel inputs keep little margin at 1.2 GHz: setup and hold at SS share about 25 ps there, and after the ECO their worst setup at SS was +6 ps by our own read of the flow's extraction. The hold ECO routes every net again from its guides, which moved one setup slack by 11 ps, so its figures and sign-off's differ by a few ps.
 - The flow's clock estimates before routing put the gated branches about 80 ps later at SS than their extraction, so the west port branch was sized on estimates and closed by the ECO on extracted wires.
+- The speed grade's Liberty models are pessimistic by up to 13.5 ps at SS, more than the west inputs keep, so a top that times it by the models reads `pix_in_data` at -6.7 ps of setup and -11.2 ps of hold at SS. Its west edge must be timed flat (integration notes).
 - `make signoff` of all four levels was not run in this release. The shared stages changed for the speed grade with defaults that keep the released behaviour, and revision 1 rebuilt from them equals route-22 file by file. The derivative's and revision 2's builds were not run again.
 - Mutant 30 (bit 1 of `product_sum_5` in `luma_sum`) is equivalent, but the sign-off command's proof of it ended with a verdict in only 9 of 21 runs (record bench-01-03), and a run without one counts it as a survivor (29 of 30, bar 26). Run bench-03 read 30 of 30 at `romblon`, `romblon_compact` and `romblon_1g2` and 29 of 30 at `romblon_eco1`.
 - At 0.833 ns the ring and core edges drift across each other and meet about every 833 ring cycles. Every run passes, but the bench does not aim a crossing at such an edge.
@@ -68,7 +69,7 @@ Open, and known weaknesses:
 
 ## Hand-off
 
-`make views` builds revision 1's views into `build/views/`, `make views-eco1` revision 2's into `build/views_eco1/` and `make views-compact` the derivative's into `build/views_compact/`: the GDS, the netlists, one SPEF for every corner, the SDC of each mode, the LEF abstract, the Liberty models of `func` at SS, TT and FF and the list of spare cells. The LEF, the Liberty models and the spare lists are also committed in `views/`, revision 2's as `views/romblon_eco1*` and the derivative's as `views/romblon_compact*`. The integration notes give the pins, port budgets, clock insertion delays, resets, power, test access and the input's behaviour during table loads, the interface note the ports, registers, ring protocol and the BIST access frames of both revisions, and the release note the changes and measures of each release. The integration notes have a section on the derivative's outline, pins, clock insertion delays, port slacks and power.
+`make views` builds revision 1's views into `build/views/`, `make views-eco1` revision 2's into `build/views_eco1/` `make views-compact` the derivative's into `build/views_compact/` and `make views-1g2` the speed grade's into `build/views_1g2/`: the GDS, the netlists, one SPEF for every corner, the SDC of each mode, the LEF abstract, the Liberty models of `func` at SS, TT and FF and the list of spare cells. The LEF, the Liberty models and the spare lists are also committed in `views/`, revision 2's as `views/romblon_eco1*` and the derivative's as `views/romblon_compact*`. The integration notes give the pins, port budgets, clock insertion delays, resets, power, test access and the input's behaviour during table loads, the interface note the ports, registers, ring protocol and the BIST access frames of both revisions, and the release note the changes and measures of each release. The integration notes have a section on the derivative's outline, pins, clock insertion delays, port slacks and power.
 
 ## Tools
 
