@@ -43,7 +43,7 @@ The figures of revision 2 come from route-18, the pilot of release 1.2, which ro
 
 Router markers of releases 1.1 and 1.2: the router's own check over the whole die of revisions 1 and 2 found 81 markers, and 47 with its tiles moved by 1 um. Every one lies on a line where the checker cuts wires at its tiles, 2 um outside a tile's edge, and moves with the tiles, and the five markers that the ECO stage found in its box in release 1.2 lie on such lines too. They are artefacts of the check, not faults of the layout, so no marker of either revision is listed here (record markers-01). The derivative's check found 106 and 22 markers, all on cuts.
 
-Closed: the specification of every level, with the derivative's outline, density budget, keep-outs and settings in the plan and its review findings X-1 to X-4, the bit-exact model, the RTL (frozen at 245470a, with the changes listed in the plan's RTL freeze section) and revision 2's patch, the testbench with its lengths derived from the two clock periods (12 runs, 99.4% of lines and 98.5% of branches covered at each of the four levels, at 1.0 ns and at the speed grade's 0.833 ns, and 19 of 20 control mutants and 29 or 30 of 30 others caught, record bench-01-03) with review finding S-1, the constraints of the three modes, placement with the spare cells, scan, the clock tree, the grid, routing and GDS of revision 1 and of the derivative, the metal-only change of revision 2 with its frozen check, the comparison of the routed netlist with the RTL, the hand-off views of all three levels with their read-back, a build that repeats exactly, and our own checks (four-state reset check, scan shift and scan capture simulations, floorplan, target and view checks, the congestion map, the router markers check, the comparisons of two builds and of two GDS files by layer), each shown to fail on a planted fault or a differing input. The review findings and their runs are in the design review.
+Closed: the specification of every level, with the derivative's outline, density budget, keep-outs and settings in the plan and its review findings X-1 to X-4, the bit-exact model, the RTL (frozen at 245470a, with the changes listed in the plan's RTL freeze section) and revision 2's patch, the testbench with its lengths derived from the two clock periods (12 runs, 99.4% of lines and 98.5% of branches covered at each of the four levels, at 1.0 ns and at the speed grade's 0.833 ns, and 19 of 20 control mutants and 29 or 30 of 30 others caught, record bench-01-03) with review finding S-1, the constraints of the three modes (the speed grade's at 833 ps, review finding S-5), placement with the spare cells, scan, the clock tree, the grid, routing and GDS of revision 1, of the derivative and of the speed grade, the speed grade's output buffer patch with its proof (S-2), its drop estimate (S-3) and its integration rule for the upstream and the mixer (S-4), the metal-only change of revision 2 with its frozen check, the comparison of the routed netlist with the RTL, the hand-off views of all four levels with their read-back, a build that repeats exactly, and our own checks (four-state reset check, scan shift and scan capture simulations, floorplan, target, view and pin checks, the congestion map, the router markers check, the comparisons of two builds and of two GDS files by layer), each shown to fail on a planted fault or a differing input. The review findings and their runs are in the design review.
 
 Open, and known weaknesses:
 
