@@ -71,4 +71,5 @@ speed-03     routed, sign-off timing           met        0         -6.8 (SS)   
 speed-04     hold ECO trials, timing           -2.0       -2.0      -7.8 (SS)     n/a         0         n/a        n/a         ECO on extracted wires; fixes for the reference, the routing and the names; record speed-01-05
 verify-24    rev. 1 clean clone, compare       +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 01aa806, revision 1 with the shared stages of the speed grade; 28 of 28 files equal to route-22 (figures of route-22)
 speed-05     make final-1g2, fresh clone       +6.2       0         -1.2 (SS)     0           0         64,465     8,529       flow of 5a0a959, sign-off at 3dfda71 with --record; SIGNOFF FAIL on one hold item group (pending); 29 checks pass; record speed-01-05
+speed-05b    sign-off with the pending row     +6.2       0         -1.2 (SS)     0           0         64,465     8,529       speed-05's databases at 3dfda71; SIGNOFF OPEN, 30 checks pass, slack open on the pending row alone; record speed-01-05
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

@@ -86,5 +86,7 @@ Worst hold (ps)                    -41.6         -6.8          -1.2          0
 
 The flow's estimate of static drop on speed-02's first placed database read 1.85% on VDD and 1.76% on VSS (revision 2: 1.76%), under the 2.6% at which the grid would have changed, and sign-off on the workload read 1.39%.
 
+A second sign-off run on the same databases with the pending row (speed-05b) ended in SIGNOFF OPEN with 30 checks passed (frozen, antenna and levels not applicable) and ``slack`` open on that row alone, with the record check comparing every figure against the rows that the first run wrote.
+
 Not run in this release: the derivative's and revision 2's builds with the changed shared stages, and ``make signoff`` of all four levels. Revision 1 was rebuilt from them at commit 01aa806 (run verify-24) and equals route-22 in 28 of 28 files.
 

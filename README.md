@@ -8,7 +8,7 @@ Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its 
 
 Release 1.4 adds the speed grade `romblon_1g2`: revision 2's function, latency and bench, laid out anew in revision 2's outline and pins with `core_clk` at 1.2 GHz (833 ps) at SS, so that one copy carries an 8K60 channel. Its RTL is revision 2's with one patch (`eco/1g2/rtl.patch`), which writes every arriving beat into the output buffer's free entry so that `pix_out_ready` moves only the port register, the pointers and the count, proved equal to revision 2's output buffer at every output (`make prove-1g2-stream-out`). The plan's section on the speed grade gives the layout and the run record speed-01-05 the five runs.
 
-Release 1.4 is **not signed off**. Run speed-05, `make final-1g2` in a fresh clone at 6 threads with the flow of commit 5a0a959 and `signoff run signoff/romblon_1g2.toml --record` on its databases at commit 3dfda71, passed every check of `romblon_1g2` but one item group: hold at SS at one west pixel input, `pix_in_data[50]` into `u_stream_in/port_data[50]`, misses by 1.23 ps in `func` and `mbist` and by 0.88 ps in `shift`. Every other endpoint meets setup and hold in every mode at every corner. The miss stands in `tb/pending`. At SS a west input has about 25 ps that setup and hold share, and the hold ECO on the routed database gave this one no buffer of its own because its setup slack of 26 ps was under the stage's bound of 30 ps. The three attempts of the plan's timing rule were LVT clock gates (no effect on the west inputs), a clock branch of RVT buffers for the west port registers (75 hold misses of up to 41.6 ps down to 25 of up to 6.8 ps) and the hold ECO on extracted wires (down to this one). Every own script passed on speed-05: the abstract against revision 2's pins, the read-back of the views, the four-state reset check, scan shift and capture, the floorplan and target checks.
+Release 1.4 is **not signed off**. Run speed-05, `make final-1g2` in a fresh clone at 6 threads with the flow of commit 5a0a959 and `signoff run signoff/romblon_1g2.toml --record` on its databases at commit 3dfda71, passed every check of `romblon_1g2` but one item group: hold at SS at one west pixel input, `pix_in_data[50]` into `u_stream_in/port_data[50]`, misses by 1.23 ps in `func` and `mbist` and by 0.88 ps in `shift`. Every other endpoint meets setup and hold in every mode at every corner. The miss stands in `tb/pending`, and a second sign-off run on the same databases with that row ended in SIGNOFF OPEN with 30 checks passed and `slack` open on that row alone (speed-05b). At SS a west input has about 25 ps that setup and hold share, and the hold ECO on the routed database gave this one no buffer of its own because its setup slack of 26 ps was under the stage's bound of 30 ps. The three attempts of the plan's timing rule were LVT clock gates (no effect on the west inputs), a clock branch of RVT buffers for the west port registers (75 hold misses of up to 41.6 ps down to 25 of up to 6.8 ps) and the hold ECO on extracted wires (down to this one). Every own script passed on speed-05: the abstract against revision 2's pins, the read-back of the views, the four-state reset check, scan shift and capture, the floorplan and target checks.
 
 Revision 1 rebuilt with the changed shared stages at commit 01aa806 equals release 1.3's clean build route-22 in 28 of 28 files (`make compare-builds`, run verify-24). The later commits change only the speed grade's hold ECO and constraints. The derivative and revision 2's metal-only stage were not rebuilt in this release, and `make signoff` of all four levels was not run. Release 1.3 stays signed off at commit a3b3c34.
 
