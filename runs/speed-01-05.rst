@@ -16,7 +16,7 @@ Revision 2's sources were synthesized at 833 ps (57,487 cells, 7,425 um2, 53.6% 
 The scan links: ``scan_en`` is 0 in ``func`` and ``mbist``, but the SI pins of the SDFH cells have no condition on SE, and at 833 ps against 5 ns the nearest core edge before a ring capture is 2 ps away (6 x 833 = 4,998 ps). The output buffer: at placement ``pix_out_ready`` reached ``buffer_data[169]`` 1.7 ps short with ideal clocks, through an OA211, an OR4 and one BUFx5 driving 26 loads, the write enable of all three entries (design review S-2). Global routing had no overflow (12.69% of the resources used).
 
 speed-02: the patch, the scan links, SLVT and LVT clock gates
-------------------------------------------------------------
+-------------------------------------------------------------
 
 Four changes: the output buffer patch ``eco/1g2/rtl.patch`` (proved equal to revision 2 at every output by ``make prove-1g2-stream-out``), a bound of one core period with hold not checked on the scan links into the ring registers, SLVT in setup repair only, and LVT clock gates. The placement repair closed the luminance sum with 114 SLVT cells (0.20%), the tree ended at +1.33 ps with 202 (0.35%), and global routing at 0.00 ps with 419 (0.66%), no overflow. The LVT gates take about 7 ps off each gated branch at SS (38.0 against 45.5 ps) and did not move the west inputs: hold after the tree was -32.4 ps, as before.
 
