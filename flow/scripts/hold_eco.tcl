@@ -36,13 +36,113 @@ global_route -start_incremental
 unset_case_analysis [bist_select]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# FINE DELAY
 # Repair leaves a few endpoints short, at the west inputs at SS, where
-# setup and hold at SS together have about 30 ps. Each one still below
-# zero whose setup slack pays for it gets a fast buffer of its own at the
-# register, a BUFx12f of about 16 ps at SS. Routing again from the guides
-# moved such a setup slack by up to 11 ps, which the bound of 30 ps
-# leaves room for. The property is in ps. Buffers and nets take prefixes
-# of their own, because readers refuse a buffer and a net of one name.
+# setup and hold at SS together have about 25 ps and a hold buffer costs
+# more than the setup that is left. A buffer or AND gate on the path from
+# the pin can instead go from LVT to RVT or to a smaller drive, which
+# adds a few ps inside its own site, so placement stays legal. Each short
+# endpoint takes up to three such changes. Each keeps 10 ps of setup and
+# is the one that reaches the margin with the most setup left, or else
+# the one that gives the most hold. Slacks are in ps.
+set port_nets {}
+foreach net [lindex [west_port_paths] 1] {
+  dict set port_nets [$net getName] 1
+}
+proc port_path_cells {iterm port_nets} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [dict exists $port_nets [$net getName]]} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    lappend cells $driver
+    set next NULL
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL" && [dict exists $port_nets [[$term getNet] getName]]} {
+        set next [$term getNet]
+      }
+    }
+    set net $next
+  }
+  return $cells
+}
+proc slower_masters {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.+x)[0-9p]+f?_ASAP7_75t_(L|R)$} [$master getName] -> family]} {
+    return {}
+  }
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {$name ne [$master getName] && [regexp "^${family}\[0-9\]+f?_ASAP7_75t_(L|R)\$" $name]
+          && [$other getWidth] <= [$master getWidth]} {
+        lappend masters $name
+      }
+    }
+  }
+  return $masters
+}
+
+set pin_names {}
+foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  lappend pin_names [get_full_name [$path pin]]
+}
+set changed 0
+foreach name [lsort -unique $pin_names] {
+  set pin [get_pins $name]
+  set cells [port_path_cells [sta::sta_to_db_pin $pin] $port_nets]
+  for {set round 0} {$round < 3 && [get_property $pin slack_min] < $::env(ECO_HOLD_MARGIN)} {incr round} {
+    set now [get_property $pin slack_min]
+    set options {}
+    foreach inst $cells {
+      set cell_name [$inst getName]
+      set original [[$inst getMaster] getName]
+      foreach master [slower_masters $inst] {
+        replace_cell $cell_name $master
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        replace_cell $cell_name $original
+        if {$setup >= 10.0 && $hold > $now} {
+          lappend options [list $cell_name $original $master $hold $setup]
+        }
+      }
+    }
+    set enough {}
+    foreach option $options {
+      if {[lindex $option 3] >= $::env(ECO_HOLD_MARGIN)} {
+        lappend enough $option
+      }
+    }
+    if {[llength $options] == 0} {
+      break
+    } elseif {[llength $enough]} {
+      set best [lindex [lsort -real -decreasing -index 4 $enough] 0]
+    } else {
+      set best [lindex [lsort -real -decreasing -index 3 $options] 0]
+    }
+    lassign $best cell_name original master hold setup
+    replace_cell $cell_name $master
+    puts [format "fine delay: %s %s to %s, hold %.1f ps, setup %.1f ps at %s" $cell_name $original $master $hold $setup $name]
+    incr changed
+  }
+}
+puts "cells changed for fine delay: $changed"
+
+# OWN BUFFERS
+# Each endpoint still below zero whose setup slack pays for it gets a
+# fast buffer of its own at the register, a BUFx12f of about 16 ps at SS.
+# Routing again from the guides moved such a setup slack by up to 11 ps,
+# which the bound of 30 ps leaves room for. Buffers and nets take
+# prefixes of their own, because readers refuse a buffer and a net of one
+# name.
 set short {}
 foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
   set name [get_full_name [$path pin]]
