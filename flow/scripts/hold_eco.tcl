@@ -40,11 +40,12 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # Repair leaves a few endpoints short, at the west inputs at SS, where
 # setup and hold at SS together have about 25 ps and a hold buffer costs
 # more than the setup that is left. A buffer or AND gate on the path from
-# the pin can instead go from LVT to RVT or to a smaller drive, which
-# adds a few ps inside its own site, so placement stays legal. Each short
-# endpoint takes up to three such changes. Each keeps 10 ps of setup and
-# is the one that reaches the margin with the most setup left, or else
-# the one that gives the most hold. Slacks are in ps.
+# the pin can instead take another drive or threshold of its function,
+# which moves its delay and its load on the stage before by a few ps.
+# Each short endpoint takes up to three such changes. Each keeps 10 ps of
+# setup and is the one that reaches the margin with the most setup left,
+# or else the one that gives the most hold. Slacks are in ps. A changed
+# cell may be wider, so it is placed again with the new buffers.
 set port_nets {}
 foreach net [lindex [west_port_paths] 1] {
   dict set port_nets [$net getName] 1
@@ -73,7 +74,7 @@ proc port_path_cells {iterm port_nets} {
   }
   return $cells
 }
-proc slower_masters {inst} {
+proc other_masters {inst} {
   set master [$inst getMaster]
   if {![regexp {^(.+x)[0-9p]+f?_ASAP7_75t_(L|R)$} [$master getName] -> family]} {
     return {}
@@ -82,8 +83,7 @@ proc slower_masters {inst} {
   foreach lib [[ord::get_db] getLibs] {
     foreach other [$lib getMasters] {
       set name [$other getName]
-      if {$name ne [$master getName] && [regexp "^${family}\[0-9\]+f?_ASAP7_75t_(L|R)\$" $name]
-          && [$other getWidth] <= [$master getWidth]} {
+      if {$name ne [$master getName] && [regexp "^${family}\[0-9\]+f?_ASAP7_75t_(L|R)\$" $name]} {
         lappend masters $name
       }
     }
@@ -96,6 +96,7 @@ foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -end
   lappend pin_names [get_full_name [$path pin]]
 }
 set changed 0
+set resized {}
 foreach name [lsort -unique $pin_names] {
   set pin [get_pins $name]
   set cells [port_path_cells [sta::sta_to_db_pin $pin] $port_nets]
@@ -105,7 +106,7 @@ foreach name [lsort -unique $pin_names] {
     foreach inst $cells {
       set cell_name [$inst getName]
       set original [[$inst getMaster] getName]
-      foreach master [slower_masters $inst] {
+      foreach master [other_masters $inst] {
         replace_cell $cell_name $master
         set hold [get_property $pin slack_min]
         set setup [get_property $pin slack_max]
@@ -130,6 +131,7 @@ foreach name [lsort -unique $pin_names] {
     }
     lassign $best cell_name original master hold setup
     replace_cell $cell_name $master
+    dict set resized $cell_name 1
     puts [format "fine delay: %s %s to %s, hold %.1f ps, setup %.1f ps at %s" $cell_name $original $master $hold $setup $name]
     incr changed
   }
@@ -156,12 +158,12 @@ foreach name $short {
 puts "endpoints given a buffer of their own: [llength $short]"
 
 # PLACEMENT
-# Only the new buffers move.
+# Only the new buffers and the changed cells move.
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     lappend added $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
