@@ -46,6 +46,10 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # setup and is the one that reaches the margin with the most setup left,
 # or else the one that gives the most hold. Slacks are in ps. A changed
 # cell may be wider, so it is placed again with the new buffers.
+# A candidate's inputs may load their nets by at most 10% more than the
+# cell's own. A BUFx24 of 2.2 fF at a west input slowed the pin's edge
+# beyond the timing models' range, so the models read it up to 8.7 ps
+# better than flat at SS.
 set port_nets {}
 foreach net [lindex [west_port_paths] 1] {
   dict set port_nets [$net getName] 1
@@ -74,16 +78,27 @@ proc port_path_cells {iterm port_nets} {
   }
   return $cells
 }
+proc input_load {master_name} {
+  set load 0.0
+  foreach pin [get_lib_pins -of_objects [lindex [get_lib_cells */$master_name] 0]] {
+    if {[get_property $pin direction] eq "input"} {
+      set load [expr {max($load, [get_property $pin capacitance])}]
+    }
+  }
+  return $load
+}
 proc other_masters {inst} {
   set master [$inst getMaster]
   if {![regexp {^(.+x)[0-9p]+f?_ASAP7_75t_(L|R)$} [$master getName] -> family]} {
     return {}
   }
+  set bound [expr {1.1 * [input_load [$master getName]]}]
   set masters {}
   foreach lib [[ord::get_db] getLibs] {
     foreach other [$lib getMasters] {
       set name [$other getName]
-      if {$name ne [$master getName] && [regexp "^${family}\[0-9\]+f?_ASAP7_75t_(L|R)\$" $name]} {
+      if {$name ne [$master getName] && [regexp "^${family}\[0-9\]+f?_ASAP7_75t_(L|R)\$" $name]
+          && [input_load $name] <= $bound} {
         lappend masters $name
       }
     }
