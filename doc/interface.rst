@@ -43,7 +43,7 @@ Both streams use valid and ready. A beat is transferred on a rising edge of ``co
 The SOF and EOL flags travel with their beat unchanged. The block does not check the frame structure. Every beat that enters leaves exactly once, in order, with both pixels converted by the parameter set that its frame uses.
 
 * With ``pix_out_ready`` held high, every beat has the same latency of 28 core cycles, counted from the edge that transfers it at the input to the edge that transfers it at the output, and the output carries no bubble that the input did not have. The block then sustains one beat (two pixels) per cycle.
-* With ``pix_out_ready`` low, the output holds its beat. The pipeline stops within a few cycles, and ``pix_in_ready`` falls once the input buffer is full. No beat is lost or repeated.
+* With ``pix_out_ready`` low, the output holds its beat. The lane moves on until the output holds 4 beats, and then stops. The input keeps taking beats meanwhile, and ``pix_in_ready`` falls once the input buffer is full. No beat is lost or repeated.
 * ``pix_in_ready`` is low while the core is in reset, while the ``RUN`` bit is 0, and while the memory test owns the macros.
 * ``pix_in_ready`` is also low while a table word waits to enter the pipeline, for 3 cycles a word in gapless video (Tables, below). Revision 1 keeps it high then, and the word waits for a gap in the input.
 * ``pix_out_valid`` is low while the core is in reset.
@@ -51,7 +51,7 @@ The SOF and EOL flags travel with their beat unchanged. The block does not check
 Ring frames
 -----------
 
-A frame is a run of bytes with ``ring_in_frame`` high, one byte per ``ring_clk`` cycle. The ring passes through the four instances of the chip in turn. Each node forwards every byte of a well-formed frame to ``ring_out`` exactly 3 ring cycles after it arrived, changing only the hop count and, in the addressed node, the read data and the closing status byte.
+A frame is a run of bytes with ``ring_in_frame`` high, one byte per ``ring_clk`` cycle. The ring passes through the four instances of the chip in turn. Each node puts a byte of a well-formed frame that is on ``ring_in`` in one ring cycle on ``ring_out`` three cycles later, driven from the second ``ring_clk`` edge after the one that samples it. It changes only the hop count and, in the addressed node, the read data and the closing status byte.
 
 ============  ===========  ===============================================================
 Byte          Name         Contents
@@ -77,7 +77,7 @@ The closing status byte of the addressed node:
 =====  =================  ===========================================================================
 Bit    Name               Set when
 =====  =================  ===========================================================================
-0      ACK                The frame addressed this node, and its command and length were valid
+0      ACK                The frame addressed this node, and its command and LEN were valid, also in a frame that is too long
 1      REFUSED            A register write was refused (see the register table)
 2      OVERRUN            A word of this burst was dropped, or its answer had not come back from the core when the status byte passed
 3      LOST               The sticky ``LOST`` flag is set
@@ -92,10 +92,11 @@ A node that is not addressed forwards the status byte unchanged, except for bit 
 Malformed and cut frames
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A frame that ends before its status byte is too short. It is forwarded as far as it goes, and it changes no register. Table words whose five word bytes arrived before the end are kept.
+* A frame that ends before its status byte is too short. It is forwarded as far as it goes, and it changes no register. Table words whose five word bytes arrived before the end are kept. In a read frame the addressed node puts the register value into those of bytes 5 to 8 that arrive.
 * A frame whose strobe is still high after its status byte is too long. Every node forwards its first LEN + 5 bytes, with bit 6 set in the status byte, and then forwards nothing until ``ring_in_frame`` has been low for a cycle. The addressed node executes no register write of such a frame.
 * After its reset ends, a node forwards and decodes nothing until it has seen ``ring_in_frame`` low. A node forwards no byte of a frame after its own reset takes effect, nor any part of a frame that began before its reset ended, so later nodes see at most a too-short frame, and a tail is never taken for a new frame. A frame may start in the cycle in which ``ring_rst_n`` is first sampled high.
 * A register write takes effect only at the end of a whole frame of the right length. A frame that a reset cuts short writes nothing.
+* A burst word whose fifth byte arrived before ``ring_rst_n`` was first sampled low is kept. A word completed in the next two ring cycles may be kept or dropped.
 
 Registers
 ---------
@@ -105,7 +106,7 @@ Registers are 32 bits wide and live in the ring domain. Unused bits read as 0 an
 =======  ============  ======  ==================================================================================
 Address  Name          Access  Contents
 =======  ============  ======  ==================================================================================
-0x00     ID            R       0x5248_02MM, where MM is the mantissa width of the build (0x5248_01MM in revision 1)
+0x00     ID            R       0x5248_02MM, where MM is the mantissa width of the build in binary (0x5248_020E at width 14), 0x5248_01MM in revision 1
 0x01     CONTROL       RW      [0] RUN: the pixel input accepts beats. Reset value 0
 0x02     EXPONENT      RW      [15:0] shadow frame exponent
 0x03     RESCALE       RW      [23:0] shadow peak-rescale factor
@@ -119,9 +120,9 @@ Address  Name          Access  Contents
 
 The formats of EXPONENT, RESCALE and OPTIONS are in the chapter on arithmetic and tables. The shadow registers have no reset.
 
-* ``COMMIT_PENDING`` is 1 from a write to COMMIT until the core's acknowledge has been seen to fall. A write to EXPONENT, RESCALE, OPTIONS or COMMIT while it is 1 is refused: the register keeps its value and the status byte has REFUSED set.
+* ``COMMIT_PENDING`` is 1 from a write to COMMIT until the core's acknowledge has been seen to fall, or until a ring reset. A write to EXPONENT, RESCALE, OPTIONS or COMMIT while it is 1 is refused: the register keeps its value and the status byte has REFUSED set.
 * ``OVERRUN`` is set when a burst word is dropped. ``LOST`` is set while the core is in reset and by a ring reset, because table words in the core may have been discarded. ``TABLE_REFUSED`` is set when a burst word is refused during a memory test. ``BIST_REFUSED`` is set when a start request is refused. These four flags stay set until cleared through CLEAR.
-* ``BIST_PENDING`` is 1 from a write to BIST with START set until the core's acknowledge has been seen to fall. A start written while it is 1 is refused (REFUSED) and makes no second request. BIST_DONE and BIST_FAIL read 0 while it is 1.
+* ``BIST_PENDING`` is 1 from a write to BIST with START set until the core's acknowledge has been seen to fall, or until a ring reset. Both flags read 0 at the first read after a ring reset. A start written while it is 1 is refused (REFUSED) and makes no second request. BIST_DONE and BIST_FAIL read 0 while it is 1.
 
 Frame parameters and commits
 ----------------------------
@@ -160,7 +161,7 @@ The token takes one pipeline slot, so the output shows the same 3-cycle gap. Eve
 
 The fastest burst brings one word every 8 ring cycles. In core cycles that slot is W = 8 x T_ring / T_core, where T_ring and T_core are the two clock periods, so every figure that follows changes with the core clock. During the fastest burst the input takes W - 3 beats in every W cycles. At 1.0 GHz that is 37 in 40, 1,850 pixels per 1,000 cycles, and the chip's 1.19 Gpixel/s needs 1,190, so the upstream loses nothing. At 1.2 GHz it is 45 in 48, 1,875 pixels per 1,000 cycles, while an 8K60 line brings 1,980 per 1,000 cycles, so during a line with a burst the upstream falls behind and catches up in blanking.
 
-With the output running, at most one slot is ever busy: a token reaches the encode rank 25 cycles after its word arrived, inside the slot at either clock. Words are dropped only while the output is stalled. The pipeline then stops within a few cycles, no token enters and no slot is released, and each word that arrives takes a slot. A stall therefore drops the fifth word that arrives during the stop, or the fourth if a token was still short of its write rank when the pipeline stopped. In that second case the first word comes at least W - 25 cycles into the stop, so:
+With the output running, at most one slot is ever busy: a token reaches the encode rank 25 cycles after its word arrived, inside the slot at either clock. Words are dropped only while the output is stalled. The lane then stops once the output holds 4 beats, within a few cycles in gapless video, and from then on no token enters and no slot is released, and each word that arrives takes a slot. A stall therefore drops the fifth word that arrives during the stop, or the fourth if a token was still short of its write rank when the pipeline stopped. In that second case the first word comes at least W - 25 cycles into the stop, so:
 
 * a stop of up to 4W - 25 cycles never drops a word;
 * a stop of 5W cycles or more always drops at least one word, because five words arrive within it whatever their phase;
@@ -234,7 +235,7 @@ STATUS bits 7 to 4                     Meaning
 0, 0, 0, 1                             The test is running. Poll again.
 0, 0, 1, 0                             The test has ended and ``BIST_FAIL`` holds its results.
 0, 1, any, any                         The start was refused. ``BIST_DONE`` and ``BIST_FAIL`` still belong to the last test that ran.
-0, 0, 0, 0                             No test has run, or a core reset ended it (``LOST`` is then set).
+0, 0, 0, 0                             No test has run, or a core reset came during or after it (``LOST`` is then set).
 =====================================  =================================================================================
 
 The bits are ``BIST_PENDING``, ``BIST_REFUSED``, ``BIST_DONE`` and ``BIST_BUSY``.
@@ -274,7 +275,7 @@ Refusals and retries
 ======================================  ====================================================================================================  =====================================================
 Case                                    What the ring master sees                                                                             Retry
 ======================================  ====================================================================================================  =====================================================
-Start during pixel traffic (``RUN`` 1)  Frame 3 closes with 0x01, then STATUS reads ``BIST_REFUSED`` alone                                    Frames 1 and 2, wait for the lane to drain, frame 3
+Start during pixel traffic (``RUN`` 1)  Frame 3 closes with 0x01, then STATUS reads ``BIST_REFUSED`` (bits 7 to 4 read 0, 1, any, any)           Frames 1 and 2, wait for the lane to drain, frame 3
 Start with more than 4 beats in flight  As above                                                                                              Let the downstream take beats, frame 2, frame 3
 Start while table words are queued      As above                                                                                              Frame 2, then frame 3 after the last burst has closed
 Second start while one is pending       Frame 3 closes with 0x03 and makes no second request                                                  Poll until ``BIST_PENDING`` is 0
@@ -301,7 +302,7 @@ Each reset port passes a two-stage synchronizer of its own clock and then acts a
 ===============  ==========================  ===============================================================================
 Reset            Minimum length              What it does
 ===============  ==========================  ===============================================================================
-``core_rst_n``   16 core cycles              Discards every beat in flight and in the stream buffers, the table queue and tokens, and a running memory test. ``pix_in_ready`` and ``pix_out_valid`` are low. Every clock gate is enabled and every macro's chip enable and write is blocked. The pending bank is kept and armed. The ring sees the reset and sets ``LOST``.
+``core_rst_n``   16 core cycles              Discards every beat in flight and in the stream buffers, the table queue and tokens, and a running memory test, and clears BIST_DONE. ``pix_in_ready`` and ``pix_out_valid`` are low. Every clock gate is enabled and every macro's chip enable and write is blocked. The pending bank is kept and armed. The ring sees the reset and sets ``LOST``.
 ``ring_rst_n``   4 ring cycles               Resets the node's frame state, CONTROL (so ``RUN`` falls and the input stops), the request levels and the sticky flags, and sets ``LOST``. ``ring_out_frame`` is low. Frames are dropped until the reset has ended and ``ring_in_frame`` has been low.
 ===============  ==========================  ===============================================================================
 
@@ -327,7 +328,7 @@ Burst that overruns the table queue            Words that find the queue full ar
 Burst during gapless video                     Each token takes the input for 3 cycles; no word is dropped unless the output stalls (revision 1: tokens wait for a gap, and words are dropped)
 Memory test start during traffic               Refused (BIST_REFUSED)
 Burst or RUN during a memory test              Words refused (TABLE_REFUSED); RUN is treated as 0 until the test ends
-Ring frame cut by a ring reset                 No register written, whole burst words kept, no status byte; the master repeats
+Ring frame cut by a ring reset                 No register written, whole burst words kept (Malformed and cut frames), no status byte; the master repeats
 Core reset during a burst                      Words in the core discarded, LOST set; the master repeats the load
 Core reset during a commit                     The pending bank keeps the last copy and is armed
 Reads and writes of one register in a frame    Impossible: one register access per frame
