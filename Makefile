@@ -178,7 +178,7 @@ early: $(RESULTS)/3_1_global_place.odb
 # its bench, the speed grade's and the derivative's synthesis read them.
 ci:
 	$(MAKE) eco1-sources 1g2-sources
-	$(MAKE) -k -j 6 bench eco1-bench bench-1g2 ci-flow ci-flow-compact ci-flow-1g2
+	$(MAKE) -k -j 6 unit-bench bench eco1-bench bench-1g2 ci-flow ci-flow-compact ci-flow-1g2
 
 ci-flow: global-place
 	$(MAKE) early check-floorplan
@@ -220,3 +220,4 @@ include flow/views_compact.mk
 include flow/checks_compact.mk
 include flow/markers.mk
 include flow/checks_1g2.mk
+include flow/units.mk

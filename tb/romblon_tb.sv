@@ -221,6 +221,9 @@ module romblon_tb;
   // core reset bookkeeping
   longint core_reset_assert = 0;
   longint core_reset_release = -100;
+  longint input_edge = -1;                // last edge that took a beat at the input
+  longint output_edge = -1;               // last edge that took a beat at the output
+  longint first_input_edge = -1;          // first edge that took a beat after the core reset ended
 
   // frame checks against two parameter sets
   int     commit_set[$];
@@ -505,12 +508,20 @@ module romblon_tb;
       stat_latency_max = -1;
     endfunction
 
+    // Edges s + 3 to r + 3, where s and r are the first edges that sample core_rst_n low and high again, take no
+    // beat at either port. The cycle is the one before the edge.
     function automatic bit in_core_reset(input longint cycle);
-      return cycle >= core_reset_assert + 3 && (core_rst_n === 1'b0 || cycle <= core_reset_release + 2);
+      return cycle >= core_reset_assert + 3 && (core_rst_n === 1'b0 || cycle <= core_reset_release + 3);
+    endfunction
+
+    function automatic string reset_edge(input longint edge_index);
+      if (core_rst_n === 1'b0 || edge_index <= core_reset_assert + 1)
+        return $sformatf("s+%0d", edge_index - core_reset_assert - 1);
+      return $sformatf("r+%0d", edge_index - core_reset_release - 1);
     endfunction
 
     function automatic bit near_core_reset(input longint cycle);
-      return cycle >= core_reset_assert && (core_rst_n === 1'b0 || cycle <= core_reset_release + 3);
+      return cycle >= core_reset_assert && (core_rst_n === 1'b0 || cycle <= core_reset_release + 4);
     endfunction
 
     function automatic void check_frame_set(input int frame, input int set);
@@ -684,8 +695,12 @@ module romblon_tb;
 
     // Beats of input.hex with their own flags; a new frame at each SOF.
     task automatic queue_case_stream(input bit swap = 0);
-      beat_t beat;
       @(posedge core_clk);
+      append_case_stream(swap);
+    endtask
+
+    function automatic void append_case_stream(input bit swap);
+      beat_t beat;
       for (int i = 0; i < BEATS; i++) begin
         if (input_beats[i][73] || i == 0) next_frame++;
         beat.frame = 16'(next_frame);
@@ -695,7 +710,7 @@ module romblon_tb;
         beat.eol = input_beats[i][72];
         drive_queue.push_back(beat);
       end
-    endtask
+    endfunction
 
     // A frame of consecutive input beats, SOF on the first and EOL on the last.
     task automatic queue_frame(input int first, input int length, output int frame);
@@ -1895,7 +1910,60 @@ module romblon_tb;
       stream_frames(2, MINI_FRAME, $sformatf("frames after a core reset at tag offset %0d", offset));
     endtask
 
+    // Core reset in gapless traffic, with core_rst_n falling and rising the given times after a core edge. Exactly
+    // CORE_RESET_CYCLES edges sample it low. Beats still pass at edge s + 2, and the first beat after the reset keeps
+    // the port latency.
+    task automatic core_reset_at_ports(input int assert_ps, input int release_ps);
+      string what;
+      int cycles;
+      longint sampled;
+      longint released;
+      what = $sformatf("core reset %0d ps after an edge, released %0d ps after one", assert_ps, release_ps);
+      set_pattern(VALID_ALWAYS, 100, READY_HIGH, 100);
+      @(posedge core_clk);
+      drive_queue.delete();
+      append_case_stream(0);
+      wait_inputs(64 + random_below(64));
+      latency_check = 1;
+
+      cycles = CORE_RESET_CYCLES + ((release_ps < assert_ps) ? 1 : 0);
+      @(negedge core_clk);
+      @(posedge core_clk);
+      #(real'(assert_ps) / 1000.0);
+      core_rst_n = 1'b0;
+      core_reset_assert = core_cycle;
+      lost_known = 0;
+      first_input_edge = -1;
+      sampled = core_cycle + 1;
+
+      // traffic up to the reset, then a new stream from an SOF while pix_in_ready is low
+      while (core_cycle < sampled + 3) @(negedge core_clk);
+      if (input_edge != sampled + 2)
+        fail($sformatf("%s: last input beat %0d edges after s, expected 2", what, input_edge - sampled));
+      if (output_edge != sampled + 2)
+        fail($sformatf("%s: last output beat %0d edges after s, expected 2", what, output_edge - sampled));
+      @(posedge core_clk);
+      drive_queue.delete();
+      append_case_stream(0);
+
+      while (core_cycle < sampled + cycles - 2) @(negedge core_clk);
+      @(posedge core_clk);
+      #(real'(release_ps) / 1000.0);
+      core_rst_n = 1'b1;
+      core_reset_release = core_cycle;
+      released = core_cycle + 1;
+
+      while (core_cycle < released + 16) @(negedge core_clk);
+      if (first_input_edge < 0)
+        fail($sformatf("%s: no beat taken in the 16 cycles after the reset", what));
+      else
+        note($sformatf("%s: first beat after it taken at edge r+%0d", what, first_input_edge - released));
+      core_reset_settle();
+      latency_check = 0;
+    endtask
+
     task automatic test_resets();
+      int period_ps;
       int kind;
       int length;
       int id;
@@ -1935,6 +2003,18 @@ module romblon_tb;
       core_reset_settle();
       wait_drained(6000, "stream after a core reset");
       register_expect(REGISTER_STATUS, STATUS_LOST, STATUS_LOST | STATUS_COMMIT_PENDING, "after a core reset");
+      clear_flags(STATUS_LOST);
+
+      // core reset at the pixel ports, with core_rst_n moved across the core period
+      period_ps = int'(core_period * 1000.0);
+      core_reset_at_ports(1, period_ps / 2 + 7);
+      core_reset_at_ports(period_ps * 3 / 10, period_ps - 1);
+      core_reset_at_ports(period_ps / 2 + 7, 1);
+      core_reset_at_ports(period_ps * 4 / 5, period_ps * 3 / 10);
+      core_reset_at_ports(period_ps - 1, period_ps * 4 / 5);
+      wait_drained(6000, "stream after the core resets at the ports");
+      register_expect(REGISTER_STATUS, STATUS_LOST, STATUS_LOST | STATUS_COMMIT_PENDING,
+                      "after the core resets at the ports");
       clear_flags(STATUS_LOST);
 
       // ring reset alone in mid-traffic: RUN falls, the pipeline drains
@@ -2669,8 +2749,10 @@ module romblon_tb;
 
       // reset and RUN
       if (bench.in_core_reset(core_cycle)) begin
-        if (pix_in_ready !== 1'b0) bench.fail("pix_in_ready high while the core is in reset");
-        if (pix_out_valid !== 1'b0) bench.fail("pix_out_valid high while the core is in reset");
+        if (pix_in_ready !== 1'b0)
+          bench.fail($sformatf("pix_in_ready high for edge %s of a core reset", bench.reset_edge(core_cycle + 1)));
+        if (pix_out_valid !== 1'b0)
+          bench.fail($sformatf("pix_out_valid high for edge %s of a core reset", bench.reset_edge(core_cycle + 1)));
       end
       if (core_cycle == core_reset_assert + 3) bench.scoreboard_flush();
       if (input_closed && pix_in_ready !== 1'b0) bench.fail("pix_in_ready high while RUN is 0 or the memory test owns the macros");
@@ -2698,6 +2780,9 @@ module romblon_tb;
       if (offer && pix_in_ready === 1'b1) begin
         void'(drive_queue.pop_front());
         bench.record_input(head);
+        input_edge = core_cycle + 1;
+        if (first_input_edge < 0 && core_rst_n === 1'b1 && core_cycle > core_reset_release)
+          first_input_edge = input_edge;
       end
 
       // output
@@ -2711,6 +2796,7 @@ module romblon_tb;
       ready = bench.decide_ready();
       pix_out_ready = ready;
       if (pix_out_valid === 1'b1 && ready && !bench.in_core_reset(core_cycle)) bench.take_output();
+      if (pix_out_valid === 1'b1 && ready) output_edge = core_cycle + 1;
       held = (pix_out_valid === 1'b1) && !ready;
       held_beat = {pix_out_sof, pix_out_eol, pix_out_data};
     end

@@ -1,5 +1,5 @@
 diff --git a/tb/romblon_tb.sv b/tb/romblon_tb.sv
-index a4ef365..451a19f 100644
+index 05c7e70..b7d0738 100644
 --- a/tb/romblon_tb.sv
 +++ b/tb/romblon_tb.sv
 @@ -21,6 +21,12 @@ module romblon_tb;
@@ -39,7 +39,7 @@ index a4ef365..451a19f 100644
  
    beat_t       drive_queue[$];
    transfer_t   sent_queue[$];
-@@ -269,6 +279,32 @@ module romblon_tb;
+@@ -272,6 +282,32 @@ module romblon_tb;
  
    longint     open_ps = -1;            // pix_in_ready seen to rise after a memory test
  
@@ -72,7 +72,7 @@ index a4ef365..451a19f 100644
    // COMMITS
    int window_cursor = 0;
    string sweep_sets = "";   // per offset: n when frame X took the new set, o when the old one
-@@ -493,6 +529,18 @@ module romblon_tb;
+@@ -496,6 +532,18 @@ module romblon_tb;
        return 0;
      endfunction
  
@@ -91,7 +91,7 @@ index a4ef365..451a19f 100644
      // SCOREBOARD
      function automatic void statistics_reset();
        stat_inputs = 0;
-@@ -610,6 +658,15 @@ module romblon_tb;
+@@ -621,6 +669,15 @@ module romblon_tb;
            end
            open_beats++;
          end
@@ -107,7 +107,7 @@ index a4ef365..451a19f 100644
          default: begin
            if (pix_out_data !== primary) mismatch_seen[sent.beat.index] = 1;
          end
-@@ -632,7 +689,9 @@ module romblon_tb;
+@@ -643,7 +700,9 @@ module romblon_tb;
        sent.beat = beat;
        sent.edge_index = core_cycle + 1;
        sent.time_ps = now_ps() + longint'(core_period * 500.0);
@@ -117,7 +117,7 @@ index a4ef365..451a19f 100644
        if (beat.sof) begin
          frame_sof_ps[beat.frame % RECORDS] = sent.time_ps;
          frame_sof_edge[beat.frame % RECORDS] = sent.edge_index;
-@@ -712,24 +771,6 @@ module romblon_tb;
+@@ -727,24 +786,6 @@ module romblon_tb;
        end
      endtask
  
@@ -142,7 +142,7 @@ index a4ef365..451a19f 100644
      task automatic wait_drained(input int limit, input string what);
        int waited;
        waited = 0;
-@@ -1043,6 +1084,7 @@ module romblon_tb;
+@@ -1058,6 +1099,7 @@ module romblon_tb;
          prepare_words(curve, firsts[count], table_size(curve), kind);
          build_burst(8'h00, curve, firsts[count]);
          ring_send(ids[count]);
@@ -150,7 +150,7 @@ index a4ef365..451a19f 100644
          curves[count] = curve;
          count++;
        end
-@@ -1051,7 +1093,7 @@ module romblon_tb;
+@@ -1066,7 +1108,7 @@ module romblon_tb;
          check_echo(ids[k], frame_length[ids[k] % RECORDS], 99, 99);
          check_close($sformatf("burst of curve %0d from entry %0d", curves[k], firsts[k]),
                      reply_bytes[frame_length[ids[k] % RECORDS] - 1], CLOSE_ACK, 8'h00);
@@ -159,7 +159,7 @@ index a4ef365..451a19f 100644
        end
        if (count > 0) note($sformatf("loaded %0d curves of %s", count, primary_case));
      endtask
-@@ -1060,12 +1102,197 @@ module romblon_tb;
+@@ -1075,12 +1117,197 @@ module romblon_tb;
        int id;
        build_burst(8'h00, curve, first);
        ring_send(id);
@@ -357,7 +357,7 @@ index a4ef365..451a19f 100644
      // RESET CONTROL
      task automatic core_reset(input int cycles);
        @(negedge core_clk);
-@@ -1161,8 +1388,8 @@ module romblon_tb;
+@@ -1176,8 +1403,8 @@ module romblon_tb;
        logic [31:0] value;
        initial_resets();
        register_read(REGISTER_ID, value);
@@ -368,7 +368,7 @@ index a4ef365..451a19f 100644
        register_expect(REGISTER_STATUS, STATUS_LOST, ~STATUS_BIST_DONE, "STATUS after reset");
        register_expect(REGISTER_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after reset");
        clear_flags(STICKY_FLAGS);
-@@ -1399,8 +1626,6 @@ module romblon_tb;
+@@ -1414,8 +1641,6 @@ module romblon_tb;
        int first;
        int entry;
        bit rewriting;
@@ -377,7 +377,7 @@ index a4ef365..451a19f 100644
        bring_up();
        read_case("hlg_to_pq");
  
-@@ -1440,49 +1665,12 @@ module romblon_tb;
+@@ -1455,49 +1680,12 @@ module romblon_tb;
        ready_mode = READY_HIGH;
        wait_drained(4000, "stream across a stalled burst");
  
@@ -431,7 +431,7 @@ index a4ef365..451a19f 100644
        prepare_words(CURVE_DECODE, (first + 6) % 256, 26, WORDS_CORRUPT);
        burst(CURVE_DECODE, (first + 6) % 256, CLOSE_ACK, 8'h00);
        set_pattern(VALID_RANDOM, 60, READY_RANDOM, 70);
-@@ -1505,7 +1693,7 @@ module romblon_tb;
+@@ -1520,7 +1708,7 @@ module romblon_tb;
        wait_drained(8000, "stream while tables were rewritten");
        mark_loaded(CURVE_DECODE);
  
@@ -440,7 +440,7 @@ index a4ef365..451a19f 100644
        rewriting = 1;
        fork
          begin
-@@ -1541,6 +1729,7 @@ module romblon_tb;
+@@ -1556,6 +1744,7 @@ module romblon_tb;
          join
          wait_drained(8000, "stream while log2 tokens met arriving words");
        end
@@ -448,7 +448,7 @@ index a4ef365..451a19f 100644
        set_pattern(VALID_ALWAYS, 100, READY_HIGH, 100);
        check_mode = CHECK_PRIMARY;
        latency_check = 1;
-@@ -1549,63 +1738,191 @@ module romblon_tb;
+@@ -1564,63 +1753,191 @@ module romblon_tb;
        wait_drained(4000, "stream after the tables were restored");
        latency_check = 0;
  
@@ -679,7 +679,7 @@ index a4ef365..451a19f 100644
      endtask
  
      // RESETS
-@@ -2675,6 +2992,8 @@ module romblon_tb;
+@@ -2757,6 +3074,8 @@ module romblon_tb;
        if (core_cycle == core_reset_assert + 3) bench.scoreboard_flush();
        if (input_closed && pix_in_ready !== 1'b0) bench.fail("pix_in_ready high while RUN is 0 or the memory test owns the macros");
  
@@ -688,7 +688,7 @@ index a4ef365..451a19f 100644
        // input
        offer = 0;
        if (drive_queue.size() > 0 && !driver_paused)
-@@ -2709,6 +3028,8 @@ module romblon_tb;
+@@ -2794,6 +3113,8 @@ module romblon_tb;
                           {pix_out_sof, pix_out_eol, pix_out_data}));
        end
        ready = bench.decide_ready();
@@ -696,8 +696,8 @@ index a4ef365..451a19f 100644
 +      if (!ready && pix_out_ready === 1'b1) output_low_edge = core_cycle + 1;
        pix_out_ready = ready;
        if (pix_out_valid === 1'b1 && ready && !bench.in_core_reset(core_cycle)) bench.take_output();
-       held = (pix_out_valid === 1'b1) && !ready;
-@@ -2759,6 +3080,7 @@ module romblon_tb;
+       if (pix_out_valid === 1'b1 && ready) output_edge = core_cycle + 1;
+@@ -2845,6 +3166,7 @@ module romblon_tb;
      foreach (frame_sof_ps[i]) frame_sof_ps[i] = -1;
      foreach (frame_sof_edge[i]) frame_sof_edge[i] = -1;
      foreach (table_loaded_valid[i]) table_loaded_valid[i] = 0;
@@ -705,7 +705,7 @@ index a4ef365..451a19f 100644
      bench.note($sformatf("test %s, seed %0d, core period %0.3f ns, ring period %0.3f ns, ring phase %0.3f ns",
                     test_name, seed, core_period, ring_period, ring_phase));
      // The time step is 1 ps, so a period with no whole half (0.833 ns) is split into a low phase of its larger
-@@ -2782,6 +3104,7 @@ module romblon_tb;
+@@ -2868,6 +3190,7 @@ module romblon_tb;
        "backpressure": bench.test_backpressure();
        "commits": bench.test_commits();
        "tables": bench.test_tables();
