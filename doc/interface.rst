@@ -238,7 +238,7 @@ STATUS bits 7 to 4                     Meaning
 0, 0, 0, 0                             No test has run, or a core reset came during or after it (``LOST`` is then set).
 =====================================  =================================================================================
 
-The bits are ``BIST_PENDING``, ``BIST_REFUSED``, ``BIST_DONE`` and ``BIST_BUSY``.
+The bits are ``BIST_PENDING``, ``BIST_REFUSED``, ``BIST_DONE`` and ``BIST_BUSY``. No read gives a code outside this table. ``BIST_BUSY`` is held in the ring from the cycle that first sees the test running until ``BIST_DONE`` or the core reset is seen there, and ``LOST`` reads 1 from the ring cycle in which the core reset is first seen, so the end of a test and a core reset after it read only as listed.
 
 ==========  ====================  ===============  ==========  ====================  ===============
 Fail bit    Macro                 Size             Fail bit    Macro                 Size
@@ -308,9 +308,9 @@ Reset            Minimum length              What it does
 
 The core reset's 16 core cycles are 3.2 ring cycles at 1.0 GHz and 2.7 at 1.2 GHz, and the ring reset's 4 ring cycles are 20 and 24 core cycles. Either length holds at both clocks, because the ring's synchronizer needs the core's reset level for one whole ring cycle and the core sees the ring's request levels fall within 3 core cycles.
 
-The internal reset rises at the second ``core_clk`` edge that samples ``core_rst_n`` low, so ``pix_in_ready`` and ``pix_out_valid`` fall at the third edge and may still be high in the first cycle of the internal reset. After release, ``pix_in_ready`` rises at the third edge at the earliest. ``ring_out_frame`` is low from the second ring cycle after ``ring_rst_n`` is sampled low, and ``ring_out_data`` has no meaning while ``ring_out_frame`` is low.
+Let s be the first ``core_clk`` edge that samples ``core_rst_n`` low and r the first that samples it high again. ``pix_in_ready`` and ``pix_out_valid`` are registered low at edge s+2, so s+2 is the last edge at which either port transfers a beat. The reset acts on the logic behind the ports at edges s+3 to r+2. An input beat taken at s+2 is therefore discarded with every beat in flight, and an output beat sent at s+2 is a real beat and leaves once. ``pix_in_ready`` rises at edge r+3 at the earliest, so the first input transfer after the reset is at edge r+4 at the earliest. ``ring_out_frame`` is low from the second ring cycle after ``ring_rst_n`` is sampled low, and ``ring_out_data`` has no meaning while ``ring_out_frame`` is low.
 
-A reset of one domain leaves the other domain running. A handshake that a reset interrupts recovers by itself: the core repeats a copy that it had made and not yet seen completed, and the ring side drops its request when it is reset. The first transfer after a reset ends may be made in the first cycle in which ``pix_in_ready`` is high, or in the first cycle of a ring frame.
+A reset of one domain leaves the other domain running. A handshake that a reset interrupts recovers by itself: the core repeats a copy that it had made and not yet seen completed, and the ring side drops its request when it is reset. The core acts on no table word or memory test start while it is in reset, and an answer that it gave before the reset stays until the ring has taken it, because the acknowledge falls only with the request. A word dropped before a core reset is therefore still reported as OVERRUN, and a refused start as ``BIST_REFUSED``. The first transfer after a reset ends may be made in the first cycle in which ``pix_in_ready`` is high, or in the first cycle of a ring frame.
 
 Where requests meet
 -------------------

@@ -57,7 +57,7 @@ signoff:
 	$(MAKE) eco1-synth 1g2-sources
 	$(MAKE) -j2 final final-compact
 	$(MAKE) -j2 eco1 final-1g2
-	$(MAKE) -k -j4 signoff-romblon signoff-romblon-eco1 signoff-romblon-compact signoff-romblon-1g2
+	$(MAKE) -k -j4 unit-bench signoff-romblon signoff-romblon-eco1 signoff-romblon-compact signoff-romblon-1g2
 
 # Two builds of one commit, file by file: the databases from placement on,
 # the final netlist, DEF, SPEF and GDS, and every view. OTHER names the

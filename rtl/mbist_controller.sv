@@ -47,14 +47,16 @@ module mbist_controller (
     .q   (request)
   );
 
-  assign arrival    = request & ~bist_ack;
+  // A start is acted on once, and never during a core reset
+  assign arrival    = ~rst & request & ~bist_ack;
   assign accept     = arrival & ~run & pipeline_empty & queue_empty & ~bist_busy;
   assign bist_start = accept;
 
+  // The acknowledge has no reset of its own. It falls with the request,
+  // also during a core reset, so a reset never cuts an answer that the
+  // ring has still to take, and the core never acts on one request twice.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      bist_ack <= 1'b0;
-    end else if (arrival) begin
+    if (arrival) begin
       bist_ack <= 1'b1;
     end else if (~request) begin
       bist_ack <= 1'b0;

@@ -381,6 +381,28 @@ module ring_node #(
     end
   end
 
+  // TEST STATE
+  // The core drops busy and raises done at one edge, but each crosses in
+  // its own synchronizer and can arrive a ring cycle before the other.
+  // BIST_BUSY is therefore held from busy until done or the core reset is
+  // seen, and done masks it, so STATUS never reads both or neither.
+  // A core reset can clear done in the ring cycle in which its level is
+  // first seen, before lost_flag is set, so STATUS reads that level as LOST.
+  logic busy_held;
+  logic busy_seen;
+  logic lost_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_held <= 1'b0;
+    end else begin
+      busy_held <= (bist_busy_sync | busy_held) & ~bist_done_sync & ~core_reset_sync;
+    end
+  end
+
+  assign busy_seen = (bist_busy_sync | busy_held) & ~bist_done_sync;
+  assign lost_seen = lost_flag | core_reset_sync;
+
   // READ DATA
   // BIST_FAIL is sampled only while BIST_DONE is stable and no start is
   // crossing, because an accepted start clears the flags in the core.
@@ -391,7 +413,7 @@ module ring_node #(
   logic        read_byte;
 
   assign fail_valid = bist_done_sync & ~bist_pending;
-  assign status_value = {bist_pending, bist_refused_flag, fail_valid, bist_busy_sync, table_refused_flag, lost_flag, overrun_flag, commit_pending};
+  assign status_value = {bist_pending, bist_refused_flag, fail_valid, busy_seen, table_refused_flag, lost_seen, overrun_flag, commit_pending};
 
   always_comb begin
     case (in_data)

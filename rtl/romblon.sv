@@ -28,7 +28,9 @@ module romblon #(
 
   // CLOCKS AND RESETS
   logic ring_domain_clk;
-  logic core_rst;
+  logic core_port_rst;     // port registers
+  logic core_rst_delayed;
+  logic core_rst;          // everything behind the ports
   logic ring_rst;
   logic ram_enable;
 
@@ -45,8 +47,17 @@ module romblon #(
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
-    .rst       (core_rst)
+    .rst       (core_port_rst)
   );
+
+  // The logic behind the ports takes the reset one edge after the port
+  // registers, so pix_in_ready and pix_out_valid are already low at every
+  // edge at which the reset clears it. Test mode bypasses this stage too.
+  always_ff @(posedge core_clk) begin
+    core_rst_delayed <= core_port_rst;
+  end
+
+  assign core_rst = test_mode ? ~core_rst_n : core_rst_delayed;
 
   reset_sync u_ring_reset (
     .clk       (ring_domain_clk),
@@ -81,6 +92,8 @@ module romblon #(
   logic        bist_done;
   logic [15:0] bist_fail;
 
+  // core_in_reset is the synchronizer's output, so the ring sees the core
+  // reset before the reset clears bist_busy or bist_done.
   ring_node #(
     .MANTISSA_WIDTH (MANTISSA_WIDTH)
   ) u_ring (
@@ -108,7 +121,7 @@ module romblon #(
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),
-    .core_in_reset   (core_rst)
+    .core_in_reset   (core_port_rst)
   );
 
   // RUN
@@ -159,6 +172,7 @@ module romblon #(
   stream_in u_stream_in (
     .clk           (core_clk),
     .rst           (core_rst),
+    .port_rst      (core_port_rst),
     .pix_in_data   (pix_in_data),
     .pix_in_valid  (pix_in_valid),
     .pix_in_sof    (pix_in_sof),
@@ -419,6 +433,7 @@ module romblon #(
   stream_out u_stream_out (
     .clk           (core_clk),
     .rst           (core_rst),
+    .port_rst      (core_port_rst),
     .advance       (advance),
     .lane_data     ({lane1_out, lane0_out}),
     .lane_valid    (out_valid),

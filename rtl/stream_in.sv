@@ -2,6 +2,7 @@
 module stream_in (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,         // one edge ahead of rst
   input  logic [71:0] pix_in_data,
   input  logic        pix_in_valid,
   input  logic        pix_in_sof,
@@ -110,8 +111,10 @@ module stream_in (
   assign held  = skid_count + {1'b0, port_valid};
   assign bound = held + {1'b0, pix_in_ready} - {1'b0, leave};
 
+  // port_rst clears ready one edge before rst clears the port register and
+  // the skid entries, so no beat is taken into a reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | port_rst) begin
       pix_in_ready <= 1'b0;
     end else begin
       pix_in_ready <= accept_enable & (bound <= 2'd1);

@@ -2,6 +2,7 @@
 module stream_out (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,         // one edge ahead of rst
   input  logic        advance,
   input  logic [71:0] lane_data,        // rank LANE_DEPTH of both lanes
   input  logic        lane_valid,
@@ -67,6 +68,11 @@ module stream_out (
       pix_out_valid <= 1'b0;
       pix_out_sof   <= 1'b0;
       pix_out_eol   <= 1'b0;
+    end
+    // Valid falls one edge before rst clears the buffer, so no beat is
+    // offered from logic in reset.
+    if (port_rst) begin
+      pix_out_valid <= 1'b0;
     end
   end
 

@@ -54,22 +54,23 @@ module table_loader (
 
   // HANDSHAKE
   // A word is acted on once, when the request is seen high with the
-  // acknowledge still low.
+  // acknowledge still low, and never during a core reset.
   synchronizer #(.STAGES(2)) u_request_sync (
     .clk (clk),
     .d   (table_request),
     .q   (request)
   );
 
-  assign arrival = request & ~table_ack;
+  assign arrival = ~rst & request & ~table_ack;
   assign refuse  = arrival & tables_locked;
   assign drop    = arrival & ~tables_locked & (&slot_busy);
   assign store   = arrival & ~tables_locked & ~(&slot_busy);
 
+  // The acknowledge has no reset of its own. It falls with the request,
+  // also during a core reset, so a reset never cuts an answer that the
+  // ring has still to take, and the core never acts on one request twice.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      table_ack <= 1'b0;
-    end else if (arrival) begin
+    if (arrival) begin
       table_ack <= 1'b1;
     end else if (~request) begin
       table_ack <= 1'b0;

@@ -2,6 +2,7 @@
 module stream_out_miter (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
   input  logic        advance,
   input  logic [71:0] lane_data,
   input  logic        lane_valid,
@@ -22,6 +23,7 @@ module stream_out_miter (
   stream_out_revision2 reference (
     .clk           (clk),
     .rst           (rst),
+    .port_rst      (port_rst),
     .advance       (advance),
     .lane_data     (lane_data),
     .lane_valid    (lane_valid),
@@ -45,6 +47,7 @@ module stream_out_miter (
   stream_out patched (
     .clk           (clk),
     .rst           (rst),
+    .port_rst      (port_rst),
     .advance       (advance),
     .lane_data     (lane_data),
     .lane_valid    (lane_valid),

@@ -1,7 +1,7 @@
 diff --git a/rtl/stream_out.sv b/rtl/stream_out.sv
 --- a/rtl/stream_out.sv
 +++ b/rtl/stream_out.sv
-@@ -71,8 +71,10 @@
+@@ -77,8 +77,10 @@
    end
  
    // BUFFER

@@ -1,5 +1,4 @@
 diff --git a/rtl/ring_node.sv b/rtl/ring_node.sv
-index d0171b2..788bd4f 100644
 --- a/rtl/ring_node.sv
 +++ b/rtl/ring_node.sv
 @@ -45,7 +45,7 @@ module ring_node #(
@@ -12,10 +11,9 @@ index d0171b2..788bd4f 100644
    // CORE LEVELS
    logic commit_ack_sync;
 diff --git a/rtl/romblon.sv b/rtl/romblon.sv
-index 9d6029c..6b463c0 100644
 --- a/rtl/romblon.sv
 +++ b/rtl/romblon.sv
-@@ -153,6 +153,7 @@ module romblon #(
+@@ -166,6 +166,7 @@ module romblon #(
    logic        head_eol;
    logic        input_idle;
    logic        advance;
@@ -23,7 +21,7 @@ index 9d6029c..6b463c0 100644
  
    assign accept_enable = run_core & ~bist_active;
  
-@@ -165,6 +166,7 @@ module romblon #(
+@@ -179,6 +180,7 @@ module romblon #(
      .pix_in_eol    (pix_in_eol),
      .pix_in_ready  (pix_in_ready),
      .accept_enable (accept_enable),
@@ -31,7 +29,7 @@ index 9d6029c..6b463c0 100644
      .advance       (advance),
      .head_data     (head_data),
      .head_valid    (head_valid),
-@@ -184,7 +186,6 @@ module romblon #(
+@@ -198,7 +200,6 @@ module romblon #(
    logic       load_rescale;
    logic       load_gain_options;
    logic       load_encode_options;
@@ -40,10 +38,9 @@ index 9d6029c..6b463c0 100644
    logic [1:0] token_curve;
    logic       token_taken;
 diff --git a/rtl/stream_in.sv b/rtl/stream_in.sv
-index 9b0fdb5..7669bd6 100644
 --- a/rtl/stream_in.sv
 +++ b/rtl/stream_in.sv
-@@ -8,6 +8,7 @@ module stream_in (
+@@ -9,6 +9,7 @@ module stream_in (
    input  logic        pix_in_eol,
    output logic        pix_in_ready,
    input  logic        accept_enable,    // run as the core sees it, and no memory test
@@ -51,7 +48,7 @@ index 9b0fdb5..7669bd6 100644
    input  logic        advance,
    output logic [71:0] head_data,
    output logic        head_valid,
-@@ -106,7 +107,8 @@ module stream_in (
+@@ -107,7 +108,8 @@ module stream_in (
    // READY
    // Ready is a register, so it must leave room for a beat taken at the next
    // edge while nothing leaves. bound counts the beats held after this edge if
@@ -61,8 +58,8 @@ index 9b0fdb5..7669bd6 100644
    assign held  = skid_count + {1'b0, port_valid};
    assign bound = held + {1'b0, pix_in_ready} - {1'b0, leave};
  
-@@ -114,7 +116,7 @@ module stream_in (
-     if (rst) begin
+@@ -117,7 +119,7 @@ module stream_in (
+     if (rst | port_rst) begin
        pix_in_ready <= 1'b0;
      end else begin
 -      pix_in_ready <= accept_enable & (bound <= 2'd1);
