@@ -283,3 +283,43 @@ The plan for the 1.2 GHz speed grade was read with the locked limits and release
      - Minor
      - ``func`` and ``mbist`` run at 0.833 ns and ``shift`` stays at 10 ns
      - ``constraints/1g2/``: ``func`` and ``mbist`` at 833 ps and ``shift`` as released, read by sign-off's three modes (record speed-01-05)
+
+Release 1.6 review of the reset change
+--------------------------------------
+
+The changed sections on resets and crossings of the plan and the interface note were read with the requirements alone, and the new reset levels, acknowledges and ring-side hold of ``BIST_BUSY`` were worked edge by edge at 1.0 and 1.2 GHz against a 200 MHz ring clock. The port edges, the 16-cycle core reset, the 4-cycle ring reset, the order of the core reset level and ``BIST_DONE`` at the ring, and the held data margins held. Five cases were found, all in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - If the core reset cleared the ``RUN`` synchronizer, a start sent with ``RUN`` at 1 during a core reset would be acted on at edge r+3, with ``RUN`` read as 0 and the lane empty, and a test would clear every table under traffic. The plan did not say which synchronizers the reset leaves alone
+     - Serious, if so built
+     - None needed in the RTL: no synchronizer has a reset. The plan now says so
+     - The plan's section on resets, and the synchronizer module, whose flops have no reset. No bench run sends a start with ``RUN`` at 1 during a core reset
+   * - C-2
+     - The test ends, STATUS reads 0010, and a core reset comes before frame 5. BIST_FAIL then reads 0, and the procedure would record every macro as passing
+     - Medium
+     - The procedure takes the results only from a frame 5 that closes with ``LOST`` clear, and otherwise runs the test again
+     - The interface note's memory test procedure. No bench run reads the results across a core reset
+   * - C-3
+     - A ring reset during a commit that waits for a tagged beat may or may not let the core copy, and the note listed no outcome
+     - Medium
+     - A row in the table of requests that meet: the commit may or may not be made, ``COMMIT_PENDING`` reads 0 after the reset, and the master writes COMMIT again
+     - The interface note. No bench run aims a ring reset at a waiting commit
+   * - C-4
+     - The note said that the core repeats a copy after a reset, and the plan that no request is acted on twice
+     - Minor
+     - The note speaks of a commit copy, and the plan of table words and starts, and says why a commit differs
+     - The plan and the interface note
+   * - C-5
+     - The cycle in which the ring first sees ``BIST_DONE`` while the hold of ``BIST_BUSY`` is still set was not specified, and a set that wins would read 0011
+     - Minor
+     - The note says that ``BIST_BUSY`` reads 0 in that cycle
+     - ``ring_node_tb``: STATUS read in every ring cycle around the end of a test with busy and done a ring cycle apart in both orders, never 0011

@@ -225,7 +225,7 @@ A test is run as follows:
 #. Send frame 2, so that a later ``BIST_REFUSED`` belongs to this start.
 #. Send frame 3.
 #. Send frame 4 until bits 7 to 4 of STATUS read 0010, that is ``BIST_DONE`` alone (the table below).
-#. Send frame 5. A 1 marks a macro that failed.
+#. Send frame 5. A 1 marks a macro that failed. The results hold only if frame 5 closes with ``LOST`` clear, because a core reset clears them. With ``LOST`` set, run the test again from step 1.
 #. Load the tables again, commit the frame parameters if they change, and send frame 6.
 
 =====================================  =================================================================================
@@ -238,7 +238,7 @@ STATUS bits 7 to 4                     Meaning
 0, 0, 0, 0                             No test has run, or a core reset came during or after it (``LOST`` is then set).
 =====================================  =================================================================================
 
-The bits are ``BIST_PENDING``, ``BIST_REFUSED``, ``BIST_DONE`` and ``BIST_BUSY``. No read gives a code outside this table. ``BIST_BUSY`` is held in the ring from the cycle that first sees the test running until ``BIST_DONE`` or the core reset is seen there, and ``LOST`` reads 1 from the ring cycle in which the core reset is first seen, so the end of a test and a core reset after it read only as listed.
+The bits are ``BIST_PENDING``, ``BIST_REFUSED``, ``BIST_DONE`` and ``BIST_BUSY``. No read gives a code outside this table. ``BIST_BUSY`` is held in the ring from the cycle that first sees the test running until ``BIST_DONE`` or the core reset is seen there, and reads 0 in the cycle that first sees ``BIST_DONE``, and ``LOST`` reads 1 from the ring cycle in which the core reset is first seen, so the end of a test and a core reset after it read only as listed.
 
 ==========  ====================  ===============  ==========  ====================  ===============
 Fail bit    Macro                 Size             Fail bit    Macro                 Size
@@ -310,7 +310,7 @@ The core reset's 16 core cycles are 3.2 ring cycles at 1.0 GHz and 2.7 at 1.2 GH
 
 Let s be the first ``core_clk`` edge that samples ``core_rst_n`` low and r the first that samples it high again. ``pix_in_ready`` and ``pix_out_valid`` are registered low at edge s+2, so s+2 is the last edge at which either port transfers a beat. The reset acts on the logic behind the ports at edges s+3 to r+2. An input beat taken at s+2 is therefore discarded with every beat in flight, and an output beat sent at s+2 is a real beat and leaves once. ``pix_in_ready`` rises at edge r+3 at the earliest, so the first input transfer after the reset is at edge r+4 at the earliest. ``ring_out_frame`` is low from the second ring cycle after ``ring_rst_n`` is sampled low, and ``ring_out_data`` has no meaning while ``ring_out_frame`` is low.
 
-A reset of one domain leaves the other domain running. A handshake that a reset interrupts recovers by itself: the core repeats a copy that it had made and not yet seen completed, and the ring side drops its request when it is reset. The core acts on no table word or memory test start while it is in reset, and an answer that it gave before the reset stays until the ring has taken it, because the acknowledge falls only with the request. A word dropped before a core reset is therefore still reported as OVERRUN, and a refused start as ``BIST_REFUSED``. The first transfer after a reset ends may be made in the first cycle in which ``pix_in_ready`` is high, or in the first cycle of a ring frame.
+A reset of one domain leaves the other domain running. A handshake that a reset interrupts recovers by itself: the core repeats a commit copy that it had made and not yet seen completed, and the ring side drops its request when it is reset. The core acts on no table word or memory test start while it is in reset, and an answer that it gave before the reset stays until the ring has taken it, because the acknowledge falls only with the request. A word dropped before a core reset is therefore still reported as OVERRUN, and a refused start as ``BIST_REFUSED``. The first transfer after a reset ends may be made in the first cycle in which ``pix_in_ready`` is high, or in the first cycle of a ring frame.
 
 Where requests meet
 -------------------
@@ -331,5 +331,6 @@ Burst or RUN during a memory test              Words refused (TABLE_REFUSED); RU
 Ring frame cut by a ring reset                 No register written, whole burst words kept (Malformed and cut frames), no status byte; the master repeats
 Core reset during a burst                      Words in the core discarded, LOST set; the master repeats the load
 Core reset during a commit                     The pending bank keeps the last copy and is armed
+Ring reset during a commit                     The commit may or may not be made; ``COMMIT_PENDING`` reads 0 after the reset, and the master writes COMMIT again
 Reads and writes of one register in a frame    Impossible: one register access per frame
 =============================================  =============================================================================

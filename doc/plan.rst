@@ -139,15 +139,15 @@ Mode         Setting
 
 Each reset port passes a two-stage reset synchronizer of its own clock and then acts as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. Only control state is reset (valid bits, the SOF and EOL flags that travel with them, the tag and tokens, state machines, counters, handshake levels). Datapath registers and every register that the other domain samples as held data have no reset, so a reset of one domain never changes data while the other copies it.
 
-The core's synchronized reset clears only the two port handshake registers, ``pix_in_ready`` and ``pix_out_valid``, and is the core reset level that the ring sees. One register later it clears every other core register. The ports are therefore low at every edge at which the logic behind them is reset, and no beat is taken into a reset. In test mode this register is bypassed with the synchronizers.
+The core's synchronized reset clears only the two port handshake registers, ``pix_in_ready`` and ``pix_out_valid``, and is the core reset level that the ring sees. One register later it clears every other core register. The ports are therefore low at every edge at which the logic behind them is reset, and no beat is taken into a reset. In test mode this register is bypassed with the synchronizers. The synchronizers themselves have no reset, so through its own reset the core keeps seeing ``RUN`` and the ring's request levels.
 
-The table and memory test acknowledges have no reset of their own. They fall with the request, also during a core reset, and the core acts on no request while it is in reset. An answer given before a core reset is therefore held until the ring has taken it, and no request is acted on twice.
+The table and memory test acknowledges have no reset of their own. They fall with the request, also during a core reset, and the core acts on no request while it is in reset. An answer given before a core reset is therefore held until the ring has taken it, and no table word or memory test start is acted on twice. A commit is different: its acknowledge is reset, and the core copies again after the reset if the ring still requests.
 
 During core reset every clock-gate enable is forced on, so the synchronous reset reaches the gated registers, and every SRAM chip enable and write is blocked.
 
 The minimum reset lengths cover the synchronizer and the clearing:
 
-* ``core_rst_n``: 2 cycles of synchronizer, 1 of the core reset register, 1 cycle to clear every gated register with the gates forced on, and enough length for the ring domain's two-stage synchronizer to see the core's reset level, which needs at least one whole ring cycle. We specify 16 core cycles, which is 3.2 ring cycles.
+* ``core_rst_n``: 2 cycles of synchronizer, 1 of the core reset register, 1 cycle to clear every gated register with the gates forced on, and enough length for the ring domain's two-stage synchronizer to see the core's reset level, which needs at least one whole ring cycle. We specify 16 core cycles, which is 3.2 ring cycles at 1.0 GHz and 2.7 at 1.2 GHz.
 * ``ring_rst_n``: 2 ring cycles of synchronizer and 1 to clear, rounded up to 4 ring cycles (20 core cycles). The core sees the request levels fall within 3 core cycles.
 
 What each reset does at the ports and in the registers is in the interface note.
@@ -166,7 +166,7 @@ core        ring         table result, BIST refusal, BIST fail flags          He
 ports       each domain  ``core_rst_n``, ``ring_rst_n``                       Reset synchronizer
 ==========  ===========  ===================================================  ===========================================
 
-Held data gets a ``set_max_delay -ignore_clock_latency`` of one core period with ``set_false_path -hold``. There are no clock groups and no blanket false paths.
+Held data and the inputs of the synchronizers get a ``set_max_delay -ignore_clock_latency`` of one core period, held data also ``set_false_path -hold``. There are no clock groups and no blanket false paths.
 
 BIST busy and done change at one core edge at the end of a test, but each crosses in a synchronizer of its own, so the ring can see one a ring cycle before the other. The ring therefore holds busy from the cycle that sees it until done or the core reset level is seen. The core reset level is the synchronizer's output, two core edges ahead of the register that clears busy and done, so with the bound of one core period on the crossing the ring sees the reset no later than the fall of done.
 
