@@ -61,7 +61,7 @@ include flow/settings/$(VARIANT).mk
 SETTINGS = $(STAMPS)/settings_$(VARIANT).sha
 CONSTRAINTS_STAMP = $(STAMPS)/constraints$(if $(filter 1g2,$(VARIANT)),_1g2).sha
 
-.PHONY: all ci ci-flow ci-flow-compact ci-flow-1g2 bench-1g2 synth floorplan global-place spares place reports check-floorplan check-placed early bench cases model-test clean-flow
+.PHONY: all ci ci-flow ci-flow-compact ci-flow-rev2 ci-flow-1g2 bench-1g2 synth floorplan global-place spares place reports check-floorplan check-placed early bench cases model-test clean-flow
 
 all: place reports
 
@@ -74,12 +74,12 @@ SPEED_GRADE_RTL = $(addprefix $(CURDIR)/$(SPEED_GRADE)/rtl/,$(notdir $(wildcard 
 
 # SYNTHESIS
 # ORFS does not see a change of its own configuration, so a stale
-# netlist is cleared first. The derivative is laid out from revision 2's
-# netlist, which eco1-synth writes.
+# netlist is cleared first. The derivative and revision 2 are laid out
+# from revision 2's netlist, which eco1-synth writes.
 # A file is copied only when its content differs, so that a synthesis
 # run again with the same result leaves the derivative's stages as they
 # are.
-ifeq ($(VARIANT),compact)
+ifneq ($(filter compact rev2,$(VARIANT)),)
 SYNTH_FILES = 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc clock_period.txt mem.json
 
 $(RESULTS)/1_synth.odb: build/flow/results/asap7/romblon/eco1/1_2_yosys.v
@@ -158,10 +158,12 @@ reports: $(REPORTS)/1_3_cell_count.txt $(RESULTS)/3_place.odb
 LEVEL_base = romblon
 LEVEL_compact = romblon_compact
 LEVEL_1g2 = romblon_1g2
+LEVEL_rev2 = romblon_eco1
 LEVEL = $(LEVEL_$(VARIANT))
 EARLY_OUT_base = build/signoff-early
 EARLY_OUT_compact = build/signoff-early-compact
 EARLY_OUT_1g2 = build/signoff-early-1g2
+EARLY_OUT_rev2 = build/signoff-early-eco1
 
 check-floorplan: $(RESULTS)/3_1_global_place.odb
 	python3 scripts/check_floorplan.py $(RESULTS) --variant $(VARIANT)
@@ -173,12 +175,12 @@ early: $(RESULTS)/3_1_global_place.odb
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --early $(RESULTS)/3_1_global_place.odb --out $(EARLY_OUT_$(VARIANT))
 
 # The benches of both revisions and of the speed grade run beside the
-# flow of the three layouts, which needs most of the time. Each runs to its
+# flow of the four layouts, which needs most of the time. Each runs to its
 # end, whichever fails. Revision 2's sources are written first, because
 # its bench, the speed grade's and the derivative's synthesis read them.
 ci:
 	$(MAKE) eco1-sources 1g2-sources
-	$(MAKE) -k -j 6 unit-bench bench eco1-bench bench-1g2 ci-flow ci-flow-compact ci-flow-1g2
+	$(MAKE) -k -j 6 unit-bench bench eco1-bench bench-1g2 ci-flow ci-flow-compact ci-flow-rev2 ci-flow-1g2
 
 ci-flow: global-place
 	$(MAKE) early check-floorplan
@@ -186,6 +188,10 @@ ci-flow: global-place
 ci-flow-compact:
 	$(MAKE) VARIANT=compact global-place
 	$(MAKE) VARIANT=compact early check-floorplan
+
+ci-flow-rev2:
+	$(MAKE) VARIANT=rev2 global-place
+	$(MAKE) VARIANT=rev2 early check-floorplan
 
 ci-flow-1g2:
 	$(MAKE) VARIANT=1g2 global-place
@@ -214,8 +220,7 @@ include flow/checks.mk
 include flow/views.mk
 include flow/eco1.mk
 include flow/sources_1g2.mk
-include flow/views_eco1.mk
-include flow/checks_eco1.mk
+include flow/checks_rev2.mk
 include flow/views_compact.mk
 include flow/checks_compact.mk
 include flow/markers.mk

@@ -39,11 +39,11 @@ clock-report-cts: $(RESULTS)/4_cts.odb
 # SIGN-OFF
 # From a clean checkout to the GDS and the hand-off views of every level:
 # the synthesis of the patched RTL and the speed grade's sources first,
-# then revision 1's flow and the derivative's side by side, the
-# metal-only change on revision 1's database beside the speed grade's
-# flow, and each level's sign-off run and our own checks, the four levels
-# side by side. Each check runs to its end whichever fails, and the
-# target fails if any of them did.
+# then revision 1's flow and the derivative's side by side, revision 2's
+# flow beside the speed grade's, and the unit benches, each level's
+# sign-off run and our own checks, the four levels side by side. Each
+# check runs to its end whichever fails, and the target fails if any of
+# them did.
 # The four levels' runs share the machine, at 4, 4, 4 and 3 jobs.
 signoff-run: final
 	signoff run signoff/romblon.toml -j 4 --out build/signoff
@@ -56,7 +56,7 @@ signoff-romblon: final
 signoff:
 	$(MAKE) eco1-synth 1g2-sources
 	$(MAKE) -j2 final final-compact
-	$(MAKE) -j2 eco1 final-1g2
+	$(MAKE) -j2 final-rev2 final-1g2
 	$(MAKE) -k -j4 unit-bench signoff-romblon signoff-romblon-eco1 signoff-romblon-compact signoff-romblon-1g2
 
 # Two builds of one commit, file by file: the databases from placement on,

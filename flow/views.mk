@@ -4,9 +4,9 @@
 # Netlists, GDS and SPEF are built only. The LEF, the Liberty models and
 # the spare list are committed under views/ and held to the build by
 # sign-off.
-# The speed grade's views go to a folder of their own, and its committed
-# copies carry its name.
-VIEW_SUFFIX = $(if $(filter 1g2,$(VARIANT)),_1g2)
+# The views of revision 2 and of the speed grade go to folders of their
+# own, and their committed copies carry the level's name.
+VIEW_SUFFIX = $(if $(filter 1g2,$(VARIANT)),_1g2)$(if $(filter rev2,$(VARIANT)),_eco1)
 VIEWS = build/views$(VIEW_SUFFIX)
 MODEL = $(VIEWS)/model
 VIEW_CORNERS = SS TT FF

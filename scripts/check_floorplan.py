@@ -18,7 +18,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # TARGETS
 # The outline, starting utilization and keep-outs come from the variant's
 # settings, and the die's bounds from the level's limits.
-LEVELS = {"base": "romblon", "compact": "romblon_compact", "1g2": "romblon_1g2"}
+# Locked limits of each variant's level; revision 2 shares revision 1's.
+LIMITS = {"base": "romblon", "compact": "romblon_compact", "rev2": "romblon", "1g2": "romblon_1g2"}
 SETTINGS = ["OUTLINE_UTILIZATION", "OUTLINE_CORE_ROWS", "KEEPOUT_PIN_SIDE", "KEEPOUT_PINLESS_SIDE", "KEEPOUT_Y"]
 UTILIZATION_TOLERANCE = 1.0  # percentage points
 SLVT_SHARE = 25.0            # percent of the standard cells
@@ -84,7 +85,7 @@ def settings(variant):
     except ValueError as error:
         raise ValueError(f"{os.path.relpath(path, ROOT)}: {error}")
 
-    path = os.path.join(ROOT, "signoff", f"{LEVELS[variant]}.limits.toml")
+    path = os.path.join(ROOT, "signoff", f"{LIMITS[variant]}.limits.toml")
     with open(path, "rb") as limits:
         values["limits"] = tomllib.load(limits)
     for figure in ("die_area_um2", "die_aspect"):
@@ -409,7 +410,7 @@ def main():
     parser.add_argument("results", help="the flow's results folder")
     parser.add_argument("--placed", default="3_1_global_place.odb", help="placed database in it, or a path")
     parser.add_argument("--legalized", action="store_true", help="the placed database is legalized")
-    parser.add_argument("--variant", default="base", choices=sorted(LEVELS), help="layout variant, whose settings hold")
+    parser.add_argument("--variant", default="base", choices=sorted(LIMITS), help="layout variant, whose settings hold")
     arguments = parser.parse_args(sys.argv[1:])
     try:
         config = settings(arguments.variant)

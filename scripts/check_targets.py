@@ -34,7 +34,7 @@ PHYSICAL = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP
 # register under that name would go untested.
 SPARE_PREFIX = "spare_"
 SPARE_LISTS = {"base": "views/romblon_spares.csv", "compact": "views/romblon_compact_spares.csv",
-               "1g2": "views/romblon_1g2_spares.csv"}
+               "rev2": "views/romblon_eco1_spares.csv", "1g2": "views/romblon_1g2_spares.csv"}
 SPARE_MASTERS = re.compile(r"^(INVx2|BUFx2|BUFx4|NAND2x1|NOR2x1|AOI21x1|OAI21x1|AOI22x1|OAI22x1|XOR2x1|AO22x1"
                            r"|SDFHx1|TIELOx1|TIEHIx1)_ASAP7_75t_[LR]$")
 TIE_MASTERS = re.compile(r"^TIE(LO|HI)x1_ASAP7_75t_[LR]$")

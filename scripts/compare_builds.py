@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 # Results and views of each layout variant, relative to a build folder
-VIEWS = {"base": Path("views"), "compact": Path("views_compact"), "1g2": Path("views_1g2")}
+VIEWS = {"base": Path("views"), "compact": Path("views_compact"), "rev2": Path("views_eco1"), "1g2": Path("views_1g2")}
 
 
 def files_of(variant):

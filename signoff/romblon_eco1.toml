@@ -23,31 +23,12 @@ min = 1850
 [vars]
 layout = "6_final"
 
+# Revision 2 is laid out from its own netlist in revision 1's outline and
+# pins (VARIANT=rev2).
 [files]
-synth = "build/flow/results/asap7/romblon/eco1/1_2_yosys.v"
-odb = "build/flow/results/asap7/romblon/eco1/$layout.odb"
-gds = "build/flow/results/asap7/romblon/eco1/6_final.gds"
-
-# METAL-ONLY CHANGE
-# Revision 2 starts from revision 1's routed database. Only the nets that
-# the change reconnects were routed again, each with every other net held.
-[frozen]
-start = "build/flow/results/asap7/romblon/base/6_final.odb"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = [
-  # new nets, driven by the spare cells that the change uses
-  "eco1_token_request_n", "eco1_ready_next_n", "eco1_ready_next",
-  "eco1_read_bit8_next_n", "eco1_read_bit8_next", "eco1_read_bit9_next",
-  # old next states of pix_in_ready and read_value[8] and [9], now into a spare instead of the register
-  "u_stream_in._0381_", "u_ring._0513_", "u_ring._0512_",
-  # token request, load strobe and ID decode, each with a spare input added
-  "u_tables.order_next[0]", "u_ring.net1693", "u_ring._0935_",
-  # tie nets of the two clusters, each with the used spares' inputs taken off
-  "spare_middle_0_low_0", "spare_middle_0_low_1",
-  "spare_middle_4_low_0", "spare_middle_4_low_2", "spare_middle_4_low_3",
-]
-reason = "these are the nets whose pins the change moved: six new nets driven by spares, three old next-state nets that now feed a spare instead of their register, three nets that gained a spare input and five tie nets that lost one, so each was routed anew while every other net was held as special wiring"
+synth = "build/flow/results/asap7/romblon/rev2/1_2_yosys.v"
+odb = "build/flow/results/asap7/romblon/rev2/$layout.odb"
+gds = "build/flow/results/asap7/romblon/rev2/6_final.gds"
 
 # MODES
 
@@ -218,52 +199,69 @@ build = "make eco1-sources"
 command = "python3 scripts/xcheck.py --design design_eco1.json --out build/xcheck_eco1"
 says = "XCHECK FAIL"
 
-# The metal-only change keeps revision 1's chains and their description.
+# Revision 1's outline and pins
+[[fault]]
+name = "moved_pin"
+build = "python3 tests/faults/moved_pin.py build/views_eco1/romblon.lef"
+command = "python3 scripts/check_pins.py views/romblon.lef build/views_eco1/romblon.lef"
+says = "PINS FAIL"
+needs = ["build/views_eco1/romblon.lef"]
+
+# An outline of one row more than revision 1's 396
+[[fault]]
+name = "extra_core_row"
+build = "python3 tests/faults/extra_core_row.py build/flow/results/asap7/romblon/rev2"
+command = "python3 scripts/check_floorplan.py build/flow/results/asap7/romblon/rev2 --variant rev2"
+says = "FAIL core rows"
+needs = ["build/flow/results/asap7/romblon/rev2/2_6_scan.odb",
+         "build/flow/results/asap7/romblon/rev2/3_1_global_place.odb"]
+
+# Revision 2's own chains and their description
 [[fault]]
 name = "broken_scan_chain"
-build = "python3 tests/faults/break_scan_chain.py --netlist build/flow/results/asap7/romblon/eco1/6_final.v --chains build/flow/results/asap7/romblon/base/scan_chains.txt"
-command = "python3 scripts/scan_shift.py --netlist build/flow/results/asap7/romblon/eco1/6_final.v --chains build/flow/results/asap7/romblon/base/scan_chains.txt --out build/scan_shift_eco1"
+build = "python3 tests/faults/break_scan_chain.py --netlist build/flow/results/asap7/romblon/rev2/6_final.v --chains build/flow/results/asap7/romblon/rev2/scan_chains.txt"
+command = "python3 scripts/scan_shift.py --netlist build/flow/results/asap7/romblon/rev2/6_final.v --chains build/flow/results/asap7/romblon/rev2/scan_chains.txt --out build/scan_shift_eco1"
 says = "SCAN FAIL"
-needs = ["build/flow/results/asap7/romblon/eco1/6_final.v",
-         "build/flow/results/asap7/romblon/base/scan_chains.txt",
-         "build/flow/results/asap7/romblon/base/scan_parity.txt"]
+needs = ["build/flow/results/asap7/romblon/rev2/6_final.v",
+         "build/flow/results/asap7/romblon/rev2/scan_chains.txt",
+         "build/flow/results/asap7/romblon/rev2/scan_parity.txt"]
 
 [[fault]]
 name = "broken_scan_observe"
-build = "python3 tests/faults/break_scan_observe.py --netlist build/flow/results/asap7/romblon/eco1/6_final.v"
-command = "python3 scripts/scan_capture.py --netlist build/flow/results/asap7/romblon/eco1/6_final.v --chains build/flow/results/asap7/romblon/base/scan_chains.txt --out build/scan_capture_eco1"
+build = "python3 tests/faults/break_scan_observe.py --netlist build/flow/results/asap7/romblon/rev2/6_final.v"
+command = "python3 scripts/scan_capture.py --netlist build/flow/results/asap7/romblon/rev2/6_final.v --chains build/flow/results/asap7/romblon/rev2/scan_chains.txt --out build/scan_capture_eco1"
 says = "SCAN CAPTURE FAIL"
-needs = ["build/flow/results/asap7/romblon/eco1/6_final.v",
-         "build/flow/results/asap7/romblon/base/scan_chains.txt",
-         "build/flow/results/asap7/romblon/base/scan_parity.txt"]
+needs = ["build/flow/results/asap7/romblon/rev2/6_final.v",
+         "build/flow/results/asap7/romblon/rev2/scan_chains.txt",
+         "build/flow/results/asap7/romblon/rev2/scan_parity.txt"]
 
 [[fault]]
 name = "used_spare_tied"
 build = "python3 tests/faults/rewired_spare.py --kind tied"
-command = "python3 scripts/check_targets.py build/flow/results/asap7/romblon/eco1/6_final.odb --spares views/romblon_eco1_spares.csv"
+command = "python3 scripts/check_targets.py build/flow/results/asap7/romblon/rev2/6_final.odb --spares views/romblon_eco1_spares.csv"
 says = "FAIL spares"
-needs = ["build/flow/results/asap7/romblon/eco1/6_final.odb"]
+needs = ["build/flow/results/asap7/romblon/rev2/6_final.odb"]
 
 [[fault]]
 name = "unused_spare_connected"
 build = "python3 tests/faults/rewired_spare.py --kind connected"
-command = "python3 scripts/check_targets.py build/flow/results/asap7/romblon/eco1/6_final.odb --spares views/romblon_eco1_spares.csv"
+command = "python3 scripts/check_targets.py build/flow/results/asap7/romblon/rev2/6_final.odb --spares views/romblon_eco1_spares.csv"
 says = "FAIL spares"
-needs = ["build/flow/results/asap7/romblon/eco1/6_final.odb"]
+needs = ["build/flow/results/asap7/romblon/rev2/6_final.odb"]
 
 [[fault]]
 name = "spare_register"
-build = "python3 tests/faults/spare_register.py build/flow/results/asap7/romblon/eco1/6_final.odb"
-command = "python3 scripts/check_targets.py build/flow/results/asap7/romblon/eco1/6_final.odb --spares views/romblon_eco1_spares.csv"
+build = "python3 tests/faults/spare_register.py build/flow/results/asap7/romblon/rev2/6_final.odb"
+command = "python3 scripts/check_targets.py build/flow/results/asap7/romblon/rev2/6_final.odb --spares views/romblon_eco1_spares.csv"
 says = "FAIL spares"
-needs = ["build/flow/results/asap7/romblon/eco1/6_final.odb"]
+needs = ["build/flow/results/asap7/romblon/rev2/6_final.odb"]
 
 [[fault]]
 name = "slvt_cells"
-build = "python3 tests/faults/slvt_cells.py build/flow/results/asap7/romblon/eco1/6_final.odb"
-command = "python3 scripts/check_targets.py build/flow/results/asap7/romblon/eco1/6_final.odb --spares views/romblon_eco1_spares.csv"
+build = "python3 tests/faults/slvt_cells.py build/flow/results/asap7/romblon/rev2/6_final.odb"
+command = "python3 scripts/check_targets.py build/flow/results/asap7/romblon/rev2/6_final.odb --spares views/romblon_eco1_spares.csv"
 says = "FAIL slvt share"
-needs = ["build/flow/results/asap7/romblon/eco1/6_final.odb"]
+needs = ["build/flow/results/asap7/romblon/rev2/6_final.odb"]
 
 # The view check reads revision 2's models back against its flat netlist
 # with its SPEF.
