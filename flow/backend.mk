@@ -36,6 +36,15 @@ else
 ROUTED = 5_route
 endif
 
+# SHIFT HOLD ECO
+# Revision 1's layout ends a few ring inputs short of hold in shift at FF,
+# so its routed database takes buffers at those registers.
+ifeq ($(VARIANT),base)
+ROUTED = 5_3_shift
+$(RESULTS)/5_3_shift.odb: $(RESULTS)/5_route.odb $(call script,shift_hold_eco)
+	$(call stage,shift_hold_eco,5_3_shift)
+endif
+
 # FINAL
 # Fill, the final database, DEF and netlist, then the GDS streamed by
 # the flow's own KLayout script with the platform's layer map.
