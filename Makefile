@@ -176,10 +176,11 @@ early: $(RESULTS)/3_1_global_place.odb
 
 # The benches of both revisions and of the speed grade run beside the
 # flow of the four layouts, which needs most of the time. Each runs to its
-# end, whichever fails. Revision 2's sources are written first, because
-# its bench, the speed grade's and the derivative's synthesis read them.
+# end, whichever fails. Revision 2's sources and synthesis come first,
+# because its bench, the speed grade's synthesis and the layouts of the
+# derivative and revision 2 read them.
 ci:
-	$(MAKE) eco1-sources 1g2-sources
+	$(MAKE) eco1-sources 1g2-sources eco1-synth
 	$(MAKE) -k -j 6 unit-bench bench eco1-bench bench-1g2 ci-flow ci-flow-compact ci-flow-rev2 ci-flow-1g2
 
 ci-flow: global-place
