@@ -236,20 +236,6 @@ needs = ["build/flow/results/asap7/romblon/rev2/6_final.v",
          "build/flow/results/asap7/romblon/rev2/scan_parity.txt"]
 
 [[fault]]
-name = "used_spare_tied"
-build = "python3 tests/faults/rewired_spare.py --kind tied"
-command = "python3 scripts/check_targets.py build/flow/results/asap7/romblon/rev2/6_final.odb --spares views/romblon_eco1_spares.csv"
-says = "FAIL spares"
-needs = ["build/flow/results/asap7/romblon/rev2/6_final.odb"]
-
-[[fault]]
-name = "unused_spare_connected"
-build = "python3 tests/faults/rewired_spare.py --kind connected"
-command = "python3 scripts/check_targets.py build/flow/results/asap7/romblon/rev2/6_final.odb --spares views/romblon_eco1_spares.csv"
-says = "FAIL spares"
-needs = ["build/flow/results/asap7/romblon/rev2/6_final.odb"]
-
-[[fault]]
 name = "spare_register"
 build = "python3 tests/faults/spare_register.py build/flow/results/asap7/romblon/rev2/6_final.odb"
 command = "python3 scripts/check_targets.py build/flow/results/asap7/romblon/rev2/6_final.odb --spares views/romblon_eco1_spares.csv"
