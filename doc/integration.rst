@@ -5,6 +5,8 @@ Romblon-HTC is delivered as one hardened ASAP7 block, 222.48 um wide and 111.24 
 
 Release 1.4 adds the speed grade ``romblon_1g2``, revision 2 closed at 1.2 GHz in revision 2's outline and pins, and release 1.3 the derivative ``romblon_compact``, the same function in 198.72 x 99.36 um. Each has a section of its own below. Release 1.2 delivers revision 2 of the layout, made from revision 1 (release 1.1) by a change in metal and vias alone. The two revisions have the same outline, pins, cells and clock tree, and their views differ only where noted. A chip that was placed and routed with revision 1 takes revision 2 without a change at the top, apart from the behaviour of ``pix_in_ready`` during table loads below. Figures in these notes are of revision 1 (run route-16) unless they name a revision 2 run.
 
+Release 1.6 mends the core reset at the pixel ports, the table and BIST answers across a core reset, and the BIST status codes, in every level. Every level is laid out anew, and revision 2 is no longer a change in metal alone: it has a layout of its own from its own netlist, with revision 1's outline and pins (``make check-pins-eco1``), and views, SPEF and spare list of its own. Outlines, pins, port budgets, clocks, resets and test access are unchanged, so a chip takes the 1.6 views without a change at the top. The only change at the ports is the reset's timing: the first input transfer after ``core_rst_n`` is released comes one edge later than before (interface note, Resets). The figures of the sections below are of the release 1.2 to 1.4 layouts named in each, and those of the 1.6 layouts are in the README and the run record route-23-24.
+
 Pixel input during table loads
 ------------------------------
 

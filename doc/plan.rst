@@ -303,6 +303,16 @@ ID bit 9, set     ``spare_middle_4_mux_0`` (AO22)  load, ID decode, old next sta
 
 The request register's QN is the inverted request, because the scan flop has only QN. The repeater keeps the request register's own net short: without it that net would carry the whole 110 um, with a QN edge of about 300 ps at SS (placement estimate). The load strobe and the ID decode are found from the top byte of the read value, whose registers only the ID sets: each loads AO21(load, ID decode, hold).
 
+Revision 2 from release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 changes the shared RTL (the reset and crossing mends in the sections on resets and crossings), so revision 1 gets a new netlist and a new layout. The metal-only stage finds its gates by the shapes that release 1.1's synthesis gave them and stops on the new netlist, so revision 2 is laid out from its own netlist instead, like the derivative and the speed grade:
+
+* ``VARIANT=rev2`` takes revision 2's synthesized netlist from ``make eco1-synth`` and revision 1's settings (``flow/settings/rev2.mk``), with the die set to revision 1's 396 core rows.
+* Its pins and outline are held to revision 1's abstract (``make check-pins-eco1``), so a chip places either revision in the same slot.
+* ``signoff/romblon_eco1.toml`` reads the new databases and has no ``[frozen]`` table, because the layout is no longer a change in metal alone. The goals stay.
+* The metal-only stage (``flow/eco1.mk``, ``flow/views_eco1.mk``, ``flow/checks_eco1.mk`` and the ``eco1_*`` scripts) stays in the tree, outside ``make signoff`` and CI. It runs at commit be6ce65 (release 1.5).
+
 The derivative ``romblon_compact``
 ----------------------------------
 

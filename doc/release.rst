@@ -1,6 +1,38 @@
 Romblon-HTC releases
 ====================
 
+Release 1.6
+-----------
+
+Release 1.6 mends three defects of the shared RTL, so every level carries the mends and every level is laid out anew from its RTL.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Core reset at the pixel ports. The reset acted on the input port register at the edge at which ``pix_in_ready`` was still high, so a beat was taken into a register that the same edge cleared, and ``pix_out_valid`` was still high at that edge. The synchronizer's output now clears only ``pix_in_ready`` and ``pix_out_valid`` and is the level that the ring sees, and one register later the reset clears the rest of the core. With s and r the first edges that sample ``core_rst_n`` low and high, both ports are registered low at s+2, the logic behind them is reset at s+3 to r+2, and the first input transfer after the reset is at r+4 at the earliest, one edge later than before.
+- Held answers. During a core reset the table loader and the memory test controller loaded the table result and the BIST refusal again from state that the reset had cleared, so a dropped word could be reported as stored and a refused start as accepted. The core now acts on no request while it is in reset, and the acknowledge falls only with the request, so an answer stays until the ring has taken it.
+- BIST status. BIST_BUSY and BIST_DONE cross in separate synchronizers, so one STATUS read at the end of a test could give 0000 with LOST clear or 0011. The ring holds BIST_BUSY until BIST_DONE or the core reset is seen, and shows LOST from the cycle that first sees the core reset.
+- Revision 2 is laid out from its own netlist in revision 1's outline and pins (``VARIANT=rev2``). The metal-only stage of release 1.2 names gates that release 1.1's synthesis chose and does not run on the new netlist. Its scripts stay in the tree and run at commit be6ce65 (release 1.5).
+- Tests: unit benches of the four cases (``make unit-bench``, also in CI) and a core reset at five phases of the core period in the bench's ``test=resets``. Each failed on the RTL before the mends (record reset-01-03).
+- Revision 1's routed database takes a hold ECO for scan shift (``flow/scripts/shift_hold_eco.tcl``): five register inputs behind input ports, under 5 ps of hold in shift on extracted wires, get a buffer each.
+
+Sign-off
+~~~~~~~~
+
+Run route-24 signed off ``romblon``, ``romblon_eco1`` and ``romblon_compact`` (SIGNOFF PASS, 29 checks each). ``romblon_1g2`` fails on ``slack``: 74 west pixel inputs miss setup at SS by up to 28.7 ps and one scan link misses hold at FF by 0.7 ps, both in ``tb/pending``. Release 1.6 is therefore not signed off.
+
+Release 1.5
+-----------
+
+Release 1.5 corrects nine sentences of the interface note that left the ports open to two readings or did not say what the block does: the ring latency pin to pin, the ID register's format, ACK in a frame that is too long, STATUS after a refused start, burst words cut by a ring reset, read data in a frame that ends early, the pending flags after a ring reset, BIST_DONE after a core reset, and how far the lane runs when the output stalls. The RTL, the bench and the layouts are release 1.4's.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the speed grade ``romblon_1g2``: revision 2's function closed at 1.2 GHz at SS in revision 2's outline and pins, with one RTL patch (``eco/1g2/rtl.patch``) that writes every arriving beat into the output buffer's free entry, proved equal to revision 2's buffer at every output. The layout has LVT clock gates, a clock branch of its own for the west port registers, SLVT in setup repair only, and a hold ECO on extracted wires whose last step resizes one buffer on the path of each west input still short of hold. The plan's section on the speed grade gives the layout, and the run records speed-01-05 and route-23-24 the runs.
+
+Run route-23, ``make signoff`` in a fresh clone, signed off all four levels (SIGNOFF PASS), the speed grade at setup +8.2 ps and hold +0.9 ps at SS. Release 1.4 is signed off at commit 65216dc.
+
 Release 1.3
 -----------
 

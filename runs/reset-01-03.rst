@@ -1,12 +1,12 @@
 Runs reset-01 to reset-03: core reset at the ports, held answers, BIST status
 ==============================================================================
 
-Three defects of the shared RTL were found from the ports and the crossings: a beat taken at the edge at which the core reset clears the input port register, a table result and a BIST refusal loaded again during a core reset, and BIST_BUSY and BIST_DONE crossing in separate synchronizers so that STATUS could read 0000 or 0011 at the end of a test. Each got a test first (commit f88d0d0), then the mends (commit c0eb6af). The runs below were made on these two commits before a commit of the speed grade's hold ECO script was moved ahead of them in the history. That script is read by no bench.
+Three defects of the shared RTL were found from the ports and the crossings: a beat taken at the edge at which the core reset clears the input port register, a table result and a BIST refusal loaded again during a core reset, and BIST_BUSY and BIST_DONE crossing in separate synchronizers so that STATUS could read 0000 or 0011 at the end of a test. Each got a test first (commit 7589f43), then the mends (commit d320827). The runs below were made on these two commits before the last commits of release 1.4 were placed ahead of them in the history. Those commits change the speed grade's hold ECO script and views, which no bench reads.
 
 reset-01: the tests on the released RTL
 ---------------------------------------
 
-``make unit-bench`` at commit f88d0d0, in a fresh clone: all 12 runs (4 benches at revision 1, revision 2 and the speed grade) failed::
+``make unit-bench`` at commit 7589f43, in a fresh clone: all 12 runs (4 benches at revision 1, revision 2 and the speed grade) failed::
 
    UNIT FAIL 30 errors, first: 175 ns: core period 1.000 ns, core_rst_n falls 1 ps and rises 507 ps after an edge: a beat is taken at edge s+2, at which ...
    UNIT FAIL 245 errors, first: 168 ns: core period 1.000 ns, ring phase 0, reset 1 edges after the acknowledge: result changed from 01 to 00 at edge 2 ...
@@ -25,7 +25,7 @@ The acknowledge now has no reset of its own. It falls with the request, also dur
 reset-03: the mends
 -------------------
 
-At commit c0eb6af:
+At commit d320827:
 
 =====================================================  ==================  ==================
 Run                                                    reset-01            reset-03

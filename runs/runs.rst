@@ -72,4 +72,8 @@ speed-04     hold ECO trials, timing           -2.0       -2.0      -7.8 (SS)   
 verify-24    rev. 1 clean clone, compare       +28.5      0         +6.7 (FF)     0           0         63,314     8,426       commit 01aa806, revision 1 with the shared stages of the speed grade; 28 of 28 files equal to route-22 (figures of route-22)
 speed-05     make final-1g2, fresh clone       +6.2       0         -1.2 (SS)     0           0         64,465     8,529       flow of 5a0a959, sign-off at 3dfda71 with --record; SIGNOFF FAIL on one hold item group (pending); 29 checks pass; record speed-01-05
 speed-05b    sign-off with the pending row     +6.2       0         -1.2 (SS)     0           0         64,465     8,529       speed-05's databases at 3dfda71; SIGNOFF OPEN, 30 checks pass, slack open on the pending row alone; record speed-01-05
+reset-01     tests on the released RTL         n/a        n/a       n/a           n/a         n/a       n/a        n/a         commit 7589f43; make unit-bench 12 of 12 fail, bench resets and handshakes fail at edge r+3; record reset-01-03
+reset-03     tests on the mended RTL           n/a        n/a       n/a           n/a         n/a       n/a        n/a         commit d320827; 12 of 12 unit runs pass, bench 16 of 16 at three levels, figures unchanged; record reset-01-03
+route-23     make signoff, fresh clone, 1.4    +8.2       0         +0.9 (SS)     0           0         64,463     8,529       release 1.4 at 65216dc; SIGNOFF PASS at romblon, romblon_eco1, romblon_compact and romblon_1g2 (30, 31, 30, 30 checks); figures of the speed grade; record route-23-24
+route-24     four levels, fresh clone, 1.6     -28.7      -1,173     -0.7 (FF)     0           0         n/a        n/a         release 1.6; SIGNOFF PASS at romblon, romblon_eco1 and romblon_compact (29 each, --record); romblon_1g2 fails slack at the west inputs (tb/pending); figures of the speed grade; record route-23-24
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================
