@@ -46,7 +46,7 @@ Revision 2's metal-only stage stopped on the new revision 1 at its first check::
 
 The stage finds its gates by the shapes that release 1.1's synthesis chose. Revision 2 was then laid out from its own netlist with ``VARIANT=rev2`` (commit 8393c35).
 
-The rest of the build ran level by level with the stages of ``make signoff``, each level's views committed from the build before its ``signoff run``, which was made with ``--record`` because every layout is new. Revision 1's first sign-off failed one item, hold in shift at FF (``ring_in_data[4] to u_ring/in_data[4]``, -3.4 ps, 5 of 20,610 endpoints). In shift the ring registers take ``core_clk`` through the clock mux about 30 ps after the port register that the ring ports' budgets count from, and the shift hold stage repairs on placement estimates. The shift hold ECO (commit 1e33585) found five register inputs under 5 ps on its extraction (``u_ring/in_data[4]`` at +1.6 ps, four more and the first stage of the core reset synchronizer), gave each a BUFx2 and routed every net again with no violation. Revision 2's first sign-off failed its two faults of used spare cells, which the new layout does not have (removed in commit 1db4424), and its record. The speed grade's hold stage had run with the script of c245d81 and found no short endpoint, so it was marked current for the script of da8adbf by ``make -t``.
+The rest of the build ran level by level with the stages of ``make signoff``, each level's views committed from the build before its ``signoff run``, which was made with ``--record`` because every layout is new. Revision 1's first sign-off failed one item, hold in shift at FF (``ring_in_data[4] to u_ring/in_data[4]``, -3.4 ps, 5 of 20,610 endpoints). In shift the ring registers take ``core_clk`` through the clock mux about 30 ps after the port register that the ring ports' budgets count from, and the shift hold stage repairs on placement estimates. The shift hold ECO (commit 1e33585) found five register inputs under 5 ps on its extraction (``u_ring/in_data[4]`` at +1.6 ps, four more and the first stage of the core reset synchronizer), gave each a BUFx2 and routed every net again with no violation. Its extraction read these paths about 5 ps better than sign-off (``u_ring/in_data[4]`` +1.6 ps against -3.4 ps), so ``ring_in_data[0]``, which it read above 5 ps and left alone, is now revision 1's worst hold at +0.5 ps in shift at FF. Revision 2's first sign-off failed its two faults of used spare cells, which the new layout does not have (removed in commit 1db4424), and its record. The speed grade's hold stage had run with the script of c245d81 and found no short endpoint, so it was marked current for the script of da8adbf by ``make -t``.
 
 =====================  ==========================  =========================================================
 Level                  Sign-off                    Figures

@@ -58,7 +58,7 @@ Open, and known weaknesses:
 - The congestion map counts capacity by its own rule and reads 10 to 15% more capacity on M2 and M5 than the global router, which we have not explained. The router markers were placed by a rule of tiles inferred from where markers fall, not from the checker's source.
 - The metal-only stage of releases 1.2 to 1.5 (`make eco1`) stops on the netlist of release 1.6. It runs at commit be6ce65.
 - Synthesis of release 1.6 gives 436 fewer cells for revision 1 (57,040) and 810 fewer for revision 2 (56,677) than release 1.5's, for mends that add two registers. We have not worked out where the difference comes from; every level's equivalence check passed.
-- Revision 1's shift hold ECO also gave a buffer to the first stage of the core reset synchronizer, whose hold in shift was 4.3 ps by the stage's extraction. Revision 1's worst hold at sign-off is +0.5 ps, in shift at FF.
+- Revision 1's shift hold ECO also gave a buffer to the first stage of the core reset synchronizer, whose hold in shift was 4.3 ps by the stage's extraction. Its extraction reads the ring inputs about 5 ps better in shift at FF than sign-off, so revision 1's worst hold at sign-off is +0.5 ps, at `ring_in_data[0]`, which the stage left alone.
 
 ## Hand-off
 
