@@ -8,7 +8,7 @@ Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its 
 
 Release 1.6 mends three defects of the shared RTL, so it reaches every level: the core reset took a beat into the input port register at the edge that cleared it, a core reset could rewrite the table result and the BIST refusal before the ring had taken them, and BIST_BUSY and BIST_DONE could be read apart at the end of a test. The interface note gives the new reset edges (the first input transfer after a core reset is one edge later), the plan the two reset levels and the held answers, and the run record reset-01-03 the tests, each of which failed before the mends (`make unit-bench` and the bench's `test=resets`). Every level is laid out anew. Revision 2 now has a layout of its own from its own netlist in revision 1's outline and pins (`VARIANT=rev2`), because the metal-only stage of release 1.2 finds its gates by the shapes of release 1.1's netlist and stops on the new one. That stage stays in the tree outside `make signoff` and CI, and runs at commit be6ce65 (release 1.5). Revision 1's layout takes a hold ECO for scan shift on its routed database.
 
-Release 1.6 is **not signed off**: the speed grade misses timing. Run route-24 built every level of release 1.6 in a fresh clone with an empty build folder at 6 threads, level by level with the stages of `make signoff`, while the commits that lay out revision 2 anew, add revision 1's shift hold ECO and drop revision 2's faults of used spares landed (record route-23-24). Each level's `signoff run` was made with `--record`, and its rows of `runs/signoff.csv` are those of route-24. `romblon` (revision 1) ended in SIGNOFF PASS with 29 checks passed, after the shift hold ECO gave five ring and reset inputs a buffer each (setup +40.1 ps at SS, hold +0.5 ps in shift at FF), `romblon_eco1` (revision 2) in SIGNOFF PASS with 29 (setup +42.5 ps, hold +7.5 ps) and `romblon_compact` in SIGNOFF PASS with 29 (setup +41.6 ps, hold +4.6 ps), each with lock, frozen, antenna, levels and record not applicable. `romblon_1g2` fails on `slack`, and every other check of its run that had ended when this was written passed, its `faults` check still running (record route-23-24). The speed grade misses setup at SS at 74 west pixel inputs by up to 28.7 ps (`pix_in_data[58]`), in `func` and `mbist`, and hold at FF by 0.7 ps on one scan link from `port_data[4]`: on `pix_in_data[58]` three hold buffers add 85 ps at SS, and the register that the port budgets count from takes its clock 62 ps after the west port registers. The cause was not worked out further in this release. Both misses stand in `tb/pending`.
+Release 1.6 is **not signed off**: the speed grade misses timing. Run route-24 built every level of release 1.6 in a fresh clone with an empty build folder at 6 threads, level by level with the stages of `make signoff`, while the commits that lay out revision 2 anew, add revision 1's shift hold ECO and drop revision 2's faults of used spares landed (record route-23-24). Each level's `signoff run` was made with `--record`, and its rows of `runs/signoff.csv` are those of route-24. `romblon` (revision 1) ended in SIGNOFF PASS with 29 checks passed, after the shift hold ECO gave five ring and reset inputs a buffer each (setup +40.1 ps at SS, hold +0.5 ps in shift at FF), `romblon_eco1` (revision 2) in SIGNOFF PASS with 29 (setup +42.5 ps, hold +7.5 ps) and `romblon_compact` in SIGNOFF PASS with 29 (setup +41.6 ps, hold +4.6 ps), each with lock, frozen, antenna, levels and record not applicable. `romblon_1g2` ended in SIGNOFF FAIL with 28 checks passed and `slack` failed (record route-23-24). The speed grade misses setup at SS at 74 west pixel inputs by up to 28.7 ps (`pix_in_data[58]`), in `func` and `mbist`, and hold at FF by 0.7 ps on one scan link from `port_data[4]`: on `pix_in_data[58]` three hold buffers add 85 ps at SS, and the register that the port budgets count from takes its clock 62 ps after the west port registers. The cause was not worked out further in this release. Both misses stand in `tb/pending`.
 
 Release 1.5, commit be6ce65, corrects nine sentences of the interface note. Its RTL, bench and layouts are release 1.4's.
 
@@ -27,16 +27,16 @@ The figures below are of release 1.6, from run route-24 (record route-23-24), un
 | Table load during video | no word lost at the fastest burst, at least 1,850 pixels per kcycle | 0 of 640 words lost, 1,850 pixels per kcycle | 0 of 640, 1,850 | 0 of 640, 1,875 (locked goal 1,875 at 1.2 GHz) | same, bench `test=tables` |
 | Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +42.5 ps at SS, hold +7.5 ps at FF, all three modes | setup +41.6 ps at SS, hold +4.6 ps at FF, all three modes | 1.2 GHz: **setup -28.7 ps at SS** at 74 west inputs, **hold -0.7 ps at FF** on one scan link (`tb/pending`); release 1.4's speed grade: +8.2 ps and +0.9 ps (route-23) | route-24 |
 | Outline | width twice the height; derivative at most 19,800 um2 | 222.48 x 111.24 um (396 core rows), 24,749 um2, revision 1's pins | 198.72 x 99.36 um (352 core rows), 19,745 um2 | 222.48 x 111.24 um (396 core rows), 24,749 um2, revision 2's pins | route-24 |
-| Utilization | 54% at the floorplan (revision 1); derivative by its outline | 53.9% at the floorplan, 56.6% routed | 71.4% routed | 57.5% routed in release 1.4 | route-24, route-23 |
-| Cells | 57,476 at `MANTISSA_WIDTH` 14, by unit in the plan (ceiling 96,000) | 56,677 synthesized, 62,313 routed | 56,677 synthesized, 62,116 routed | release 1.4: 57,599 synthesized, 64,463 routed | route-24, route-23 |
-| Static IR drop | within 2% per rail | 1.17% on VDD | 1.13% on VDD | release 1.4: 1.39% on VDD | route-24, route-23 (estimates: the macros have typical views only) |
+| Utilization | 54% at the floorplan (revision 1); derivative by its outline | 53.9% at the floorplan, 56.6% routed | 68.0% at the floorplan, 71.4% routed | 56.9% routed | route-24 |
+| Cells | 57,476 at `MANTISSA_WIDTH` 14, by unit in the plan (ceiling 96,000) | 56,677 synthesized, 62,313 routed | 56,677 synthesized, 62,116 routed | 56,787 synthesized, 62,987 routed | route-24 |
+| Static IR drop | within 2% per rail | 1.17% on VDD | 1.13% on VDD | 1.39% on VDD | route-24 (estimates: the macros have typical views only) |
 | SLVT share | at most 25% of cells | 0% | 0% | 0.20% at global routing (setup repair only) | route-24 |
 | Routing | signals M2 to M7, supplies M8 and M9 | no router violation, no overflow at global routing | no router violation, no overflow at global routing | no router violation, no overflow at global routing | route-24 |
 | MBIST | March C- on 16 macros within 4,000 cycles | 2,620 cycles | 2,620 cycles | 2,666 cycles | bench `test=mbist` |
-| Scan | 8 chains within 5% | 831 flops in each chain, shift and capture pass, 660 of 660 macro inputs observed | 8 chains, shift and capture in the sign-off run's faults | release 1.4: 830 and 831 flops, shift and capture pass | route-24, route-23 |
-| Clock tree | clock-pin slew at most 60 ps at TT | 47.6 ps | 40.0 ps | release 1.4: 40.6 ps | route-24, route-23 |
+| Scan | 8 chains within 5% | 831 flops in each chain, shift and capture pass, 660 of 660 macro inputs observed | 831 flops in each chain, shift and capture pass, 660 of 660 macro inputs observed | 831 flops in each chain (sign-off's scan faults pass) | route-24 |
+| Clock tree | clock-pin slew at most 60 ps at TT | 47.6 ps | 40.0 ps | 41.1 ps | route-24 |
 | DRC, LVS | no error beyond a stock block's | clean on the command's windows, LVS passes | clean on the command's windows, LVS passes | clean on the command's windows, LVS passes | route-24 |
-| Timing models | (integration) | no port better than flat by over 0.5 ps | see record route-23-24 | release 1.4: no port better than flat by over 0.5 ps | route-24, route-23 |
+| Timing models | (integration) | no port better than flat by over 0.5 ps | no port better than flat by over 0.5 ps | release 1.4: no port better than flat by over 0.5 ps | route-24, route-23 |
 | Repeatability | (hand-off) | one build, not repeated | one build, not repeated | one build of each release, not repeated | route-23, route-24 |
 
 Closed: the specification of every level, with the derivative's outline, density budget, keep-outs and settings in the plan and its review findings X-1 to X-4, the speed grade's S-1 to S-5 and the reset change's C-1 to C-5, the bit-exact model, the RTL (frozen at 245470a, with the changes listed in the plan's RTL freeze section and the reset and crossing mends of release 1.6) and the patches of revision 2 and the speed grade, the testbench with its lengths derived from the two clock periods and its unit benches of the reset and crossing cases, the constraints of the three modes, placement with the spare cells, scan, the clock tree, the grid, routing and GDS of every level, the speed grade's output buffer proof and hold ECO, the comparison of the routed netlist with the RTL, the hand-off views of all four levels with their read-back, and our own checks (four-state reset check, scan shift and scan capture simulations, floorplan, target, view and pin checks, the congestion map, the router markers check, the comparisons of two builds and of two GDS files by layer), each shown to fail on a planted fault or a differing input. The review findings and their runs are in the design review.
