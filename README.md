@@ -8,7 +8,7 @@ Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its 
 
 Release 1.6 mends three defects of the shared RTL, so it reaches every level: the core reset took a beat into the input port register at the edge that cleared it, a core reset could rewrite the table result and the BIST refusal before the ring had taken them, and BIST_BUSY and BIST_DONE could be read apart at the end of a test. The interface note gives the new reset edges (the first input transfer after a core reset is one edge later), the plan the two reset levels and the held answers, and the run record reset-01-03 the tests, each of which failed before the mends (`make unit-bench` and the bench's `test=resets`). Every level is laid out anew. Revision 2 now has a layout of its own from its own netlist in revision 1's outline and pins (`VARIANT=rev2`), because the metal-only stage of release 1.2 finds its gates by the shapes of release 1.1's netlist and stops on the new one. That stage stays in the tree outside `make signoff` and CI, and runs at commit be6ce65 (release 1.5). Revision 1's layout takes a hold ECO for scan shift on its routed database.
 
-Release 1.6 is **not signed off**: the speed grade misses timing. Run route-24 built every level of release 1.6 in a fresh clone with an empty build folder at 6 threads, level by level with the stages of `make signoff`, while the commits that lay out revision 2 anew, add revision 1's shift hold ECO and drop revision 2's faults of used spares landed (record route-23-24). Each level's `signoff run` was made with `--record`, and its rows of `runs/signoff.csv` are those of route-24. `romblon` (revision 1) ended in SIGNOFF PASS with 29 checks passed, after the shift hold ECO gave five ring and reset inputs a buffer each (setup +40.1 ps at SS, hold +0.5 ps in shift at FF), `romblon_eco1` (revision 2) in SIGNOFF PASS with 29 (setup +42.5 ps, hold +7.5 ps) and `romblon_compact` in SIGNOFF PASS with 29 (setup +41.6 ps, hold +4.6 ps), each with lock, frozen, antenna, levels and record not applicable. `romblon_1g2` ended in SIGNOFF FAIL with 28 checks passed and `slack` failed (record route-23-24). The speed grade misses setup at SS at 74 west pixel inputs by up to 28.7 ps (`pix_in_data[58]`), in `func` and `mbist`, and hold at FF by 0.7 ps on one scan link from `port_data[4]`: on `pix_in_data[58]` three hold buffers add 85 ps at SS, and the register that the port budgets count from takes its clock 62 ps after the west port registers. The cause was not worked out further in this release. Both misses stand in `tb/pending`.
+Release 1.6 is **not signed off**: the speed grade misses timing. Run route-24 built every level of release 1.6 in a fresh clone with an empty build folder at 6 threads, level by level with the stages of `make signoff`, while the commits that lay out revision 2 anew, add revision 1's shift hold ECO and drop revision 2's faults of used spares landed (record route-23-24). Each level's `signoff run` was made with `--record`, and its rows of `runs/signoff.csv` are those of route-24. `romblon` (revision 1) ended in SIGNOFF PASS with 29 checks passed, after the shift hold ECO gave five ring and reset inputs a buffer each (setup +40.1 ps at SS, hold +0.5 ps in shift at FF), `romblon_eco1` (revision 2) in SIGNOFF PASS with 29 (setup +42.5 ps, hold +7.5 ps) and `romblon_compact` in SIGNOFF PASS with 29 (setup +41.6 ps, hold +4.6 ps), each with lock, frozen, antenna, levels and record not applicable. `romblon_1g2` ended in SIGNOFF FAIL with 28 checks passed and `slack` failed (record route-23-24). Our own scripts passed wherever they ended: the view read-back, the four-state reset check and the pin check at every level, scan shift and capture and the target and floorplan checks at revisions 1 and 2 and the derivative. The speed grade's scan simulations, target and floorplan checks and every level's clock report and mode power had not ended when this was written. `signoff run --early` and the floorplan check passed on every level's placed database. The speed grade misses setup at SS at 74 west pixel inputs by up to 28.7 ps (`pix_in_data[58]`), in `func` and `mbist`, and hold at FF by 0.7 ps on one scan link from `port_data[4]`: on `pix_in_data[58]` three hold buffers add 85 ps at SS, and the register that the port budgets count from takes its clock 62 ps after the west port registers. The cause was not worked out further in this release. Both misses stand in `tb/pending`.
 
 Release 1.5, commit be6ce65, corrects nine sentences of the interface note. Its RTL, bench and layouts are release 1.4's.
 
