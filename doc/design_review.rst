@@ -302,17 +302,17 @@ The changed sections on resets and crossings of the plan and the interface note 
      - If the core reset cleared the ``RUN`` synchronizer, a start sent with ``RUN`` at 1 during a core reset would be acted on at edge r+3, with ``RUN`` read as 0 and the lane empty, and a test would clear every table under traffic. The plan did not say which synchronizers the reset leaves alone
      - Serious, if so built
      - None needed in the RTL: no synchronizer has a reset. The plan now says so
-     - The plan's section on resets, and the synchronizer module, whose flops have no reset. No bench run sends a start with ``RUN`` at 1 during a core reset
+     - The plan's section on resets, and the synchronizer module, whose flops have no reset. ``reset_cases_tb`` sends the start with ``RUN`` at 1 so that its closing byte lands 0 to 15 cycles into a 16-cycle core reset and 30 into a 48-cycle one, with beats queued: the start is refused (0100 with ``LOST``), no test runs, and the queued beats and the frames after the reset use the committed tables
    * - C-2
      - The test ends, STATUS reads 0010, and a core reset comes before frame 5. BIST_FAIL then reads 0, and the procedure would record every macro as passing
      - Medium
      - The procedure takes the results only from a frame 5 that closes with ``LOST`` clear, and otherwise runs the test again
-     - The interface note's memory test procedure. No bench run reads the results across a core reset
+     - The interface note's memory test procedure. ``reset_cases_tb`` runs the procedure with two macros made to fail and a core reset 40 cycles before to 19 cycles after the first byte of frame 5: the frame closes with ``LOST``, STATUS reads 0000 with ``LOST``, and the procedure run again finds both macros
    * - C-3
      - A ring reset during a commit that waits for a tagged beat may or may not let the core copy, and the note listed no outcome
      - Medium
      - A row in the table of requests that meet: the commit may or may not be made, ``COMMIT_PENDING`` reads 0 after the reset, and the master writes COMMIT again
-     - The interface note. No bench run aims a ring reset at a waiting commit
+     - The interface note. ``reset_cases_tb`` holds a tagged beat with ``pix_out_ready`` low and aims a 4-cycle ring reset at 12 phases around the end of the stall: the first read reads ``LOST`` alone, and a COMMIT written again is made. The waiting commit was made at some phases and not at others, so both outcomes occurred
    * - C-4
      - The note said that the core repeats a copy after a reset, and the plan that no request is acted on twice
      - Minor

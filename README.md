@@ -44,7 +44,7 @@ Closed: the specification of every level, with the derivative's outline, density
 Open, and known weaknesses:
 
 - Release 1.6 is not signed off at `romblon_1g2`: 74 west pixel inputs miss setup at SS by up to 28.7 ps and one scan link misses hold at FF by 0.7 ps (`tb/pending`, route-24). The speed grade of release 1.4 (route-23) meets both on release 1.4's netlist. The next step is to read the west inputs' clock and hold buffers on the new netlist and balance the west port branch against the register that the budgets count from, before the hold ECO.
-- Design review C-1 to C-3 of the reset change are covered by documents only: no bench run sends a memory test start with `RUN` at 1 during a core reset, reads the results across a core reset, or aims a ring reset at a waiting commit. The unit benches of the table loader and the memory test controller model the ring side; the ring node itself is tested against core-side levels driven by its own unit bench.
+- The unit bench of design review C-1 to C-3 (`reset_cases_tb`, top level at 1.0 ns and 5 ns) writes the tables straight into the macro models, so the table loader takes no part; it keeps one phase between the two clocks and has no run at 0.833 ns; whether the waiting commit of C-3 was made is read from inside the RTL and only reported; after a core reset that overlaps frame 5 (C-2) it checks `LOST` and the STATUS code but not the value of `BIST_FAIL`; it has no case with both resets together or a ring reset inside a ring frame. The unit benches of the table loader and the memory test controller model the ring side; the ring node itself is tested against core-side levels driven by its own unit bench.
 - The 1.6 build ran as the stages of `make signoff` level by level in one fresh clone (route-24), while the commits that lay out revision 2 anew and add revision 1's shift hold ECO landed. One `make signoff` of the final commit from a clean checkout was not run, and the 1.6 layouts were built once, so their repeatability is not shown. The speed grade's hold stage ran with the script of commit c245d81 and was marked current by `make -t` for the script of da8adbf, which differs only for endpoints that repair leaves short, and that stage left none.
 - The integration notes' figures (port slacks, clock insertion delays, power by mode, the speed grade's section) are of the release 1.2 to 1.4 layouts, and the README's table gives the 1.6 layouts' sign-off figures. The router markers check, the congestion map and the layout pictures were not run on the 1.6 layouts; the picture is compact-02's.
 - The speed grade keeps little margin at its west pixel inputs: setup and hold at SS share about 25 ps there, and its hold ECO routes every net again, so its own figures and sign-off's differ by a few ps. The flow's clock estimates before routing put the gated branches about 80 ps later at SS than their extraction.
@@ -95,7 +95,7 @@ The project needs the tools of this machine: OpenROAD-flow-scripts with OpenROAD
 | `make cases` | Writes the vectors into `tests/cases/` from the model |
 | `make model-test` | Holds the model to its accuracy figures |
 | `make bench-1g2` | The speed grade's bench, coverage and mutants: revision 2's sources and bench with `core_clk` at 0.833 ns |
-| `make unit-bench` | The unit benches of `tb/unit` on Icarus Verilog, for revision 1's RTL and the copies of revision 2 and the speed grade: the core reset at the pixel ports, the table result and the BIST refusal across a core reset, and the STATUS codes at the end of a memory test |
+| `make unit-bench` | The unit benches of `tb/unit` on Icarus Verilog, for revision 1's RTL and the copies of revision 2 and the speed grade: the core reset at the pixel ports, the table result and the BIST refusal across a core reset, the STATUS codes at the end of a memory test, and at the top level a memory test start during a core reset, the results frame across a core reset and a ring reset at a waiting commit |
 
 `build/` holds every result and is never committed; it may be a link to a cache folder. A stage is redone when the content of its sources changes.
 
