@@ -54,13 +54,19 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-set short {}
+# A slack query frees the path ends of the search, so their pins are
+# taken first. Reading a slack inside that loop crashed the timer once.
+set ends {}
 foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 5.0] {
-  set name [get_full_name [$path pin]]
-  set iterm [sta::sta_to_db_pin [$path pin]]
+  lappend ends [$path pin]
+}
+set short {}
+foreach pin $ends {
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
   if {$name ni $short && $iterm ne "NULL" && $iterm ne "" && [from_port $iterm]} {
     lappend short $name
-    puts [format "short in shift: %s, hold %.1f ps" $name [get_property [$path pin] slack_min]]
+    puts [format "short in shift: %s, hold %.1f ps" $name [get_property $pin slack_min]]
   }
 }
 foreach name $short {
