@@ -25,27 +25,135 @@ foreach corner {slow fast} {
 read_constraints func
 set_propagated_clock [all_clocks]
 
-# HOLD REPAIR
-# In func with the BIST select free, which holds the paths of mbist, at
-# both corners. Setup keeps its slack, and no cell is SLVT.
+# WEST INPUT SLACK
+proc west_report {label} {
+  set worst_setup 1e9
+  set worst_hold 1e9
+  set short 0
+  foreach inst [lindex [west_port_paths] 0] {
+    set pin [get_pins [$inst getName]/D]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+    if {$setup < 0.0 || $hold < 0.0} {
+      incr short
+    }
+  }
+  puts [format "west inputs %s: worst setup %.1f ps, worst hold %.1f ps, %d below zero" \
+    $label $worst_setup $worst_hold $short]
+}
+west_report "as routed"
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+
+# WEST INPUTS
+# The tree stage sets the west inputs' hold buffers on estimated wires.
+# On the extracted wires of revision 2's netlist they took up to 85 ps of
+# the about 80 ps that setup at SS leaves a west input, and 74 inputs
+# missed setup by up to 29 ps. On each west input with less setup slack
+# than WEST_PORT_SETUP_MARGIN, the hold buffers on the path from the pin
+# are taken out one at a time, nearest the register first, until setup
+# reaches that margin. A buffer whose removal leaves hold at any corner
+# below WEST_PORT_HOLD_MARGIN is put back, same cell and place. The
+# port's own input buffer stays. Slacks are in ps. A net changed here has
+# no extracted wire until it is routed, and the timer then counts it with
+# its pins alone.
+proc west_hold_buffers {register port_nets} {
+  set buffers {}
+  set net [[$register findITerm D] getNet]
+  while {$net ne "NULL" && [dict exists $port_nets [$net getName]]} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[string match hold* [$driver getName]] && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend buffers $driver
+    }
+    set next NULL
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL" && [dict exists $port_nets [[$term getNet] getName]]} {
+        set next [$term getNet]
+      }
+    }
+    set net $next
+  }
+  return $buffers
+}
+set port_nets {}
+foreach net [lindex [west_port_paths] 1] {
+  dict set port_nets [$net getName] 1
+}
+set taken 0
+set kept 0
+foreach register [lindex [west_port_paths] 0] {
+  set pin [get_pins [$register getName]/D]
+  foreach buffer [west_hold_buffers $register $port_nets] {
+    if {[get_property $pin slack_max] >= $::env(WEST_PORT_SETUP_MARGIN)} {
+      break
+    }
+    set name [$buffer getName]
+    set master [[$buffer getMaster] getName]
+    lassign [$buffer getLocation] x y
+    set loads {}
+    foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads [string map {\\ ""} [[$term getInst] getName]/[[$term getMTerm] getName]]
+      }
+    }
+    set count [llength [$block getInsts]]
+    remove_buffers $name
+    if {[$block findInst $name] ne "NULL" || [llength [$block getInsts]] != $count - 1} {
+      fail "hold buffer $name of a west input was not taken out alone"
+    }
+    if {[get_property $pin slack_min] < $::env(WEST_PORT_HOLD_MARGIN)} {
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name west_hold_buffer -net_name west_hold_net
+      incr kept
+    } else {
+      incr taken
+    }
+  }
+}
+puts "west input hold buffers taken out: $taken, put back: $kept"
+west_report "after taking hold buffers out"
+
+# HOLD REPAIR
+# In func with the BIST select free, which holds the paths of mbist, at
+# both corners. Setup keeps its slack, and no cell is SLVT. Routing all
+# nets again after the repair moved a scan link's hold at FF by 6 ps, so
+# ECO_HOLD_MARGIN leaves room for that. The west port paths have a
+# margin of their own, because setup and hold at SS together leave them
+# about 30 ps, and this repair leaves their nets alone.
 global_route -start_incremental
 unset_case_analysis [bist_select]
+set west_nets [get_nets [lmap net [lindex [west_port_paths] 1] {string map {\\ ""} [$net getName]}]]
+set_dont_touch $west_nets
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+unset_dont_touch $west_nets
+repair_timing -hold -hold_margin $::env(WEST_PORT_HOLD_MARGIN) -setup_margin $::env(WEST_PORT_HOLD_MARGIN) -verbose
+west_report "after hold repair"
 
 # FINE DELAY
-# Repair leaves a few endpoints short, at the west inputs at SS, where
-# setup and hold at SS together have about 25 ps and a hold buffer costs
-# more than the setup that is left. A buffer or AND gate on the path from
-# the pin can instead take another drive or threshold of its function,
-# which moves its delay and its load on the stage before by a few ps.
-# Each short endpoint takes up to three such changes. Each keeps 10 ps of
-# setup and is the one that reaches the margin with the most setup left,
-# or else the one that gives the most hold. Slacks are in ps. A changed
-# cell may be wider, so it is placed again with the new buffers.
+# Taking out or adding a hold buffer moves a west input by 25 to 30 ps at
+# SS, about the whole window that setup and hold at SS leave it. A buffer
+# or AND gate on the path from the pin can instead take another drive or
+# threshold of its function, which moves its delay and its load on the
+# stage before by a few ps. Each west input whose setup or hold slack is
+# below WEST_PORT_SETUP_MARGIN takes up to three such changes, each the
+# one that most raises the smaller of its two slacks, so that the input
+# sits nearer the middle of its window. Slacks are in ps. A changed cell
+# may be wider, so it is placed again with the new buffers.
 # A candidate's inputs may load their nets by at most 10% more than the
 # cell's own. A BUFx24 of 2.2 fF at a west input slowed the pin's edge
 # beyond the timing models' range, so the models read it up to 8.7 ps
@@ -106,52 +214,47 @@ proc other_masters {inst} {
   return $masters
 }
 
-set pin_names {}
-foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-  lappend pin_names [get_full_name [$path pin]]
+proc smaller_slack {pin} {
+  return [expr {min([get_property $pin slack_min], [get_property $pin slack_max])}]
 }
 set changed 0
 set resized {}
-foreach name [lsort -unique $pin_names] {
-  set pin [get_pins $name]
-  set cells [port_path_cells [sta::sta_to_db_pin $pin] $port_nets]
-  for {set round 0} {$round < 3 && [get_property $pin slack_min] < $::env(ECO_HOLD_MARGIN)} {incr round} {
-    set now [get_property $pin slack_min]
-    set options {}
+foreach register [lindex [west_port_paths] 0] {
+  set pin [get_pins [$register getName]/D]
+  set cells [port_path_cells [$register findITerm D] $port_nets]
+  for {set round 0} {$round < 3} {incr round} {
+    set now [smaller_slack $pin]
+    if {$now >= $::env(WEST_PORT_SETUP_MARGIN)} {
+      break
+    }
+    set best {}
+    set best_slack $now
     foreach inst $cells {
       set cell_name [$inst getName]
       set original [[$inst getMaster] getName]
       foreach master [other_masters $inst] {
         replace_cell $cell_name $master
-        set hold [get_property $pin slack_min]
-        set setup [get_property $pin slack_max]
+        set slack [smaller_slack $pin]
         replace_cell $cell_name $original
-        if {$setup >= 10.0 && $hold > $now} {
-          lappend options [list $cell_name $original $master $hold $setup]
+        if {$slack > $best_slack + 0.5} {
+          set best [list $cell_name $original $master]
+          set best_slack $slack
         }
       }
     }
-    set enough {}
-    foreach option $options {
-      if {[lindex $option 3] >= $::env(ECO_HOLD_MARGIN)} {
-        lappend enough $option
-      }
-    }
-    if {[llength $options] == 0} {
+    if {![llength $best]} {
       break
-    } elseif {[llength $enough]} {
-      set best [lindex [lsort -real -decreasing -index 4 $enough] 0]
-    } else {
-      set best [lindex [lsort -real -decreasing -index 3 $options] 0]
     }
-    lassign $best cell_name original master hold setup
+    lassign $best cell_name original master
     replace_cell $cell_name $master
     dict set resized $cell_name 1
-    puts [format "fine delay: %s %s to %s, hold %.1f ps, setup %.1f ps at %s" $cell_name $original $master $hold $setup $name]
+    puts [format "fine delay: %s %s to %s, hold %.1f ps, setup %.1f ps at %s" $cell_name $original $master \
+      [get_property $pin slack_min] [get_property $pin slack_max] [get_full_name $pin]]
     incr changed
   }
 }
 puts "cells changed for fine delay: $changed"
+west_report "after fine delay"
 
 # OWN BUFFERS
 # Each endpoint still below zero whose setup slack pays for it gets a
@@ -160,10 +263,16 @@ puts "cells changed for fine delay: $changed"
 # which the bound of 30 ps leaves room for. Buffers and nets take
 # prefixes of their own, because readers refuse a buffer and a net of one
 # name.
-set short {}
+# A slack query frees the path ends of the search, so their pins are
+# taken first.
+set ends {}
 foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-  set name [get_full_name [$path pin]]
-  if {$name ni $short && [get_property [$path pin] slack_max] > 30.0} {
+  lappend ends [$path pin]
+}
+set short {}
+foreach pin $ends {
+  set name [get_full_name $pin]
+  if {$name ni $short && [get_property $pin slack_max] > 30.0} {
     lappend short $name
   }
 }

@@ -44,8 +44,13 @@ export SETUP_REPAIR_SLVT = 1
 export WEST_PORT_HOLD_MARGIN = 5
 
 # HOLD ECO
-# Hold repaired once more on the routed database with extracted wires
-export ECO_HOLD_MARGIN = 5
+# Hold repaired once more on the routed database with extracted wires.
+# Routing every net again afterwards moved a scan link's hold at FF by
+# 6 ps (release 1.6's first layout), hence 10 ps for all but the west
+# ports. A west input with less setup slack than its margin here has its
+# hold buffers set again on these wires.
+export ECO_HOLD_MARGIN = 10
+export WEST_PORT_SETUP_MARGIN = 15
 
 # SPARE CELLS
 export SPARE_REACH = 23.0
