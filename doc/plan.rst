@@ -413,3 +413,5 @@ Setup repair may take SLVT cells, only for the cells of failing paths and only i
 The west pixel inputs have 183 ps of the period, counted from the mean clock arrival at the registers. With the released tree the port registers hang below four LVT delay buffers that balance them against the gated branches, and on extracted wires they came 32 ps late at SS and 22 ps late at FF, which left their hold 33 to 41 ps short at every corner with setup and hold slack together of only 21 to 28 ps. A hold buffer costs about twice its FF delay at SS, so no buffer could close them. The port registers now have a branch of their own from the clock root: two RVT buffers and four leaves along the west edge (``WEST_PORT_STAGES``). RVT delay falls more from SS to FF than that of the LVT tree, so the registers come later at SS and earlier at FF against the mean, which widens the window at both corners. Their paths are repaired for hold to a margin of 5 ps, and every other path to the stage's margin.
 
 The earlier stages estimate the clock wires of the gated branches tens of ps away from their extraction at SS, so the last hold misses show only on extracted wires. A hold ECO stage (``flow/scripts/hold_eco.tcl``) extracts the routed database, reads the constraints again so that the port budgets count from the mean arrival on those wires, repairs hold at both corners to 5 ps with setup kept, gives an endpoint still below zero a BUFx12f of its own at the register where 30 ps of setup slack pay for it, places only the new buffers, and routes again from the guides of every net. On the routed database the detailed router broke the connectivity of nets that the ECO had not touched and stopped, so the stage takes every wire out first. The runs and their figures are in the run record speed-01-05. In run speed-05 one west input stayed 1.2 ps short of hold at SS.
+
+On revision 2's netlist of release 1.6 the tree stage's repair, on estimated wires, put up to three hold buffers on a west input, and on extracted wires 74 west inputs missed setup at SS by up to 28.7 ps (run route-24). The buffer count of a west input is therefore settled in the hold ECO. On each west input with less than 15 ps of setup (``WEST_PORT_SETUP_MARGIN``) it takes the hold buffers out one at a time, nearest the register first, and puts a buffer back where hold would fall below 5 ps. It then repairs every other path to 10 ps (``ECO_HOLD_MARGIN``), because routing every net again moved a scan link's hold at FF by 6 ps, and the west paths to 5 ps. A buffer moves a west input by 25 to 30 ps at SS, about its whole window, so each input still under 15 ps then takes up to three changes of drive or threshold on its path, each the one that most raises the smaller of its setup and hold slacks. On route-24's database this took out 108 buffers, put back 65 and resized 93 cells, and sign-off read setup +7.7 ps and hold +12.3 ps at the west inputs at SS (record route-25-26).
