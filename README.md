@@ -57,7 +57,7 @@ Open, and known weaknesses:
 - Scan capture runs at the shift rate only. No spare flop has been used.
 - The congestion map counts capacity by its own rule and reads 10 to 15% more capacity on M2 and M5 than the global router, which we have not explained. The router markers were placed by a rule of tiles inferred from where markers fall, not from the checker's source.
 - The metal-only stage of releases 1.2 to 1.5 (`make eco1`) stops on the netlist of release 1.6. It runs at commit be6ce65.
-- Synthesis of release 1.6 gives 436 fewer cells for revision 1 (57,040) and 810 fewer for revision 2 (56,677) than release 1.5's, for mends that add two registers. We have not worked out where the difference comes from; every level's equivalence check passed.
+- Synthesis of unchanged RTL can differ by about 2% in cell count from one commit to the next, because Yosys breaks ties by the order in which it first meets each name and ABC maps in that order. The mends of release 1.6 reorder the generated names of the lanes, whose RTL did not change, so revision 1 synthesizes to 436 fewer cells than in release 1.5 (Yosys statistics). Synthesis runs of 1.5's and 1.6's RTL with the other release's name order held fixed (a declaration read ahead of the design, trial runs outside the flow) gave each lane module the other release's count, and the mends themselves 76 to 96 cells. Each commit synthesizes to the same netlist run after run. Cell counts of two releases are compared with this in mind, and no setting that fixes the order was found.
 - Revision 1's shift hold ECO also gave a buffer to the first stage of the core reset synchronizer, whose hold in shift was 4.3 ps by the stage's extraction. Its extraction reads the ring inputs about 5 ps better in shift at FF than sign-off, so revision 1's worst hold at sign-off is +0.5 ps, at `ring_in_data[0]`, which the stage left alone.
 
 ## Hand-off
