@@ -308,7 +308,33 @@ puts "hold buffers added: [llength $added]"
 # routing then starts again from the guides of every net, because on
 # the routed database the router broke the connectivity of untouched
 # nets and stopped.
+# The west inputs' buffers were taken out and put back before incremental
+# routing started, so their nets have no guides, and route-26 left 62 of
+# them open without a router violation. Every net on a west port path is
+# taken off one of its loads and put back on it, which marks it for
+# global routing.
+set touched 0
+foreach net [lindex [west_port_paths] 1] {
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      $term disconnect
+      $term connect $net
+      incr touched
+      break
+    }
+  }
+}
+puts "west port nets routed again: $touched"
 global_route -end_incremental -congestion_report_file [report_path 5_3_congestion.rpt]
+set unrouted {}
+foreach net [lindex [west_port_paths] 1] {
+  if {[llength [$net getGuides]] == 0} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  fail "[llength $unrouted] west port nets have no global route: [lrange $unrouted 0 9]"
+}
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
