@@ -304,37 +304,14 @@ check_supplies
 puts "hold buffers added: [llength $added]"
 
 # ROUTING
-# The nets of the new buffers get global routes of their own. Detailed
-# routing then starts again from the guides of every net, because on
-# the routed database the router broke the connectivity of untouched
-# nets and stopped.
-# The west inputs' buffers were taken out and put back before incremental
-# routing started, so their nets have no guides, and route-26 left 62 of
-# them open without a router violation. Every net on a west port path is
-# taken off one of its loads and put back on it, which marks it for
-# global routing.
-set touched 0
-foreach net [lindex [west_port_paths] 1] {
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal]} {
-      $term disconnect
-      $term connect $net
-      incr touched
-      break
-    }
-  }
-}
-puts "west port nets routed again: $touched"
+# Incremental global routing leaves out the nets of the west buffers that
+# were put back before it started (route-26 left 62 of them without a
+# guide and open, with no router violation). Detailed routing starts
+# again from the guides of every net anyway, because on the routed
+# database the router broke the connectivity of untouched nets and
+# stopped, so every wire is taken out and the whole block is routed
+# globally again with the settings of the global route stage.
 global_route -end_incremental -congestion_report_file [report_path 5_3_congestion.rpt]
-set unrouted {}
-foreach net [lindex [west_port_paths] 1] {
-  if {[llength [$net getGuides]] == 0} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  fail "[llength $unrouted] west port nets have no global route: [lrange $unrouted 0 9]"
-}
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -349,6 +326,19 @@ foreach net [$block getNets] {
 puts "wires taken out: $destroyed"
 
 set_routing_layers -signal M2-M7 -clock M5-M6
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file [report_path 5_3_congestion_full.rpt] -verbose
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [llength [$net getGuides]] == 0} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  fail "[llength $unrouted] nets have no global route: [lrange $unrouted 0 9]"
+}
+
 detailed_route \
   -output_drc [report_path 5_3_route_drc.rpt] \
   -save_guide_updates \
