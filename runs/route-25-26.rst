@@ -63,10 +63,21 @@ output_setup/func/SS              +5.5 ps           +5.7 ps (``pix_in_ready``)
 
 The pending rows were removed. Route-25 is a trial: its stages up to routing ran at 6 threads and the ECO at 4, and ``flow/settings/1g2.mk`` changed, so ``make`` rebuilds the speed grade from synthesis.
 
-Run route-26: make signoff in a fresh clone
--------------------------------------------
+Run route-26: every level in a fresh clone
+------------------------------------------
 
-Not yet run to its end when this record was written.
+A fresh clone with an empty build folder, at 5 threads (``FLOW_THREADS=5``), with the stages of ``make signoff`` run as separate commands so that each level's ``signoff run`` could take ``--record``. Revision 2's synthesis, the derivative's flow and revision 1's flow up to routing ran at commit 36d36c0. Revision 1's shift hold ECO stopped there with a segmentation fault (below). It ran again at 6a182b0, and so did revision 2's flow. The speed grade was built from synthesis at a769ca3, and its hold ECO ran again at 8581682 and 42a6ba0. The views and ``signoff run --record`` of revision 1, revision 2 and the derivative ran at 8c2b8fc. Each of those commits changed only the shift hold ECO, the speed grade's hold ECO and settings, the documents or ``tb/pending``, so the other levels' stages were not redone.
+
+Revision 1, revision 2 and the derivative ended in SIGNOFF PASS with 29 checks each, with lock, frozen, antenna, levels and record not applicable, and their figures equal route-24's. ``scripts/compare_builds.py`` against route-24's build folder found revision 1 equal in 28 of 28 files. Revision 2 and the derivative were equal in 27 of 28, and their synthesized netlist differed only in the ``src`` attributes, which name the build folder. The build is therefore repeatable at these three levels between 6 and 5 threads. Our own scripts passed at these levels: view read-back, pin check (revision 2), four-state reset check, scan shift and capture, target and floorplan checks, clock report and mode power.
+
+The speed grade's first ECO, at a769ca3, repeated route-25's decisions exactly (the same log lines as above) and reached sign-off, where ``lvs`` failed:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 123 s
+           fail opens: 62 of 62727 nets open: west_hold_net9164 (west_hold_buffer9165/Y on M1 at 2.628 102.834 um does not reach input414/A), ...
+
+The buffers put back in the first step were made before incremental global routing started, so their nets had no guides, and the detailed router left them unrouted without a violation. Route-25 had the same opens, which its ``--only slack`` run could not see, so route-25's slacks were taken with those nets as bare pins. Marking the nets for incremental routing by taking a load off and putting it back (8581682) did not help. The stage stopped on its new check with the same 62 nets without a route. The stage now routes the whole block globally again, with the settings of the global route stage, after taking every wire out (42a6ba0). It stops if any net with two or more pins has no guide.
 
 Also found
 ----------
