@@ -27,20 +27,20 @@ romblon_1g2,bench_mbist_cycles,2666
 romblon_1g2,bench_pixels_per_kcycle,2000
 romblon_1g2,bench_stream_end_ns,27251
 romblon_1g2,bench_stream_start_ns,26801
-romblon_1g2,cell_area_um2,8397.16
+romblon_1g2,cell_area_um2,8397.72
 romblon_1g2,core_area_um2,23325.7
 romblon_1g2,die_area_um2,24748.7
 romblon_1g2,die_aspect,2
 romblon_1g2,excepted_endpoints,1342
 romblon_1g2,exceptions,19
-romblon_1g2,hold_slack_ns,-0.000692
+romblon_1g2,hold_slack_ns,0.004829
 romblon_1g2,max_delays_ns,0.833
 romblon_1g2,period_ns,0.833
-romblon_1g2,power_mw,110.711
-romblon_1g2,setup_slack_ns,-0.028677
+romblon_1g2,power_mw,110.721
+romblon_1g2,setup_slack_ns,0.008504
 romblon_1g2,synth_cells,56787
 romblon_1g2,timed_endpoints,48817
-romblon_1g2,wire_length_um,234542
+romblon_1g2,wire_length_um,235136
 romblon_compact,bench_burst_pixels_per_kcycle,1850
 romblon_compact,bench_burst_words_lost,0
 romblon_compact,bench_cycles,48958
