@@ -414,4 +414,4 @@ The west pixel inputs have 183 ps of the period, counted from the mean clock arr
 
 The earlier stages estimate the clock wires of the gated branches tens of ps away from their extraction at SS, so the last hold misses show only on extracted wires. A hold ECO stage (``flow/scripts/hold_eco.tcl``) extracts the routed database, reads the constraints again so that the port budgets count from the mean arrival on those wires, repairs hold at both corners to 5 ps with setup kept, gives an endpoint still below zero a BUFx12f of its own at the register where 30 ps of setup slack pay for it, places only the new buffers, and routes again from the guides of every net. On the routed database the detailed router broke the connectivity of nets that the ECO had not touched and stopped, so the stage takes every wire out first. The runs and their figures are in the run record speed-01-05. In run speed-05 one west input stayed 1.2 ps short of hold at SS.
 
-On revision 2's netlist of release 1.6 the tree stage's repair, on estimated wires, put up to three hold buffers on a west input, and on extracted wires 74 west inputs missed setup at SS by up to 28.7 ps (run route-24). The buffer count of a west input is therefore settled in the hold ECO. On each west input with less than 15 ps of setup (``WEST_PORT_SETUP_MARGIN``) it takes the hold buffers out one at a time, nearest the register first, and puts a buffer back where hold would fall below 5 ps. It then repairs every other path to 10 ps (``ECO_HOLD_MARGIN``), because routing every net again moved a scan link's hold at FF by 6 ps, and the west paths to 5 ps. A buffer moves a west input by 25 to 30 ps at SS, about its whole window, so each input still under 15 ps then takes up to three changes of drive or threshold on its path, each the one that most raises the smaller of its setup and hold slacks. On route-24's database this took out 108 buffers, put back 65 and resized 93 cells, and sign-off read setup +7.7 ps and hold +12.3 ps at the west inputs at SS (record route-25-26).
+On revision 2's netlist of release 1.6 the tree stage's repair, on estimated wires, put up to three hold buffers on a west input, and on extracted wires 74 west inputs missed setup at SS by up to 28.7 ps (run route-24). The buffer count of a west input is therefore settled in the hold ECO. On each west input with less than 15 ps of setup (``WEST_PORT_SETUP_MARGIN``) it takes the hold buffers out one at a time, nearest the register first, and puts a buffer back where hold would fall below 5 ps. It then repairs every other path to 10 ps (``ECO_HOLD_MARGIN``), because routing every net again moved a scan link's hold at FF by 6 ps, and the west paths to 5 ps. A buffer moves a west input by 25 to 30 ps at SS, about its whole window, so each input still under 15 ps then takes up to three changes of drive or threshold on its path, each the one that most raises the smaller of its setup and hold slacks. The put-back buffers' nets are made before incremental global routing starts and get no guides from it, so the stage then routes the whole block globally again before detailed routing. In run route-26 the stage took out 108 buffers, put back 65 and resized 93 cells, and sign-off read setup +12.0 ps and hold +5.8 ps at the west inputs at SS (record route-25-26).

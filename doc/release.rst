@@ -15,11 +15,14 @@ What changed and why
 - Revision 2 is laid out from its own netlist in revision 1's outline and pins (``VARIANT=rev2``). The metal-only stage of release 1.2 names gates that release 1.1's synthesis chose and does not run on the new netlist. Its scripts stay in the tree and run at commit be6ce65 (release 1.5).
 - Tests: unit benches of the four cases (``make unit-bench``, also in CI) and a core reset at five phases of the core period in the bench's ``test=resets``. Each failed on the RTL before the mends (record reset-01-03).
 - Revision 1's routed database takes a hold ECO for scan shift (``flow/scripts/shift_hold_eco.tcl``): five register inputs behind input ports, under 5 ps of hold in shift on extracted wires, get a buffer each.
+- The speed grade's hold ECO settles the west inputs' hold buffers on extracted wires. On revision 2's new netlist the tree stage's repair left up to three hold buffers on a west input, and 74 inputs missed setup at SS by up to 28.7 ps. The ECO now takes them out one at a time where setup is under 15 ps, puts one back where hold would fall under 5 ps, repairs the other paths to 10 ps and resizes cells on each west path to centre it in its window, and then routes the whole block globally again (record route-25-26).
+- A unit bench at the top level runs design review C-1 to C-3: a memory test start during a core reset, the results frame across a core reset, and a ring reset at a waiting commit. It passes on all three RTL sets.
+- The shift hold ECO and the hold ECO take the path ends' pins before reading slacks, because a slack query frees the ends. Reading them in the loop crashed revision 1's shift hold ECO once.
 
 Sign-off
 ~~~~~~~~
 
-Run route-24 signed off ``romblon``, ``romblon_eco1`` and ``romblon_compact`` (SIGNOFF PASS, 29 checks each). ``romblon_1g2`` fails on ``slack``: 74 west pixel inputs miss setup at SS by up to 28.7 ps and one scan link misses hold at FF by 0.7 ps, both in ``tb/pending``. Release 1.6 is therefore not signed off.
+Run route-26 built every level in a fresh clone with an empty build folder, with the stages of ``make signoff`` at 5 threads and each level's ``signoff run`` with ``--record``. All four levels ended in SIGNOFF PASS with 29 checks each. Revision 1, revision 2 and the derivative equal run route-24's builds file by file, except for the build folder's name in the source attributes of revision 2's synthesized netlist, so their figures are route-24's. The speed grade meets setup by +8.5 ps at SS (``pix_in_ready``, and +12.0 ps at the west inputs) and hold by +5.8 ps at SS and +4.8 ps at FF. ``tb/pending`` is empty. Release 1.6 is signed off at the commit that the README names.
 
 Release 1.5
 -----------

@@ -79,6 +79,30 @@ The speed grade's first ECO, at a769ca3, repeated route-25's decisions exactly (
 
 The buffers put back in the first step were made before incremental global routing started, so their nets had no guides, and the detailed router left them unrouted without a violation. Route-25 had the same opens, which its ``--only slack`` run could not see, so route-25's slacks were taken with those nets as bare pins. Marking the nets for incremental routing by taking a load off and putting it back (8581682) did not help. The stage stopped on its new check with the same 62 nets without a route. The stage now routes the whole block globally again, with the settings of the global route stage, after taking every wire out (42a6ba0). It stops if any net with two or more pins has no guide.
 
+With that, the stage's second global route had no overflow, detailed routing ended with no violation, and the final stage's report read:
+
+.. code-block:: text
+
+   func       slow  setup WNS      9.3 ps  TNS        0.0 ps  hold WNS      6.6 ps  TNS        0.0 ps
+   func       fast  setup WNS     53.1 ps  TNS        0.0 ps  hold WNS      4.8 ps  TNS        0.0 ps
+
+``romblon_1g2`` ended in SIGNOFF PASS with 29 checks passed (lvs 7 of 7, slack 54 of 54, faults 12 of 12):
+
+================================  ================  ================
+Item                              route-24          route-26
+================================  ================  ================
+setup/func/SS                     -28.7 ps          +12.0 ps (``pix_in_valid``)
+output_setup/func/SS              +5.5 ps           +8.5 ps (``pix_in_ready``)
+hold/func/SS                      +22.6 ps          +5.8 ps (``pix_in_data[7]``)
+hold/func/FF                      -0.7 ps           +4.8 ps (a scan link in lane 1)
+Routed cells                      62,987            62,961
+Clock-pin slew at TT              41.1 ps           51.6 ps
+Static IR drop on VDD             1.39%             1.39%
+Power                             110.7 mW          110.7 mW
+================================  ================  ================
+
+The scan link into ``u_lane1/u_gain/gain[1]`` had at least 10 ps in the ECO's timing before routing, so routing every net again moved it by 5.2 ps, about as in route-24. The clock-pin slew rose by 10.5 ps with the second global route, within the limit of 60 ps. We did not find out which clock nets it routed differently. The speed grade's views and ``runs/signoff.csv`` rows were taken from this run.
+
 Also found
 ----------
 

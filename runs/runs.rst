@@ -76,4 +76,6 @@ reset-01     tests on the released RTL         n/a        n/a       n/a         
 reset-03     tests on the mended RTL           n/a        n/a       n/a           n/a         n/a       n/a        n/a         commit d320827; 12 of 12 unit runs pass, bench 16 of 16 at three levels, figures unchanged; record reset-01-03
 route-23     make signoff, fresh clone, 1.4    +8.2       0         +0.9 (SS)     0           0         64,463     8,529       release 1.4 at 65216dc; SIGNOFF PASS at romblon, romblon_eco1, romblon_compact and romblon_1g2 (30, 31, 30, 30 checks); figures of the speed grade; record route-23-24
 route-24     four levels, fresh clone, 1.6     -28.7      -1,173     -0.7 (FF)     0           0         n/a        n/a         release 1.6; SIGNOFF PASS at romblon, romblon_eco1 and romblon_compact (29 each, --record); romblon_1g2 fails slack at the west inputs (tb/pending); figures of the speed grade; record route-23-24
+route-25     ECO on route-24, speed grade      +5.7       0         +7.2 (FF)     0           0         n/a        n/a         new hold ECO on route-24's routed speed grade, --only slack; 62 west nets were left open, so not a release figure; record route-25-26
+route-26     four levels, fresh clone, 1.6     +8.5       0         +4.8 (FF)     0           0         62,961     8,398       release 1.6; SIGNOFF PASS at all four levels (29 checks each, --record), three levels equal to route-24; figures of the speed grade; record route-25-26
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

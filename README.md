@@ -8,7 +8,9 @@ Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its 
 
 Release 1.6 mends three defects of the shared RTL, so it reaches every level: the core reset took a beat into the input port register at the edge that cleared it, a core reset could rewrite the table result and the BIST refusal before the ring had taken them, and BIST_BUSY and BIST_DONE could be read apart at the end of a test. The interface note gives the new reset edges (the first input transfer after a core reset is one edge later), the plan the two reset levels and the held answers, and the run record reset-01-03 the tests, each of which failed before the mends (`make unit-bench` and the bench's `test=resets`). Every level is laid out anew. Revision 2 now has a layout of its own from its own netlist in revision 1's outline and pins (`VARIANT=rev2`), because the metal-only stage of release 1.2 finds its gates by the shapes of release 1.1's netlist and stops on the new one. That stage stays in the tree outside `make signoff` and CI, and runs at commit be6ce65 (release 1.5). Revision 1's layout takes a hold ECO for scan shift on its routed database.
 
-Release 1.6 is **not signed off**: the speed grade misses timing. Run route-24 built every level of release 1.6 in a fresh clone with an empty build folder at 6 threads, level by level with the stages of `make signoff`, while the commits that lay out revision 2 anew, add revision 1's shift hold ECO and drop revision 2's faults of used spares landed (record route-23-24). Each level's `signoff run` was made with `--record`, and its rows of `runs/signoff.csv` are those of route-24. `romblon` (revision 1) ended in SIGNOFF PASS with 29 checks passed, after the shift hold ECO gave five ring and reset inputs a buffer each (setup +40.1 ps at SS, hold +0.5 ps in shift at FF), `romblon_eco1` (revision 2) in SIGNOFF PASS with 29 (setup +42.5 ps, hold +7.5 ps) and `romblon_compact` in SIGNOFF PASS with 29 (setup +41.6 ps, hold +4.6 ps), each with lock, frozen, antenna, levels and record not applicable. `romblon_1g2` ended in SIGNOFF FAIL with 28 checks passed and `slack` failed (record route-23-24). Our own scripts passed wherever they ended: the view read-back, the four-state reset check and the pin check at every level, scan shift and capture and the target and floorplan checks at revisions 1 and 2 and the derivative. The speed grade's scan simulations, target and floorplan checks and every level's clock report and mode power had not ended when this was written. `signoff run --early` and the floorplan check passed on every level's placed database. The speed grade misses setup at SS at 74 west pixel inputs by up to 28.7 ps (`pix_in_data[58]`), in `func` and `mbist`, and hold at FF by 0.7 ps on one scan link from `port_data[4]`: on `pix_in_data[58]` three hold buffers add 85 ps at SS, and the register that the port budgets count from takes its clock 62 ps after the west port registers. The cause was not worked out further in this release. Both misses stand in `tb/pending`.
+Release 1.6 also settles the speed grade's west input hold buffers in its hold ECO on extracted wires. On revision 2's new netlist the tree stage's repair had left up to three hold buffers on a west pixel input, and 74 inputs missed setup at SS by up to 28.7 ps (run route-24). The ECO now takes them out one at a time while setup is under 15 ps, puts one back where hold would fall under 5 ps, repairs every other path to 10 ps, resizes cells on each west path to centre it between setup and hold, and routes the whole block globally again (plan, speed grade section, and record route-25-26). A unit bench at the top level now runs design review C-1 to C-3.
+
+Release 1.6 is **signed off**. Run route-26 built every level in a fresh clone with an empty build folder at 5 threads (`FLOW_THREADS=5`), with the stages of `make signoff` run as separate commands so that each level's `signoff run` took `--record` (record route-25-26). The build began at commit 36d36c0, and the commits after it changed only revision 1's shift hold ECO, the speed grade's hold ECO and settings, a unit bench, documents, the speed grade's views and `tb/pending`, so make redid only the stages that read them. Every level ended in SIGNOFF PASS with 29 checks passed and lock, frozen, antenna, levels and record not applicable: `romblon` (setup +40.1 ps at SS, hold +0.5 ps in shift at FF), `romblon_eco1` (+42.5 ps, +7.5 ps), `romblon_compact` (+41.6 ps, +4.6 ps) and `romblon_1g2` (setup +8.5 ps at SS at `pix_in_ready` and +12.0 ps at the west inputs, hold +5.8 ps at SS and +4.8 ps at FF). Revision 1 equals route-24's build in 28 of 28 files, and revision 2 and the derivative in 27 of 28, their synthesized netlist differing only in source attributes that name the build folder. Our own scripts passed at every level: view read-back, pin check, four-state reset check, scan shift and capture, target and floorplan checks, clock report and mode power (the speed grade's view read-back compared 186 ports at each corner, scan capture observed 660 of 660 macro inputs, and its SLVT share is 0.20%), and the unit benches passed 15 of 15 runs. `tb/pending` is empty.
 
 Release 1.5, commit be6ce65, corrects nine sentences of the interface note. Its RTL, bench and layouts are release 1.4's.
 
@@ -18,36 +20,37 @@ Release 1.4 is **signed off** at commit 65216dc. Run route-23 built it with `mak
 
 Release 1.3 is signed off at commit a3b3c34 (route-22, `make signoff` in a fresh clone, SIGNOFF PASS at `romblon`, `romblon_eco1` and `romblon_compact`, and `--release` with nothing open). Release 1.2, commit 82f3986, release 1.1, commit 4560e99, and release 1.0, commit ee61a7e, stay buildable as they are. 1.2 and 1.1 rebuild exactly (run records eco1-18-19 and route-16-17). 1.0 does not: a clean build of it differed in twelve entries of a timing model (route-15).
 
-The figures below are of release 1.6, from run route-24 (record route-23-24), unless another run is named.
+The figures below are of release 1.6, from run route-26 (record route-25-26), whose revision 1, revision 2 and derivative equal route-24 (record route-23-24), unless another run is named.
 
 | Target | Specification | Revision 2 | Derivative | Speed grade | Run |
 | --- | --- | --- | --- | --- | --- |
-| Throughput | 2 pixels per cycle | 2,000 pixels per kcycle | 2,000 pixels per kcycle | 2,000 pixels per kcycle at 0.833 ns | route-24, bench `test=workload` |
+| Throughput | 2 pixels per cycle | 2,000 pixels per kcycle | 2,000 pixels per kcycle | 2,000 pixels per kcycle at 0.833 ns | route-26, bench `test=workload` |
 | Latency | at most 34 core cycles | 28 | 28 | 28 | same |
 | Table load during video | no word lost at the fastest burst, at least 1,850 pixels per kcycle | 0 of 640 words lost, 1,850 pixels per kcycle | 0 of 640, 1,850 | 0 of 640, 1,875 (locked goal 1,875 at 1.2 GHz) | same, bench `test=tables` |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +42.5 ps at SS, hold +7.5 ps at FF, all three modes | setup +41.6 ps at SS, hold +4.6 ps at FF, all three modes | 1.2 GHz: **setup -28.7 ps at SS** at 74 west inputs, **hold -0.7 ps at FF** on one scan link (`tb/pending`); release 1.4's speed grade: +8.2 ps and +0.9 ps (route-23) | route-24 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +42.5 ps at SS, hold +7.5 ps at FF, all three modes | setup +41.6 ps at SS, hold +4.6 ps at FF, all three modes | 1.2 GHz: setup +8.5 ps at SS (`pix_in_ready`; +12.0 ps at the west inputs), hold +5.8 ps at SS and +4.8 ps at FF, all three modes | route-26 |
 | Outline | width twice the height; derivative at most 19,800 um2 | 222.48 x 111.24 um (396 core rows), 24,749 um2, revision 1's pins | 198.72 x 99.36 um (352 core rows), 19,745 um2 | 222.48 x 111.24 um (396 core rows), 24,749 um2, revision 2's pins | route-24 |
-| Utilization | 54% at the floorplan (revision 1); derivative by its outline | 53.9% at the floorplan, 56.6% routed | 68.0% at the floorplan, 71.4% routed | 56.9% routed | route-24 |
-| Cells | 57,476 at `MANTISSA_WIDTH` 14, by unit in the plan (ceiling 96,000) | 56,677 synthesized, 62,313 routed | 56,677 synthesized, 62,116 routed | 56,787 synthesized, 62,987 routed | route-24 |
-| Static IR drop | within 2% per rail | 1.17% on VDD | 1.13% on VDD | 1.39% on VDD | route-24 (estimates: the macros have typical views only) |
-| SLVT share | at most 25% of cells | 0% | 0% | 0.20% at global routing (setup repair only) | route-24 |
-| Routing | signals M2 to M7, supplies M8 and M9 | no router violation, no overflow at global routing | no router violation, no overflow at global routing | no router violation, no overflow at global routing | route-24 |
+| Utilization | 54% at the floorplan (revision 1); derivative by its outline | 53.9% at the floorplan, 56.6% routed | 68.0% at the floorplan, 71.4% routed | 56.9% routed | route-24, route-26 |
+| Cells | 57,476 at `MANTISSA_WIDTH` 14, by unit in the plan (ceiling 96,000) | 56,677 synthesized, 62,313 routed | 56,677 synthesized, 62,116 routed | 56,787 synthesized, 62,961 routed | route-24, route-26 |
+| Static IR drop | within 2% per rail | 1.17% on VDD | 1.13% on VDD | 1.39% on VDD | route-24, route-26 (estimates: the macros have typical views only) |
+| SLVT share | at most 25% of cells | 0% | 0% | 0.20% at global routing (setup repair only) | route-26 |
+| Routing | signals M2 to M7, supplies M8 and M9 | no router violation, no overflow at global routing | no router violation, no overflow at global routing | no router violation, no overflow at global routing, also in the hold ECO's second global route | route-26 |
 | MBIST | March C- on 16 macros within 4,000 cycles | 2,620 cycles | 2,620 cycles | 2,666 cycles | bench `test=mbist` |
-| Scan | 8 chains within 5% | 831 flops in each chain, shift and capture pass, 660 of 660 macro inputs observed | 831 flops in each chain, shift and capture pass, 660 of 660 macro inputs observed | 831 flops in each chain (sign-off's scan faults pass) | route-24 |
-| Clock tree | clock-pin slew at most 60 ps at TT | 47.6 ps | 40.0 ps | 41.1 ps | route-24 |
-| DRC, LVS | no error beyond a stock block's | clean on the command's windows, LVS passes | clean on the command's windows, LVS passes | clean on the command's windows, LVS passes | route-24 |
-| Timing models | (integration) | no port better than flat by over 0.5 ps | no port better than flat by over 0.5 ps | release 1.4: no port better than flat by over 0.5 ps | route-24, route-23 |
-| Repeatability | (hand-off) | one build, not repeated | one build, not repeated | one build of each release, not repeated | route-23, route-24 |
+| Scan | 8 chains within 5% | 831 flops in each chain, shift and capture pass, 660 of 660 macro inputs observed | 831 flops in each chain, shift and capture pass, 660 of 660 macro inputs observed | 831 flops in each chain, shift and capture pass, 660 of 660 macro inputs observed | route-26 |
+| Clock tree | clock-pin slew at most 60 ps at TT | 47.6 ps | 40.0 ps | 51.6 ps (41.1 ps in route-24, before the hold ECO routed the whole block globally again) | route-26 |
+| DRC, LVS | no error beyond a stock block's | clean on the command's windows, LVS passes | clean on the command's windows, LVS passes | clean on the command's windows, LVS passes | route-26 |
+| Timing models | (integration) | no port better than flat by over 0.5 ps | no port better than flat by over 0.5 ps | no port better than flat by over 0.5 ps | route-26 |
+| Repeatability | (hand-off) | two builds (route-24 at 6 threads, route-26 at 5) equal file by file but for the build folder's name in the synthesized netlist's source attributes | same | one build of release 1.6 | route-24, route-26 |
 
 Closed: the specification of every level, with the derivative's outline, density budget, keep-outs and settings in the plan and its review findings X-1 to X-4, the speed grade's S-1 to S-5 and the reset change's C-1 to C-5, the bit-exact model, the RTL (frozen at 245470a, with the changes listed in the plan's RTL freeze section and the reset and crossing mends of release 1.6) and the patches of revision 2 and the speed grade, the testbench with its lengths derived from the two clock periods and its unit benches of the reset and crossing cases, the constraints of the three modes, placement with the spare cells, scan, the clock tree, the grid, routing and GDS of every level, the speed grade's output buffer proof and hold ECO, the comparison of the routed netlist with the RTL, the hand-off views of all four levels with their read-back, and our own checks (four-state reset check, scan shift and scan capture simulations, floorplan, target, view and pin checks, the congestion map, the router markers check, the comparisons of two builds and of two GDS files by layer), each shown to fail on a planted fault or a differing input. The review findings and their runs are in the design review.
 
 Open, and known weaknesses:
 
-- Release 1.6 is not signed off at `romblon_1g2`: 74 west pixel inputs miss setup at SS by up to 28.7 ps and one scan link misses hold at FF by 0.7 ps (`tb/pending`, route-24). The speed grade of release 1.4 (route-23) meets both on release 1.4's netlist. The next step is to read the west inputs' clock and hold buffers on the new netlist and balance the west port branch against the register that the budgets count from, before the hold ECO.
 - The unit bench of design review C-1 to C-3 (`reset_cases_tb`, top level at 1.0 ns and 5 ns) writes the tables straight into the macro models, so the table loader takes no part; it keeps one phase between the two clocks and has no run at 0.833 ns; whether the waiting commit of C-3 was made is read from inside the RTL and only reported; after a core reset that overlaps frame 5 (C-2) it checks `LOST` and the STATUS code but not the value of `BIST_FAIL`; it has no case with both resets together or a ring reset inside a ring frame. The unit benches of the table loader and the memory test controller model the ring side; the ring node itself is tested against core-side levels driven by its own unit bench.
-- The 1.6 build ran as the stages of `make signoff` level by level in one fresh clone (route-24), while the commits that lay out revision 2 anew and add revision 1's shift hold ECO landed. One `make signoff` of the final commit from a clean checkout was not run, and the 1.6 layouts were built once, so their repeatability is not shown. The speed grade's hold stage ran with the script of commit c245d81 and was marked current by `make -t` for the script of da8adbf, which differs only for endpoints that repair leaves short, and that stage left none.
+- Route-26 ran the stages of `make signoff` as separate commands, each level's `signoff run` with `--record`, and began at commit 36d36c0. Revision 1's shift hold ECO and the speed grade's hold ECO were mended during the build, and make redid the stages whose scripts changed. One uninterrupted `make signoff` of the release commit was not run, nor the whole `.ci/run` in a fresh clone; CI's new parts (the unit benches) ran within route-26. The speed grade of release 1.6 was built once.
 - The integration notes' figures (port slacks, clock insertion delays, power by mode, the speed grade's section) are of the release 1.2 to 1.4 layouts, and the README's table gives the 1.6 layouts' sign-off figures. The router markers check, the congestion map and the layout pictures were not run on the 1.6 layouts; the picture is compact-02's.
-- The speed grade keeps little margin at its west pixel inputs: setup and hold at SS share about 25 ps there, and its hold ECO routes every net again, so its own figures and sign-off's differ by a few ps. The flow's clock estimates before routing put the gated branches about 80 ps later at SS than their extraction.
+- The speed grade keeps little margin at its west pixel inputs: setup and hold at SS share about 30 ps there, and route-26 leaves +12.0 ps of setup and +5.8 ps of hold. Its hold ECO routes every net again, which moved a scan link's hold at FF by 5 to 6 ps against the ECO's own timing (+4.8 ps at sign-off against a margin of 10 ps). The flow's clock estimates before routing put the gated branches about 80 ps later at SS than their extraction, and the tree stage's hold repair puts too many buffers on the west inputs, which the hold ECO then takes out.
+- The speed grade's second global route in its hold ECO raised the clock-pin slew at TT from 41.1 ps (route-24) to 51.6 ps, against the limit of 60 ps. We did not look into which clock nets it routed differently.
+- The west step of the hold ECO times the nets that it changed without wires until they are routed, and the ECO's own slacks before routing differed from the routed result by up to 6 ps. Route-25's `--only slack` run could not see that 62 west nets were open, so its slacks are not release figures. The ECO's step that gives a short endpoint a buffer of its own calls `insert_buffer` after incremental global routing has started, where route-25's trial met GRT-0703; no endpoint has needed it since release 1.4.
 - The speed grade's Liberty models are pessimistic by up to 13.5 ps at SS (record speed-01-05), more than the west inputs keep, so a top that times it by the models reads `pix_in_data` negative at SS. Its west edge must be timed flat (integration notes). The hold ECO's fine-delay step keeps a changed cell's input load within 10% of its own, because a BUFx24 at a west pin took the pin's edge out of the models' range (route-23).
 - Mutant 30 (bit 1 of `product_sum_5` in `luma_sum`) is equivalent, but the sign-off command's proof of it ends with a verdict in only some runs, and a run without one counts it as a survivor (record bench-01-03). The mutant `u_mbist.drain` stuck at 1 survives at every level: it moves the end of the memory test by one cycle, which the specification leaves free (design review, I-3).
 - At 0.833 ns the ring and core edges drift across each other and meet about every 833 ring cycles. Every run passes, but the bench does not aim a crossing at such an edge. The bench holds at core periods from 0.667 to 1.0 ns only.
