@@ -10,7 +10,7 @@ Release 1.6 mends three defects of the shared RTL, so it reaches every level: th
 
 Release 1.6 also settles the speed grade's west input hold buffers in its hold ECO on extracted wires. On revision 2's new netlist the tree stage's repair had left up to three hold buffers on a west pixel input, and 74 inputs missed setup at SS by up to 28.7 ps (run route-24). The ECO now takes them out one at a time while setup is under 15 ps, puts one back where hold would fall under 5 ps, repairs every other path to 10 ps, resizes cells on each west path to centre it between setup and hold, and routes the whole block globally again (plan, speed grade section, and record route-25-26). A unit bench at the top level now runs design review C-1 to C-3.
 
-Release 1.6 is **signed off**. Run route-26 built every level in a fresh clone with an empty build folder at 5 threads (`FLOW_THREADS=5`), with the stages of `make signoff` run as separate commands so that each level's `signoff run` took `--record` (record route-25-26). The build began at commit 36d36c0, and the commits after it changed only revision 1's shift hold ECO, the speed grade's hold ECO and settings, a unit bench, documents, the speed grade's views and `tb/pending`, so make redid only the stages that read them. Every level ended in SIGNOFF PASS with 29 checks passed and lock, frozen, antenna, levels and record not applicable: `romblon` (setup +40.1 ps at SS, hold +0.5 ps in shift at FF), `romblon_eco1` (+42.5 ps, +7.5 ps), `romblon_compact` (+41.6 ps, +4.6 ps) and `romblon_1g2` (setup +8.5 ps at SS at `pix_in_ready` and +12.0 ps at the west inputs, hold +5.8 ps at SS and +4.8 ps at FF). Revision 1 equals route-24's build in 28 of 28 files, and revision 2 and the derivative in 27 of 28, their synthesized netlist differing only in source attributes that name the build folder. Our own scripts passed at every level: view read-back, pin check, four-state reset check, scan shift and capture, target and floorplan checks, clock report and mode power (the speed grade's view read-back compared 186 ports at each corner, scan capture observed 660 of 660 macro inputs, and its SLVT share is 0.20%), and the unit benches passed 15 of 15 runs. `tb/pending` is empty.
+Release 1.6 is **signed off** at commit 377f184. Run route-26 built every level in a fresh clone with an empty build folder at 5 threads (`FLOW_THREADS=5`), with the stages of `make signoff` run as separate commands so that each level's `signoff run` took `--record` (record route-25-26). The build began at commit 36d36c0, and the commits after it changed only revision 1's shift hold ECO, the speed grade's hold ECO and settings, a unit bench, documents, the speed grade's views and `tb/pending`, so make redid only the stages that read them. Every level ended in SIGNOFF PASS with 29 checks passed and lock, frozen, antenna, levels and record not applicable: `romblon` (setup +40.1 ps at SS, hold +0.5 ps in shift at FF), `romblon_eco1` (+42.5 ps, +7.5 ps), `romblon_compact` (+41.6 ps, +4.6 ps) and `romblon_1g2` (setup +8.5 ps at SS at `pix_in_ready` and +12.0 ps at the west inputs, hold +5.8 ps at SS and +4.8 ps at FF). Revision 1 equals route-24's build in 28 of 28 files, and revision 2 and the derivative in 27 of 28, their synthesized netlist differing only in source attributes that name the build folder. Our own scripts passed at every level: view read-back, pin check, four-state reset check, scan shift and capture, target and floorplan checks, clock report and mode power (the speed grade's view read-back compared 186 ports at each corner, scan capture observed 660 of 660 macro inputs, and its SLVT share is 0.20%), and the unit benches passed 15 of 15 runs. `tb/pending` is empty.
 
 Release 1.5, commit be6ce65, corrects nine sentences of the interface note. Its RTL, bench and layouts are release 1.4's.
 
