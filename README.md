@@ -46,7 +46,7 @@ Closed: the specification of every level, with the derivative's outline, density
 Open, and known weaknesses:
 
 - The unit bench of design review C-1 to C-3 (`reset_cases_tb`, top level at 1.0 ns and 5 ns) writes the tables straight into the macro models, so the table loader takes no part; it keeps one phase between the two clocks and has no run at 0.833 ns; whether the waiting commit of C-3 was made is read from inside the RTL and only reported; after a core reset that overlaps frame 5 (C-2) it checks `LOST` and the STATUS code but not the value of `BIST_FAIL`; it has no case with both resets together or a ring reset inside a ring frame. The unit benches of the table loader and the memory test controller model the ring side; the ring node itself is tested against core-side levels driven by its own unit bench.
-- Route-26 ran the stages of `make signoff` as separate commands, each level's `signoff run` with `--record`, and began at commit 36d36c0. Revision 1's shift hold ECO and the speed grade's hold ECO were mended during the build, and make redid the stages whose scripts changed. One uninterrupted `make signoff` of the release commit was not run, nor the whole `.ci/run` in a fresh clone; CI's new parts (the unit benches) ran within route-26. The speed grade of release 1.6 was built once.
+- Route-26 ran the stages of `make signoff` as separate commands, each level's `signoff run` with `--record`, and began at commit 36d36c0. Revision 1's shift hold ECO and the speed grade's hold ECO were mended during the build, and make redid the stages whose scripts changed. One uninterrupted `make signoff` of the release commit was not run. The whole `.ci/run` passed in a fresh clone with an empty HOME at commit 17c0378 in 17.5 minutes, the unit benches 15 of 15 among it. The speed grade of release 1.6 was built once.
 - The integration notes' figures (port slacks, clock insertion delays, power by mode, the speed grade's section) are of the release 1.2 to 1.4 layouts, and the README's table gives the 1.6 layouts' sign-off figures. The router markers check, the congestion map and the layout pictures were not run on the 1.6 layouts; the picture is compact-02's.
 - The speed grade keeps little margin at its west pixel inputs: setup and hold at SS share about 30 ps there, and route-26 leaves +12.0 ps of setup and +5.8 ps of hold. Its hold ECO routes every net again, which moved a scan link's hold at FF by 5 to 6 ps against the ECO's own timing (+4.8 ps at sign-off against a margin of 10 ps). The flow's clock estimates before routing put the gated branches about 80 ps later at SS than their extraction, and the tree stage's hold repair puts too many buffers on the west inputs, which the hold ECO then takes out.
 - The speed grade's second global route in its hold ECO raised the clock-pin slew at TT from 41.1 ps (route-24) to 51.6 ps, against the limit of 60 ps. We did not look into which clock nets it routed differently.
