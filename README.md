@@ -10,7 +10,7 @@ Release 1.6 mends three defects of the shared RTL, so it reaches every level: th
 
 Release 1.6 also settles the speed grade's west input hold buffers in its hold ECO on extracted wires. On revision 2's new netlist the tree stage's repair had left up to three hold buffers on a west pixel input, and 74 inputs missed setup at SS by up to 28.7 ps (run route-24). The ECO now takes them out one at a time while setup is under 15 ps, puts one back where hold would fall under 5 ps, repairs every other path to 10 ps, resizes cells on each west path to centre it between setup and hold, and routes the whole block globally again (plan, speed grade section, and record route-25-26). A unit bench at the top level now runs design review C-1 to C-3.
 
-Release 1.6 is **signed off** at commit 377f184. Run route-26 built every level in a fresh clone with an empty build folder at 5 threads (`FLOW_THREADS=5`), with the stages of `make signoff` run as separate commands so that each level's `signoff run` took `--record` (record route-25-26). The build began at commit 36d36c0, and the commits after it changed only revision 1's shift hold ECO, the speed grade's hold ECO and settings, a unit bench, documents, the speed grade's views and `tb/pending`, so make redid only the stages that read them. Every level ended in SIGNOFF PASS with 29 checks passed and lock, frozen, antenna, levels and record not applicable: `romblon` (setup +40.1 ps at SS, hold +0.5 ps in shift at FF), `romblon_eco1` (+42.5 ps, +7.5 ps), `romblon_compact` (+41.6 ps, +4.6 ps) and `romblon_1g2` (setup +8.5 ps at SS at `pix_in_ready` and +12.0 ps at the west inputs, hold +5.8 ps at SS and +4.8 ps at FF). Revision 1 equals route-24's build in 28 of 28 files, and revision 2 and the derivative in 27 of 28, their synthesized netlist differing only in source attributes that name the build folder. Our own scripts passed at every level: view read-back, pin check, four-state reset check, scan shift and capture, target and floorplan checks, clock report and mode power (the speed grade's view read-back compared 186 ports at each corner, scan capture observed 660 of 660 macro inputs, and its SLVT share is 0.20%), and the unit benches passed 15 of 15 runs. `tb/pending` is empty.
+Release 1.6 is **not signed off**. The requirements sign a design off by one `make signoff` from a clean checkout, and no such run of the release has ended yet. Run route-26 built every level in a fresh clone with an empty build folder at 5 threads (`FLOW_THREADS=5`), but ran the stages of `make signoff` as separate commands so that each level's `signoff run` took `--record`, and began at commit 36d36c0; revision 1's shift hold ECO and the speed grade's hold ECO were mended while it ran, and make redid only the stages whose scripts changed (record route-25-26). In that build every level ended in SIGNOFF PASS with 29 checks passed and lock, frozen, antenna, levels and record not applicable: `romblon` (setup +40.1 ps at SS, hold +0.5 ps in shift at FF), `romblon_eco1` (+42.5 ps, +7.5 ps), `romblon_compact` (+41.6 ps, +4.6 ps) and `romblon_1g2` (setup +8.5 ps at SS at `pix_in_ready` and +12.0 ps at the west inputs, hold +5.8 ps at SS and +4.8 ps at FF). Revision 1 equals route-24's build in 28 of 28 files, and revision 2 and the derivative in 27 of 28, their synthesized netlist differing only in source attributes that name the build folder. Our own scripts passed at every level: view read-back, pin check, four-state reset check, scan shift and capture, target and floorplan checks, clock report and mode power (the speed grade's view read-back compared 186 ports at each corner, scan capture observed 660 of 660 macro inputs, and its SLVT share is 0.20%), and the unit benches passed 15 of 15 runs. `tb/pending` is empty.
 
 Release 1.5, commit be6ce65, corrects nine sentences of the interface note. Its RTL, bench and layouts are release 1.4's.
 
@@ -46,7 +46,7 @@ Closed: the specification of every level, with the derivative's outline, density
 Open, and known weaknesses:
 
 - The unit bench of design review C-1 to C-3 (`reset_cases_tb`, top level at 1.0 ns and 5 ns) writes the tables straight into the macro models, so the table loader takes no part; it keeps one phase between the two clocks and has no run at 0.833 ns; whether the waiting commit of C-3 was made is read from inside the RTL and only reported; after a core reset that overlaps frame 5 (C-2) it checks `LOST` and the STATUS code but not the value of `BIST_FAIL`; it has no case with both resets together or a ring reset inside a ring frame. The unit benches of the table loader and the memory test controller model the ring side; the ring node itself is tested against core-side levels driven by its own unit bench.
-- Route-26 ran the stages of `make signoff` as separate commands, each level's `signoff run` with `--record`, and began at commit 36d36c0. Revision 1's shift hold ECO and the speed grade's hold ECO were mended during the build, and make redid the stages whose scripts changed. One uninterrupted `make signoff` of the release commit was not run. The whole `.ci/run` passed in a fresh clone with an empty HOME at commit 17c0378 in 17.5 minutes, the unit benches 15 of 15 among it. The speed grade of release 1.6 was built once.
+- Release 1.6 is not signed off: one uninterrupted `make signoff` of the release commit from a clean checkout has not ended in SIGNOFF PASS at every level with our own scripts passing. Route-26's verdicts come from stages run as separate commands over several commits. The whole `.ci/run` passed in a fresh clone with an empty HOME at commit 17c0378 in 17.5 minutes, the unit benches 15 of 15 among it. The speed grade of release 1.6 was built once.
 - The integration notes' figures (port slacks, clock insertion delays, power by mode, the speed grade's section) are of the release 1.2 to 1.4 layouts, and the README's table gives the 1.6 layouts' sign-off figures. The router markers check, the congestion map and the layout pictures were not run on the 1.6 layouts; the picture is compact-02's.
 - The speed grade keeps little margin at its west pixel inputs: setup and hold at SS share about 30 ps there, and route-26 leaves +12.0 ps of setup and +5.8 ps of hold. Its hold ECO routes every net again, which moved a scan link's hold at FF by 5 to 6 ps against the ECO's own timing (+4.8 ps at sign-off against a margin of 10 ps). The flow's clock estimates before routing put the gated branches about 80 ps later at SS than their extraction, and the tree stage's hold repair puts too many buffers on the west inputs, which the hold ECO then takes out.
 - The speed grade's second global route in its hold ECO raised the clock-pin slew at TT from 41.1 ps (route-24) to 51.6 ps, against the limit of 60 ps. We did not look into which clock nets it routed differently.
