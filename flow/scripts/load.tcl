@@ -160,7 +160,20 @@ proc check_slvt_share {} {
 
 # WEST PORT PATHS
 # The registers behind the west pixel inputs and the nets from the pins
-# to them, through buffers and one AND gate of a synchronous reset
+# to them, through buffers and one AND gate of a synchronous reset, each
+# list in the order of the names. The stages that change the west paths
+# work through them in this order, which is the order of their new
+# cells' names. An object's handle spells its address, which differs
+# from run to run, so a list sorted by handle made two builds of one
+# commit differ.
+proc by_name {objects} {
+  set named {}
+  foreach object $objects {
+    dict set named [$object getName] $object
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 proc west_port_paths {} {
   set registers {}
   set nets {}
@@ -189,7 +202,7 @@ proc west_port_paths {} {
       }
     }
   }
-  return [list [lsort -unique $registers] [lsort -unique $nets]]
+  return [list [by_name $registers] [by_name $nets]]
 }
 
 # HOLD REPAIR
