@@ -10,7 +10,7 @@ Release 1.6 mends three defects of the shared RTL, so it reaches every level: th
 
 Release 1.6 also settles the speed grade's west input hold buffers in its hold ECO on extracted wires. On revision 2's new netlist the tree stage's repair had left up to three hold buffers on a west pixel input, and 74 inputs missed setup at SS by up to 28.7 ps (run route-24). The ECO now takes them out one at a time while setup is under 15 ps, puts one back where hold would fall under 5 ps, repairs every other path to 10 ps, resizes cells on each west path to centre it between setup and hold, and routes the whole block globally again (plan, speed grade section, and record route-25-26). A unit bench at the top level now runs design review C-1 to C-3.
 
-Release 1.6 is **not signed off**. The requirements sign a design off by one `make signoff` from a clean checkout, and no such run of the release has ended yet. Run route-26 built every level in a fresh clone with an empty build folder at 5 threads (`FLOW_THREADS=5`), but ran the stages of `make signoff` as separate commands so that each level's `signoff run` took `--record`, and began at commit 36d36c0; revision 1's shift hold ECO and the speed grade's hold ECO were mended while it ran, and make redid only the stages whose scripts changed (record route-25-26). In that build every level ended in SIGNOFF PASS with 29 checks passed and lock, frozen, antenna, levels and record not applicable: `romblon` (setup +40.1 ps at SS, hold +0.5 ps in shift at FF), `romblon_eco1` (+42.5 ps, +7.5 ps), `romblon_compact` (+41.6 ps, +4.6 ps) and `romblon_1g2` (setup +8.5 ps at SS at `pix_in_ready` and +12.0 ps at the west inputs, hold +5.8 ps at SS and +4.8 ps at FF). Revision 1 equals route-24's build in 28 of 28 files, and revision 2 and the derivative in 27 of 28, their synthesized netlist differing only in source attributes that name the build folder. Our own scripts passed at every level: view read-back, pin check, four-state reset check, scan shift and capture, target and floorplan checks, clock report and mode power (the speed grade's view read-back compared 186 ports at each corner, scan capture observed 660 of 660 macro inputs, and its SLVT share is 0.20%), and the unit benches passed 15 of 15 runs. `tb/pending` is empty.
+Release 1.6 is **not signed off**. The requirements sign a design off by one `make signoff` from a clean checkout. Run route-27, `make signoff FLOW_THREADS=5` of commit 7db1c8d in a fresh clone with an empty build folder (5 h, uninterrupted), ended in SIGNOFF PASS at `romblon`, `romblon_eco1` and `romblon_compact` with 30 checks each, and our own scripts passed at every level, the unit benches 15 of 15 among them. `romblon_1g2` failed one check, `rebuilt`: its committed Liberty models, taken from run route-26, differ from the build's in 13 to 28 entries each. Its 29 other checks passed (setup +6.6 ps at SS, hold +3.7 ps at FF). The speed grade's hold ECO had worked through the west inputs in an order that followed the objects' addresses, which change from run to run, so each build gave another layout. Since commit f431a79 the order follows the names (record route-27-28). The miss stands in `tb/pending`, and a new clean `make signoff` is the next step. Revision 1, revision 2 and the derivative built in route-27 equal route-26's and route-24's builds file by file, but for the build folder's name in the source attributes of the synthesized netlists. Route-26 had run the stages of `make signoff` as separate commands over several commits, so its four SIGNOFF PASS verdicts do not sign the release off.
 
 Release 1.5, commit be6ce65, corrects nine sentences of the interface note. Its RTL, bench and layouts are release 1.4's.
 
@@ -39,17 +39,17 @@ The figures below are of release 1.6, from run route-26 (record route-25-26), wh
 | Clock tree | clock-pin slew at most 60 ps at TT | 47.6 ps | 40.0 ps | 51.6 ps (41.1 ps in route-24, before the hold ECO routed the whole block globally again) | route-26 |
 | DRC, LVS | no error beyond a stock block's | clean on the command's windows, LVS passes | clean on the command's windows, LVS passes | clean on the command's windows, LVS passes | route-26 |
 | Timing models | (integration) | no port better than flat by over 0.5 ps | no port better than flat by over 0.5 ps | no port better than flat by over 0.5 ps | route-26 |
-| Repeatability | (hand-off) | two builds (route-24 at 6 threads, route-26 at 5) equal file by file but for the build folder's name in the synthesized netlist's source attributes | same | one build of release 1.6 | route-24, route-26 |
+| Repeatability | (hand-off) | three builds (route-24 at 6 threads, route-26 and route-27 at 5) equal file by file but for the build folder's name in the synthesized netlist's source attributes | same | route-26 and route-27 differ from the hold ECO on, which worked in the order of object addresses (mended at f431a79) | route-24, route-26, route-27 |
 
 Closed: the specification of every level, with the derivative's outline, density budget, keep-outs and settings in the plan and its review findings X-1 to X-4, the speed grade's S-1 to S-5 and the reset change's C-1 to C-5, the bit-exact model, the RTL (frozen at 245470a, with the changes listed in the plan's RTL freeze section and the reset and crossing mends of release 1.6) and the patches of revision 2 and the speed grade, the testbench with its lengths derived from the two clock periods and its unit benches of the reset and crossing cases, the constraints of the three modes, placement with the spare cells, scan, the clock tree, the grid, routing and GDS of every level, the speed grade's output buffer proof and hold ECO, the comparison of the routed netlist with the RTL, the hand-off views of all four levels with their read-back, and our own checks (four-state reset check, scan shift and scan capture simulations, floorplan, target, view and pin checks, the congestion map, the router markers check, the comparisons of two builds and of two GDS files by layer), each shown to fail on a planted fault or a differing input. The review findings and their runs are in the design review.
 
 Open, and known weaknesses:
 
 - The unit bench of design review C-1 to C-3 (`reset_cases_tb`, top level at 1.0 ns and 5 ns) writes the tables straight into the macro models, so the table loader takes no part; it keeps one phase between the two clocks and has no run at 0.833 ns; whether the waiting commit of C-3 was made is read from inside the RTL and only reported; after a core reset that overlaps frame 5 (C-2) it checks `LOST` and the STATUS code but not the value of `BIST_FAIL`; it has no case with both resets together or a ring reset inside a ring frame. The unit benches of the table loader and the memory test controller model the ring side; the ring node itself is tested against core-side levels driven by its own unit bench.
-- Release 1.6 is not signed off: one uninterrupted `make signoff` of the release commit from a clean checkout has not ended in SIGNOFF PASS at every level with our own scripts passing. Route-26's verdicts come from stages run as separate commands over several commits. The whole `.ci/run` passed in a fresh clone with an empty HOME at commit 17c0378 in 17.5 minutes, the unit benches 15 of 15 among it. The speed grade of release 1.6 was built once.
+- Release 1.6 is not signed off: in route-27, the one `make signoff` of a clean checkout of the release, the speed grade failed `rebuilt` (above, and `tb/pending`). The whole `.ci/run` passed in a fresh clone with an empty HOME at commit 17c0378 in 17.5 minutes, the unit benches 15 of 15 among it.
 - The integration notes' figures (port slacks, clock insertion delays, power by mode, the speed grade's section) are of the release 1.2 to 1.4 layouts, and the README's table gives the 1.6 layouts' sign-off figures. The router markers check, the congestion map and the layout pictures were not run on the 1.6 layouts; the picture is compact-02's.
 - The speed grade keeps little margin at its west pixel inputs: setup and hold at SS share about 30 ps there, and route-26 leaves +12.0 ps of setup and +5.8 ps of hold. Its hold ECO routes every net again, which moved a scan link's hold at FF by 5 to 6 ps against the ECO's own timing (+4.8 ps at sign-off against a margin of 10 ps). The flow's clock estimates before routing put the gated branches about 80 ps later at SS than their extraction, and the tree stage's hold repair puts too many buffers on the west inputs, which the hold ECO then takes out.
-- The speed grade's second global route in its hold ECO raised the clock-pin slew at TT from 41.1 ps (route-24) to 51.6 ps, against the limit of 60 ps. We did not look into which clock nets it routed differently.
+- The speed grade's clock-pin slew at TT follows its hold ECO's second global route: 41.1 ps before it (route-24), 51.6 ps in route-26 and 56.0 ps in route-27, against the limit of 60 ps. We did not look into which clock nets it routes differently.
 - The west step of the hold ECO times the nets that it changed without wires until they are routed, and the ECO's own slacks before routing differed from the routed result by up to 6 ps. Route-25's `--only slack` run could not see that 62 west nets were open, so its slacks are not release figures. The ECO's step that gives a short endpoint a buffer of its own calls `insert_buffer` after incremental global routing has started, where route-25's trial met GRT-0703; no endpoint has needed it since release 1.4.
 - The speed grade's Liberty models are pessimistic by up to 13.5 ps at SS (record speed-01-05), more than the west inputs keep, so a top that times it by the models reads `pix_in_data` negative at SS. Its west edge must be timed flat (integration notes). The hold ECO's fine-delay step keeps a changed cell's input load within 10% of its own, because a BUFx24 at a west pin took the pin's edge out of the models' range (route-23).
 - Mutant 30 (bit 1 of `product_sum_5` in `luma_sum`) is equivalent, but the sign-off command's proof of it ends with a verdict in only some runs, and a run without one counts it as a survivor (record bench-01-03). The mutant `u_mbist.drain` stuck at 1 survives at every level: it moves the end of the memory test by one cycle, which the specification leaves free (design review, I-3).
