@@ -46,3 +46,17 @@ Mend
 ----
 
 ``west_port_paths`` returns both lists in the order of the names (commit f431a79). Only the speed grade's stages read them, since only its settings give the west port branch and margins, so the other levels' stages are unchanged. The speed grade's committed views are those of route-26, which no build can give again, so its ``rebuilt`` row stands in ``tb/pending`` until a clean ``make signoff`` passes.
+
+Run route-28: two builds of the speed grade with the mend
+---------------------------------------------------------
+
+Two clones of commit f431a79, each with a build folder that held only the speed grade's synthesis from route-27 (its inputs did not change), ran ``make VARIANT=1g2 FLOW_THREADS=5 final`` side by side at the lowest priority. The changed ``load.tcl`` made both redo every stage from the floorplan on. ``scripts/compare_builds.py`` found the two builds' results equal: every stage database from placement to ``6_final.odb``, the final netlist, DEF and scan chains byte for byte, and the SPEF and GDS but for their time stamps. Their stage databases were also equal to route-26's and route-27's up to ``5_route.odb``, the tree stage's included, so the tree stage did not depend on the order.
+
+The hold ECO made the same decisions as in route-26 and route-27 (108 buffers taken out, 65 put back, 137 hold buffers inserted, the same 95 fine-delay changes with the same slacks), now in the order of the register names, so the layout after it is a third one. Its final stage's report:
+
+.. code-block:: text
+
+   func       slow  setup WNS      9.7 ps  TNS        0.0 ps  hold WNS      7.2 ps  TNS        0.0 ps
+   func       fast  setup WNS     52.6 ps  TNS        0.0 ps  hold WNS      4.9 ps  TNS        0.0 ps
+
+``make VARIANT=1g2 update-views`` in one clone and ``make VARIANT=1g2 views`` in the other gave equal views (28 of 28 files agree), and the speed grade's committed Liberty models are now route-28's.

@@ -10,7 +10,7 @@ Release 1.6 mends three defects of the shared RTL, so it reaches every level: th
 
 Release 1.6 also settles the speed grade's west input hold buffers in its hold ECO on extracted wires. On revision 2's new netlist the tree stage's repair had left up to three hold buffers on a west pixel input, and 74 inputs missed setup at SS by up to 28.7 ps (run route-24). The ECO now takes them out one at a time while setup is under 15 ps, puts one back where hold would fall under 5 ps, repairs every other path to 10 ps, resizes cells on each west path to centre it between setup and hold, and routes the whole block globally again (plan, speed grade section, and record route-25-26). A unit bench at the top level now runs design review C-1 to C-3.
 
-Release 1.6 is **not signed off**. The requirements sign a design off by one `make signoff` from a clean checkout. Run route-27, `make signoff FLOW_THREADS=5` of commit 7db1c8d in a fresh clone with an empty build folder (5 h, uninterrupted), ended in SIGNOFF PASS at `romblon`, `romblon_eco1` and `romblon_compact` with 30 checks each, and our own scripts passed at every level, the unit benches 15 of 15 among them. `romblon_1g2` failed one check, `rebuilt`: its committed Liberty models, taken from run route-26, differ from the build's in 13 to 28 entries each. Its 29 other checks passed (setup +6.6 ps at SS, hold +3.7 ps at FF). The speed grade's hold ECO had worked through the west inputs in an order that followed the objects' addresses, which change from run to run, so each build gave another layout. Since commit f431a79 the order follows the names (record route-27-28). The miss stands in `tb/pending`, and a new clean `make signoff` is the next step. Revision 1, revision 2 and the derivative built in route-27 equal route-26's and route-24's builds file by file, but for the build folder's name in the source attributes of the synthesized netlists. Route-26 had run the stages of `make signoff` as separate commands over several commits, so its four SIGNOFF PASS verdicts do not sign the release off.
+Release 1.6 is **not signed off**. The requirements sign a design off by one `make signoff` from a clean checkout. Run route-27, `make signoff FLOW_THREADS=5` of commit 7db1c8d in a fresh clone with an empty build folder (5 h, uninterrupted), ended in SIGNOFF PASS at `romblon`, `romblon_eco1` and `romblon_compact` with 30 checks each, and our own scripts passed at every level, the unit benches 15 of 15 among them. `romblon_1g2` failed one check, `rebuilt`: its committed Liberty models, taken from run route-26, differ from the build's in 13 to 28 entries each. Its 29 other checks passed (setup +6.6 ps at SS, hold +3.7 ps at FF). The speed grade's hold ECO had worked through the west inputs in an order that followed the objects' addresses, which change from run to run, so each build gave another layout. Since commit f431a79 the order follows the names, two builds of the speed grade with it (run route-28) agree file by file, and its committed views are theirs (record route-27-28). The miss stands in `tb/pending`, and a new clean `make signoff` is the next step. Revision 1, revision 2 and the derivative built in route-27 equal route-26's and route-24's builds file by file, but for the build folder's name in the source attributes of the synthesized netlists. Route-26 had run the stages of `make signoff` as separate commands over several commits, so its four SIGNOFF PASS verdicts do not sign the release off.
 
 Release 1.5, commit be6ce65, corrects nine sentences of the interface note. Its RTL, bench and layouts are release 1.4's.
 
