@@ -60,3 +60,18 @@ The hold ECO made the same decisions as in route-26 and route-27 (108 buffers ta
    func       fast  setup WNS     52.6 ps  TNS        0.0 ps  hold WNS      4.9 ps  TNS        0.0 ps
 
 ``make VARIANT=1g2 update-views`` in one clone and ``make VARIANT=1g2 views`` in the other gave equal views (28 of 28 files agree), and the speed grade's committed Liberty models are now route-28's.
+
+``signoff run signoff/romblon_1g2.toml`` on the first clone's build, with those views, ended in SIGNOFF PASS with 30 checks passed (``rebuilt`` 8 of 8, ``record`` 24 of 24; lock, frozen, antenna and levels not applicable). It ran at 12 threads, not the 3 of ``make signoff``, and our own scripts were not run on this build.
+
+================================  ================  ================  ================
+Item                              route-26          route-27          route-28
+================================  ================  ================  ================
+setup/func/SS                     +12.0 ps          +11.5 ps          +11.9 ps (``pix_in_valid``)
+output_setup/func/SS              +8.5 ps           +6.6 ps           +8.2 ps (``pix_in_ready``)
+hold/func/SS                      +5.8 ps           +6.2 ps           +6.3 ps (``pix_in_data[7]``)
+hold/func/FF                      +4.8 ps           +3.7 ps           +4.9 ps (a scan link in lane 1)
+Clock-pin slew at TT              51.6 ps           56.0 ps           52.3 ps
+Routed cells                      62,961            62,961            62,961
+================================  ================  ================  ================
+
+The three layouts differ only in the order of the hold ECO's changes, and their slacks differ by up to 1.9 ps and their clock-pin slew by 4.4 ps. A new clean ``make signoff`` has not been run.

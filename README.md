@@ -10,7 +10,7 @@ Release 1.6 mends three defects of the shared RTL, so it reaches every level: th
 
 Release 1.6 also settles the speed grade's west input hold buffers in its hold ECO on extracted wires. On revision 2's new netlist the tree stage's repair had left up to three hold buffers on a west pixel input, and 74 inputs missed setup at SS by up to 28.7 ps (run route-24). The ECO now takes them out one at a time while setup is under 15 ps, puts one back where hold would fall under 5 ps, repairs every other path to 10 ps, resizes cells on each west path to centre it between setup and hold, and routes the whole block globally again (plan, speed grade section, and record route-25-26). A unit bench at the top level now runs design review C-1 to C-3.
 
-Release 1.6 is **not signed off**. The requirements sign a design off by one `make signoff` from a clean checkout. Run route-27, `make signoff FLOW_THREADS=5` of commit 7db1c8d in a fresh clone with an empty build folder (5 h, uninterrupted), ended in SIGNOFF PASS at `romblon`, `romblon_eco1` and `romblon_compact` with 30 checks each, and our own scripts passed at every level, the unit benches 15 of 15 among them. `romblon_1g2` failed one check, `rebuilt`: its committed Liberty models, taken from run route-26, differ from the build's in 13 to 28 entries each. Its 29 other checks passed (setup +6.6 ps at SS, hold +3.7 ps at FF). The speed grade's hold ECO had worked through the west inputs in an order that followed the objects' addresses, which change from run to run, so each build gave another layout. Since commit f431a79 the order follows the names, two builds of the speed grade with it (run route-28) agree file by file, and its committed views are theirs (record route-27-28). The miss stands in `tb/pending`, and a new clean `make signoff` is the next step. Revision 1, revision 2 and the derivative built in route-27 equal route-26's and route-24's builds file by file, but for the build folder's name in the source attributes of the synthesized netlists. Route-26 had run the stages of `make signoff` as separate commands over several commits, so its four SIGNOFF PASS verdicts do not sign the release off.
+Release 1.6 is **not signed off**. The requirements sign a design off by one `make signoff` from a clean checkout. Run route-27, `make signoff FLOW_THREADS=5` of commit 7db1c8d in a fresh clone with an empty build folder (5 h, uninterrupted), ended in SIGNOFF PASS at `romblon`, `romblon_eco1` and `romblon_compact` with 30 checks each, and our own scripts passed at every level, the unit benches 15 of 15 among them. `romblon_1g2` failed one check, `rebuilt`: its committed Liberty models, taken from run route-26, differ from the build's in 13 to 28 entries each. Its 29 other checks passed (setup +6.6 ps at SS, hold +3.7 ps at FF). The speed grade's hold ECO had worked through the west inputs in an order that followed the objects' addresses, which change from run to run, so each build gave another layout. Since commit f431a79 the order follows the names, two builds of the speed grade with it (run route-28) agree file by file, and its committed views are theirs. Sign-off of one of them with those views gave SIGNOFF PASS with 30 checks (setup +8.2 ps at SS, hold +4.9 ps at FF); our own scripts were not run on it (record route-27-28). The miss stands in `tb/pending`, and a new clean `make signoff` is the next step. Revision 1, revision 2 and the derivative built in route-27 equal route-26's and route-24's builds file by file, but for the build folder's name in the source attributes of the synthesized netlists. Route-26 had run the stages of `make signoff` as separate commands over several commits, so its four SIGNOFF PASS verdicts do not sign the release off.
 
 Release 1.5, commit be6ce65, corrects nine sentences of the interface note. Its RTL, bench and layouts are release 1.4's.
 
@@ -20,14 +20,14 @@ Release 1.4 is **signed off** at commit 65216dc. Run route-23 built it with `mak
 
 Release 1.3 is signed off at commit a3b3c34 (route-22, `make signoff` in a fresh clone, SIGNOFF PASS at `romblon`, `romblon_eco1` and `romblon_compact`, and `--release` with nothing open). Release 1.2, commit 82f3986, release 1.1, commit 4560e99, and release 1.0, commit ee61a7e, stay buildable as they are. 1.2 and 1.1 rebuild exactly (run records eco1-18-19 and route-16-17). 1.0 does not: a clean build of it differed in twelve entries of a timing model (route-15).
 
-The figures below are of release 1.6, from run route-26 (record route-25-26), whose revision 1, revision 2 and derivative equal route-24 (record route-23-24), unless another run is named.
+The figures below are of release 1.6, from run route-26 (record route-25-26), the speed grade's timing and clock tree from run route-28 (record route-27-28), whose views are committed, whose revision 1, revision 2 and derivative equal route-24 (record route-23-24), unless another run is named.
 
 | Target | Specification | Revision 2 | Derivative | Speed grade | Run |
 | --- | --- | --- | --- | --- | --- |
 | Throughput | 2 pixels per cycle | 2,000 pixels per kcycle | 2,000 pixels per kcycle | 2,000 pixels per kcycle at 0.833 ns | route-26, bench `test=workload` |
 | Latency | at most 34 core cycles | 28 | 28 | 28 | same |
 | Table load during video | no word lost at the fastest burst, at least 1,850 pixels per kcycle | 0 of 640 words lost, 1,850 pixels per kcycle | 0 of 640, 1,850 | 0 of 640, 1,875 (locked goal 1,875 at 1.2 GHz) | same, bench `test=tables` |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +42.5 ps at SS, hold +7.5 ps at FF, all three modes | setup +41.6 ps at SS, hold +4.6 ps at FF, all three modes | 1.2 GHz: setup +8.5 ps at SS (`pix_in_ready`; +12.0 ps at the west inputs), hold +5.8 ps at SS and +4.8 ps at FF, all three modes | route-26 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +42.5 ps at SS, hold +7.5 ps at FF, all three modes | setup +41.6 ps at SS, hold +4.6 ps at FF, all three modes | 1.2 GHz: setup +8.2 ps at SS (`pix_in_ready`; +11.9 ps at the west inputs), hold +6.3 ps at SS and +4.9 ps at FF, all three modes | route-28 (speed grade), route-26 |
 | Outline | width twice the height; derivative at most 19,800 um2 | 222.48 x 111.24 um (396 core rows), 24,749 um2, revision 1's pins | 198.72 x 99.36 um (352 core rows), 19,745 um2 | 222.48 x 111.24 um (396 core rows), 24,749 um2, revision 2's pins | route-24 |
 | Utilization | 54% at the floorplan (revision 1); derivative by its outline | 53.9% at the floorplan, 56.6% routed | 68.0% at the floorplan, 71.4% routed | 56.9% routed | route-24, route-26 |
 | Cells | 57,476 at `MANTISSA_WIDTH` 14, by unit in the plan (ceiling 96,000) | 56,677 synthesized, 62,313 routed | 56,677 synthesized, 62,116 routed | 56,787 synthesized, 62,961 routed | route-24, route-26 |
@@ -36,7 +36,7 @@ The figures below are of release 1.6, from run route-26 (record route-25-26), wh
 | Routing | signals M2 to M7, supplies M8 and M9 | no router violation, no overflow at global routing | no router violation, no overflow at global routing | no router violation, no overflow at global routing, also in the hold ECO's second global route | route-26 |
 | MBIST | March C- on 16 macros within 4,000 cycles | 2,620 cycles | 2,620 cycles | 2,666 cycles | bench `test=mbist` |
 | Scan | 8 chains within 5% | 831 flops in each chain, shift and capture pass, 660 of 660 macro inputs observed | 831 flops in each chain, shift and capture pass, 660 of 660 macro inputs observed | 831 flops in each chain, shift and capture pass, 660 of 660 macro inputs observed | route-26 |
-| Clock tree | clock-pin slew at most 60 ps at TT | 47.6 ps | 40.0 ps | 51.6 ps (41.1 ps in route-24, before the hold ECO routed the whole block globally again) | route-26 |
+| Clock tree | clock-pin slew at most 60 ps at TT | 47.6 ps | 40.0 ps | 52.3 ps (41.1 ps in route-24, before the hold ECO routed the whole block globally again; 51.6 ps in route-26, 56.0 ps in route-27) | route-28 (speed grade), route-26 |
 | DRC, LVS | no error beyond a stock block's | clean on the command's windows, LVS passes | clean on the command's windows, LVS passes | clean on the command's windows, LVS passes | route-26 |
 | Timing models | (integration) | no port better than flat by over 0.5 ps | no port better than flat by over 0.5 ps | no port better than flat by over 0.5 ps | route-26 |
 | Repeatability | (hand-off) | three builds (route-24 at 6 threads, route-26 and route-27 at 5) equal file by file but for the build folder's name in the synthesized netlist's source attributes | same | route-26 and route-27 differ from the hold ECO on, which worked in the order of object addresses (mended at f431a79) | route-24, route-26, route-27 |
