@@ -10,7 +10,7 @@ Release 1.6 mends three defects of the shared RTL, so it reaches every level: th
 
 Release 1.6 also settles the speed grade's west input hold buffers in its hold ECO on extracted wires. On revision 2's new netlist the tree stage's repair had left up to three hold buffers on a west pixel input, and 74 inputs missed setup at SS by up to 28.7 ps (run route-24). The ECO now takes them out one at a time while setup is under 15 ps, puts one back where hold would fall under 5 ps, repairs every other path to 10 ps, resizes cells on each west path to centre it between setup and hold, and routes the whole block globally again (plan, speed grade section, and record route-25-26). A unit bench at the top level now runs design review C-1 to C-3.
 
-Release 1.6 is **not signed off**. The requirements sign a design off by one `make signoff` from a clean checkout. Run route-27, `make signoff FLOW_THREADS=5` of commit 7db1c8d in a fresh clone with an empty build folder (5 h, uninterrupted), ended in SIGNOFF PASS at `romblon`, `romblon_eco1` and `romblon_compact` with 30 checks each, and our own scripts passed at every level, the unit benches 15 of 15 among them. `romblon_1g2` failed one check, `rebuilt`: its committed Liberty models, taken from run route-26, differ from the build's in 13 to 28 entries each. Its 29 other checks passed (setup +6.6 ps at SS, hold +3.7 ps at FF). The speed grade's hold ECO had worked through the west inputs in an order that followed the objects' addresses, which change from run to run, so each build gave another layout. Since commit f431a79 the order follows the names, two builds of the speed grade with it (run route-28) agree file by file, and its committed views are theirs. Sign-off of one of them with those views gave SIGNOFF PASS with 30 checks (setup +8.2 ps at SS, hold +4.9 ps at FF); our own scripts were not run on it (record route-27-28). The miss stands in `tb/pending`, and a new clean `make signoff` is the next step. Revision 1, revision 2 and the derivative built in route-27 equal route-26's and route-24's builds file by file, but for the build folder's name in the source attributes of the synthesized netlists. Route-26 had run the stages of `make signoff` as separate commands over several commits, so its four SIGNOFF PASS verdicts do not sign the release off.
+Release 1.6 is **not signed off**. The requirements sign a design off by one `make signoff` from a clean checkout. Run route-27, `make signoff FLOW_THREADS=5` of commit 7db1c8d in a fresh clone with an empty build folder (5 h, uninterrupted), ended in SIGNOFF PASS at `romblon`, `romblon_eco1` and `romblon_compact` with 30 checks each, and our own scripts passed at every level, the unit benches 15 of 15 among them. `romblon_1g2` failed one check, `rebuilt`: its committed Liberty models, taken from run route-26, differ from the build's in 13 to 28 entries each. Its 29 other checks passed (setup +6.6 ps at SS, hold +3.7 ps at FF). The speed grade's hold ECO had worked through the west inputs in an order that followed the objects' addresses, which change from run to run, so each build gave another layout. Since commit f431a79 the order follows the names, two builds of the speed grade with it (run route-28) agree file by file, and its committed views are theirs. Sign-off of one of them with those views gave SIGNOFF PASS with 30 checks (setup +8.2 ps at SS, hold +4.9 ps at FF); our own scripts were not run on it (record route-27-28). With that, the `rebuilt` row left `tb/pending`, and a new clean `make signoff` is the next step. Revision 1, revision 2 and the derivative built in route-27 equal route-26's and route-24's builds file by file, but for the build folder's name in the source attributes of the synthesized netlists. Route-26 had run the stages of `make signoff` as separate commands over several commits, so its four SIGNOFF PASS verdicts do not sign the release off.
 
 Release 1.5, commit be6ce65, corrects nine sentences of the interface note. Its RTL, bench and layouts are release 1.4's.
 
@@ -46,7 +46,7 @@ Closed: the specification of every level, with the derivative's outline, density
 Open, and known weaknesses:
 
 - The unit bench of design review C-1 to C-3 (`reset_cases_tb`, top level at 1.0 ns and 5 ns) writes the tables straight into the macro models, so the table loader takes no part; it keeps one phase between the two clocks and has no run at 0.833 ns; whether the waiting commit of C-3 was made is read from inside the RTL and only reported; after a core reset that overlaps frame 5 (C-2) it checks `LOST` and the STATUS code but not the value of `BIST_FAIL`; it has no case with both resets together or a ring reset inside a ring frame. The unit benches of the table loader and the memory test controller model the ring side; the ring node itself is tested against core-side levels driven by its own unit bench.
-- Release 1.6 is not signed off: in route-27, the one `make signoff` of a clean checkout of the release, the speed grade failed `rebuilt` (above, and `tb/pending`). The whole `.ci/run` passed in a fresh clone with an empty HOME at commit 17c0378 in 17.5 minutes, the unit benches 15 of 15 among it.
+- Release 1.6 is not signed off: in route-27, the one `make signoff` of a clean checkout of the release, the speed grade failed `rebuilt` (above). The whole `.ci/run` passed in a fresh clone with an empty HOME at commit 17c0378 in 17.5 minutes, the unit benches 15 of 15 among it.
 - The integration notes' figures (port slacks, clock insertion delays, power by mode, the speed grade's section) are of the release 1.2 to 1.4 layouts, and the README's table gives the 1.6 layouts' sign-off figures. The router markers check, the congestion map and the layout pictures were not run on the 1.6 layouts; the picture is compact-02's.
 - The speed grade keeps little margin at its west pixel inputs: setup and hold at SS share about 30 ps there, and route-26 leaves +12.0 ps of setup and +5.8 ps of hold. Its hold ECO routes every net again, which moved a scan link's hold at FF by 5 to 6 ps against the ECO's own timing (+4.8 ps at sign-off against a margin of 10 ps). The flow's clock estimates before routing put the gated branches about 80 ps later at SS than their extraction, and the tree stage's hold repair puts too many buffers on the west inputs, which the hold ECO then takes out.
 - The speed grade's clock-pin slew at TT follows its hold ECO's second global route: 41.1 ps before it (route-24), 51.6 ps in route-26 and 56.0 ps in route-27, against the limit of 60 ps. We did not look into which clock nets it routes differently.
