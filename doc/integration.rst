@@ -12,7 +12,7 @@ Pixel input during table loads
 
 In revision 2, ``pix_in_ready`` falls for 3 core cycles for each table word that the ring master sends while video runs, so that the word's token can enter the pipeline. The upstream sees an ordinary valid/ready stall and must hold its beat, as it must for any low ``pix_in_ready``. At the fastest burst (slots of 8 bytes, a word every 40 core cycles at 1.0 GHz) the input still takes 37 beats in 40 cycles, 1,850 pixels per 1,000 cycles, against the 1,190 that 1.19 Gpixel/s needs, so a full load of the four curves in active video costs the upstream no pixel. Every beat keeps its latency of 28 cycles, and with no burst the input never stalls.
 
-Words are dropped only when the output stalls in mid-burst: at 1.0 GHz never for a stall of up to about 135 cycles, and always for one of 200 cycles or more (167 and 241 at 1.2 GHz). The ring master should read the OVERRUN bit of each burst's status byte and repeat a burst that reports it. Revision 1 keeps ``pix_in_ready`` high during table loads, so a burst sent during gapless video loses its words after about 160 cycles of line, and the ring master must send bursts during blanking. The interface note gives both rules.
+Words are dropped only when the output stalls in mid-burst: at 1.0 GHz never for a stall of up to about 135 cycles that begins 80 cycles or more after the previous stall ended, and always for one of 200 cycles or more (167, 97 and 241 at 1.2 GHz). A stall that begins sooner can find slots still busy from the earlier one, and drop sooner. The ring master should read the OVERRUN bit of each burst's status byte and repeat a burst that reports it. Revision 1 keeps ``pix_in_ready`` high during table loads, so a burst sent during gapless video loses its words after about 160 cycles of line, and the ring master must send bursts during blanking. The interface note gives both rules.
 
 Views
 -----

@@ -161,26 +161,29 @@ The token takes one pipeline slot, so the output shows the same 3-cycle gap. Eve
 
 The fastest burst brings one word every 8 ring cycles. In core cycles that slot is W = 8 x T_ring / T_core, where T_ring and T_core are the two clock periods, so every figure that follows changes with the core clock. During the fastest burst the input takes W - 3 beats in every W cycles. At 1.0 GHz that is 37 in 40, 1,850 pixels per 1,000 cycles, and the chip's 1.19 Gpixel/s needs 1,190, so the upstream loses nothing. At 1.2 GHz it is 45 in 48, 1,875 pixels per 1,000 cycles, while an 8K60 line brings 1,980 per 1,000 cycles, so during a line with a burst the upstream falls behind and catches up in blanking.
 
-With the output running, at most one slot is ever busy: a token reaches the encode rank 25 cycles after its word arrived, inside the slot at either clock. Words are dropped only while the output is stalled. The lane then stops once the output holds 4 beats, within a few cycles in gapless video, and from then on no token enters and no slot is released, and each word that arrives takes a slot. A stall therefore drops the fifth word that arrives during the stop, or the fourth if a token was still short of its write rank when the pipeline stopped. In that second case the first word comes at least W - 25 cycles into the stop, so:
+With the output running, a token reaches the encode rank 25 cycles after its word arrived, inside the slot at either clock. Words are dropped only while the output is stalled. The lane then stops once the output holds 4 beats, within a few cycles in gapless video, and from then on no token enters and no slot is released, and each word that arrives takes a slot. When the output runs again, the beat at the head leaves first and the queued tokens then enter back to back, one at each advance, so the last of them reaches its write rank well within 2W cycles of running output at either clock. From then on at most one slot is busy. A stop that begins 2W cycles or more after the previous stop ended therefore drops the fifth word that arrives during it, or the fourth if a token was still short of its write rank when the pipeline stopped. In that second case the first word comes at least W - 25 cycles into the stop, so, for a stop that begins 2W cycles or more after the previous stop ended:
 
 * a stop of up to 4W - 25 cycles never drops a word;
 * a stop of 5W cycles or more always drops at least one word, because five words arrive within it whatever their phase;
 * between the two, the outcome depends on the phase of the words and on the curve, by the rule of the slots above.
 
+A stop that begins sooner can find slots still busy from the earlier one, and drop sooner. A stop of 5W cycles or more drops at least one word however soon it begins.
+
 In revision 1 ``pix_in_ready`` stays high while a token waits, so during gapless video the tokens wait for a gap in the input. The slots fill after about 4W cycles of a gapless line (4 words) and the later words of the burst are dropped with ``OVERRUN``, so in revision 1 the ring master must send bursts during blanking.
 
 The figures at the two core clocks of the block are given below. At 0.833 ns W is 48.02, and each figure is rounded to the safe side. The run ``test=tables`` measures the burst rate and forces both outcomes of a stall, with stalls of 2.5 W and 5 W cycles.
 
-=============================================  ==============  ==========================  ==========================
-Figure, in core cycles                         Rule            1.0 GHz (T_core 1.0 ns)     1.2 GHz (T_core 0.833 ns)
-=============================================  ==============  ==========================  ==========================
-Word slot at the fastest burst                 W               40                          48
-Beats taken per slot during the fastest burst  W - 3           37 (1,850 pixels per 1,000  45 (1,875 pixels per 1,000
-                                                               cycles)                     cycles)
-Longest stop that never drops a word           4W - 25         135                         167
-Shortest stop that always drops a word         5W, rounded up  200                         241
-Revision 1: gapless line that fills the slots  4W              160                         192
-=============================================  ==============  ==========================  ==========================
+======================================================  ==============  ==========================  ==========================
+Figure, in core cycles                                  Rule            1.0 GHz (T_core 1.0 ns)     1.2 GHz (T_core 0.833 ns)
+======================================================  ==============  ==========================  ==========================
+Word slot at the fastest burst                          W               40                          48
+Beats taken per slot during the fastest burst           W - 3           37 (1,850 pixels per 1,000  45 (1,875 pixels per 1,000
+                                                                        cycles)                     cycles)
+Run of the output that clears the slots                 2W              80                          97
+Longest stop after such a run that never drops a word   4W - 25         135                         167
+Shortest stop that always drops a word                  5W, rounded up  200                         241
+Revision 1: gapless line that fills the slots           4W              160                         192
+======================================================  ==============  ==========================  ==========================
 
 Memory test over the ring
 -------------------------

@@ -273,7 +273,7 @@ Changes
 * Table words during active video. ``pix_in_ready`` is held low while a table token waits at the input (``token_request``, a register output of the table loader), so the head empties and the token enters. In revision 1 a token waited for a gap in the input, so a burst sent during gapless video filled the 4 queue slots after about 160 cycles of line and dropped the later words with ``OVERRUN``, and a curve reloaded when the HDR format switched in live video was corrupted unless the ring master paced every burst to blanking.
 * The ID register reads ``0x5248_02MM``, where revision 1 reads ``0x5248_01MM``.
 
-The interface note derives the behaviour: the input gives up 3 cycles a word, so it takes 37 of every 40 cycles during the fastest burst (1,850 pixels per 1,000 cycles, against the 1,190 that 1.19 Gpixel/s needs); every beat keeps its latency of 28 cycles; and a word is dropped only while the output stalls in mid-burst, never for a stop of up to 135 cycles and always for one of 200 or more. Nothing else changes. With no burst the block behaves exactly as revision 1 (2,000 pixels per 1,000 cycles), beats and tokens keep the order in which they reach the head, and a memory test start with a token waiting is still refused, because the queue is not empty.
+The interface note derives the behaviour: the input gives up 3 cycles a word, so it takes 37 of every 40 cycles during the fastest burst (1,850 pixels per 1,000 cycles, against the 1,190 that 1.19 Gpixel/s needs); every beat keeps its latency of 28 cycles; and a word is dropped only while the output stalls in mid-burst, never for a stop of up to 135 cycles that begins 80 cycles or more after the previous stop ended, and always for one of 200 or more. Nothing else changes. With no burst the block behaves exactly as revision 1 (2,000 pixels per 1,000 cycles), beats and tokens keep the order in which they reach the head, and a memory test start with a token waiting is still refused, because the queue is not empty.
 
 Implementation
 ~~~~~~~~~~~~~~

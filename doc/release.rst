@@ -18,6 +18,7 @@ What changed and why
 - The speed grade's hold ECO settles the west inputs' hold buffers on extracted wires. On revision 2's new netlist the tree stage's repair left up to three hold buffers on a west input, and 74 inputs missed setup at SS by up to 28.7 ps. The ECO now takes them out one at a time where setup is under 15 ps, puts one back where hold would fall under 5 ps, repairs the other paths to 10 ps and resizes cells on each west path to centre it in its window, and then routes the whole block globally again (record route-25-26).
 - A unit bench at the top level runs design review C-1 to C-3: a memory test start during a core reset, the results frame across a core reset, and a ring reset at a waiting commit. It passes on all three RTL sets.
 - The shift hold ECO and the hold ECO take the path ends' pins before reading slacks, because a slack query frees the ends. Reading them in the loop crashed revision 1's shift hold ECO once.
+- Interface note, table words during video: the bounds on a stall (no word dropped for a stop of up to 4W - 25 cycles, 135 at 1.0 GHz) hold for a stop that begins 2W cycles or more after the previous stop ended. A stop that begins sooner can find slots still busy from the earlier one and drop sooner. The integration note and the plan give the same condition. The RTL is unchanged.
 
 Sign-off
 ~~~~~~~~
