@@ -161,7 +161,7 @@ The token takes one pipeline slot, so the output shows the same 3-cycle gap. Eve
 
 The fastest burst brings one word every 8 ring cycles. In core cycles that slot is W = 8 x T_ring / T_core, where T_ring and T_core are the two clock periods, so every figure that follows changes with the core clock. During the fastest burst the input takes W - 3 beats in every W cycles. At 1.0 GHz that is 37 in 40, 1,850 pixels per 1,000 cycles, and the chip's 1.19 Gpixel/s needs 1,190, so the upstream loses nothing. At 1.2 GHz it is 45 in 48, 1,875 pixels per 1,000 cycles, while an 8K60 line brings 1,980 per 1,000 cycles, so during a line with a burst the upstream falls behind and catches up in blanking.
 
-With the output running, a token reaches the encode rank 25 cycles after its word arrived, inside the slot at either clock. Words are dropped only while the output is stalled. The lane then stops once the output holds 4 beats, within a few cycles in gapless video, and from then on no token enters and no slot is released, and each word that arrives takes a slot. When the output runs again, the beats waiting in the input buffer (up to 3) leave first and the queued tokens then enter back to back, one at each advance, so the last of them reaches its write rank well within 2W cycles of running output at either clock. From then on at most one slot is busy. A stop that begins 2W cycles or more after the previous stop ended therefore drops the fifth word that arrives during it, or the fourth if a token was still short of its write rank when the pipeline stopped. In that second case the first word comes at least W - 25 cycles into the stop, so, for a stop that begins 2W cycles or more after the previous stop ended:
+With the output running, a token reaches the encode rank 25 cycles after its word arrived, inside the slot at either clock. Words are dropped only while the output is stalled. The lane then stops once the output holds 4 beats, within a few cycles in gapless video, and from then on no token enters and no slot is released, and each word that arrives takes a slot. When the output runs again, the beats waiting in the input buffer (at most 2) leave first and the queued tokens then enter back to back, one at each advance, so the last of them reaches its write rank well within 2W cycles of running output at either clock. From then on at most one slot is busy. A stop that begins 2W cycles or more after the previous stop ended therefore drops the fifth word that arrives during it, or the fourth if a token was still short of its write rank when the pipeline stopped. In that second case the first word comes at least W - 25 cycles into the stop, so, for a stop that begins 2W cycles or more after the previous stop ended:
 
 * a stop of up to 4W - 25 cycles never drops a word;
 * a stop of 5W cycles or more always drops at least one word, because five words arrive within it whatever their phase;
