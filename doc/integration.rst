@@ -280,7 +280,7 @@ The memory test takes 2,666 core cycles at 1.2 GHz (see Memory test and scan). T
 Known limitations
 -----------------
 
-- The speed grade is not signed off. In run speed-05 the west input ``pix_in_data[50]`` misses hold at SS by 1.2 ps into its port register, in every mode. Every other path of the speed grade meets setup and hold, and the west inputs keep setup slack of +6 ps and more at SS.
+- The speed grade keeps little margin at its west pixel inputs: in run route-29 they keep +11.9 ps of setup and +6.3 ps of hold at SS, in every mode.
 
 - The SRAM macros have typical-only timing views. Their delays carry a 10% derate at every corner, and every figure that rests on them (macro paths, power, static drop) is an estimate.
 - The sign-off DRC deck runs on 56 of the die's 276 windows, which the sign-off command chooses, not on the whole die. The SRAM macros have no layout in the kit, so DRC and LVS take them as their LEF pins.

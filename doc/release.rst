@@ -25,7 +25,9 @@ Sign-off
 
 Run route-26 built every level in a fresh clone with an empty build folder, with the stages of ``make signoff`` at 5 threads and each level's ``signoff run`` with ``--record``. All four levels ended in SIGNOFF PASS with 29 checks each. Revision 1, revision 2 and the derivative equal run route-24's builds file by file, except for the build folder's name in the source attributes of revision 2's synthesized netlist, so their figures are route-24's. The speed grade meets setup by +8.5 ps at SS (``pix_in_ready``, and +12.0 ps at the west inputs) and hold by +5.8 ps at SS and +4.8 ps at FF. Route-26 ran the stages of ``make signoff`` as separate commands, began at commit 36d36c0, and took mends of two ECO scripts while it ran, so it is not the one uninterrupted ``make signoff`` of a clean checkout by which the requirements sign a design off.
 
-Run route-27 is that run, of commit 7db1c8d: SIGNOFF PASS at ``romblon``, ``romblon_eco1`` and ``romblon_compact``, our own scripts passing at every level, and SIGNOFF FAIL at ``romblon_1g2`` on ``rebuilt`` alone, its committed Liberty models (route-26's) differing from the build's in 13 to 28 entries each. The speed grade's hold ECO worked through the west inputs in the order of their objects' addresses, which change from run to run. The order follows the names since commit f431a79 (record route-27-28), and two builds with it agree file by file (run route-28), so the miss has left ``tb/pending``; a new clean ``make signoff`` is the next step. Release 1.6 is not signed off.
+Run route-27 is that run, of commit 7db1c8d: SIGNOFF PASS at ``romblon``, ``romblon_eco1`` and ``romblon_compact``, our own scripts passing at every level, and SIGNOFF FAIL at ``romblon_1g2`` on ``rebuilt`` alone, its committed Liberty models (route-26's) differing from the build's in 13 to 28 entries each. The speed grade's hold ECO worked through the west inputs in the order of their objects' addresses, which change from run to run. The order follows the names since commit f431a79 (record route-27-28), two builds with it agree file by file (run route-28), and the speed grade's committed views are theirs.
+
+Run route-29, ``make signoff FLOW_THREADS=5`` of commit 4b0a3d6 in a fresh clone with an empty build folder, ran uninterrupted for 4 h 58 min and ended with exit code 0. Every level ended in SIGNOFF PASS with 30 checks (``rebuilt`` and ``record`` among them; lock, frozen, antenna and levels not applicable), and every one of our own scripts passed at every level. The speed grade meets setup by +8.2 ps at SS (``pix_in_ready``, and +11.9 ps at the west inputs) and hold by +6.3 ps at SS and +4.9 ps at FF. Its build equals route-28's file by file, and the other levels equal route-27's, but for the build folder's name in the synthesized netlists (record route-29). Release 1.6 is signed off at commit 4b0a3d6.
 
 Release 1.5
 -----------

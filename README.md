@@ -10,7 +10,7 @@ Release 1.6 mends three defects of the shared RTL, so it reaches every level: th
 
 Release 1.6 also settles the speed grade's west input hold buffers in its hold ECO on extracted wires. On revision 2's new netlist the tree stage's repair had left up to three hold buffers on a west pixel input, and 74 inputs missed setup at SS by up to 28.7 ps (run route-24). The ECO now takes them out one at a time while setup is under 15 ps, puts one back where hold would fall under 5 ps, repairs every other path to 10 ps, resizes cells on each west path to centre it between setup and hold, and routes the whole block globally again (plan, speed grade section, and record route-25-26). A unit bench at the top level now runs design review C-1 to C-3.
 
-Release 1.6 is **not signed off**. The requirements sign a design off by one `make signoff` from a clean checkout. Run route-27, `make signoff FLOW_THREADS=5` of commit 7db1c8d in a fresh clone with an empty build folder (5 h, uninterrupted), ended in SIGNOFF PASS at `romblon`, `romblon_eco1` and `romblon_compact` with 30 checks each, and our own scripts passed at every level, the unit benches 15 of 15 among them. `romblon_1g2` failed one check, `rebuilt`: its committed Liberty models, taken from run route-26, differ from the build's in 13 to 28 entries each. Its 29 other checks passed (setup +6.6 ps at SS, hold +3.7 ps at FF). The speed grade's hold ECO had worked through the west inputs in an order that followed the objects' addresses, which change from run to run, so each build gave another layout. Since commit f431a79 the order follows the names, two builds of the speed grade with it (run route-28) agree file by file, and its committed views are theirs. Sign-off of one of them with those views gave SIGNOFF PASS with 30 checks (setup +8.2 ps at SS, hold +4.9 ps at FF); our own scripts were not run on it (record route-27-28). With that, the `rebuilt` row left `tb/pending`, and a new clean `make signoff` is the next step. Revision 1, revision 2 and the derivative built in route-27 equal route-26's and route-24's builds file by file, but for the build folder's name in the source attributes of the synthesized netlists. Route-26 had run the stages of `make signoff` as separate commands over several commits, so its four SIGNOFF PASS verdicts do not sign the release off.
+Release 1.6 is **signed off** at commit 4b0a3d6. Run route-29, `make signoff FLOW_THREADS=5` of that commit in a fresh clone with an empty build folder, ran uninterrupted for 4 h 58 min and ended with exit code 0: SIGNOFF PASS at `romblon`, `romblon_eco1`, `romblon_compact` and `romblon_1g2` with 30 checks each (lock, frozen, antenna and levels not applicable), `rebuilt` and `record` among them, and every one of our own scripts passed at every level, the unit benches 15 of 15 among them (record route-29). The speed grade meets setup by +8.2 ps at SS and hold by +4.9 ps at FF. Its build equals route-28's file by file, and the other three levels equal route-27's, but for the build folder's name in the source attributes of the synthesized netlists. The run before it, route-27 of commit 7db1c8d, had failed the speed grade's `rebuilt`: its hold ECO worked through the west inputs in an order that followed the objects' addresses, which change from run to run, so each build gave another layout. Since commit f431a79 the order follows the names, and the speed grade's committed views are those of route-28 (record route-27-28). Commit 4b0a3d6 also states the condition under which the interface note's bounds on an output stall hold (release note).
 
 Release 1.5, commit be6ce65, corrects nine sentences of the interface note. Its RTL, bench and layouts are release 1.4's.
 
@@ -20,7 +20,7 @@ Release 1.4 is **signed off** at commit 65216dc. Run route-23 built it with `mak
 
 Release 1.3 is signed off at commit a3b3c34 (route-22, `make signoff` in a fresh clone, SIGNOFF PASS at `romblon`, `romblon_eco1` and `romblon_compact`, and `--release` with nothing open). Release 1.2, commit 82f3986, release 1.1, commit 4560e99, and release 1.0, commit ee61a7e, stay buildable as they are. 1.2 and 1.1 rebuild exactly (run records eco1-18-19 and route-16-17). 1.0 does not: a clean build of it differed in twelve entries of a timing model (route-15).
 
-The figures below are of release 1.6, from run route-26 (record route-25-26), the speed grade's timing and clock tree from run route-28 (record route-27-28), whose views are committed, whose revision 1, revision 2 and derivative equal route-24 (record route-23-24), unless another run is named.
+The figures below are of release 1.6 from run route-29 (record route-29), unless another run is named. Its revision 2 and derivative equal route-26's and route-24's builds file by file and its speed grade equals route-28's, but for the build folder's name in the synthesized netlists, so the rows that name those runs give route-29's figures too.
 
 | Target | Specification | Revision 2 | Derivative | Speed grade | Run |
 | --- | --- | --- | --- | --- | --- |
@@ -39,17 +39,17 @@ The figures below are of release 1.6, from run route-26 (record route-25-26), th
 | Clock tree | clock-pin slew at most 60 ps at TT | 47.6 ps | 40.0 ps | 52.3 ps (41.1 ps in route-24, before the hold ECO routed the whole block globally again; 51.6 ps in route-26, 56.0 ps in route-27) | route-28 (speed grade), route-26 |
 | DRC, LVS | no error beyond a stock block's | clean on the command's windows, LVS passes | clean on the command's windows, LVS passes | clean on the command's windows, LVS passes | route-26 |
 | Timing models | (integration) | no port better than flat by over 0.5 ps | no port better than flat by over 0.5 ps | no port better than flat by over 0.5 ps | route-26 |
-| Repeatability | (hand-off) | three builds (route-24 at 6 threads, route-26 and route-27 at 5) equal file by file but for the build folder's name in the synthesized netlist's source attributes | same | route-26 and route-27 differ from the hold ECO on, which worked in the order of object addresses (mended at f431a79) | route-24, route-26, route-27 |
+| Repeatability | (hand-off) | four builds (route-24 at 6 threads, route-26, route-27 and route-29 at 5) equal file by file but for the build folder's name in the synthesized netlist's source attributes | same | route-28's two builds and route-29 equal file by file but for that name; route-26 and route-27 differ from the hold ECO on, which worked in the order of object addresses (mended at f431a79) | route-24, route-26 to route-29 |
 
 Closed: the specification of every level, with the derivative's outline, density budget, keep-outs and settings in the plan and its review findings X-1 to X-4, the speed grade's S-1 to S-5 and the reset change's C-1 to C-5, the bit-exact model, the RTL (frozen at 245470a, with the changes listed in the plan's RTL freeze section and the reset and crossing mends of release 1.6) and the patches of revision 2 and the speed grade, the testbench with its lengths derived from the two clock periods and its unit benches of the reset and crossing cases, the constraints of the three modes, placement with the spare cells, scan, the clock tree, the grid, routing and GDS of every level, the speed grade's output buffer proof and hold ECO, the comparison of the routed netlist with the RTL, the hand-off views of all four levels with their read-back, and our own checks (four-state reset check, scan shift and scan capture simulations, floorplan, target, view and pin checks, the congestion map, the router markers check, the comparisons of two builds and of two GDS files by layer), each shown to fail on a planted fault or a differing input. The review findings and their runs are in the design review.
 
 Open, and known weaknesses:
 
 - The unit bench of design review C-1 to C-3 (`reset_cases_tb`, top level at 1.0 ns and 5 ns) writes the tables straight into the macro models, so the table loader takes no part; it keeps one phase between the two clocks and has no run at 0.833 ns; whether the waiting commit of C-3 was made is read from inside the RTL and only reported; after a core reset that overlaps frame 5 (C-2) it checks `LOST` and the STATUS code but not the value of `BIST_FAIL`; it has no case with both resets together or a ring reset inside a ring frame. The unit benches of the table loader and the memory test controller model the ring side; the ring node itself is tested against core-side levels driven by its own unit bench.
-- Release 1.6 is not signed off: in route-27, the one `make signoff` of a clean checkout of the release, the speed grade failed `rebuilt` (above). The whole `.ci/run` passed in a fresh clone with an empty HOME at commit 17c0378 in 17.5 minutes, the unit benches 15 of 15 among it.
+- `.ci/run` was last run here in a fresh clone with an empty HOME at commit 17c0378 (17.5 minutes, the unit benches 15 of 15 among it). The commits since change the hold ECO's order, the speed grade's views, the documents and the pending list; route-29 built and checked commit 4b0a3d6 in full, but not through `.ci/run`.
 - The integration notes' figures (port slacks, clock insertion delays, power by mode, the speed grade's section) are of the release 1.2 to 1.4 layouts, and the README's table gives the 1.6 layouts' sign-off figures. The router markers check, the congestion map and the layout pictures were not run on the 1.6 layouts; the picture is compact-02's.
-- The speed grade keeps little margin at its west pixel inputs: setup and hold at SS share about 30 ps there, and route-26 leaves +12.0 ps of setup and +5.8 ps of hold. Its hold ECO routes every net again, which moved a scan link's hold at FF by 5 to 6 ps against the ECO's own timing (+4.8 ps at sign-off against a margin of 10 ps). The flow's clock estimates before routing put the gated branches about 80 ps later at SS than their extraction, and the tree stage's hold repair puts too many buffers on the west inputs, which the hold ECO then takes out.
-- The speed grade's clock-pin slew at TT follows its hold ECO's second global route: 41.1 ps before it (route-24), 51.6 ps in route-26 and 56.0 ps in route-27, against the limit of 60 ps. We did not look into which clock nets it routes differently.
+- The speed grade keeps little margin at its west pixel inputs: setup and hold at SS share about 30 ps there, and route-29 leaves +11.9 ps of setup there and +6.3 ps of hold at SS. Its hold ECO routes every net again, which moved a scan link's hold at FF by 5 to 6 ps against the ECO's own timing (+4.9 ps at sign-off in route-29, against a margin of 10 ps). The flow's clock estimates before routing put the gated branches about 80 ps later at SS than their extraction, and the tree stage's hold repair puts too many buffers on the west inputs, which the hold ECO then takes out.
+- The speed grade's clock-pin slew at TT follows its hold ECO's second global route: 41.1 ps before it (route-24), 51.6 ps in route-26, 56.0 ps in route-27, and 52.3 ps in route-28 and route-29, whose layouts are equal, against the limit of 60 ps. We did not look into which clock nets it routes differently.
 - The west step of the hold ECO times the nets that it changed without wires until they are routed, and the ECO's own slacks before routing differed from the routed result by up to 6 ps. Route-25's `--only slack` run could not see that 62 west nets were open, so its slacks are not release figures. The ECO's step that gives a short endpoint a buffer of its own calls `insert_buffer` after incremental global routing has started, where route-25's trial met GRT-0703; no endpoint has needed it since release 1.4.
 - The speed grade's Liberty models are pessimistic by up to 13.5 ps at SS (record speed-01-05), more than the west inputs keep, so a top that times it by the models reads `pix_in_data` negative at SS. Its west edge must be timed flat (integration notes). The hold ECO's fine-delay step keeps a changed cell's input load within 10% of its own, because a BUFx24 at a west pin took the pin's edge out of the models' range (route-23).
 - Mutant 30 (bit 1 of `product_sum_5` in `luma_sum`) is equivalent, but the sign-off command's proof of it ends with a verdict in only some runs, and a run without one counts it as a survivor (record bench-01-03). The mutant `u_mbist.drain` stuck at 1 survives at every level: it moves the end of the memory test by one cycle, which the specification leaves free (design review, I-3).
