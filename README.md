@@ -10,7 +10,7 @@ Release 1.6 mends three defects of the shared RTL, so it reaches every level: th
 
 Release 1.6 also settles the speed grade's west input hold buffers in its hold ECO on extracted wires. On revision 2's new netlist the tree stage's repair had left up to three hold buffers on a west pixel input, and 74 inputs missed setup at SS by up to 28.7 ps (run route-24). The ECO now takes them out one at a time while setup is under 15 ps, puts one back where hold would fall under 5 ps, repairs every other path to 10 ps, resizes cells on each west path to centre it between setup and hold, and routes the whole block globally again (plan, speed grade section, and record route-25-26). A unit bench at the top level now runs design review C-1 to C-3.
 
-Release 1.6 is **signed off** at commit 4b0a3d6. Run route-29, `make signoff FLOW_THREADS=5` of that commit in a fresh clone with an empty build folder, ran uninterrupted for 4 h 58 min and ended with exit code 0: SIGNOFF PASS at `romblon`, `romblon_eco1`, `romblon_compact` and `romblon_1g2` with 30 checks each (lock, frozen, antenna and levels not applicable), `rebuilt` and `record` among them, and every one of our own scripts passed at every level, the unit benches 15 of 15 among them (record route-29). The speed grade meets setup by +8.2 ps at SS and hold by +4.9 ps at FF. Its build equals route-28's file by file, and the other three levels equal route-27's, but for the build folder's name in the source attributes of the synthesized netlists. The run before it, route-27 of commit 7db1c8d, had failed the speed grade's `rebuilt`: its hold ECO worked through the west inputs in an order that followed the objects' addresses, which change from run to run, so each build gave another layout. Since commit f431a79 the order follows the names, and the speed grade's committed views are those of route-28 (record route-27-28). Commit 4b0a3d6 also states the condition under which the interface note's bounds on an output stall hold (release note).
+Release 1.6 is **signed off** at commit 4b0a3d6. Run route-29, `make signoff FLOW_THREADS=5` of that commit in a fresh clone with an empty build folder, ran uninterrupted for 4 h 58 min and ended with exit code 0: SIGNOFF PASS at `romblon`, `romblon_eco1`, `romblon_compact` and `romblon_1g2` with 30 checks each (lock, frozen, antenna and levels not applicable), `rebuilt` and `record` among them, and every one of our own scripts passed at every level, the unit benches 15 of 15 among them (record route-29). The speed grade meets setup by +8.2 ps at SS and hold by +4.9 ps at FF. Its build equals route-28's file by file, and the other three levels equal route-27's, but for the build folder's name in the source attributes of the synthesized netlists. The run before it, route-27 of commit 7db1c8d, had failed the speed grade's `rebuilt`: its hold ECO worked through the west inputs in an order that followed the objects' addresses, which change from run to run, so each build gave another layout. Since commit f431a79 the order follows the names, and the speed grade's committed views are those of route-28 (record route-27-28). Commit 4b0a3d6 also states the condition under which the interface note's bounds on an output stall hold (release note); commit dd60ad1, after it and in that note only, corrects the number of beats that the input buffer holds ahead of the queued tokens from up to 3 to at most 2.
 
 Release 1.5, commit be6ce65, corrects nine sentences of the interface note. Its RTL, bench and layouts are release 1.4's.
 
