@@ -1,6 +1,11 @@
 Romblon-HTC releases
 ====================
 
+Release 1.7
+-----------
+
+Release 1.7 adds a test. The bench reads EXPONENT, RESCALE and OPTIONS at all 32 bits and expects 0 above each register's field, as the interface note gives for unused bits. Before, it compared bits 15 to 0 of EXPONENT and 23 to 0 of RESCALE only, so a fault in the ring node's read data that set a bit above either field passed every test. Such a fault in EXPONENT now fails the runs ``test=commits`` and ``test=resets`` at revision 1, revision 2 and the speed grade, and one in RESCALE fails ``test=resets`` at revision 1 (record bench-04). The RTL, constraints, flow scripts and patches are release 1.6's, so every layout is built from the same sources as in release 1.6.
+
 Release 1.6
 -----------
 

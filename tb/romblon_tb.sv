@@ -37,6 +37,11 @@ module romblon_tb;
   localparam logic [7:0] REGISTER_BIST = 8'h08;
   localparam logic [7:0] REGISTER_BIST_FAIL = 8'h09;
 
+  // bits that the shadow registers hold, the rest read as 0
+  localparam logic [31:0] EXPONENT_BITS = 32'h0000_ffff;
+  localparam logic [31:0] RESCALE_BITS = 32'h00ff_ffff;
+  localparam logic [31:0] OPTIONS_BITS = 32'h0000_0003;
+
   // closing status byte
   localparam logic [7:0] CLOSE_ACK = 8'h01;
   localparam logic [7:0] CLOSE_REFUSED = 8'h02;
@@ -1395,7 +1400,8 @@ module romblon_tb;
       if (!(status & STATUS_COMMIT_PENDING)) fail("commit during a stall with a tagged SOF inside did not wait");
       register_write(REGISTER_EXPONENT, 32'h1234, CLOSE_ACK | CLOSE_REFUSED);
       register_write(REGISTER_COMMIT, 32'h1, CLOSE_ACK | CLOSE_REFUSED);
-      register_expect(REGISTER_EXPONENT, parameter_sets[shadow_set][0], 32'hffff, "shadow write during a pending commit");
+      register_expect(REGISTER_EXPONENT, parameter_sets[shadow_set][0] & EXPONENT_BITS, 32'hffff_ffff,
+                      "shadow write during a pending commit");
       register_read(REGISTER_STATUS, status);
       if (!(status & STATUS_COMMIT_PENDING)) fail("held commit completed while the tagged SOF was still stalled");
       ready_mode = READY_HIGH;
@@ -1679,9 +1685,9 @@ module romblon_tb;
     endfunction
 
     task automatic check_shadows(input string what);
-      register_expect(REGISTER_EXPONENT, parameter_sets[shadow_set][0], 32'hffff, what);
-      register_expect(REGISTER_RESCALE, parameter_sets[shadow_set][1], 32'hff_ffff, what);
-      register_expect(REGISTER_OPTIONS, parameter_sets[shadow_set][2], 32'h3, what);
+      register_expect(REGISTER_EXPONENT, parameter_sets[shadow_set][0] & EXPONENT_BITS, 32'hffff_ffff, what);
+      register_expect(REGISTER_RESCALE, parameter_sets[shadow_set][1] & RESCALE_BITS, 32'hffff_ffff, what);
+      register_expect(REGISTER_OPTIONS, parameter_sets[shadow_set][2] & OPTIONS_BITS, 32'hffff_ffff, what);
     endtask
 
     // Ring reset released at byte offset of a frame: nothing of it leaves, nothing is written.

@@ -1,10 +1,12 @@
-# Romblon-HTC 1.6
+# Romblon-HTC 1.7
 
 Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its inverse. It takes two pixels per beat on a valid/ready stream, converts each through decode tables, a luminance-driven gain (log2, frame exponent, exp2, peak rescale) and encode tables, and returns them with a fixed latency of 28 core cycles. A register ring loads the tables and the frame parameters and runs the memory test. The block is one flat ASAP7 macro with 16 SRAM macros and about 950 spare cells, built for 1.0 GHz at the SS corner, with MBIST and 8 scan chains. It comes in two outlines: revision 2, 222.48 x 111.24 um, and the derivative `romblon_compact`, 198.72 x 99.36 um (pictured). The speed grade `romblon_1g2` is revision 2 laid out for 1.2 GHz in revision 2's outline and pins.
 
 ![Routed layout of the derivative](runs/compact_routed.png)
 
 ## Status
+
+Release 1.7 adds a test and changes no RTL. The bench reads EXPONENT, RESCALE and OPTIONS at all 32 bits and expects 0 above each field, as the interface note gives for unused bits, where it compared only the fields of EXPONENT and RESCALE before. A fault of the ring node's read data that sets bit 16 of EXPONENT, or bit 31 of RESCALE, passed the bench of commit b8a3a65 and fails the new one (record bench-04). Release 1.7 is not yet signed off: its sign-off run, route-30, is `make signoff FLOW_THREADS=5` of the release commit in a fresh clone, and its layouts are built from release 1.6's sources. Until it ends, the figures below are release 1.6's.
 
 Release 1.6 mends three defects of the shared RTL, so it reaches every level: the core reset took a beat into the input port register at the edge that cleared it, a core reset could rewrite the table result and the BIST refusal before the ring had taken them, and BIST_BUSY and BIST_DONE could be read apart at the end of a test. The interface note gives the new reset edges (the first input transfer after a core reset is one edge later), the plan the two reset levels and the held answers, and the run record reset-01-03 the tests, each of which failed before the mends (`make unit-bench` and the bench's `test=resets`). Every level is laid out anew. Revision 2 now has a layout of its own from its own netlist in revision 1's outline and pins (`VARIANT=rev2`), because the metal-only stage of release 1.2 finds its gates by the shapes of release 1.1's netlist and stops on the new one. That stage stays in the tree outside `make signoff` and CI, and runs at commit be6ce65 (release 1.5). Revision 1's layout takes a hold ECO for scan shift on its routed database.
 
@@ -69,7 +71,7 @@ Open, and known weaknesses:
 
 ## Tools
 
-The project needs the tools of this machine: OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog (`iverilog` and `vvp`, for the unit benches), KLayout with its Python module, Python 3 with NumPy, GNU patch, and the `signoff` command, which is the project's sign-off. Only SIGNOFF PASS from `signoff run signoff/romblon.toml`, `signoff run signoff/romblon_eco1.toml` and `signoff run signoff/romblon_compact.toml` counts as signed off.
+The project needs the tools of this machine: OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog (`iverilog` and `vvp`, for the unit benches), KLayout with its Python module, Python 3 with NumPy, GNU patch, and the `signoff` command, which is the project's sign-off. Only SIGNOFF PASS from `signoff run signoff/romblon.toml`, `signoff run signoff/romblon_eco1.toml`, `signoff run signoff/romblon_compact.toml` and `signoff run signoff/romblon_1g2.toml` counts as signed off.
 
 ## Use
 
