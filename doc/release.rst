@@ -6,6 +6,8 @@ Release 1.7
 
 Release 1.7 adds a test. The bench reads EXPONENT, RESCALE and OPTIONS at all 32 bits and expects 0 above each register's field, as the interface note gives for unused bits. Before, it compared bits 15 to 0 of EXPONENT and 23 to 0 of RESCALE only, so a fault in the ring node's read data that set a bit above either field passed every test. Such a fault in EXPONENT now fails the runs ``test=commits`` and ``test=resets`` at revision 1, revision 2 and the speed grade, and one in RESCALE fails ``test=resets`` at revision 1 (record bench-04). The RTL, constraints, flow scripts and patches are release 1.6's, so every layout is built from the same sources as in release 1.6.
 
+Run route-30, ``make signoff FLOW_THREADS=5`` of commit 5fe13dc in a fresh clone with an empty build folder, ran uninterrupted for 4 h 14 min and ended with exit code 0. Every level ended in SIGNOFF PASS with 30 checks, every one of our own scripts passed at every level, and every sign-off figure equals route-29's (record route-30). Release 1.7 is signed off at commit 5fe13dc.
+
 Release 1.6
 -----------
 

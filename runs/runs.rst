@@ -82,4 +82,5 @@ route-27     make signoff, fresh clone, 1.6    +6.6       0         +3.7 (FF)   
 route-28     speed grade twice, name order     +9.7       0         +4.9 (FF)     0           0         n/a        n/a         commit f431a79, two builds side by side from the floorplan; equal file by file (28 of 28); figures of the final stage's report; its views committed; record route-27-28
 route-29     make signoff, fresh clone, 1.6    +8.2       0         +4.9 (FF)     0           0         62,961     8,398       release 1.6 signed off: commit 4b0a3d6, 4 h 58 min, exit 0; SIGNOFF PASS at all four levels (30 checks each), own scripts pass; equal to route-27 and route-28 file by file but for the build folder's name; figures of the speed grade; record route-29
 bench-04     bench only, read-data faults      n/a        n/a       n/a           n/a         n/a       n/a        n/a         bench that reads the shadow registers at full width; the EXPONENT and RESCALE read-data faults pass the bench of b8a3a65 and fail the new one; 16 of 16 at four levels on the RTL; record bench-04
+route-30     make signoff, fresh clone, 1.7    +8.2       0         +4.9 (FF)     0           0         62,961     8,398       release 1.7 signed off: commit 5fe13dc, 4 h 14 min, exit 0; SIGNOFF PASS at all four levels (30 checks each), own scripts pass; every figure equal to route-29; figures of the speed grade; record route-30
 ===========  ================================  =========  ========  ============  ==========  ========  =========  ==========  ========================================

@@ -6,13 +6,13 @@ Romblon-HTC is a two-pixel HLG/PQ transcoder with the system-gamma OOTF and its 
 
 ## Status
 
-Release 1.7 adds a test and changes no RTL. The bench reads EXPONENT, RESCALE and OPTIONS at all 32 bits and expects 0 above each field, as the interface note gives for unused bits, where it compared only the fields of EXPONENT and RESCALE before. A fault of the ring node's read data that sets bit 16 of EXPONENT, or bit 31 of RESCALE, passed the bench of commit b8a3a65 and fails the new one (record bench-04). Release 1.7 is not yet signed off: its sign-off run, route-30, is `make signoff FLOW_THREADS=5` of the release commit in a fresh clone, and its layouts are built from release 1.6's sources. Until it ends, the figures below are release 1.6's.
+Release 1.7 adds a test and changes no RTL. The bench reads EXPONENT, RESCALE and OPTIONS at all 32 bits and expects 0 above each field, as the interface note gives for unused bits, where it compared only the fields of EXPONENT and RESCALE before. A fault of the ring node's read data that sets bit 16 of EXPONENT, or bit 31 of RESCALE, passed the bench of commit b8a3a65 and fails the new one (record bench-04). Release 1.7 is **signed off** at commit 5fe13dc. Run route-30, `make signoff FLOW_THREADS=5` of that commit in a fresh clone with an empty build folder, ran uninterrupted for 4 h 14 min and ended with exit code 0: SIGNOFF PASS at `romblon`, `romblon_eco1`, `romblon_compact` and `romblon_1g2` with 30 checks each (lock, frozen, antenna and levels not applicable), and every one of our own scripts passed at every level (record route-30). Its layouts are built from release 1.6's sources, and every sign-off figure equals route-29's. The two build folders were not compared file by file, because route-29's was not kept.
 
 Release 1.6 mends three defects of the shared RTL, so it reaches every level: the core reset took a beat into the input port register at the edge that cleared it, a core reset could rewrite the table result and the BIST refusal before the ring had taken them, and BIST_BUSY and BIST_DONE could be read apart at the end of a test. The interface note gives the new reset edges (the first input transfer after a core reset is one edge later), the plan the two reset levels and the held answers, and the run record reset-01-03 the tests, each of which failed before the mends (`make unit-bench` and the bench's `test=resets`). Every level is laid out anew. Revision 2 now has a layout of its own from its own netlist in revision 1's outline and pins (`VARIANT=rev2`), because the metal-only stage of release 1.2 finds its gates by the shapes of release 1.1's netlist and stops on the new one. That stage stays in the tree outside `make signoff` and CI, and runs at commit be6ce65 (release 1.5). Revision 1's layout takes a hold ECO for scan shift on its routed database.
 
 Release 1.6 also settles the speed grade's west input hold buffers in its hold ECO on extracted wires. On revision 2's new netlist the tree stage's repair had left up to three hold buffers on a west pixel input, and 74 inputs missed setup at SS by up to 28.7 ps (run route-24). The ECO now takes them out one at a time while setup is under 15 ps, puts one back where hold would fall under 5 ps, repairs every other path to 10 ps, resizes cells on each west path to centre it between setup and hold, and routes the whole block globally again (plan, speed grade section, and record route-25-26). A unit bench at the top level now runs design review C-1 to C-3.
 
-Release 1.6 is **signed off** at commit 4b0a3d6. Run route-29, `make signoff FLOW_THREADS=5` of that commit in a fresh clone with an empty build folder, ran uninterrupted for 4 h 58 min and ended with exit code 0: SIGNOFF PASS at `romblon`, `romblon_eco1`, `romblon_compact` and `romblon_1g2` with 30 checks each (lock, frozen, antenna and levels not applicable), `rebuilt` and `record` among them, and every one of our own scripts passed at every level, the unit benches 15 of 15 among them (record route-29). The speed grade meets setup by +8.2 ps at SS and hold by +4.9 ps at FF. Its build equals route-28's file by file, and the other three levels equal route-27's, but for the build folder's name in the source attributes of the synthesized netlists. The run before it, route-27 of commit 7db1c8d, had failed the speed grade's `rebuilt`: its hold ECO worked through the west inputs in an order that followed the objects' addresses, which change from run to run, so each build gave another layout. Since commit f431a79 the order follows the names, and the speed grade's committed views are those of route-28 (record route-27-28). Commit 4b0a3d6 also states the condition under which the interface note's bounds on an output stall hold (release note); commit dd60ad1, after it and in that note only, corrects the number of beats that the input buffer holds ahead of the queued tokens from up to 3 to at most 2.
+Release 1.6 is signed off at commit 4b0a3d6. Run route-29, `make signoff FLOW_THREADS=5` of that commit in a fresh clone with an empty build folder, ran uninterrupted for 4 h 58 min and ended with exit code 0: SIGNOFF PASS at `romblon`, `romblon_eco1`, `romblon_compact` and `romblon_1g2` with 30 checks each (lock, frozen, antenna and levels not applicable), `rebuilt` and `record` among them, and every one of our own scripts passed at every level, the unit benches 15 of 15 among them (record route-29). The speed grade meets setup by +8.2 ps at SS and hold by +4.9 ps at FF. Its build equals route-28's file by file, and the other three levels equal route-27's, but for the build folder's name in the source attributes of the synthesized netlists. The run before it, route-27 of commit 7db1c8d, had failed the speed grade's `rebuilt`: its hold ECO worked through the west inputs in an order that followed the objects' addresses, which change from run to run, so each build gave another layout. Since commit f431a79 the order follows the names, and the speed grade's committed views are those of route-28 (record route-27-28). Commit 4b0a3d6 also states the condition under which the interface note's bounds on an output stall hold (release note); commit dd60ad1, after it and in that note only, corrects the number of beats that the input buffer holds ahead of the queued tokens from up to 3 to at most 2.
 
 Release 1.5, commit be6ce65, corrects nine sentences of the interface note. Its RTL, bench and layouts are release 1.4's.
 
@@ -22,7 +22,7 @@ Release 1.4 is **signed off** at commit 65216dc. Run route-23 built it with `mak
 
 Release 1.3 is signed off at commit a3b3c34 (route-22, `make signoff` in a fresh clone, SIGNOFF PASS at `romblon`, `romblon_eco1` and `romblon_compact`, and `--release` with nothing open). Release 1.2, commit 82f3986, release 1.1, commit 4560e99, and release 1.0, commit ee61a7e, stay buildable as they are. 1.2 and 1.1 rebuild exactly (run records eco1-18-19 and route-16-17). 1.0 does not: a clean build of it differed in twelve entries of a timing model (route-15).
 
-The figures below are of release 1.6 from run route-29 (record route-29), unless another run is named. Its revision 2 and derivative equal route-26's and route-24's builds file by file and its speed grade equals route-28's, but for the build folder's name in the synthesized netlists, so the rows that name those runs give route-29's figures too.
+The figures below are of release 1.7 from run route-30 (record route-30), unless another run is named, and equal release 1.6's from route-29. Route-29's revision 2 and derivative equal route-26's and route-24's builds file by file and its speed grade equals route-28's, but for the build folder's name in the synthesized netlists, so the rows that name those runs give route-29's and route-30's figures too.
 
 | Target | Specification | Revision 2 | Derivative | Speed grade | Run |
 | --- | --- | --- | --- | --- | --- |
@@ -50,8 +50,8 @@ Open, and known weaknesses:
 - The unit bench of design review C-1 to C-3 (`reset_cases_tb`, top level at 1.0 ns and 5 ns) writes the tables straight into the macro models, so the table loader takes no part; it keeps one phase between the two clocks and has no run at 0.833 ns; whether the waiting commit of C-3 was made is read from inside the RTL and only reported; after a core reset that overlaps frame 5 (C-2) it checks `LOST` and the STATUS code but not the value of `BIST_FAIL`; it has no case with both resets together or a ring reset inside a ring frame. The unit benches of the table loader and the memory test controller model the ring side; the ring node itself is tested against core-side levels driven by its own unit bench.
 - `.ci/run` passed in a fresh clone with an empty HOME at commit 3ce5cf8, which differs from 4b0a3d6 in documents only, in 20.6 minutes, the unit benches 15 of 15 among it.
 - The integration notes' figures (port slacks, clock insertion delays, power by mode, the speed grade's section) are of the release 1.2 to 1.4 layouts, and the README's table gives the 1.6 layouts' sign-off figures. The router markers check, the congestion map and the layout pictures were not run on the 1.6 layouts; the picture is compact-02's.
-- The speed grade keeps little margin at its west pixel inputs: setup and hold at SS share about 30 ps there, and route-29 leaves +11.9 ps of setup there and +6.3 ps of hold at SS. Its hold ECO routes every net again, which moved a scan link's hold at FF by 5 to 6 ps against the ECO's own timing (+4.9 ps at sign-off in route-29, against a margin of 10 ps). The flow's clock estimates before routing put the gated branches about 80 ps later at SS than their extraction, and the tree stage's hold repair puts too many buffers on the west inputs, which the hold ECO then takes out.
-- The speed grade's clock-pin slew at TT follows its hold ECO's second global route: 41.1 ps before it (route-24), 51.6 ps in route-26, 56.0 ps in route-27, and 52.3 ps in route-28 and route-29, whose layouts are equal, against the limit of 60 ps. We did not look into which clock nets it routes differently.
+- The speed grade keeps little margin at its west pixel inputs: setup and hold at SS share about 30 ps there, and route-29 and route-30 leave +11.9 ps of setup there and +6.3 ps of hold at SS. Its hold ECO routes every net again, which moved a scan link's hold at FF by 5 to 6 ps against the ECO's own timing (+4.9 ps at sign-off in route-29, against a margin of 10 ps). The flow's clock estimates before routing put the gated branches about 80 ps later at SS than their extraction, and the tree stage's hold repair puts too many buffers on the west inputs, which the hold ECO then takes out.
+- The speed grade's clock-pin slew at TT follows its hold ECO's second global route: 41.1 ps before it (route-24), 51.6 ps in route-26, 56.0 ps in route-27, and 52.3 ps in route-28, route-29 and route-30, whose layouts are equal, against the limit of 60 ps. We did not look into which clock nets it routes differently.
 - The west step of the hold ECO times the nets that it changed without wires until they are routed, and the ECO's own slacks before routing differed from the routed result by up to 6 ps. Route-25's `--only slack` run could not see that 62 west nets were open, so its slacks are not release figures. The ECO's step that gives a short endpoint a buffer of its own calls `insert_buffer` after incremental global routing has started, where route-25's trial met GRT-0703; no endpoint has needed it since release 1.4.
 - The speed grade's Liberty models are pessimistic by up to 13.5 ps at SS (record speed-01-05), more than the west inputs keep, so a top that times it by the models reads `pix_in_data` negative at SS. Its west edge must be timed flat (integration notes). The hold ECO's fine-delay step keeps a changed cell's input load within 10% of its own, because a BUFx24 at a west pin took the pin's edge out of the models' range (route-23).
 - Mutant 30 (bit 1 of `product_sum_5` in `luma_sum`) is equivalent, but the sign-off command's proof of it ends with a verdict in only some runs, and a run without one counts it as a survivor (record bench-01-03). The mutant `u_mbist.drain` stuck at 1 survives at every level: it moves the end of the memory test by one cycle, which the specification leaves free (design review, I-3).
