@@ -51,7 +51,7 @@ Open, and known weaknesses:
 - `.ci/run` passed in a fresh clone with an empty HOME at commit 3ce5cf8, which differs from 4b0a3d6 in documents only, in 20.6 minutes, the unit benches 15 of 15 among it.
 - The integration notes' figures (port slacks, clock insertion delays, power by mode, the speed grade's section) are of the release 1.2 to 1.4 layouts, and the README's table gives the 1.6 layouts' sign-off figures. The router markers check, the congestion map and the layout pictures were not run on the 1.6 layouts; the picture is compact-02's.
 - The speed grade keeps little margin at its west pixel inputs: setup and hold at SS share about 30 ps there, and route-29 and route-30 leave +11.9 ps of setup there and +6.3 ps of hold at SS. Its hold ECO routes every net again, which moved a scan link's hold at FF by 5 to 6 ps against the ECO's own timing (+4.9 ps at sign-off in route-29, against a margin of 10 ps). The flow's clock estimates before routing put the gated branches about 80 ps later at SS than their extraction, and the tree stage's hold repair puts too many buffers on the west inputs, which the hold ECO then takes out.
-- The speed grade's clock-pin slew at TT follows its hold ECO's second global route: 41.1 ps before it (route-24), 51.6 ps in route-26, 56.0 ps in route-27, and 52.3 ps in route-28, route-29 and route-30, whose layouts are equal, against the limit of 60 ps. We did not look into which clock nets it routes differently.
+- The speed grade's clock-pin slew at TT follows its hold ECO's second global route: 41.1 ps before it (route-24), 51.6 ps in route-26, 56.0 ps in route-27, and 52.3 ps in route-28 and route-29, whose layouts are equal, and in route-30, against the limit of 60 ps. We did not look into which clock nets it routes differently.
 - The west step of the hold ECO times the nets that it changed without wires until they are routed, and the ECO's own slacks before routing differed from the routed result by up to 6 ps. Route-25's `--only slack` run could not see that 62 west nets were open, so its slacks are not release figures. The ECO's step that gives a short endpoint a buffer of its own calls `insert_buffer` after incremental global routing has started, where route-25's trial met GRT-0703; no endpoint has needed it since release 1.4.
 - The speed grade's Liberty models are pessimistic by up to 13.5 ps at SS (record speed-01-05), more than the west inputs keep, so a top that times it by the models reads `pix_in_data` negative at SS. Its west edge must be timed flat (integration notes). The hold ECO's fine-delay step keeps a changed cell's input load within 10% of its own, because a BUFx24 at a west pin took the pin's edge out of the models' range (route-23).
 - Mutant 30 (bit 1 of `product_sum_5` in `luma_sum`) is equivalent, but the sign-off command's proof of it ends with a verdict in only some runs, and a run without one counts it as a survivor (record bench-01-03). The mutant `u_mbist.drain` stuck at 1 survives at every level: it moves the end of the memory test by one cycle, which the specification leaves free (design review, I-3).
