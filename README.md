@@ -48,7 +48,7 @@ Closed: the specification of every level, with the derivative's outline, density
 Open, and known weaknesses:
 
 - The unit bench of design review C-1 to C-3 (`reset_cases_tb`, top level at 1.0 ns and 5 ns) writes the tables straight into the macro models, so the table loader takes no part; it keeps one phase between the two clocks and has no run at 0.833 ns; whether the waiting commit of C-3 was made is read from inside the RTL and only reported; after a core reset that overlaps frame 5 (C-2) it checks `LOST` and the STATUS code but not the value of `BIST_FAIL`; it has no case with both resets together or a ring reset inside a ring frame. The unit benches of the table loader and the memory test controller model the ring side; the ring node itself is tested against core-side levels driven by its own unit bench.
-- `.ci/run` passed in a fresh clone with an empty HOME at commit 3ce5cf8, which differs from 4b0a3d6 in documents only, in 20.6 minutes, the unit benches 15 of 15 among it.
+- `.ci/run` passed in a fresh clone with an empty HOME at commit 9d6f910, which differs from 5fe13dc in documents only, in 16.7 minutes, the unit benches 15 of 15 among it.
 - The integration notes' figures (port slacks, clock insertion delays, power by mode, the speed grade's section) are of the release 1.2 to 1.4 layouts, and the README's table gives the 1.6 layouts' sign-off figures. The router markers check, the congestion map and the layout pictures were not run on the 1.6 layouts; the picture is compact-02's.
 - The speed grade keeps little margin at its west pixel inputs: setup and hold at SS share about 30 ps there, and route-29 and route-30 leave +11.9 ps of setup there and +6.3 ps of hold at SS. Its hold ECO routes every net again, which moved a scan link's hold at FF by 5 to 6 ps against the ECO's own timing (+4.9 ps at sign-off in route-29, against a margin of 10 ps). The flow's clock estimates before routing put the gated branches about 80 ps later at SS than their extraction, and the tree stage's hold repair puts too many buffers on the west inputs, which the hold ECO then takes out.
 - The speed grade's clock-pin slew at TT follows its hold ECO's second global route: 41.1 ps before it (route-24), 51.6 ps in route-26, 56.0 ps in route-27, and 52.3 ps in route-28 and route-29, whose layouts are equal, and in route-30, against the limit of 60 ps. We did not look into which clock nets it routes differently.
